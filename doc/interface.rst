@@ -68,7 +68,8 @@ The sender holds a credit count that is 0 after reset. It may drive in_valid hig
 every beat costs one credit. Each cycle with in_credit high returns one credit.
 
 After the core reset is released, in_credit is high in exactly 12 consecutive cycles: at the 2,064th to the 2,075th rising
-edge of clk, counting the first rising edge after rst_n rises as the first. These are the initial credits. in_valid is
+edge of clk, counting the first rising edge after rst_n rises as the first, where rst_n rises clear of the setup and hold
+window of that edge (otherwise every count here moves by one edge). These are the initial credits. in_valid is
 ignored while rst_n is low and until then, so a sender that obeys the credits never loses a beat.
 
 After that one credit is returned for each beat, in beat order. The credit for a beat is returned once the beat is written to
@@ -83,7 +84,8 @@ Output stream
 
 out_tvalid, out_tdata and out_tlast follow AXI4-Stream: a record is transferred at a rising edge where out_tvalid and
 out_tready are both high, and once out_tvalid is high it stays high with the same record until transferred. out_tready
-may change in any cycle. While rst_n is low, out_tvalid is low.
+may change in any cycle. out_tvalid is low from the third rising edge of clk after rst_n falls until records of a new frame
+follow the release.
 
 Records leave in the order of the blocks: frame by frame, and within a frame in raster order. Every changed block gives
 exactly one record. out_tlast is high on the record of the end-of-frame block, and only there.
@@ -182,7 +184,7 @@ rising edge t+2, for one cycle. Packets to other addresses pass unchanged. For a
 replaced by the register value and byte 3 carries the status. A write takes effect in the ring's register bank by the time
 its byte 3 leaves the node.
 
-The node ignores the ring while ring_rst_n is low and drives ring_out_valid low. After ring_rst_n rises, bytes sampled at
+From the third rising edge of ring_clk after ring_rst_n falls, the node drives ring_out_valid low and ignores the ring. After ring_rst_n rises, bytes sampled at
 the first four rising edges of ring_clk are dropped, and the byte sampled at the fifth is the first one taken.
 
 Registers
@@ -231,7 +233,7 @@ Resets
 ------
 
 Both resets are asserted asynchronously and released through synchronizers, so each clock must run while its reset is
-low. rst_n must stay low for at least 20 ns (14 clk and 4 ring_clk cycles) and ring_rst_n for at least 20 ns (4 ring_clk
+low. rst_n must stay low for at least 20 ns (28 clk and 4 ring_clk cycles) and ring_rst_n for at least 20 ns (4 ring_clk
 cycles). Both may be asserted at any time, alone or together, in any order.
 
 A core reset alone:

@@ -1,0 +1,539 @@
+Modra-SCC specification
+=======================
+
+Modra-SCC is the screen-content region classifier of the screen-sharing encoder chip. It receives the changed 16x16
+blocks of up to 16 remote desktops on a credit link, classifies each block as text, graphics or video, joins agreeing
+blocks of a frame into regions, and sends mode decision one 64-bit record per changed block on an AXI4-Stream port. It is
+one flat ASAP7 block with the top module ``scc``, signed off at 1.41 GHz (709 ps) at the slow corner (SS, 0.63 V, 100 C)
+with 5% OCV.
+
+The ports, the registers and every rule that predicts the records, the credits and the ring responses are given in
+*Modra-SCC interface* (doc/interface.rst). This document describes how the block implements them and derives its sizes,
+budgets and margins. No figure in it is measured yet. Figures called planned are design targets, and figures that depend
+on the SRAM timing or power are estimates, because the kit's SRAM models exist for the typical corner only and are
+derated by 10%.
+
+Throughput
+----------
+
+Each feature engine processes one pixel a cycle, so a block occupies an engine for 256 cycles. Block n since reset goes
+to engine n mod ENGINES, and the block accepts one block every 256/ENGINES cycles. The input link carries eight pixels a
+beat, so at eight engines the link and the engines are both fully loaded.
+
+======= ================ ========== ==========================================
+ENGINES Cycles per block Gpixel/s   4K60 desktops with every block changed
+======= ================ ========== ==========================================
+4       64               5.64       11
+5       51.2             7.05       14
+6       42.7             8.46       17
+7       36.6             9.87       19
+8       32               11.28      22
+======= ================ ========== ==========================================
+
+A 4K60 desktop with every block changed carries 3840 x 2160 x 60 = 0.498 Gpixel/s, so 16 desktops need 7.96 Gpixel/s.
+Eight engines give 8 x 1.41 GHz = 11.28 Gpixel/s, which is 42% above that need. ENGINES is planned at 8 and accepted from
+4 to 8. Below six engines the block no longer covers 16 fully changed desktops, and the credits pace the sender to the
+engines.
+
+Units
+-----
+
+============================= ============================================================================================
+Unit                          Contents
+============================= ============================================================================================
+``scc_input``                 port registers, beat and block counters, engine selection, broadcast stations, credit control
+``scc_engine`` x ENGINES      block buffer writer and reader, histogram counter, histogram scan and clear, Sobel
+                              statistics, class vote, feature record (parameter INDEX)
+``scc_collect``               feature-record station, collection in block order into the labeler's record queue
+``scc_labeler``               find and union on the region table, region statistics, previous-row buffer, label map,
+                              frame-end resolve, output pass
+``scc_output``                two-entry skid buffer, AXI4-Stream port registers, core counters
+``scc_ring``                  ring node (ring domain)
+``scc_regs``                  register bank, STATUS, snapshot, crossings between the core and ring domains
+``scc_clock_reset``           clock multiplexers, reset synchronizers, the plain flops that drive the synchronous resets
+wrappers                      ``scc_sram_*`` and ``scc_regfile_64x64`` (one per macro type), ``scc_clock_gate``,
+                              ``scc_clock_mux``, ``scc_sync``
+============================= ============================================================================================
+
+Data flows from the input link at the top of the tall leg, through the engines, to the labeler at the inner corner, and
+along the bottom band to the output at the right edge (see Floorplan).
+
+Input and credits
+~~~~~~~~~~~~~~~~~
+
+``scc_input`` registers each beat at the pin and broadcasts it through a trunk station and a column station to the
+engine write registers. Only the selected engine writes the beat. The write has priority over the engine's own reads, so
+every beat reaches its block buffer at the fourth edge after capture.
+
+The credit for beat j is returned once beat j is written and the buffer slot of beat j+12 is free. Slot state comes back
+from the engines through two stations and is taken conservatively. A slot counts as busy from the capture of its first
+beat until the engine's own busy flag has come back, so a stale free flag is never taken for a new block. The initial
+credits are timed by ``scc_input``'s own counter from the release of ``rst``, and are given only once ``init_done`` (the
+AND of every unit's post-reset clear) is high.
+
+Feature engine
+~~~~~~~~~~~~~~
+
+Each engine double-buffers blocks in one 64x256 single-port SRAM, one beat a word and 32 words a slot. A write burst can
+hold the port for 32 cycles, while the engine consumes four words of the other slot at eight pixels a word. The reader
+therefore keeps at least four words read ahead and reads only in cycles without a write.
+
+Each pixel's 9-bit colour bin selects a word (bits 8:3) and a byte lane (bits 2:0) of a 64x64 bank holding eight 8-bit
+counts a word. The count is a read-modify-write at one pixel a cycle. A pixel's word is read at edge t, incremented with
+saturation and registered at t+1, and written with the lane's write mask at t+2. The two younger pixels read the word
+before that write has landed, so each takes the newer count from the increment or write register when bank and word
+match. Two banks alternate by block. While one counts, the other is scanned for distinct, the dominant bin and coverage
+and is cleared behind the scan, 64 cycles of the 256 available. The scan of a bank starts only after the last update of
+its block has been written.
+
+The Sobel unit computes luma per pixel and forms the 3x3 window from two 16-entry line buffers, so the 196 interior
+magnitudes are ready as the block streams in. The vote applies the class rule of the interface with the thresholds held
+in the core. The engine holds its record (position, own class, dominant bin) until ``scc_collect`` takes it.
+
+Output and ring
+~~~~~~~~~~~~~~~
+
+``scc_output`` drives the AXI4-Stream port registers from a two-entry skid buffer, which absorbs the cycle that the
+registered ``out_tready`` adds to the ready path. The core counters count at the port handshake and are reset by ``rst``.
+
+``scc_ring`` forwards bytes at a fixed latency and executes the accesses to address 0x53 on the bank in ``scc_regs``.
+Every signal that crosses between the domains goes through ``scc_sync`` or is data held stable and qualified by a
+synchronized handshake.
+
+======================== ============== =================================================================================
+Crossing                 Direction      Method
+======================== ============== =================================================================================
+threshold bank (72 bits) ring to core   holding register, stable from request to acknowledge, four-phase handshake
+counter snapshot         core to ring   copied at one clk edge into a register, held until the ring has read it,
+                                        four-phase handshake
+core reset indication    core to ring   ``rst`` through ``scc_sync`` (reset value 1). The ring abandons a pending
+                                        snapshot and marks the bank for transfer.
+======================== ============== =================================================================================
+
+Memories
+--------
+
+Every SRAM sits behind a wrapper. All macros have their pins on one long edge on M4 and obstruct M1 to M4.
+
+===================== ================== ===== ================ =========== ===========
+Use                   Macro              Count Size (um)        Area (um2)  Power (mW)
+===================== ================== ===== ================ =========== ===========
+Block buffer          fakeram7_64x256    8     33.25 x 46.8     12,449      20.0
+Histogram bank        fakeregfile_64x64  16    8.36 x 28.0      3,745       19.2
+Region table          fakeram7_2048x39   3     20.33 x 166.6    10,161      9.0
+Label map             fakeram7_2048x39   6     20.33 x 166.6    20,322      18.0
+Previous-row buffer   fakeram_256x64     1     16.72 x 42.0     702         1.5
+Resolved-class table  fakeram_256x128    1     16.72 x 84.0     1,404       2.5
+Total                                    35                     48,784      70.2
+===================== ================== ===== ================ =========== ===========
+
+The powers are estimates (3.0 mW for each 2048x39, 2.5 mW for each 64x256 and 256x128, 1.5 mW for the 256x64 and 1.2 mW
+for each 64x64). A read returns its word after the edge that samples it, and the design uses ``rd_out`` only in the
+cycle after a read that it issued.
+
+Labeling
+--------
+
+The labeler forms regions by raster connected-component labeling with union-find. Frames are told apart by an internal
+frame count that advances at every end-of-frame block, never by the frame number in ``in_pos``. A 256-bit column valid
+vector, cleared at the first block of each frame, marks the previous-row entries written in the current frame.
+
+Union-find
+~~~~~~~~~~
+
+A block without an agreeing neighbour takes the next label and becomes its own root. A block that agrees with one
+neighbour joins that neighbour's root. When the left and up roots differ, the larger root is pointed at the smaller one,
+so every parent is smaller than its child and the root of a region is its smallest label. Labels are given in block
+order, so a block's label never exceeds the number of changed blocks before it in the frame, and a region's root is its
+first block in raster order.
+
+The region table holds, for each of the 2,048 labels, its parent (11 bits), its votes for each class (16 bits each,
+because a frame holds up to 36,864 blocks) and its extent (first and last column and row, 8 bits each). These 91 bits
+fit in the 117 bits of the three 2048x39 macros, which share one address. A union adds the votes and widens the extent
+of the surviving root.
+
+Run labels and path compression
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The previous-row buffer holds one entry a column: run label, own class, dominant bin and row. The run label is the label
+of the block's horizontal run of agreeing blocks, and every union made within a run also points the run label at the new
+root. A find from the next row therefore ends in one step, unless a later union merged the region again. A find of more
+than one step rewrites every label it met to the root, so a link is followed as an intermediate step at most once before
+it is short-cut.
+
+Each find step, from the region-table address to the next parent address, takes one cycle (see Timing budget).
+
+Label map
+~~~~~~~~~
+
+The label map holds the label (11 bits) and own class (2 bits) of each block of the frame, three 13-bit entries to a
+39-bit word. A block's position is row x 256 + column (0 to 36,863), its word is position / 3 and its entry position mod
+3. The 12,288 words fill six 2048x39 macros, word w lying in macro w / 2048 at address w mod 2048. A row spans 86 words,
+and words at row boundaries hold entries of two rows.
+
+================ ============ =====================================================
+Class code       Label field  Meaning
+================ ============ =====================================================
+0, 1, 2          label        labeled block with that own class
+3                2047         no block (the cleared value, all 39 bits set)
+3                own class    changed block left unlabeled, all 2,048 labels used
+================ ============ =====================================================
+
+The labeler assembles a word in a register and writes it once, as it leaves the word. Entries without a block keep the
+cleared value.
+
+Frame end
+---------
+
+Resolve
+~~~~~~~
+
+After the end-of-frame block of frame F is labeled, the resolve sweep visits labels 0 to N-1 of F in increasing order at
+about one label a cycle. A root's class is decided from its votes and extent by the rule of the interface. Every other
+label copies its parent's result, which is already resolved because the parent is smaller. The result of label l is the
+pair (root label, region class).
+
+The resolved-class table (256x128) holds eight labels of 16 bits to a word. Each entry holds the root label in bits 10:0
+and the region class in bits 12:11. The root label must be sent so that all blocks of a region carry one label, and with
+16 bits a label the table holds exactly one frame. The resolve of F therefore starts only after every record of F-1 has
+been sent. Otherwise two short frames after a large one would resolve into entries that the large frame's pass still
+reads. The table has no write mask, so results are collected a word at a time and written once. A parent read that hits
+the open word or a write in flight is taken from the register instead of the table.
+
+Output pass
+~~~~~~~~~~~
+
+The output pass starts with the resolve and trails its pointer. It visits only the rows that a 144-bit row vector marks
+as touched by F, reads each label-map word in them, sends one record for each changed block and clears each word that
+held a block. The pass seldom waits for the resolve. A block's label is at most its index among the frame's blocks,
+which is the number of records sent before it, and the resolve passes about one label a cycle while the pass sends at
+most one record a cycle. The resolve and the pass share the table's single port, the closing write taking precedence and
+the two reads alternating.
+
+Interlocks
+~~~~~~~~~~
+
+Labeling of F+1 runs during F's resolve and pass, under two interlocks:
+
+* F+1 takes a new label only once F's resolve has passed it. Its finds touch only smaller labels and never meet the
+  resolve.
+* F+1 writes a label-map word that F's pass visits only after the pass has read and cleared it.
+
+The resolve of F+1 waits for the last record of F. After a core reset the label map is cleared (all 12,288 words, the six
+macros in parallel in 2,048 cycles) before the first credit.
+
+Pass cost
+~~~~~~~~~
+
+Let F have B changed blocks in R touched rows and use N labels. Let E be the number of label-map words of its touched rows
+without a block, and W1, W2, W3 the words holding one, two or three blocks. A word with blocks takes one read and one
+clearing write on its macro, and its records leave at one a cycle. With ``out_tready`` high the pass takes
+
+    C = E + 2 W1 + 2 W2 + 3 W3  <=  86 R + B  cycles,
+
+and the resolve takes at most 9N/8 further cycles of the table port (N parent reads and N/8 word writes), N being at most
+min(B, 2,048). A full frame (B = 36,864, R = 144) costs C = 36,864 cycles plus at most 2,304, about 3% of the 1,179,648
+cycles in which the next full frame arrives. A frame of two blocks in rows 0 and 143 costs at most 174 cycles.
+
+Back-to-back full frames never wait. Block k of frame F+1 reaches the labeler about 32(k+1) cycles after F's last block,
+while F's pass clears word k/3 after at most about 2k + 10 cycles, and F's resolve passes label k in about 9k/8 cycles.
+A frame after a large one waits when its blocks lie in rows that the large frame's pass has not reached. Its first block
+at position p waits for the pass cost of F up to word p/3, which is bounded by F's record count plus its empty words. Two
+short frames after a large one wait longer, because the resolve of the first waits for the large frame's last record and
+the second then needs labels behind that resolve. A wait beyond about 1,000 cycles (see Labeler load) withholds credits,
+as the interface allows.
+
+Clocks and modes
+----------------
+
+========== ========== ======== ============== ============ ========================================
+Clock      Port       Period   Setup margin   Hold margin  Drives
+========== ========== ======== ============== ============ ========================================
+core       clk        709 ps   21.3 ps (3%)   10 ps        input, engines, labeler, output, SRAMs
+ring       ring_clk   5 ns     150 ps (3%)    10 ps        ring node and register bank
+scan       scan_clk   10 ns    300 ps (3%)    10 ps        every register in scan mode
+========== ========== ======== ============== ============ ========================================
+
+The three clocks are asynchronous. Each domain root has a clock multiplexer (``scc_clock_mux``) that selects ``scan_clk``
+when ``scan_mode`` is 1, so all registers shift on one clock and chains may cross domains.
+
+======== ========= ======= ================================ =====================================================
+Mode     scan_mode scan_en Clocks                           Timed for
+======== ========= ======= ================================ =====================================================
+func     0         0       clk, ring_clk                    every functional path, the domains asynchronous
+shift    1         1       scan_clk on both trees           the scan chains
+capture  1         0       scan_clk on both trees           hold between the core and ring trees
+======== ========= ======= ================================ =====================================================
+
+In capture the core and ring registers are clocked by one clock through two trees of very different insertion delay, and
+the paths between the domains, which are asynchronous in func, become timed paths. Setup at 10 ns is easy, but hold
+between the large core tree and the small ring tree needs its own timing run at both corners. That run does not exist
+yet.
+
+Resets
+------
+
+The ASAP7 scan flops have no asynchronous reset, so every register except the reset synchronizers uses a synchronous
+reset or none. Each reset is built as follows:
+
+* The pin asserts a two-stage synchronizer asynchronously, and the synchronizer releases on the second edge of its own
+  clock.
+* Two plain flops follow the synchronizer. The second drives every synchronous reset of the domain (``rst`` in the core,
+  active high), so both edges of every unit's reset are clocked and timed.
+* Every clock gate is held open while its domain's reset is high, so a reset can never leave a gated unit half cleared.
+* ``scan_mode`` = 1 holds both synchronizers released.
+
+With this structure ``rst`` is high from the second clk edge after ``rst_n`` falls, and every core register is reset at
+the third edge. After ``rst_n`` rises, ``rst`` falls after the fourth edge, so edge 5 is the first with ``rst`` low. The
+ring domain behaves the same way on ``ring_clk``, which is why the node takes the byte sampled at the fifth ring edge
+after release. These counts hold when the pin changes outside the synchronizer's setup and hold window, and otherwise
+move by one edge.
+
+Minimum lengths
+~~~~~~~~~~~~~~~
+
+The core itself needs only three clk edges (2.1 ns) of ``rst_n``. The minimum of 20 ns is set by the ring domain, which
+must see the core reset and drop its requests before ``rst`` falls. ``rst`` is high within two clk edges of the fall of
+``rst_n``. The ring's synchronizer samples it within one ring_clk period, the second stage follows one period later, and
+at the next edge the ring abandons a pending snapshot, marks the bank for transfer and drops its requests. Three periods
+(15 ns) plus 1.4 ns for the two clk edges leave 3.6 ns of the 20 ns, and ``rst`` falls four clk edges (2.8 ns) after
+``rst_n`` rises, so the dropped request has settled before the core samples it again.
+
+``ring_rst_n`` needs at most three ring_clk edges (15 ns) to reset the node and the bank from an assertion at any phase,
+``ring_out_valid`` included. The minimum of 20 ns (four periods) also covers the core side. The core sees the ring's
+request fall through its two-flop synchronizer and returns its acknowledge to 0 within about four clk cycles (3 ns), long
+before the ring's synchronizers release.
+
+Both clocks must run while either reset is low. What each reset alone does is stated in the interface (section Resets).
+In the core, a core reset clears every pipeline, the counters and the threshold copy. After release the labeler clears
+the label map, each engine clears its histogram banks, and the frame state and valid vectors are reset. The label map
+clear occupies edges 5 to 2,052, and ``scc_input`` raises the 12 initial credits from its own count of edges, which
+leaves eleven edges before edge 2,064 for the ``init_done`` registers.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The outline is an L, a 3:2 box of width W and height H with its top-right corner (W/2 by H/4) notched out for the PCIe
+controller. The core is therefore 7/8 of the box. Utilization counts standard cells, taps and macros over the L, and is
+62% at RTL freeze.
+
+========================= ============= =============
+Quantity                  Low estimate  High estimate
+========================= ============= =============
+Macros                    48,784 um2    48,784 um2
+Cells and taps            12,000 um2    14,000 um2
+Core at 62%               98,040 um2    101,260 um2
+Box (core x 8/7)          112,040 um2   115,730 um2
+Box W x H                 410 x 273 um  417 x 278 um
+Tall leg width W/2        205 um        208 um
+Lower leg height 3H/4     205 um        208 um
+========================= ============= =============
+
+The cell area is an estimate from about 78,000 cells. The high figure allows for about 2,000 um2 of hold buffers on the
+SRAM inputs. The outline is fixed from the synthesized area at RTL freeze. The coordinates below are for the
+410 x 273 um box.
+
+Regions
+~~~~~~~
+
+=================== ====================================== ==================================================================
+Region              Place (um, planned)                    Contents
+=================== ====================================== ==================================================================
+Input               tall leg top strip, y 262 to 273       input port registers, credit register, trunk station
+Engines             tall leg, x 0 to 158, y 60 to 262      two columns of four tiles of about 79 x 50 um, block memories on
+                                                           the outer sides with pins facing the engine logic, broadcast
+                                                           trunk down the middle
+Labeler memories    bottom band, x 160 to 392, y 0 to 167  region table at the inner-corner end, label map in three pairs
+Labeler core        band channels, and x 160 to 205 above  find, union, resolve and output pass. The previous-row buffer and
+                    the band                               the resolved-class table stand side by side at x 165 to 200,
+                                                           y 170 to 254.
+Output              x 392 to 410, lower leg right edge     skid buffer and output port registers
+Control             x 0 to 150, y 0 to 60                  ring node, register bank, clock multiplexers, reset synchronizers
+=================== ====================================== ==================================================================
+
+The input link takes the tall leg's top edge and the output stream the lower leg's right edge. Clocks, resets, ring and
+scan pins sit on the bottom edge at left, and the notch edges carry no pins. The nine 166.6 um tall memories fit beside the
+engines in neither leg, so they form the bottom band, flush with the core edge.
+
+Channels in the labeler band
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From left to right the band holds two region-table macros with their pin edges facing the first channel, where the find
+logic sits, then the third region-table macro facing the second channel, then three label-map pairs whose pin edges face
+a common channel each. The other macro edges abut back to back. The band is 232 um wide and the nine macros take
+9 x 20.33 = 183 um, so each of the five channels is (232 - 183) / 5 = 9.8 um wide.
+
+A 9.8 um channel offers about 270 vertical tracks on M3, 200 on M5 and 150 on M7. A label-map pair brings 2 x 92 signal
+pins (address, write data, read data, enables and clock), so the pins take about a third of the vertical tracks and the
+rest carry the channel's stations and repeaters. The find loop stays within the first channel, and its address reaches
+the third macro across two macro widths (about 40 um).
+
+Timing budget
+-------------
+
+Path budgets at SS (planned, with the kit's scan flop at about 90 ps clock-to-output and 30 ps setup, and the SRAMs at
+240 ps clock-to-output and 55 ps setup after their 10% derate):
+
+====================== ========== =========== ========== ============= =====================
+Path                   Period     Launch      Capture    Uncertainty   Logic, after 5% OCV
+====================== ========== =========== ========== ============= =====================
+flop to flop           709 ps     90 ps       30 ps      21.3 ps       about 530 ps
+SRAM to flop           709 ps     240 ps      30 ps      21.3 ps       about 400 ps
+flop to SRAM           709 ps     90 ps       55 ps      21.3 ps       about 520 ps
+SRAM to SRAM           709 ps     240 ps      55 ps      21.3 ps       393 ps, about 375 ps
+====================== ========== =========== ========== ============= =====================
+
+The flop-to-flop figure includes about 10 ps of OCV on the clock branches not common to launch and capture. At 35 to 40
+ps for a loaded gate at SS it allows about 13 gate levels, roughly a 16-bit adder and a multiplexer. SLVT cells are
+capped at 25% of all cells, so long paths are cut in the RTL rather than bought with threshold voltage. Fan-out from one
+flop to several engines goes through pipeline stations.
+
+Find loop
+~~~~~~~~~
+
+One find step is an SRAM-to-SRAM path through the region table. The parent leaves ``rd_out`` at 240 ps, is compared with
+the label just read (an 11-bit equality, four levels), and selects through a two-level multiplexer either itself or the
+next request as the address for the next edge. Six levels and the wire to the three macros take about 280 ps of the
+375 ps, leaving about 95 ps.
+
+Histogram read-modify-write
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The count's longest step runs from the bank's ``rdata_out`` through the lane select (three levels), the bypass select
+(two levels, its controls registered a cycle earlier from the address compares) and the saturating 8-bit increment (about
+four levels) into the increment register. Nine levels take about 340 ps of the 400 ps SRAM-to-flop budget. The write
+then leaves a register, so the write port sees a flop-to-SRAM path.
+
+Ports
+~~~~~
+
+======================== ========== =========================================================================
+Port path                Outside    Inside
+======================== ========== =========================================================================
+pin to port register     320 ps     about 340 ps, including the register's setup
+port register to pin     285 ps     about 360 ps, including the register's clock-to-output
+ring pins                2.5 ns     more than 2 ns
+======================== ========== =========================================================================
+
+The inside figures are 709 ps less the outside budget and the 21.3 ps uncertainty, after the 5% derate on the inside
+path and on the clock branch to the port register. Every data port is registered at the edge where it enters, so only
+the pin wire and its buffers use this time.
+
+Bus plan
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 34 26 12 14
+
+   * - Path
+     - Route (planned)
+     - Stations
+     - Layers
+     - Latency
+   * - Input broadcast
+     - top strip, down the engine trunk, across to each tile
+     - port register, trunk, column, engine write register
+     - M6, M7
+     - SRAM write at edge 4
+   * - Credit return
+     - credit control to ``in_credit`` in the top strip
+     - credit register
+     - M2 to M4
+     - credit at edge 5 to 9
+   * - Slot state
+     - engine tiles up the trunk to credit control
+     - two
+     - M7
+     - 2 cycles
+   * - Feature records
+     - tile to the collector at the inner corner
+     - tile register, one station
+     - M6, M7
+     - 2 cycles
+   * - Label map
+     - labeler core along the bottom band
+     - one each way
+     - M6 over the macros
+     - write 2, read 4
+   * - Output
+     - output pass to the right edge
+     - one station, skid buffer, port register
+     - M6 over the macros
+     - 3 cycles
+
+Latencies count edges after the capturing or issuing edge. Repeaters are placed by the router. Each path's worst routed
+slack and transition will come from the routed database, and none is available yet. Each stage spans at most about 150 um,
+which a buffered M6 or M7 wire crosses well within a cycle.
+
+Credit loop
+~~~~~~~~~~~
+
+A beat launched by the sender after edge e is captured at edge e+1. Its credit is driven after edge e+1+L, with L from 5
+to 9, and is counted by the sender at edge e+2+L, so a credit returns for reuse after L+2 cycles, 11 at most. A sender at
+one beat a cycle needs as many credits as the loop has cycles, and 12 credits cover the 11-cycle loop with one to spare.
+
+Block-buffer slots
+~~~~~~~~~~~~~~~~~~
+
+At eight engines and one beat a cycle, block m is captured in cycles 32m to 32m+31 and engine m mod 8 processes it from
+about 32m+6 to 32m+262. Its slot is reused by block m+16, and the credit that first needs that slot is the credit of beat
+32(m+16) - 12, due at about 32m+505. Credit control sees the slot free two cycles after processing ends, at about 32m+264,
+which leaves about 240 cycles of slack. The slack is the time that the engines may be held up before a credit is late.
+
+Labeler load
+------------
+
+At eight engines the labeler receives one record every 32 cycles. A block costs about two cycles of fixed work
+(previous-row read and write, label-map entry) and, on the region table's single port, s cycles for a find of s steps,
+up to s-1 rewrites, two writes for a union (the link and the run-label relink) and one write for a new label.
+
+The worst row known is the staircase-and-baseline row. Bars one block wide stand on even columns, each ending on the row
+above a two-row baseline of the same colour and each starting one row lower than the bar to its right, so the rightmost
+bar holds the smallest label. At most 128 bars fit in 256 columns. In the first baseline row every bar is joined to the
+baseline, 128 unions that chain the bar roots from the leftmost down to the rightmost.
+
+=============================== ================================== ===================================
+Second baseline row             Find steps                         Labeler cycles for the row
+=============================== ================================== ===================================
+plain union-find                8,256 (128 - i from bar i, summed) about 8,800, more than the 8,192
+                                                                   cycles of input
+run labels and compression      256, one a block                   about 800
+=============================== ================================== ===================================
+
+With run labels the first baseline row is the costlier one, about 128 x 3 + 128 region-table cycles and 512 cycles of
+fixed work, some 1,000 cycles against 8,192. Its costliest block takes a one-step find and two writes, well under the
+32 cycles between records.
+
+In general, every intermediate label of a find from a run label is a former root demoted by a union made after that run
+label was last relinked, that is by a block of the current or the previous row, and compression short-cuts each such
+label at its first visit. The record queue of 16 records hides 16 x 32 = 512 cycles of labeler lag, a single block of
+about 250 find steps with its rewrites. Behind the queue, each engine can hold one finished record (256 cycles) and the
+block buffers add their 240 cycles of slot slack, so the labeler can fall about 1,000 cycles behind before a credit is
+late. The queue also absorbs the few cycles by which a frame's first block can wait for the previous frame's resolve.
+
+Power and IR drop
+-----------------
+
+Static IR drop is judged at the slow corner with the macros at their estimated powers (70.2 mW, 111 mA at 0.63 V) and the
+logic at the activity of the sustained workload run. The limit is 2% of 0.63 V, 12.6 mV, on each of VDD and VSS,
+measured from the block's M9 straps, where the block is fed. The chip grid's own drop to those straps is budgeted at chip
+level and adds to it. The grid has rails on M1 and M2, straps on M8 and M9, and via stacks down to the rails and to the
+macros' M4 supply pins. The macro powers are estimates and the logic power is not measured yet.
+
+Scan and clock gating
+---------------------
+
+Full scan runs in 16 chains of about equal length, stitched by placement after the first global placement. Synthesis maps
+only QN flops (DFFHQNx*), and each is swapped one for one with a scan flop (SDFHx*) after the floorplan. Both have only a
+QN output, so every flop inverts the shifted data. A chain of n flops delivers scan_in inverted n times at scan_out, and
+the scan shift simulation must expect the parity of each chain. The reset synchronizer flops are not scan flops and are
+held released by ``scan_mode``. Shift runs at 100 MHz with the scan ports budgeted at 40% of the period outside.
+
+Clock gates are ICG cells behind ``scc_clock_gate``. They gate each engine while it has no block, the broadcast and record
+stations by their valid bits, and the labeler while it is idle. Every gate is forced open by ``test_enable`` (``scan_en``)
+in shift and by the domain's reset. At eight engines and the sustained rate the engines never idle, so gating saves power
+only at lighter load.
