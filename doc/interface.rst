@@ -67,17 +67,22 @@ Credits
 The sender holds a credit count that is 0 after reset. It may drive in_valid high only while its count is above zero, and
 every beat costs one credit. Each cycle with in_credit high returns one credit.
 
-After the core reset is released, in_credit is high in exactly 12 consecutive cycles: at the 2,064th to the 2,075th rising
-edge of clk, counting the first rising edge after rst_n rises as the first, where rst_n rises clear of the setup and hold
-window of that edge (otherwise every count here moves by one edge). These are the initial credits. in_valid is
-ignored while rst_n is low and until then, so a sender that obeys the credits never loses a beat.
+After the core reset is released the block owes the sender 12 initial credits, and then one credit for each beat it
+captures. Counting the first rising edge of clk after rst_n rises as edge 1, where rst_n rises clear of the setup and hold
+window of that edge (otherwise every count here moves by one edge), the first initial credit is high at edge 2,064.
+in_valid is ignored while the core is in reset and until that credit, so a sender that obeys the credits never loses a
+beat.
 
-After that one credit is returned for each beat, in beat order. The credit for a beat is returned once the beat is written to
-its block buffer and the buffer slot of the beat sent 12 beats later is free. When the slot is free in time, in_credit is high
-for the credit at most 9 rising edges after the edge that captured the beat (latency 1 to 9). The slot is late only when the
-engines are held up, by back-pressure on out_tready or by the frame-end interlocks below; the credits are then withheld
-until the slots free. At the sustained rate of one beat a cycle with out_tready high, no credit is withheld, and a sender
-that sends whenever it holds a credit never waits.
+The credit for a beat is due once the beat is written to its block buffer and the buffer slot of the beat sent 12 beats
+later is free. With the slot free, it is high on in_credit exactly 5 rising edges after the edge that captured the beat.
+Each cycle carries at most one credit. A due beat credit always takes the cycle, and an initial credit still owed takes
+the next cycle that no beat credit needs. A sender that sends nothing before edge 2,076 therefore sees in_credit high at
+edges 2,064 to 2,075, and a sender at full rate gets the initial credits that it has not yet received whenever it pauses.
+
+The slot is late only when the engines are held up, by back-pressure on out_tready or by the frame-end interlocks below.
+Due credits then wait in beat order until their slots free, and leave one a cycle. At the sustained rate of one beat a
+cycle with out_tready high no credit waits, every beat's credit leaves 5 edges after its capture, within the 9 that the
+link allows, and a sender that sends whenever it holds a credit never waits.
 
 Output stream
 -------------

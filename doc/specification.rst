@@ -472,9 +472,14 @@ which a buffered M6 or M7 wire crosses well within a cycle.
 Credit loop
 ~~~~~~~~~~~
 
-A beat launched by the sender after edge e is captured at edge e+1. Its credit is driven after edge e+1+L, with L from 5
-to 9, and is counted by the sender at edge e+2+L, so a credit returns for reuse after L+2 cycles, 11 at most. A sender at
-one beat a cycle needs as many credits as the loop has cycles, and 12 credits cover the 11-cycle loop with one to spare.
+A beat launched by the sender after edge e is captured at edge e+1. Its credit is sampled high 5 edges later, at edge e+6,
+where the sender counts it, so a credit returns for reuse after 6 cycles. A sender at one beat a cycle
+therefore needs 6 credits in the loop. The other 6 of the 12 absorb a slot that frees late by up to 6 cycles and a
+credit that a late slot holds back, up to the link's bound of 9 cycles.
+
+Beat credits take the in_credit cycle ahead of the initial credits. If the 12 initial credits went out first in 12
+consecutive cycles, a sender that starts at full rate would have its first beat credits queued behind them, and every
+later credit would leave 11 cycles after its beat, above the bound of 9, until the sender paused.
 
 Block-buffer slots
 ~~~~~~~~~~~~~~~~~~
