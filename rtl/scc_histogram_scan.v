@@ -75,8 +75,6 @@ module scc_histogram_scan (
   localparam [11:0] LANE_EVEN = {3'd6, 3'd4, 3'd2, 3'd0};
   localparam [11:0] LANE_ODD = {3'd7, 3'd5, 3'd3, 3'd1};
 
-  integer k;
-
   always @(posedge clk) begin
     if (rst)
       quarter_valid <= 1'b0;
@@ -84,7 +82,9 @@ module scc_histogram_scan (
       quarter_valid <= word_valid;
   end
 
-  always @(posedge clk) begin
+  always @(posedge clk) begin : lane_loop_1
+    integer k;
+
     quarter_word <= word_number;
     for (k = 0; k < 4; k = k + 1) begin
       if (word_counts[16*k+8 +: 8] > word_counts[16*k +: 8]) begin
@@ -113,7 +113,9 @@ module scc_histogram_scan (
       half_valid <= quarter_valid;
   end
 
-  always @(posedge clk) begin
+  always @(posedge clk) begin : lane_loop_2
+    integer k;
+
     half_word <= quarter_word;
     for (k = 0; k < 2; k = k + 1) begin
       if (quarter_count[16*k+8 +: 8] > quarter_count[16*k +: 8]) begin
