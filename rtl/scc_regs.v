@@ -48,13 +48,24 @@ module scc_regs #(
   wire       bank_select = reg_address >= 7'h08 && reg_address <= 7'h10;
   wire       bank_write  = reg_write && bank_select;
 
-  reg [71:0] bank;
+  reg  [71:0] bank;
+  wire [71:0] bank_next;
+
+  // one mux a byte rather than a variable-index part-select write, which Verilator misreads once elaborated
+  genvar byte_index;
+  generate
+    for (byte_index = 0; byte_index < 9; byte_index = byte_index + 1) begin : bank_byte
+      localparam [3:0] INDEX = byte_index;
+
+      assign bank_next[8*byte_index +: 8] = (bank_offset == INDEX) ? reg_write_data : bank[8*byte_index +: 8];
+    end
+  endgenerate
 
   always @(posedge ring_clk) begin
     if (ring_rst)
       bank <= BANK_RESET;
     else if (bank_write)
-      bank[bank_bit +: 8] <= reg_write_data;
+      bank <= bank_next;
   end
 
   // bank transfer, ring side

@@ -195,11 +195,18 @@ module scc_resolve (
   wire [1:0]   root_class = result_text_wins ? 2'd0 : (result_graphics_wins ? 2'd1 : 2'd2);
   wire [15:0]  result = result_root ? {3'b000, root_class, result_label} : parent_result;
 
-  reg [127:0] open_next;
-  always @(*) begin
-    open_next = open_word;
-    open_next[16*result_label[2:0] +: 16] = result;
-  end
+  // one mux a slot: a part-select write at a variable index comes back from elaboration as a
+  // select with a negative base, which Verilator takes as base 0
+  wire [127:0] open_next;
+
+  genvar slot;
+  generate
+    for (slot = 0; slot < 8; slot = slot + 1) begin : open_slot
+      localparam [2:0] INDEX = slot;
+
+      assign open_next[16*slot +: 16] = (result_label[2:0] == INDEX) ? result : open_word[16*slot +: 16];
+    end
+  endgenerate
 
   wire last_label = ({1'b0, result_label} == sweep_count - 12'd1);
   wire close = result_valid & ((result_label[2:0] == 3'd7) | last_label);

@@ -51,10 +51,24 @@ module scc_sobel (
     second <= row_second[8*pixel_x +: 8];
   end
 
+  // one mux a column rather than a variable-index part-select write, which Verilator misreads once elaborated
+  wire [127:0] above_next;
+  wire [127:0] second_next;
+
+  genvar column;
+  generate
+    for (column = 0; column < 16; column = column + 1) begin : line_column
+      localparam [3:0] INDEX = column;
+
+      assign above_next[8*column +: 8] = (luma_x == INDEX) ? luma : row_above[8*column +: 8];
+      assign second_next[8*column +: 8] = (luma_x == INDEX) ? above : row_second[8*column +: 8];
+    end
+  endgenerate
+
   always @(posedge clk) begin
     if (luma_valid) begin
-      row_above[8*luma_x +: 8] <= luma;
-      row_second[8*luma_x +: 8] <= above;
+      row_above <= above_next;
+      row_second <= second_next;
     end
   end
 
