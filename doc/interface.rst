@@ -89,7 +89,7 @@ Output stream
 
 out_tvalid, out_tdata and out_tlast follow AXI4-Stream: a record is transferred at a rising edge where out_tvalid and
 out_tready are both high, and once out_tvalid is high it stays high with the same record until transferred. out_tready
-may change in any cycle. out_tvalid is low from the third rising edge of clk after rst_n falls until records of a new frame
+may change in any cycle. out_tvalid is low from the fourth rising edge of clk after rst_n falls until records of a new frame
 follow the release.
 
 Records leave in the order of the blocks: frame by frame, and within a frame in raster order. Every changed block gives
@@ -189,7 +189,7 @@ rising edge t+2, for one cycle. Packets to other addresses pass unchanged. For a
 replaced by the register value and byte 3 carries the status. A write takes effect in the ring's register bank by the time
 its byte 3 leaves the node.
 
-From the third rising edge of ring_clk after ring_rst_n falls, the node drives ring_out_valid low and ignores the ring. After ring_rst_n rises, bytes sampled at
+From the fourth rising edge of ring_clk after ring_rst_n falls, the node drives ring_out_valid low and ignores the ring. After ring_rst_n rises, bytes sampled at
 the first four rising edges of ring_clk are dropped, and the byte sampled at the fifth is the first one taken.
 
 Registers
