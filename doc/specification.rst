@@ -225,18 +225,19 @@ macros in parallel in 2,048 cycles) before the first credit.
 Pass cost
 ~~~~~~~~~
 
-Let F have B changed blocks in R touched rows and use N labels. Let E be the number of label-map words of its touched rows
-without a block, and W1, W2, W3 the words holding one, two or three blocks. A word with blocks takes one read and one
-clearing write on its macro, and its records leave at one a cycle. With ``out_tready`` high the pass takes
+Let F have B changed blocks in R touched rows and use N labels. The pass as built gives each label-map word of a touched
+row one read, one clearing write and one cycle for each of its three entries, whether or not the entry holds a block, so
+with ``out_tready`` high it takes up to four cycles a word:
 
-    C = E + 2 W1 + 2 W2 + 3 W3  <=  86 R + B  cycles,
+    C  <=  4 x 86 R = 344 R  cycles,
 
 and the resolve takes at most 9N/8 further cycles of the table port (N parent reads and N/8 word writes), N being at most
-min(B, 2,048). A full frame (B = 36,864, R = 144) costs C = 36,864 cycles plus at most 2,304, about 3% of the 1,179,648
-cycles in which the next full frame arrives. A frame of two blocks in rows 0 and 143 costs at most 174 cycles.
+min(B, 2,048). A full frame (B = 36,864, R = 144) costs at most 49,536 cycles, about 4% of the 1,179,648 cycles in which
+the next full frame arrives. A frame of two blocks in rows 0 and 143 costs at most 688 cycles. A pass that skips empty
+entries and sends one record a cycle would bring a full frame down to about 36,864 cycles; it is not built.
 
 Back-to-back full frames never wait. Block k of frame F+1 reaches the labeler about 32(k+1) cycles after F's last block,
-while F's pass clears word k/3 after at most about 2k + 10 cycles, and F's resolve passes label k in about 9k/8 cycles.
+while F's pass clears word k/3 after at most about 4k/3 + 10 cycles, and F's resolve passes label k in about 9k/8 cycles.
 A frame after a large one waits when its blocks lie in rows that the large frame's pass has not reached. Its first block
 at position p waits for the pass cost of F up to word p/3, which is bounded by F's record count plus its empty words. Two
 short frames after a large one wait longer, because the resolve of the first waits for the large frame's last record and
