@@ -595,8 +595,58 @@ def thresholds_case():
     return {"thresholds": [frame.sorted()]}
 
 
+def class_with_blue_bit(block):
+    desc = descriptor(0, block.kind, block.variant, block.colour0, block.colour1, block.seed)
+    pixels = [value | 2 for value in model.unpack_beats(block_beats(desc))]
+    return model.block_features(pixels).own_class(model.RESET_THRESHOLDS)
+
+
+# bars whose roots fall from left to right, chained under one region by a single run
+PATH_BARS = 44
+PATH_WIDTH = 140
+
+
+def paths_case():
+    stream = Stream(0x50415448)
+
+    # blocks whose class turns on bit 1 of blue, one for each engine
+    luma = Frame(0x61, 3)
+    measure = find_block(stream, any_glyph, lambda m: m.classes[0] != class_with_blue_bit(m.block))
+    block = measure.block
+    for index in range(8):
+        luma.add(2 * index, 0, block.kind, block.variant, block.colour0, block.colour1, block.seed)
+
+    # bar j starts at row bars - j, so the run in row bars + 2 meets roots in falling order
+    chain = Frame(0x62, 3)
+    bars = PATH_BARS
+    width = PATH_WIDTH
+    run_row = bars + 2
+    for bar in range(1, bars + 1):
+        for row in range(run_row - 2 - bar, run_row):
+            chain.add(width + 2 + 2 * bar, row, SOLID, 0, TEAL)
+
+    # the region above the left run reaches the right run around an empty pair of columns
+    for column in range(width + 3):
+        chain.add(column, run_row - 2, SOLID, 0, TEAL)
+    for column in list(range(width)) + [width + 2]:
+        chain.add(column, run_row - 1, SOLID, 0, TEAL)
+
+    # left run, right run from a fresh label, and the row whose finds start at the left run
+    for column in range(width):
+        chain.add(column, run_row, SOLID, 0, TEAL)
+    for column in range(width + 1, width + 3 + 2 * bars):
+        chain.add(column, run_row, SOLID, 0, TEAL)
+    for column in range(width):
+        chain.add(column, run_row + 1, SOLID, 0, TEAL)
+
+    # a labeler that walks the whole path on every find falls behind here and withholds credits
+    for column in range(width):
+        chain.add(column, run_row + 2, SOLID, 0, TEAL)
+    return {"paths": [luma, chain.sorted()]}
+
+
 CASES = (workload_case, regions_case, sparse_case, checkerboard_case, one_block_case, staircase_case,
-         directed_case, thresholds_case)
+         directed_case, thresholds_case, paths_case)
 EXPECT_BANKS = {"thresholds": {"thresholds_a": model.RESET_THRESHOLDS, "thresholds_b": BANK_B}}
 
 

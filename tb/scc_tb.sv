@@ -898,6 +898,15 @@ module scc_tb;
       sustained_case(name);
     endtask
 
+    // after a core reset block n goes to engine n again, so every engine sees one of the blue-bit blocks
+    static task automatic test_regions();
+      watchdog_ns = 300000.0;
+      power_up(1'b0);
+      sustained_case("regions");
+      hold_core_reset(RESET_NS);
+      sustained_case("paths");
+    endtask
+
     static task automatic test_plain(input string name, input real limit_ns);
       watchdog_ns = limit_ns;
       power_up(1'b0);
@@ -1291,7 +1300,7 @@ module scc_tb;
     case (test_name)
       "workload": steps::test_workload();
       "backpressure": steps::test_backpressure();
-      "regions": steps::test_sustained("regions", 220000.0);
+      "regions": steps::test_regions();
       "sparse": steps::test_plain("sparse", 230000.0);
       "checkerboard": steps::test_checkerboard();
       "staircase": steps::test_sustained("staircase", 450000.0);
