@@ -1,8 +1,24 @@
 # synthesis: gatesyn runs tools/synth.tcl with OUT_DIR SDC RTL..
 SYNTHESIS = gatesyn --run-record $(B)/synth/run.json tools/synth.tcl
 
-# layout: laypnr runs the OpenROAD scripts in flow/, one checkpoint a stage
-LAYOUT = laypnr -exit
+# layout: laypnr runs the OpenROAD scripts in flow/, one checkpoint a stage, with its own options from layout.tcl
+LAYOUT = LAYOUT_OPTIONS=tools/layout.tcl laypnr -exit
 
 # laypnr writes an .odb that openroad cannot read, so pictures and sign-off take the DEF
 LAYOUT_DATABASE = def
+
+# equivalence: gatesyn writes the RTL as a flat reference without the scan outputs, and eqcheck proves the
+# routed netlist against it; eqcheck wants the real folder, with its inputs one folder below
+EQUIV_LIBS = $(foreach vt,RVT LVT,$(foreach lib,SEQ_$(vt)_SS_nldm_220123.lib AO_$(vt)_SS_nldm_211120.lib.gz \
+  INVBUF_$(vt)_SS_nldm_220122.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz SIMPLE_$(vt)_SS_nldm_211120.lib.gz,\
+  $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(lib)))
+EQUIV_WALL = 1800
+
+define EQUIV
+	gatesyn ref --top scc $(addprefix --lib ,$(EQUIV_LIBS)) $(addprefix --blackbox ,$(MACROS)) --remove-port scan_out \
+	  -o $(1)/inputs/reference.v --findings $(1)/findings.txt $(RTL) $(MACROS:%=tb/macros/%.v) > $(1)/reference.log 2>&1 \
+	  || (tail -20 $(1)/reference.log; false)
+	sed -e 's|@LIBS@|$(foreach lib,$(EQUIV_LIBS),"$(lib)",)|; s|,\]|]|; s|@WALL@|$(EQUIV_WALL)|' tools/equiv.yaml > $(1)/job.yaml
+	cd "$$(realpath $(1))" && eqcheck --config job.yaml > eqcheck.log 2>&1; status=$$?; tail -5 eqcheck.log; exit $$status
+	touch $(1)/passed
+endef

@@ -1,0 +1,4 @@
+# laypnr's own options, which the layout scripts take through variables of flow/settings.tcl
+
+# repair_design leaves nets under case analysis (scan_en) alone unless told
+set repair_design_options {-case_ports}
