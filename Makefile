@@ -3,14 +3,18 @@ export FLOW_HOME ?= /opt/orfs/flow
 B := build/scc
 RTL := $(sort $(wildcard rtl/*.v))
 SDC := constraints/scc_func.sdc constraints/scc_shift.sdc
-SETTINGS := flow/settings.tcl $(SDC)
+SETTINGS := flow/settings.tcl tools/layout.tcl $(SDC)
+MACROS := fakeram7_64x256 fakeregfile_64x64 fakeram7_2048x39 fakeram_256x64 fakeram_256x128
 
 include tools/tools.mk
 
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_init -exit
 SIGNOFF = signoff run signoff/scc.toml
 
-.PHONY: all synth floorplan pdn scan_swap global_place scan_stitch place early check check-bad picture clean FORCE
+.DELETE_ON_ERROR:
+
+.PHONY: all synth floorplan pdn scan_swap global_place scan_stitch place cts global_route route final equiv early check check-bad picture \
+  check-route ci clean FORCE
 
 all: place
 
@@ -41,6 +45,10 @@ scan_swap: $(B)/scan_swap/scc.odb
 global_place: $(B)/global_place/scc.odb
 scan_stitch: $(B)/scan_stitch/scc.odb
 place: $(B)/place/scc.odb
+cts: $(B)/cts/scc.odb
+global_route: $(B)/global_route/scc.odb
+route: $(B)/route/scc.odb
+final: $(B)/final/scc.gds
 
 $(B)/floorplan/inputs.sha: $(B)/synth/scc.v flow/floorplan.tcl $(SETTINGS) FORCE
 	$(stamp)
@@ -53,6 +61,14 @@ $(B)/global_place/inputs.sha: $(B)/scan_swap/scc.odb flow/place.tcl $(SETTINGS) 
 $(B)/scan_stitch/inputs.sha: $(B)/global_place/scc.odb flow/scan_stitch.tcl $(SETTINGS) FORCE
 	$(stamp)
 $(B)/place/inputs.sha: $(B)/scan_stitch/scc.odb flow/detail_place.tcl $(SETTINGS) FORCE
+	$(stamp)
+$(B)/cts/inputs.sha: $(B)/place/scc.odb flow/cts.tcl scripts/clock_report.tcl $(SETTINGS) FORCE
+	$(stamp)
+$(B)/global_route/inputs.sha: $(B)/cts/scc.odb flow/global_route.tcl $(SETTINGS) FORCE
+	$(stamp)
+$(B)/route/inputs.sha: $(B)/global_route/scc.odb flow/route.tcl scripts/clock_report.tcl $(SETTINGS) FORCE
+	$(stamp)
+$(B)/final/inputs.sha: $(B)/route/scc.odb flow/final.tcl scripts/merge_gds.py $(SETTINGS) FORCE
 	$(stamp)
 
 define stage
@@ -77,6 +93,34 @@ $(B)/scan_stitch/scc.odb: $(B)/scan_stitch/inputs.sha
 $(B)/place/scc.odb: $(B)/place/inputs.sha
 	$(call stage,place,flow/detail_place.tcl)
 	@cat $(B)/place/wns.rpt $(B)/place/tns.rpt
+$(B)/cts/scc.odb: $(B)/cts/inputs.sha
+	$(call stage,cts,flow/cts.tcl)
+	@cat $(B)/cts/wns_func.rpt $(B)/cts/hold_func.rpt $(B)/cts/hold_shift.rpt
+	@grep -E "^hold buffers|^clock tree cells" $(B)/cts/clock.rpt
+$(B)/global_route/scc.odb: $(B)/global_route/inputs.sha
+	$(call stage,global_route,flow/global_route.tcl)
+	@cat $(B)/global_route/wns_func.rpt $(B)/global_route/hold_func.rpt $(B)/global_route/hold_shift.rpt
+$(B)/route/scc.odb: $(B)/route/inputs.sha
+	$(call stage,route,flow/route.tcl)
+	@cat $(B)/route/wns_func.rpt $(B)/route/hold_func.rpt $(B)/route/hold_shift.rpt
+$(B)/final/scc.gds: $(B)/final/inputs.sha
+	$(call stage,final,flow/final.tcl)
+	python3 scripts/merge_gds.py $(B)/final/scc.def $@ $(addprefix --macro ,$(MACROS)) > $(B)/final/merge_gds.log 2>&1 \
+	  || (cat $(B)/final/merge_gds.log; false)
+	@cat $(B)/final/merge_gds.log
+	PICTURE_DEF=$(B)/final/scc.def PICTURE_PNG=doc/images/scc_routed.png $(PICTURE) flow/picture.tcl > $(B)/final/picture.log 2>&1
+
+# the router's result: every net routed, no DRC marker, and no negative slack that signoff/pending does not list
+check-route: $(B)/route/scc.odb
+	python3 scripts/check_route.py $(B)/route signoff/pending
+
+# equivalence of the last netlist with the RTL
+equiv: $(B)/equiv/passed
+
+$(B)/equiv/passed: $(B)/route/scc.odb $(RTL) tools/equiv.yaml
+	@rm -rf $(B)/equiv && mkdir -p $(B)/equiv/inputs
+	python3 scripts/remove_ports.py $(B)/route/scc.v $(B)/equiv/inputs/scc.v scan_out
+	$(call EQUIV,$(B)/equiv)
 
 # constraints and taps in every mode and corner, on the placed design
 early: $(B)/place/scc.odb
@@ -87,7 +131,7 @@ check: $(B)/place/scc.odb
 	python3 scripts/check_placement.py $(B)/place/scc.def
 	python3 scripts/slvt_share.py $(B)/place/scc.def
 
-# both checks must refuse a bad input
+# each check must refuse a bad input
 check-bad:
 	@python3 scripts/check_placement.py tests/cases/notch_pin.def > build/check_bad.log; \
 	status=$$?; cat build/check_bad.log; \
@@ -101,11 +145,32 @@ check-bad:
 	else \
 	  echo "slvt_share refused the netlist of half SLVT cells"; \
 	fi
+	@if python3 scripts/check_route.py tests/cases/route_bad signoff/pending; then \
+	  echo "check_route passed an unrouted net, a short and a setup miss"; false; \
+	else \
+	  echo "check_route refused the unrouted net, the short and the setup miss"; \
+	fi
+	@if python3 scripts/listed_miss.py equivalence tests/cases/pending_unlisted; then \
+	  echo "listed_miss passed a failed step that the pending list does not name"; false; \
+	else \
+	  echo "listed_miss refused the failed step that the pending list does not name"; \
+	fi
 
 picture: doc/images/scc_placed.png
 
 doc/images/scc_placed.png: $(B)/place/scc.odb flow/picture.tcl
 	PICTURE_DEF=$(B)/place/scc.def PICTURE_PNG=$@ $(PICTURE) flow/picture.tcl > $(B)/place/picture.log 2>&1
+
+# what CI runs: the function checks, the flow through detailed routing with its route checks, equivalence,
+# the early sign-off of the placed design and the placement checks
+ci:
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
+	$(MAKE) route
+	$(MAKE) check-route
+	$(MAKE) equiv || python3 scripts/listed_miss.py equivalence signoff/pending
+	$(SIGNOFF) --early $(B)/place/scc.$(LAYOUT_DATABASE) --out build/signoff/ci_early
+	$(MAKE) check
+	$(MAKE) check-bad
 
 clean:
 	rm -rf $(B)

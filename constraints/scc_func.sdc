@@ -18,6 +18,9 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # multiplexers, lets both reset synchronizers work and keeps every scan flop on its D input.
 set_case_analysis 0 [get_ports scan_mode]
 set_case_analysis 0 [get_ports scan_en]
+# scan_clk is held low as well. The clock multiplexers are mapped with a consensus term, so a free scan_clk
+# would be timed as a clock gating check against clk and ring_clk.
+set_case_analysis 0 [get_ports scan_clk]
 
 # drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]

@@ -14,6 +14,9 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # scan_en selects the scan inputs and opens every clock gate. Both are held high for the whole shift.
 set_case_analysis 1 [get_ports scan_mode]
 set_case_analysis 1 [get_ports scan_en]
+# clk and ring_clk are held low for the whole shift. The clock multiplexers are mapped with a consensus term,
+# so a free functional clock would be timed as a clock gating check against scan_clk.
+set_case_analysis 0 [get_ports {clk ring_clk}]
 
 # drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]

@@ -2,9 +2,10 @@ source flow/settings.tcl
 open_stage $build/scan_stitch/scc.odb $func_sdc
 set reports $build/place
 
-# design rules, then legal places
+# a buffer at every port that switches, then design rules and legal places
+buffer_ports
 estimate_parasitics -placement
-repair_design
+repair_design {*}$repair_design_options
 detailed_placement
 
 # setup at the slow corner

@@ -128,14 +128,17 @@ foreach inst [memories fakeregfile_64x64] {
 
 # labeler band along the bottom edge, pins facing shared channels
 lassign [master_size fakeram7_2048x39] table_width table_height
-set band_width [expr {9 * $table_width + 5 * $channel}]
+# macros that stand back to back keep a small gap, since their edge shapes on M4 break the spacing rule when they abut
+set band_width [expr {9 * $table_width + 5 * $channel + 4 * $back_to_back_gap}]
 set x [expr {$width - $output_strip - $band_width}]
-set band {channel {region_table 2 R0} {region_table 0 MY} channel {region_table 1 R0} {label_map 0 MY} channel
-  {label_map 1 R0} {label_map 2 MY} channel {label_map 3 R0} {label_map 4 MY} channel {label_map 5 R0}}
+set band {channel {region_table 2 R0} gap {region_table 0 MY} channel {region_table 1 R0} gap {label_map 0 MY} channel
+  {label_map 1 R0} gap {label_map 2 MY} channel {label_map 3 R0} gap {label_map 4 MY} channel {label_map 5 R0}}
 set slots {}
 foreach item $band {
   if {$item eq "channel"} {
     set x [expr {$x + $channel}]
+  } elseif {$item eq "gap"} {
+    set x [expr {$x + $back_to_back_gap}]
   } else {
     set x [expr {ceil($x / $site_width - 1e-6) * $site_width}]
     dict set slots [lrange $item 0 1] [list $x [lindex $item 2]]

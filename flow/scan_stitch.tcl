@@ -112,6 +112,36 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   lappend chains [concat [dict get $ends scan_in $chain] [lrange $flops $first $last] [dict get $ends scan_out $chain]]
 }
 
+# the tie that held a scan output low goes once nothing reads it, with the buffers that placement put behind it
+proc remove_unread_tie {net} {
+  if {[llength [$net getBTerms]] > 0} {
+    return
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      return
+    }
+  }
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL"} {
+    set inst [$driver getInst]
+    if {![regexp {^(TIE|BUF)} [[$inst getMaster] getName]]} {
+      return
+    }
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend inputs [$iterm getNet]
+      }
+    }
+    odb::dbInst_destroy $inst
+    foreach input $inputs {
+      remove_unread_tie $input
+    }
+  }
+  odb::dbNet_destroy $net
+}
+
 # stitch scan_in, QN to SI, scan_out
 set chain 0
 foreach members $chains {
@@ -124,19 +154,7 @@ foreach members $chains {
   set tied [$scan_out getNet]
   if {$tied ne "NULL"} {
     $scan_out disconnect
-    if {[llength [$tied getBTerms]] == 0} {
-      foreach iterm [$tied getITerms] {
-        if {[regexp {^TIE} [[[$iterm getInst] getMaster] getName]] && [$iterm isOutputSignal]} {
-          set tie [$iterm getInst]
-          if {[llength [$tied getITerms]] == 1} {
-            odb::dbInst_destroy $tie
-          }
-        }
-      }
-      if {[llength [$tied getITerms]] == 0} {
-        odb::dbNet_destroy $tied
-      }
-    }
+    remove_unread_tie $tied
   }
   $scan_out connect $previous
   puts "scan chain $chain: [llength $members] flops, [[lindex $members 0] getName] to [[lindex $members end] getName]"

@@ -46,10 +46,73 @@ proc open_stage {checkpoint sdc} {
   set_routing_layers -signal $::signal_layers -clock $::clock_layers
 }
 
+# from the clock tree on, a stage times both modes at the slow and the fast corner
+set corners {ss ff}
+set corner_tags {ss SS ff FF}
+set library_dates {SEQ 220123.lib AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SIMPLE 211120.lib.gz}
+
+proc corner_libraries {corner} {
+  global lib_dir vts macro_masters corner_tags library_dates
+  set files {}
+  foreach vt $vts {
+    set name [dict get {R RVT L LVT SL SLVT} $vt]
+    dict for {group date} $library_dates {
+      lappend files $lib_dir/asap7sc7p5t_${group}_${name}_[dict get $corner_tags $corner]_nldm_$date
+    }
+  }
+  foreach macro $macro_masters {
+    lappend files $lib_dir/$macro.lib
+  }
+  return $files
+}
+
+proc open_scenes {checkpoint} {
+  global corners func_sdc shift_sdc
+  read_layouts
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach file [corner_libraries $corner] {
+      read_liberty -corner $corner $file
+    }
+  }
+  read_db $checkpoint
+  read_sdc -mode func $func_sdc
+
+  # the shift scenes stand before the constraints, so that port budgets find their corners
+  set_mode shift
+  foreach corner $corners {
+    define_scene shift_$corner -mode shift -liberty [corner_libraries $corner]
+  }
+  read_sdc -mode shift $shift_sdc
+  set_mode func
+  source $::platform/setRC.tcl
+  set_routing_layers -signal $::signal_layers -clock $::clock_layers
+}
+
+# delays set against the ideal clocks would stay beside the new ones, so they go first
+proc read_constraints {} {
+  foreach mode {func shift} {
+    set_mode $mode
+    foreach clock [all_clocks] {
+      unset_input_delay -clock $clock [all_inputs]
+      unset_output_delay -clock $clock [all_outputs]
+    }
+  }
+  read_sdc -mode func $::func_sdc
+  read_sdc -mode shift $::shift_sdc
+  set_mode func
+}
+
 proc connect_supplies {} {
   add_global_connection -net VDD -pin_pattern {^VDD$} -power
   add_global_connection -net VSS -pin_pattern {^VSS$} -ground
   global_connect
+}
+
+# options that only the layout tool in use knows, from the tool layer
+set repair_design_options {}
+if {[info exists ::env(LAYOUT_OPTIONS)]} {
+  source $::env(LAYOUT_OPTIONS)
 }
 
 set func_sdc constraints/scc_func.sdc
@@ -65,6 +128,7 @@ set site_width 0.054
 set macro_y_grid 2.16
 set macro_halo 2.0
 set channel 10.0
+set back_to_back_gap 0.432
 set output_strip 18.0
 set top_strip 11.0
 set control_height 60.0
@@ -113,3 +177,18 @@ set scan_enable_leaf_buffer BUFx4f_ASAP7_75t_R
 set scan_enable_trunk_buffer BUFx12f_ASAP7_75t_R
 set feed_strap_step 4
 set feed_pitch 43.2
+
+# clock tree
+set clock_wire_layer M5
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_max_skew 25
+set memory_clock_pins {clk wclk rclk}
+set memory_clock_buffer BUFx8_ASAP7_75t_L
+set hold_margin 5
+
+# routing
+set routing_adjustment 0.25
+set route_hold_margin 2
+set fill_masters {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+set route_threads 8

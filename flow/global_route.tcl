@@ -1,0 +1,54 @@
+source flow/settings.tcl
+set ::clock_tree_built 1
+open_scenes $build/cts/scc.odb
+set block [ord::get_db_block]
+set reports $build/global_route
+
+# first route, judged before any repair
+set_global_routing_layer_adjustment $signal_layers $routing_adjustment
+global_route -congestion_report_file $reports/congestion.rpt
+estimate_parasitics -global_routing
+foreach mode {func shift} {
+  set_mode $mode
+  report_worst_slack -max
+  report_worst_slack -min
+}
+set_mode func
+
+# repair on the routed estimates, then route the changes
+global_route -start_incremental
+repair_design {*}$repair_design_options
+repair_timing -setup
+set before_hold {}
+foreach inst [$block getInsts] {
+  dict set before_hold [$inst getName] 1
+}
+repair_timing -hold -hold_margin $route_hold_margin
+set hold_buffers [open $reports/hold_buffers.txt w]
+foreach inst [$block getInsts] {
+  if {![dict exists $before_hold [$inst getName]]} {
+    puts $hold_buffers "[$inst getName] [[$inst getMaster] getName]"
+  }
+}
+close $hold_buffers
+detailed_placement
+check_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt
+estimate_parasitics -global_routing
+
+check_antennas -report_file $reports/antenna.rpt
+foreach mode {func shift} {
+  set_mode $mode
+  report_wns > $reports/wns_$mode.rpt
+  report_tns > $reports/tns_$mode.rpt
+  report_worst_slack -min > $reports/hold_$mode.rpt
+  report_checks -path_delay max -group_path_count 10 -sort_by_slack -fields {fanout cap slew} -digits 1 > $reports/worst_paths_$mode.rpt
+  report_checks -path_delay min -group_path_count 10 -sort_by_slack -digits 1 > $reports/hold_paths_$mode.rpt
+}
+set_mode func
+report_worst_slack -max
+report_worst_slack -min
+
+write_guides $build/global_route/scc.guide
+write_db $build/global_route/scc.odb
+write_def $build/global_route/scc.def

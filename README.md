@@ -56,9 +56,11 @@ The test command, which CI runs:
 
     make ci
 
-It runs the sign-off command's lock, design, bench, coverage and mutation checks, the flow at full size, the early
-sign-off of the placed design and the placement check. `make place` builds the layout through detailed placement into
-`build/`, and `make early`, `make check` and `make picture` run the single steps.
+It runs the sign-off command's lock, design, bench, coverage and mutation checks, the flow at full size through
+detailed routing with the route checks (`make check-route`), the equivalence check of the routed netlist with the RTL
+(`make equiv`), the early sign-off of the placed design and the placement check. `make place` builds the layout through
+detailed placement into `build/`, `make route` through detailed routing and `make final` writes the GDS and the routed
+picture. `make early`, `make check` and `make picture` run the single steps.
 
 The project needs the sign-off command `signoff` (read `signoff help`), the ASAP7 platform of OpenROAD-flow-scripts in
 `$FLOW_HOME`, OpenROAD, Yosys, Verilator and Python 3. The tools that synthesize, place and route, simulate and prove
