@@ -106,7 +106,7 @@ def position(column, row, frame, desktop, last=False):
     return int(last) << 28 | desktop << 24 | frame << 16 | row << 8 | column
 
 
-# layout helpers
+# layout functions
 
 class Stream:
     def __init__(self, seed):

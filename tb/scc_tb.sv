@@ -148,7 +148,7 @@ module scc_tb;
     end
   end
 
-  // helpers
+  // utility functions
   function automatic logic [31:0] next_random(inout logic [31:0] state);
     logic [31:0] value;
     value = state;
