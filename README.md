@@ -9,7 +9,7 @@ with 35 SRAM macros, closed at 1.41 GHz (709 ps) at the slow corner.
 
 <img src="doc/images/scc_routed.png" width="480" alt="routed scc: engines and block buffers in the tall leg, region table and label map along the bottom band">
 
-The picture is the routed design of run 3: the L-shaped core with the notch at top right, the input link on the tall
+The picture is the routed design of run 4 (commit cbe89f9): the L-shaped core with the notch at top right, the input link on the tall
 leg's top edge, the output stream on the lower leg's right edge, and the ring, clocks, resets and scan at bottom left.
 
 ## Targets and results
