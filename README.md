@@ -32,7 +32,7 @@ leg's top edge, the output stream on the lower leg's right edge, and the ring, c
 | Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | run 3 (full1) |
 | DRC and LVS | clean | passed | run 3 (full1) |
 | Static IR drop per rail | 2% | not measured (full1 ended before it) | |
-| Equivalence, routed netlist to RTL | proved | failed in full1 (11 registers, tie cells on scan_out); fix not yet judged | run 3 (full1) |
+| Equivalence, routed netlist to RTL | proved | sign-off check failed in full1 (11 registers, tie cells on scan_out; fix not yet judged); the flow's own proof was inconclusive in run 4 (registers not paired by name) | run 3 (full1), run 4 |
 | Flat sign-off | SIGNOFF PASS | not reached | |
 
 Timing figures rest on the memories' typical-only views, derated by 10%, and are estimates for the SRAM paths. The
@@ -51,7 +51,8 @@ Open, each with its figure in `signoff/pending`:
 * a whole sign-off run to its verdict: run full1 ended before clocks, power, IR drop, routing, sdc and goals reported;
 * the fixes of run 4 for the tie cells on scan_out (structure, equivalence), the scan_en slew and the port buffers,
   which no sign-off run has judged yet;
-* the flow's own equivalence proof, which gave no answer within its budget;
+* the flow's own equivalence proof, inconclusive because the RTL reference and the netlist name their registers
+  differently;
 * two labeler paths that close only after repair (the find from region-table macro 0, the resolve's class decision);
 * the output pass, which spends a cycle on each empty label-map entry (344 cycles a touched row, as the specification
   states);
