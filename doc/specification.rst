@@ -268,8 +268,8 @@ capture  1         0       scan_clk on both trees           hold between the cor
 
 In capture the core and ring registers are clocked by one clock through two trees of very different insertion delay, and
 the paths between the domains, which are asynchronous in func, become timed paths. Setup at 10 ns is easy, but hold
-between the large core tree and the small ring tree needs its own timing run at both corners. That run does not exist
-yet.
+between the large core tree and the small ring tree needs its own timing run at every corner. Capture is therefore a
+sign-off mode of its own, with the shift mode's clock and port limits.
 
 Resets
 ------
