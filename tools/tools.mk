@@ -22,3 +22,11 @@ define EQUIV
 	cd "$$(realpath $(1))" && eqcheck --config job.yaml > eqcheck.log 2>&1; status=$$?; tail -5 eqcheck.log; exit $$status
 	touch $(1)/passed
 endef
+
+# four-state simulation: poppy compiles and runs TOP from FILES in one step, with every register and memory starting
+# at X, and exits 1 on $fatal
+XSIM = poppy sim --threads 2 --build-threads 2 --top $(1) $(2)
+
+# scan shift: poppy runs the bench of scripts/scan_shift.py from X and without timing; the bench's file list
+# comes last
+SCAN_SIM = poppy sim --top scc_scan_tb -nospecify --timescale 1ns/1ps --threads 4 --build-threads 4 -f
