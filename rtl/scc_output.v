@@ -69,6 +69,14 @@ module scc_output (
     end
     if (pop) begin
       port_data <= skid[skid_read][63:0];
+    end
+  end
+
+  // out_tlast is a control output, so it leaves reset known
+  always @(posedge clk) begin
+    if (rst) begin
+      port_last <= 1'b0;
+    end else if (pop) begin
       port_last <= skid[skid_read][64];
     end
   end

@@ -78,6 +78,8 @@ module scc_output_pass (
   assign map_tag = pass_position;
 
   wire read_granted = map_grant & (state == READ);
+  wire row_touched = rows[row];
+  wire next_row = ((state == ROW) & (row != 8'd144) & ~row_touched) | (state == ROW_DONE);
 
   // row scan
   always @(posedge clk) begin
@@ -121,9 +123,6 @@ module scc_output_pass (
       endcase
     end
   end
-
-  wire row_touched = rows[row];
-  wire next_row = ((state == ROW) & (row != 8'd144) & ~row_touched) | (state == ROW_DONE);
 
   always @(posedge clk) begin
     if (start & (state == IDLE)) begin
