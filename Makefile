@@ -14,7 +14,7 @@ SIGNOFF = signoff run signoff/scc.toml
 .DELETE_ON_ERROR:
 
 .PHONY: all synth floorplan pdn scan_swap global_place scan_stitch place cts global_route route final equiv early check check-bad picture \
-  check-route ci clean FORCE
+  check-route xcheck scan-sim scan-sim-bad ci clean FORCE
 
 all: place
 
@@ -156,6 +156,64 @@ check-bad:
 	  echo "listed_miss refused the failed step that the pending list does not name"; \
 	fi
 
+# every chain of the routed netlist shifted from its scan_in to its scan_out
+scan-sim: $(B)/scan/passed
+
+$(B)/scan/passed: $(B)/route/scc.odb scripts/scan_shift.py $(MACROS:%=tb/macros/%.v) tools/tools.mk
+	@rm -rf $(B)/scan && mkdir -p $(B)/scan
+	@date +%s > $(B)/scan/start
+	python3 scripts/scan_shift.py $(B)/route/scc.v $(B)/scan > $(B)/scan/trace.log || (cat $(B)/scan/trace.log; false)
+	timeout 600 $(SCAN_SIM) $(B)/scan/bench.f > $(B)/scan/sim.log 2>&1 || (tail -30 $(B)/scan/sim.log; false)
+	@grep "^scan shift passed" $(B)/scan/sim.log || (tail -30 $(B)/scan/sim.log; false)
+	@sed -n '/^chain/,/^$$/p' $(B)/scan/chains.rpt
+	@echo "scan-sim: $$(( $$(date +%s) - $$(cat $(B)/scan/start) )) s"
+	@touch $@
+
+# each scan fault in tests/cases must be refused, by the tracer or in the simulator
+scan-sim-bad: $(B)/route/scc.odb
+	@for fault in tests/cases/scan_*.fault; do \
+	  name=$$(basename $$fault .fault); \
+	  folder=$(B)/scan_bad/$$name; \
+	  rm -rf $$folder && mkdir -p $$folder; \
+	  if python3 scripts/scan_shift.py --fault $$fault $(B)/route/scc.v $$folder > $$folder/trace.log; then \
+	    timeout 600 $(SCAN_SIM) $$folder/bench.f > $$folder/sim.log 2>&1; \
+	  fi; \
+	  if grep -q "^FAIL" $$folder/trace.log || grep -qs "scan shift failed" $$folder/sim.log; then \
+	    echo "scan_shift refused $$name"; \
+	  else \
+	    echo "scan_shift did not refuse $$name"; \
+	    cat $$folder/trace.log; \
+	    tail -5 $$folder/sim.log 2>/dev/null; \
+	    exit 1; \
+	  fi; \
+	done
+
+# four-state simulation after reset, on the RTL and then with each copy in tests/cases/xcheck_*.v in place of the
+# RTL module of its name, which must fail
+XCHECK_BENCH := $(MACROS:%=tb/macros/%.v) tb/cells/ICGx1_ASAP7_75t_R.v tb/scc_xcheck.sv
+XCHECK_BAD := $(wildcard tests/cases/xcheck_*.v)
+
+xcheck:
+	@mkdir -p build/xcheck
+	@$(call XSIM,scc_xcheck,$(RTL) $(XCHECK_BENCH)) > build/xcheck/design.log 2>&1; \
+	status=$$?; tail -3 build/xcheck/design.log; \
+	if [ $$status -ne 0 ] || ! grep -q "^XCHECK PASS" build/xcheck/design.log; then \
+	  echo "four-state check failed on the RTL, see build/xcheck/design.log"; false; \
+	fi
+	@if [ -z "$(XCHECK_BAD)" ]; then echo "no bad input tests/cases/xcheck_*.v for the four-state check"; false; fi
+	@result=0; for bad in $(XCHECK_BAD); do \
+	  module=$$(sed -n 's/^module \([a-z0-9_]*\).*/\1/p' $$bad); \
+	  log=build/xcheck/$$(basename $$bad .v).log; \
+	  rtl=$$(echo $(RTL) | tr ' ' '\n' | grep -v "^rtl/$$module\.v$$"); \
+	  $(call XSIM,scc_xcheck,$$rtl $$bad $(XCHECK_BENCH)) > $$log 2>&1; \
+	  status=$$?; \
+	  if [ $$status -ne 0 ] && grep -q "XCHECK FAIL" $$log; then \
+	    echo "the four-state check refused $$bad: $$(grep -m1 '^ERROR' $$log)"; \
+	  else \
+	    echo "the four-state check did not refuse $$bad, see $$log"; result=1; \
+	  fi; \
+	done; exit $$result
+
 picture: doc/images/scc_placed.png
 
 doc/images/scc_placed.png: $(B)/place/scc.odb flow/picture.tcl
@@ -171,6 +229,9 @@ ci:
 	$(SIGNOFF) --early $(B)/place/scc.$(LAYOUT_DATABASE) --out build/signoff/ci_early
 	$(MAKE) check
 	$(MAKE) check-bad
+	$(MAKE) scan-sim
+	$(MAKE) scan-sim-bad
+	$(MAKE) xcheck
 
 clean:
 	rm -rf $(B)
