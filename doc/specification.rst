@@ -9,9 +9,12 @@ with 5% OCV.
 
 The ports, the registers and every rule that predicts the records, the credits and the ring responses are given in
 *Modra-SCC interface* (doc/interface.rst). This document describes how the block implements them and derives its sizes,
-budgets and margins. No figure in it is measured yet. Figures called planned are design targets, and figures that depend
-on the SRAM timing or power are estimates, because the kit's SRAM models exist for the typical corner only and are
-derated by 10%.
+budgets and margins. Figures called planned are design targets, and figures that depend on the SRAM timing or power are
+estimates, because the kit's SRAM models exist for the typical corner only and are derated by 10%. Measured figures are
+in the README and in runs/, each with its run.
+
+The RTL is frozen at commit c515de7, and the outline below was fixed on its netlist. A later RTL change needs a reason
+from a sign-off report, the design review or a failing test, and is recorded in runs/ with it.
 
 Throughput
 ----------
@@ -321,21 +324,39 @@ The outline is an L, a 3:2 box of width W and height H with its top-right corner
 controller. The core is therefore 7/8 of the box. Utilization counts standard cells, taps and macros over the L, and is
 62% at RTL freeze.
 
-========================= ============= =============
-Quantity                  Low estimate  High estimate
-========================= ============= =============
-Macros                    48,784 um2    48,784 um2
-Cells and taps            12,000 um2    14,000 um2
-Core at 62%               98,040 um2    101,260 um2
-Box (core x 8/7)          112,040 um2   115,730 um2
-Box W x H                 410 x 273 um  417 x 278 um
-Tall leg width W/2        205 um        208 um
-Lower leg height 3H/4     205 um        208 um
-========================= ============= =============
+The outline was fixed at RTL freeze from the frozen netlist. The floorplan stage sums the synthesized cells with every
+flop counted at the size of its scan twin, the macros and an estimate of the taps, divides by 0.62, and rounds the
+height up to four rows and the width to two sites.
 
-The cell area is an estimate from about 78,000 cells. The high figure allows for about 2,000 um2 of hold buffers on the
-SRAM inputs. The outline is fixed from the synthesized area at RTL freeze. The coordinates below are for the
-410 x 273 um box.
+========================= ============= ==================
+Quantity                  Plan estimate At RTL freeze
+========================= ============= ==================
+Macros                    48,784 um2    48,784 um2
+Standard cells            12,000 um2    16,098 um2
+of which scan flops' size               1,982 um2
+Taps                                    640 um2
+Core at 62%               98,040 um2    105,918 um2 (61.9%)
+Box W x H                 410 x 273 um  426.168 x 284.040 um
+Notch W/2 x H/4                         213.084 x 71.010 um
+========================= ============= ==================
+
+The core is inset 2.16 um (eight rows) from the die on every side. Coordinates are in um from the die's lower-left
+corner.
+
+=================== ==================== ====================
+Vertex              Die                  Core
+=================== ==================== ====================
+lower left          (0, 0)               (2.160, 2.160)
+upper left          (0, 288.360)         (2.160, 286.200)
+top of the notch    (217.404, 288.360)   (215.244, 286.200)
+inner corner        (217.404, 217.350)   (215.244, 215.190)
+right of the notch  (430.488, 217.350)   (428.328, 215.190)
+lower right         (430.488, 0)         (428.328, 2.160)
+=================== ==================== ====================
+
+The die covers 109,004 um2 and the core 105,918 um2. Hold buffers, repair and the clock trees come on top of the
+synthesized cells, so the placed utilization is higher than 62%. The regions below are the plan's, on the 410 x 273 um
+box of the estimate. The floorplan stage places every macro from the box it computes, so the regions scale with it.
 
 Regions
 ~~~~~~~

@@ -7,12 +7,18 @@ link_design scc
 read_sdc $func_sdc
 set block [ord::get_db_block]
 
-# outline from the synthesized area
+# outline from the synthesized area, each flop counted at the size of its scan twin
 set dbu [$block getDefUnits]
 set cell_area 0.0
 set macro_area 0.0
+set scan_growth 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[regexp {^(DFFHQNx\d+)(_ASAP7_75t_\w+)$} [$master getName] -> flop suffix]} {
+    set scan_master [[ord::get_db] findMaster "[dict get $scan_flop_map $flop]$suffix"]
+    set scan_growth [expr {$scan_growth + double([$scan_master getWidth] - [$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    set master $scan_master
+  }
   set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
@@ -36,7 +42,7 @@ set height [expr {ceil($height / (4 * $row_height)) * 4 * $row_height}]
 set width [expr {ceil($height * $width_over_height / (2 * $site_width)) * 2 * $site_width}]
 set notch_x [expr {$width / 2}]
 set notch_y [expr {$height * 3 / 4}]
-puts [format "outline: standard cells %.0f um2, macros %.0f um2, taps about %.0f um2" $cell_area $macro_area [expr {$taps * $tap_area}]]
+puts [format "outline: standard cells %.0f um2 (%.0f um2 of it scan flops' growth), macros %.0f um2, taps about %.0f um2" $cell_area $scan_growth $macro_area [expr {$taps * $tap_area}]]
 puts [format "outline: box %.3f x %.3f um, notch %.3f x %.3f um, L core %.0f um2" $width $height [expr {$width - $notch_x}] [expr {$height - $notch_y}] [expr {$width * $height - ($width - $notch_x) * ($height - $notch_y)}]]
 
 set m $core_margin
