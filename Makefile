@@ -14,7 +14,7 @@ SIGNOFF = signoff run signoff/scc.toml
 .DELETE_ON_ERROR:
 
 .PHONY: all synth floorplan pdn scan_swap global_place scan_stitch place cts global_route route final equiv early check check-bad picture \
-  check-route xcheck scan-sim scan-sim-bad ci clean FORCE
+  check-route views xcheck scan-sim scan-sim-bad ci clean FORCE
 
 all: place
 
@@ -109,6 +109,34 @@ $(B)/final/scc.gds: $(B)/final/inputs.sha
 	  || (cat $(B)/final/merge_gds.log; false)
 	@cat $(B)/final/merge_gds.log
 	PICTURE_DEF=$(B)/final/scc.def PICTURE_PNG=doc/images/scc_routed.png $(PICTURE) flow/picture.tcl > $(B)/final/picture.log 2>&1
+
+# hand-off views for chip integration, each from the final database
+VIEWS := $(B)/views
+VIEW_FILES := scc.lef scc.v scc_power.v scc.spef scc_SS.lib scc_TT.lib scc_FF.lib scc.sdc scc.gds pins.csv
+VIEW_LAYOUT = VIEWS_DATABASE=$(B)/final/scc.odb VIEWS_OUTPUT=$(VIEWS) $(LAYOUT) flow/views.tcl
+
+views: $(addprefix $(VIEWS)/,$(VIEW_FILES))
+
+$(VIEWS)/inputs.sha: $(B)/final/scc.gds flow/views.tcl scripts/pin_order.py constraints/scc_func.sdc $(SETTINGS) FORCE
+	$(stamp)
+	@mkdir -p $(VIEWS)/logs
+
+$(VIEWS)/scc.lef $(VIEWS)/scc.v $(VIEWS)/scc_power.v $(VIEWS)/scc.spef &: $(VIEWS)/inputs.sha
+	$(VIEW_LAYOUT) > $(VIEWS)/logs/views.log 2>&1 || (tail -30 $(VIEWS)/logs/views.log; false)
+	@grep -E "^(outline|supply pins|abstract):" $(VIEWS)/logs/views.log
+
+# one session a corner, with only that corner's libraries loaded
+$(VIEWS)/scc_%.lib: $(VIEWS)/scc.spef $(VIEWS)/inputs.sha
+	VIEWS_CORNER=$* $(VIEW_LAYOUT) > $(VIEWS)/logs/timing_$*.log 2>&1 || (tail -30 $(VIEWS)/logs/timing_$*.log; false)
+
+$(VIEWS)/scc.sdc: $(VIEWS)/inputs.sha
+	cp constraints/scc_func.sdc $@
+
+$(VIEWS)/scc.gds: $(VIEWS)/inputs.sha
+	cp $(B)/final/scc.gds $@
+
+$(VIEWS)/pins.csv: $(VIEWS)/inputs.sha
+	python3 scripts/pin_order.py $(B)/final/scc.def $@
 
 # the router's result: every net routed, no DRC marker, and no negative slack that signoff/pending does not list
 check-route: $(B)/route/scc.odb
