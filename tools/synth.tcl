@@ -38,7 +38,7 @@ set_design_rules -same_polarity
 read_rtl -top scc {*}$rtl_files
 read_sdc -read_dir /opt/signoff $sdc
 
-synthesize
+synthesize -stages $out_dir/stages
 report_results > $out_dir/synth_results.txt
 report_cell_usage > $out_dir/synth_cells.txt
 report_design_area > $out_dir/synth_area.txt

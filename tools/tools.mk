@@ -8,17 +8,28 @@ LAYOUT = LAYOUT_OPTIONS=tools/layout.tcl laypnr -exit
 LAYOUT_DATABASE = def
 
 # equivalence: gatesyn writes the RTL as a flat reference without the scan outputs, and eqcheck proves the
-# routed netlist against it; eqcheck wants the real folder, with its inputs one folder below
+# routed netlist against it, guided by the stages that synthesis writes; eqcheck wants the real folder, with its
+# inputs one folder below
 EQUIV_LIBS = $(foreach vt,RVT LVT,$(foreach lib,SEQ_$(vt)_SS_nldm_220123.lib AO_$(vt)_SS_nldm_211120.lib.gz \
   INVBUF_$(vt)_SS_nldm_220122.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz SIMPLE_$(vt)_SS_nldm_211120.lib.gz,\
   $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(lib)))
-EQUIV_WALL = 1800
+
+# the job reads the memories from their Liberty, not from the reference's .boxes file, because the stages name
+# them too and a box module of the same name shadows the library cell
+EQUIV_MACRO_LIBS = $(MACROS:%=$(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib)
+EQUIV_STAGES = $(B)/synth/stages
+
+# the proof of run 4 took 35 s, and a netlist with one gate changed spent the whole budget and ended with exit 2
+EQUIV_WALL = 600
 
 define EQUIV
 	gatesyn ref --top scc $(addprefix --lib ,$(EQUIV_LIBS)) $(addprefix --blackbox ,$(MACROS)) --remove-port scan_out \
 	  -o $(1)/inputs/reference.v --findings $(1)/findings.txt $(RTL) $(MACROS:%=tb/macros/%.v) > $(1)/reference.log 2>&1 \
 	  || (tail -20 $(1)/reference.log; false)
-	sed -e 's|@LIBS@|$(foreach lib,$(EQUIV_LIBS),"$(lib)",)|; s|,\]|]|; s|@WALL@|$(EQUIV_WALL)|' tools/equiv.yaml > $(1)/job.yaml
+	@test -f $(EQUIV_STAGES)/ladder.txt || (echo "equiv: synthesis wrote no stages into $(EQUIV_STAGES)"; false)
+	cp -r $(EQUIV_STAGES) $(1)/inputs/stages
+	sed -e 's|@LIBS@|$(foreach lib,$(EQUIV_LIBS) $(EQUIV_MACRO_LIBS),"$(lib)",)|; s|,\]|]|; s|@WALL@|$(EQUIV_WALL)|' \
+	  tools/equiv.yaml > $(1)/job.yaml
 	cd "$$(realpath $(1))" && eqcheck --config job.yaml > eqcheck.log 2>&1; status=$$?; tail -5 eqcheck.log; exit $$status
 	touch $(1)/passed
 endef
