@@ -161,8 +161,49 @@ foreach members $chains {
   incr chain
 }
 
-# scan_en tree: leaf buffers by tile, trunk buffers by region
+# timing-driven global placement buffers the scan_en net on its own, so those buffers are removed and every load
+# goes back on the port net before the tree below is built
 set enable [[$block findBTerm $scan_enable_port] getNet]
+set removed 0
+set pending [list $enable 0]
+set loads {}
+set empty_nets {}
+while {[llength $pending] > 0} {
+  set pending [lassign $pending net inverted]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(BUF|HB|INV)} $master kind]} {
+      set output [[$inst findITerm Y] getNet]
+      lappend pending $output [expr {$kind eq "INV" ? !$inverted : $inverted}]
+      $iterm disconnect
+      [$inst findITerm Y] disconnect
+      odb::dbInst_destroy $inst
+      if {$output ne "NULL" && $output ne $enable} {
+        lappend empty_nets $output
+      }
+      incr removed
+    } else {
+      if {$inverted} {
+        error "[$inst getName] takes scan_en through an odd number of inverters"
+      }
+      lappend loads $iterm
+    }
+  }
+}
+foreach iterm $loads {
+  $iterm disconnect
+  $iterm connect $enable
+}
+foreach net [lsort -unique [lmap net $empty_nets {$net getName}]] {
+  odb::dbNet_destroy [$block findNet $net]
+}
+puts "scan enable: $removed placement buffers removed, [llength $loads] loads back on $scan_enable_port"
+
+# scan_en tree: leaf buffers by tile, trunk buffers by region
 set tile [expr {round($scan_enable_tile * $dbu)}]
 set region [expr {round($scan_enable_region * $dbu)}]
 set groups {}
