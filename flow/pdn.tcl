@@ -22,17 +22,36 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# memories take their M4 supply pins from the M5 straps above them
-define_pdn_grid -name memories -voltage_domains CORE -macro -cells $macro_masters -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+# memories take their M4 supply pins from straps of their own on M5 and M6, which reach the core's M7
+set halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+define_pdn_grid -name memories -voltage_domains CORE -macro -cells [lsearch -all -inline -not $macro_masters $dense_grid_macro] -halo $halo
+add_pdn_stripe -grid memories -layer M5 -width 0.12 -pitch 2.16 -offset 0.54
+add_pdn_stripe -grid memories -layer M6 -width 0.288 -pitch 2.16 -offset 0.54
 add_pdn_connect -grid memories -layers {M4 M5}
+add_pdn_connect -grid memories -layers {M5 M6}
+add_pdn_connect -grid memories -layers {M6 M7} -cut_pitch 0.078
+
+# each histogram bank draws about 6.5 mW at the workload from 8.36 x 28 um, and four of them stand side by side
+# at the engine columns' inner edge, so their grid is dense up to M7 and joins M8 directly
+define_pdn_grid -name banks -voltage_domains CORE -macro -cells $dense_grid_macro -halo $halo
+add_pdn_stripe -grid banks -layer M5 -width 0.216 -pitch 1.08 -offset 0.54
+add_pdn_stripe -grid banks -layer M6 -width 0.576 -pitch 2.16 -offset 0.54
+add_pdn_stripe -grid banks -layer M7 -width 0.544 -pitch 2.16 -offset 0.54
+add_pdn_connect -grid banks -layers {M4 M5}
+add_pdn_connect -grid banks -layers {M5 M6}
+add_pdn_connect -grid banks -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid banks -layers {M7 M8}
 
 pdngen
 check_power_grid -net VDD -floorplanning -dont_require_terminals
 check_power_grid -net VSS -floorplanning -dont_require_terminals
 
-# feed points on every fourth M9 strap of each supply, one bump pitch apart
+# feed points: one bump pad of each supply every fourth M9 strap pair and every feed pitch along the straps, with
+# a pad column over the engine columns' inner edge, where the histogram banks meet. A pad spans two straps of its
+# net, and it is given as points along both straps under it.
 set dbu [[ord::get_db_block] getDefUnits]
 set feeds [open $build/pdn/power_sources.toml w]
+set bank_edge_x [expr {$core_margin + $engine_width}]
 foreach net {VDD VSS} {
   set straps {}
   foreach swire [[[ord::get_db_block] findNet $net] getSWires] {
@@ -42,17 +61,24 @@ foreach net {VDD VSS} {
       }
     }
   }
+  set straps [lsort -integer -index 0 $straps]
+  set first 0
+  foreach strap $straps {
+    if {([lindex $strap 0] + [lindex $strap 2]) / 2.0 / $dbu < $bank_edge_x} {
+      set first [lsearch -exact $straps $strap]
+    }
+  }
   set points {}
-  set index 0
-  foreach strap [lsort -integer -index 0 $straps] {
-    lassign $strap x0 y0 x1 y1
-    if {$index % $feed_strap_step == 0} {
-      set x [expr {($x0 + $x1) / 2.0 / $dbu}]
-      for {set y [expr {$y0 / double($dbu) + $feed_pitch / 2}]} {$y < $y1 / double($dbu)} {set y [expr {$y + $feed_pitch}]} {
-        lappend points [format {["M9", %.3f, %.3f]} $x $y]
+  for {set index [expr {$first % $feed_strap_step}]} {$index + 1 < [llength $straps]} {incr index $feed_strap_step} {
+    lassign [lindex $straps $index] x0 y0 x1 y1
+    for {set y [expr {$y0 / double($dbu) + $feed_pitch / 2}]} {$y < $y1 / double($dbu)} {set y [expr {$y + $feed_pitch}]} {
+      foreach strap [lrange $straps $index [expr {$index + 1}]] {
+        set x [expr {([lindex $strap 0] + [lindex $strap 2]) / 2.0 / $dbu}]
+        foreach offset $feed_pad_offsets {
+          lappend points [format {["M9", %.3f, %.3f]} $x [expr {$y + $offset}]]
+        }
       }
     }
-    incr index
   }
   puts $feeds "sources.$net = \[[join $points {, }]\]"
   puts "feed points: $net [llength $points] on [llength $straps] M9 straps"

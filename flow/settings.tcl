@@ -177,6 +177,8 @@ set scan_enable_leaf_buffer BUFx4f_ASAP7_75t_R
 set scan_enable_trunk_buffer BUFx12f_ASAP7_75t_R
 set feed_strap_step 4
 set feed_pitch 43.2
+set feed_pad_offsets {-6.0 -2.0 2.0 6.0}
+set dense_grid_macro fakeregfile_64x64
 
 # clock tree
 set clock_wire_layer M5
