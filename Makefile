@@ -253,7 +253,7 @@ ci:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
 	$(MAKE) route
 	$(MAKE) check-route
-	$(MAKE) equiv || python3 scripts/listed_miss.py equivalence signoff/pending
+	$(MAKE) equiv
 	$(SIGNOFF) --early $(B)/place/scc.$(LAYOUT_DATABASE) --out build/signoff/ci_early
 	$(MAKE) check
 	$(MAKE) check-bad

@@ -10,36 +10,218 @@ gds = "build/scc/final/scc.gds"
 # the M9 feed points of the integration notes, as the power grid stage writes them (scripts/power_sources.py)
 [power]
 sources.VDD = [
-  ["M9", 10.560, 31.360], ["M9", 10.560, 74.560], ["M9", 10.560, 117.760], ["M9", 10.560, 160.960],
-  ["M9", 10.560, 204.160], ["M9", 10.560, 247.360], ["M9", 53.760, 31.360], ["M9", 53.760, 74.560],
-  ["M9", 53.760, 117.760], ["M9", 53.760, 160.960], ["M9", 53.760, 204.160], ["M9", 53.760, 247.360],
-  ["M9", 96.960, 31.360], ["M9", 96.960, 74.560], ["M9", 96.960, 117.760], ["M9", 96.960, 160.960],
-  ["M9", 96.960, 204.160], ["M9", 96.960, 247.360], ["M9", 140.160, 31.360], ["M9", 140.160, 74.560],
-  ["M9", 140.160, 117.760], ["M9", 140.160, 160.960], ["M9", 140.160, 204.160], ["M9", 140.160, 247.360],
-  ["M9", 183.360, 31.360], ["M9", 183.360, 74.560], ["M9", 183.360, 117.760], ["M9", 183.360, 160.960],
-  ["M9", 183.360, 204.160], ["M9", 183.360, 247.360], ["M9", 226.560, 31.360], ["M9", 226.560, 74.560],
-  ["M9", 226.560, 117.760], ["M9", 226.560, 160.960], ["M9", 226.560, 204.160], ["M9", 269.760, 31.360],
-  ["M9", 269.760, 74.560], ["M9", 269.760, 117.760], ["M9", 269.760, 160.960], ["M9", 269.760, 204.160],
-  ["M9", 312.960, 31.360], ["M9", 312.960, 74.560], ["M9", 312.960, 117.760], ["M9", 312.960, 160.960],
-  ["M9", 312.960, 204.160], ["M9", 356.160, 31.360], ["M9", 356.160, 74.560], ["M9", 356.160, 117.760],
-  ["M9", 356.160, 160.960], ["M9", 356.160, 204.160], ["M9", 399.360, 31.360], ["M9", 399.360, 74.560],
-  ["M9", 399.360, 117.760], ["M9", 399.360, 160.960], ["M9", 399.360, 204.160],
+  ["M9", 32.160, 25.360], ["M9", 32.160, 29.360], ["M9", 32.160, 33.360], ["M9", 32.160, 37.360],
+  ["M9", 42.960, 25.360], ["M9", 42.960, 29.360], ["M9", 42.960, 33.360], ["M9", 42.960, 37.360],
+  ["M9", 32.160, 68.560], ["M9", 32.160, 72.560], ["M9", 32.160, 76.560], ["M9", 32.160, 80.560],
+  ["M9", 42.960, 68.560], ["M9", 42.960, 72.560], ["M9", 42.960, 76.560], ["M9", 42.960, 80.560],
+  ["M9", 32.160, 111.760], ["M9", 32.160, 115.760], ["M9", 32.160, 119.760], ["M9", 32.160, 123.760],
+  ["M9", 42.960, 111.760], ["M9", 42.960, 115.760], ["M9", 42.960, 119.760], ["M9", 42.960, 123.760],
+  ["M9", 32.160, 154.960], ["M9", 32.160, 158.960], ["M9", 32.160, 162.960], ["M9", 32.160, 166.960],
+  ["M9", 42.960, 154.960], ["M9", 42.960, 158.960], ["M9", 42.960, 162.960], ["M9", 42.960, 166.960],
+  ["M9", 32.160, 198.160], ["M9", 32.160, 202.160], ["M9", 32.160, 206.160], ["M9", 32.160, 210.160],
+  ["M9", 42.960, 198.160], ["M9", 42.960, 202.160], ["M9", 42.960, 206.160], ["M9", 42.960, 210.160],
+  ["M9", 32.160, 241.360], ["M9", 32.160, 245.360], ["M9", 32.160, 249.360], ["M9", 32.160, 253.360],
+  ["M9", 42.960, 241.360], ["M9", 42.960, 245.360], ["M9", 42.960, 249.360], ["M9", 42.960, 253.360],
+  ["M9", 75.360, 25.360], ["M9", 75.360, 29.360], ["M9", 75.360, 33.360], ["M9", 75.360, 37.360],
+  ["M9", 86.160, 25.360], ["M9", 86.160, 29.360], ["M9", 86.160, 33.360], ["M9", 86.160, 37.360],
+  ["M9", 75.360, 68.560], ["M9", 75.360, 72.560], ["M9", 75.360, 76.560], ["M9", 75.360, 80.560],
+  ["M9", 86.160, 68.560], ["M9", 86.160, 72.560], ["M9", 86.160, 76.560], ["M9", 86.160, 80.560],
+  ["M9", 75.360, 111.760], ["M9", 75.360, 115.760], ["M9", 75.360, 119.760], ["M9", 75.360, 123.760],
+  ["M9", 86.160, 111.760], ["M9", 86.160, 115.760], ["M9", 86.160, 119.760], ["M9", 86.160, 123.760],
+  ["M9", 75.360, 154.960], ["M9", 75.360, 158.960], ["M9", 75.360, 162.960], ["M9", 75.360, 166.960],
+  ["M9", 86.160, 154.960], ["M9", 86.160, 158.960], ["M9", 86.160, 162.960], ["M9", 86.160, 166.960],
+  ["M9", 75.360, 198.160], ["M9", 75.360, 202.160], ["M9", 75.360, 206.160], ["M9", 75.360, 210.160],
+  ["M9", 86.160, 198.160], ["M9", 86.160, 202.160], ["M9", 86.160, 206.160], ["M9", 86.160, 210.160],
+  ["M9", 75.360, 241.360], ["M9", 75.360, 245.360], ["M9", 75.360, 249.360], ["M9", 75.360, 253.360],
+  ["M9", 86.160, 241.360], ["M9", 86.160, 245.360], ["M9", 86.160, 249.360], ["M9", 86.160, 253.360],
+  ["M9", 118.560, 25.360], ["M9", 118.560, 29.360], ["M9", 118.560, 33.360], ["M9", 118.560, 37.360],
+  ["M9", 129.360, 25.360], ["M9", 129.360, 29.360], ["M9", 129.360, 33.360], ["M9", 129.360, 37.360],
+  ["M9", 118.560, 68.560], ["M9", 118.560, 72.560], ["M9", 118.560, 76.560], ["M9", 118.560, 80.560],
+  ["M9", 129.360, 68.560], ["M9", 129.360, 72.560], ["M9", 129.360, 76.560], ["M9", 129.360, 80.560],
+  ["M9", 118.560, 111.760], ["M9", 118.560, 115.760], ["M9", 118.560, 119.760], ["M9", 118.560, 123.760],
+  ["M9", 129.360, 111.760], ["M9", 129.360, 115.760], ["M9", 129.360, 119.760], ["M9", 129.360, 123.760],
+  ["M9", 118.560, 154.960], ["M9", 118.560, 158.960], ["M9", 118.560, 162.960], ["M9", 118.560, 166.960],
+  ["M9", 129.360, 154.960], ["M9", 129.360, 158.960], ["M9", 129.360, 162.960], ["M9", 129.360, 166.960],
+  ["M9", 118.560, 198.160], ["M9", 118.560, 202.160], ["M9", 118.560, 206.160], ["M9", 118.560, 210.160],
+  ["M9", 129.360, 198.160], ["M9", 129.360, 202.160], ["M9", 129.360, 206.160], ["M9", 129.360, 210.160],
+  ["M9", 118.560, 241.360], ["M9", 118.560, 245.360], ["M9", 118.560, 249.360], ["M9", 118.560, 253.360],
+  ["M9", 129.360, 241.360], ["M9", 129.360, 245.360], ["M9", 129.360, 249.360], ["M9", 129.360, 253.360],
+  ["M9", 161.760, 25.360], ["M9", 161.760, 29.360], ["M9", 161.760, 33.360], ["M9", 161.760, 37.360],
+  ["M9", 172.560, 25.360], ["M9", 172.560, 29.360], ["M9", 172.560, 33.360], ["M9", 172.560, 37.360],
+  ["M9", 161.760, 68.560], ["M9", 161.760, 72.560], ["M9", 161.760, 76.560], ["M9", 161.760, 80.560],
+  ["M9", 172.560, 68.560], ["M9", 172.560, 72.560], ["M9", 172.560, 76.560], ["M9", 172.560, 80.560],
+  ["M9", 161.760, 111.760], ["M9", 161.760, 115.760], ["M9", 161.760, 119.760], ["M9", 161.760, 123.760],
+  ["M9", 172.560, 111.760], ["M9", 172.560, 115.760], ["M9", 172.560, 119.760], ["M9", 172.560, 123.760],
+  ["M9", 161.760, 154.960], ["M9", 161.760, 158.960], ["M9", 161.760, 162.960], ["M9", 161.760, 166.960],
+  ["M9", 172.560, 154.960], ["M9", 172.560, 158.960], ["M9", 172.560, 162.960], ["M9", 172.560, 166.960],
+  ["M9", 161.760, 198.160], ["M9", 161.760, 202.160], ["M9", 161.760, 206.160], ["M9", 161.760, 210.160],
+  ["M9", 172.560, 198.160], ["M9", 172.560, 202.160], ["M9", 172.560, 206.160], ["M9", 172.560, 210.160],
+  ["M9", 161.760, 241.360], ["M9", 161.760, 245.360], ["M9", 161.760, 249.360], ["M9", 161.760, 253.360],
+  ["M9", 172.560, 241.360], ["M9", 172.560, 245.360], ["M9", 172.560, 249.360], ["M9", 172.560, 253.360],
+  ["M9", 204.960, 25.360], ["M9", 204.960, 29.360], ["M9", 204.960, 33.360], ["M9", 204.960, 37.360],
+  ["M9", 215.760, 25.360], ["M9", 215.760, 29.360], ["M9", 215.760, 33.360], ["M9", 215.760, 37.360],
+  ["M9", 204.960, 68.560], ["M9", 204.960, 72.560], ["M9", 204.960, 76.560], ["M9", 204.960, 80.560],
+  ["M9", 215.760, 68.560], ["M9", 215.760, 72.560], ["M9", 215.760, 76.560], ["M9", 215.760, 80.560],
+  ["M9", 204.960, 111.760], ["M9", 204.960, 115.760], ["M9", 204.960, 119.760], ["M9", 204.960, 123.760],
+  ["M9", 215.760, 111.760], ["M9", 215.760, 115.760], ["M9", 215.760, 119.760], ["M9", 215.760, 123.760],
+  ["M9", 204.960, 154.960], ["M9", 204.960, 158.960], ["M9", 204.960, 162.960], ["M9", 204.960, 166.960],
+  ["M9", 215.760, 154.960], ["M9", 215.760, 158.960], ["M9", 215.760, 162.960], ["M9", 215.760, 166.960],
+  ["M9", 204.960, 198.160], ["M9", 204.960, 202.160], ["M9", 204.960, 206.160], ["M9", 204.960, 210.160],
+  ["M9", 215.760, 198.160], ["M9", 215.760, 202.160], ["M9", 215.760, 206.160], ["M9", 215.760, 210.160],
+  ["M9", 204.960, 241.360], ["M9", 204.960, 245.360], ["M9", 204.960, 249.360], ["M9", 204.960, 253.360],
+  ["M9", 215.760, 241.360], ["M9", 215.760, 245.360], ["M9", 215.760, 249.360], ["M9", 215.760, 253.360],
+  ["M9", 248.160, 25.360], ["M9", 248.160, 29.360], ["M9", 248.160, 33.360], ["M9", 248.160, 37.360],
+  ["M9", 258.960, 25.360], ["M9", 258.960, 29.360], ["M9", 258.960, 33.360], ["M9", 258.960, 37.360],
+  ["M9", 248.160, 68.560], ["M9", 248.160, 72.560], ["M9", 248.160, 76.560], ["M9", 248.160, 80.560],
+  ["M9", 258.960, 68.560], ["M9", 258.960, 72.560], ["M9", 258.960, 76.560], ["M9", 258.960, 80.560],
+  ["M9", 248.160, 111.760], ["M9", 248.160, 115.760], ["M9", 248.160, 119.760], ["M9", 248.160, 123.760],
+  ["M9", 258.960, 111.760], ["M9", 258.960, 115.760], ["M9", 258.960, 119.760], ["M9", 258.960, 123.760],
+  ["M9", 248.160, 154.960], ["M9", 248.160, 158.960], ["M9", 248.160, 162.960], ["M9", 248.160, 166.960],
+  ["M9", 258.960, 154.960], ["M9", 258.960, 158.960], ["M9", 258.960, 162.960], ["M9", 258.960, 166.960],
+  ["M9", 248.160, 198.160], ["M9", 248.160, 202.160], ["M9", 248.160, 206.160], ["M9", 248.160, 210.160],
+  ["M9", 258.960, 198.160], ["M9", 258.960, 202.160], ["M9", 258.960, 206.160], ["M9", 258.960, 210.160],
+  ["M9", 291.360, 25.360], ["M9", 291.360, 29.360], ["M9", 291.360, 33.360], ["M9", 291.360, 37.360],
+  ["M9", 302.160, 25.360], ["M9", 302.160, 29.360], ["M9", 302.160, 33.360], ["M9", 302.160, 37.360],
+  ["M9", 291.360, 68.560], ["M9", 291.360, 72.560], ["M9", 291.360, 76.560], ["M9", 291.360, 80.560],
+  ["M9", 302.160, 68.560], ["M9", 302.160, 72.560], ["M9", 302.160, 76.560], ["M9", 302.160, 80.560],
+  ["M9", 291.360, 111.760], ["M9", 291.360, 115.760], ["M9", 291.360, 119.760], ["M9", 291.360, 123.760],
+  ["M9", 302.160, 111.760], ["M9", 302.160, 115.760], ["M9", 302.160, 119.760], ["M9", 302.160, 123.760],
+  ["M9", 291.360, 154.960], ["M9", 291.360, 158.960], ["M9", 291.360, 162.960], ["M9", 291.360, 166.960],
+  ["M9", 302.160, 154.960], ["M9", 302.160, 158.960], ["M9", 302.160, 162.960], ["M9", 302.160, 166.960],
+  ["M9", 291.360, 198.160], ["M9", 291.360, 202.160], ["M9", 291.360, 206.160], ["M9", 291.360, 210.160],
+  ["M9", 302.160, 198.160], ["M9", 302.160, 202.160], ["M9", 302.160, 206.160], ["M9", 302.160, 210.160],
+  ["M9", 334.560, 25.360], ["M9", 334.560, 29.360], ["M9", 334.560, 33.360], ["M9", 334.560, 37.360],
+  ["M9", 345.360, 25.360], ["M9", 345.360, 29.360], ["M9", 345.360, 33.360], ["M9", 345.360, 37.360],
+  ["M9", 334.560, 68.560], ["M9", 334.560, 72.560], ["M9", 334.560, 76.560], ["M9", 334.560, 80.560],
+  ["M9", 345.360, 68.560], ["M9", 345.360, 72.560], ["M9", 345.360, 76.560], ["M9", 345.360, 80.560],
+  ["M9", 334.560, 111.760], ["M9", 334.560, 115.760], ["M9", 334.560, 119.760], ["M9", 334.560, 123.760],
+  ["M9", 345.360, 111.760], ["M9", 345.360, 115.760], ["M9", 345.360, 119.760], ["M9", 345.360, 123.760],
+  ["M9", 334.560, 154.960], ["M9", 334.560, 158.960], ["M9", 334.560, 162.960], ["M9", 334.560, 166.960],
+  ["M9", 345.360, 154.960], ["M9", 345.360, 158.960], ["M9", 345.360, 162.960], ["M9", 345.360, 166.960],
+  ["M9", 334.560, 198.160], ["M9", 334.560, 202.160], ["M9", 334.560, 206.160], ["M9", 334.560, 210.160],
+  ["M9", 345.360, 198.160], ["M9", 345.360, 202.160], ["M9", 345.360, 206.160], ["M9", 345.360, 210.160],
+  ["M9", 377.760, 25.360], ["M9", 377.760, 29.360], ["M9", 377.760, 33.360], ["M9", 377.760, 37.360],
+  ["M9", 388.560, 25.360], ["M9", 388.560, 29.360], ["M9", 388.560, 33.360], ["M9", 388.560, 37.360],
+  ["M9", 377.760, 68.560], ["M9", 377.760, 72.560], ["M9", 377.760, 76.560], ["M9", 377.760, 80.560],
+  ["M9", 388.560, 68.560], ["M9", 388.560, 72.560], ["M9", 388.560, 76.560], ["M9", 388.560, 80.560],
+  ["M9", 377.760, 111.760], ["M9", 377.760, 115.760], ["M9", 377.760, 119.760], ["M9", 377.760, 123.760],
+  ["M9", 388.560, 111.760], ["M9", 388.560, 115.760], ["M9", 388.560, 119.760], ["M9", 388.560, 123.760],
+  ["M9", 377.760, 154.960], ["M9", 377.760, 158.960], ["M9", 377.760, 162.960], ["M9", 377.760, 166.960],
+  ["M9", 388.560, 154.960], ["M9", 388.560, 158.960], ["M9", 388.560, 162.960], ["M9", 388.560, 166.960],
+  ["M9", 377.760, 198.160], ["M9", 377.760, 202.160], ["M9", 377.760, 206.160], ["M9", 377.760, 210.160],
+  ["M9", 388.560, 198.160], ["M9", 388.560, 202.160], ["M9", 388.560, 206.160], ["M9", 388.560, 210.160],
 ]
 sources.VSS = [
-  ["M9", 5.160, 25.960], ["M9", 5.160, 69.160], ["M9", 5.160, 112.360], ["M9", 5.160, 155.560],
-  ["M9", 5.160, 198.760], ["M9", 5.160, 241.960], ["M9", 48.360, 25.960], ["M9", 48.360, 69.160],
-  ["M9", 48.360, 112.360], ["M9", 48.360, 155.560], ["M9", 48.360, 198.760], ["M9", 48.360, 241.960],
-  ["M9", 91.560, 25.960], ["M9", 91.560, 69.160], ["M9", 91.560, 112.360], ["M9", 91.560, 155.560],
-  ["M9", 91.560, 198.760], ["M9", 91.560, 241.960], ["M9", 134.760, 25.960], ["M9", 134.760, 69.160],
-  ["M9", 134.760, 112.360], ["M9", 134.760, 155.560], ["M9", 134.760, 198.760], ["M9", 134.760, 241.960],
-  ["M9", 177.960, 25.960], ["M9", 177.960, 69.160], ["M9", 177.960, 112.360], ["M9", 177.960, 155.560],
-  ["M9", 177.960, 198.760], ["M9", 177.960, 241.960], ["M9", 221.160, 25.960], ["M9", 221.160, 69.160],
-  ["M9", 221.160, 112.360], ["M9", 221.160, 155.560], ["M9", 221.160, 198.760], ["M9", 264.360, 25.960],
-  ["M9", 264.360, 69.160], ["M9", 264.360, 112.360], ["M9", 264.360, 155.560], ["M9", 264.360, 198.760],
-  ["M9", 307.560, 25.960], ["M9", 307.560, 69.160], ["M9", 307.560, 112.360], ["M9", 307.560, 155.560],
-  ["M9", 307.560, 198.760], ["M9", 350.760, 25.960], ["M9", 350.760, 69.160], ["M9", 350.760, 112.360],
-  ["M9", 350.760, 155.560], ["M9", 350.760, 198.760], ["M9", 393.960, 25.960], ["M9", 393.960, 69.160],
-  ["M9", 393.960, 112.360], ["M9", 393.960, 155.560], ["M9", 393.960, 198.760],
+  ["M9", 37.560, 19.960], ["M9", 37.560, 23.960], ["M9", 37.560, 27.960], ["M9", 37.560, 31.960],
+  ["M9", 48.360, 19.960], ["M9", 48.360, 23.960], ["M9", 48.360, 27.960], ["M9", 48.360, 31.960],
+  ["M9", 37.560, 63.160], ["M9", 37.560, 67.160], ["M9", 37.560, 71.160], ["M9", 37.560, 75.160],
+  ["M9", 48.360, 63.160], ["M9", 48.360, 67.160], ["M9", 48.360, 71.160], ["M9", 48.360, 75.160],
+  ["M9", 37.560, 106.360], ["M9", 37.560, 110.360], ["M9", 37.560, 114.360], ["M9", 37.560, 118.360],
+  ["M9", 48.360, 106.360], ["M9", 48.360, 110.360], ["M9", 48.360, 114.360], ["M9", 48.360, 118.360],
+  ["M9", 37.560, 149.560], ["M9", 37.560, 153.560], ["M9", 37.560, 157.560], ["M9", 37.560, 161.560],
+  ["M9", 48.360, 149.560], ["M9", 48.360, 153.560], ["M9", 48.360, 157.560], ["M9", 48.360, 161.560],
+  ["M9", 37.560, 192.760], ["M9", 37.560, 196.760], ["M9", 37.560, 200.760], ["M9", 37.560, 204.760],
+  ["M9", 48.360, 192.760], ["M9", 48.360, 196.760], ["M9", 48.360, 200.760], ["M9", 48.360, 204.760],
+  ["M9", 37.560, 235.960], ["M9", 37.560, 239.960], ["M9", 37.560, 243.960], ["M9", 37.560, 247.960],
+  ["M9", 48.360, 235.960], ["M9", 48.360, 239.960], ["M9", 48.360, 243.960], ["M9", 48.360, 247.960],
+  ["M9", 37.560, 279.160], ["M9", 37.560, 283.160], ["M9", 37.560, 287.160], ["M9", 37.560, 291.160],
+  ["M9", 48.360, 279.160], ["M9", 48.360, 283.160], ["M9", 48.360, 287.160], ["M9", 48.360, 291.160],
+  ["M9", 80.760, 19.960], ["M9", 80.760, 23.960], ["M9", 80.760, 27.960], ["M9", 80.760, 31.960],
+  ["M9", 91.560, 19.960], ["M9", 91.560, 23.960], ["M9", 91.560, 27.960], ["M9", 91.560, 31.960],
+  ["M9", 80.760, 63.160], ["M9", 80.760, 67.160], ["M9", 80.760, 71.160], ["M9", 80.760, 75.160],
+  ["M9", 91.560, 63.160], ["M9", 91.560, 67.160], ["M9", 91.560, 71.160], ["M9", 91.560, 75.160],
+  ["M9", 80.760, 106.360], ["M9", 80.760, 110.360], ["M9", 80.760, 114.360], ["M9", 80.760, 118.360],
+  ["M9", 91.560, 106.360], ["M9", 91.560, 110.360], ["M9", 91.560, 114.360], ["M9", 91.560, 118.360],
+  ["M9", 80.760, 149.560], ["M9", 80.760, 153.560], ["M9", 80.760, 157.560], ["M9", 80.760, 161.560],
+  ["M9", 91.560, 149.560], ["M9", 91.560, 153.560], ["M9", 91.560, 157.560], ["M9", 91.560, 161.560],
+  ["M9", 80.760, 192.760], ["M9", 80.760, 196.760], ["M9", 80.760, 200.760], ["M9", 80.760, 204.760],
+  ["M9", 91.560, 192.760], ["M9", 91.560, 196.760], ["M9", 91.560, 200.760], ["M9", 91.560, 204.760],
+  ["M9", 80.760, 235.960], ["M9", 80.760, 239.960], ["M9", 80.760, 243.960], ["M9", 80.760, 247.960],
+  ["M9", 91.560, 235.960], ["M9", 91.560, 239.960], ["M9", 91.560, 243.960], ["M9", 91.560, 247.960],
+  ["M9", 80.760, 279.160], ["M9", 80.760, 283.160], ["M9", 80.760, 287.160], ["M9", 80.760, 291.160],
+  ["M9", 91.560, 279.160], ["M9", 91.560, 283.160], ["M9", 91.560, 287.160], ["M9", 91.560, 291.160],
+  ["M9", 123.960, 19.960], ["M9", 123.960, 23.960], ["M9", 123.960, 27.960], ["M9", 123.960, 31.960],
+  ["M9", 134.760, 19.960], ["M9", 134.760, 23.960], ["M9", 134.760, 27.960], ["M9", 134.760, 31.960],
+  ["M9", 123.960, 63.160], ["M9", 123.960, 67.160], ["M9", 123.960, 71.160], ["M9", 123.960, 75.160],
+  ["M9", 134.760, 63.160], ["M9", 134.760, 67.160], ["M9", 134.760, 71.160], ["M9", 134.760, 75.160],
+  ["M9", 123.960, 106.360], ["M9", 123.960, 110.360], ["M9", 123.960, 114.360], ["M9", 123.960, 118.360],
+  ["M9", 134.760, 106.360], ["M9", 134.760, 110.360], ["M9", 134.760, 114.360], ["M9", 134.760, 118.360],
+  ["M9", 123.960, 149.560], ["M9", 123.960, 153.560], ["M9", 123.960, 157.560], ["M9", 123.960, 161.560],
+  ["M9", 134.760, 149.560], ["M9", 134.760, 153.560], ["M9", 134.760, 157.560], ["M9", 134.760, 161.560],
+  ["M9", 123.960, 192.760], ["M9", 123.960, 196.760], ["M9", 123.960, 200.760], ["M9", 123.960, 204.760],
+  ["M9", 134.760, 192.760], ["M9", 134.760, 196.760], ["M9", 134.760, 200.760], ["M9", 134.760, 204.760],
+  ["M9", 123.960, 235.960], ["M9", 123.960, 239.960], ["M9", 123.960, 243.960], ["M9", 123.960, 247.960],
+  ["M9", 134.760, 235.960], ["M9", 134.760, 239.960], ["M9", 134.760, 243.960], ["M9", 134.760, 247.960],
+  ["M9", 123.960, 279.160], ["M9", 123.960, 283.160], ["M9", 123.960, 287.160], ["M9", 123.960, 291.160],
+  ["M9", 134.760, 279.160], ["M9", 134.760, 283.160], ["M9", 134.760, 287.160], ["M9", 134.760, 291.160],
+  ["M9", 167.160, 19.960], ["M9", 167.160, 23.960], ["M9", 167.160, 27.960], ["M9", 167.160, 31.960],
+  ["M9", 177.960, 19.960], ["M9", 177.960, 23.960], ["M9", 177.960, 27.960], ["M9", 177.960, 31.960],
+  ["M9", 167.160, 63.160], ["M9", 167.160, 67.160], ["M9", 167.160, 71.160], ["M9", 167.160, 75.160],
+  ["M9", 177.960, 63.160], ["M9", 177.960, 67.160], ["M9", 177.960, 71.160], ["M9", 177.960, 75.160],
+  ["M9", 167.160, 106.360], ["M9", 167.160, 110.360], ["M9", 167.160, 114.360], ["M9", 167.160, 118.360],
+  ["M9", 177.960, 106.360], ["M9", 177.960, 110.360], ["M9", 177.960, 114.360], ["M9", 177.960, 118.360],
+  ["M9", 167.160, 149.560], ["M9", 167.160, 153.560], ["M9", 167.160, 157.560], ["M9", 167.160, 161.560],
+  ["M9", 177.960, 149.560], ["M9", 177.960, 153.560], ["M9", 177.960, 157.560], ["M9", 177.960, 161.560],
+  ["M9", 167.160, 192.760], ["M9", 167.160, 196.760], ["M9", 167.160, 200.760], ["M9", 167.160, 204.760],
+  ["M9", 177.960, 192.760], ["M9", 177.960, 196.760], ["M9", 177.960, 200.760], ["M9", 177.960, 204.760],
+  ["M9", 167.160, 235.960], ["M9", 167.160, 239.960], ["M9", 167.160, 243.960], ["M9", 167.160, 247.960],
+  ["M9", 177.960, 235.960], ["M9", 177.960, 239.960], ["M9", 177.960, 243.960], ["M9", 177.960, 247.960],
+  ["M9", 167.160, 279.160], ["M9", 167.160, 283.160], ["M9", 167.160, 287.160], ["M9", 167.160, 291.160],
+  ["M9", 177.960, 279.160], ["M9", 177.960, 283.160], ["M9", 177.960, 287.160], ["M9", 177.960, 291.160],
+  ["M9", 210.360, 19.960], ["M9", 210.360, 23.960], ["M9", 210.360, 27.960], ["M9", 210.360, 31.960],
+  ["M9", 221.160, 19.960], ["M9", 221.160, 23.960], ["M9", 221.160, 27.960], ["M9", 221.160, 31.960],
+  ["M9", 210.360, 63.160], ["M9", 210.360, 67.160], ["M9", 210.360, 71.160], ["M9", 210.360, 75.160],
+  ["M9", 221.160, 63.160], ["M9", 221.160, 67.160], ["M9", 221.160, 71.160], ["M9", 221.160, 75.160],
+  ["M9", 210.360, 106.360], ["M9", 210.360, 110.360], ["M9", 210.360, 114.360], ["M9", 210.360, 118.360],
+  ["M9", 221.160, 106.360], ["M9", 221.160, 110.360], ["M9", 221.160, 114.360], ["M9", 221.160, 118.360],
+  ["M9", 210.360, 149.560], ["M9", 210.360, 153.560], ["M9", 210.360, 157.560], ["M9", 210.360, 161.560],
+  ["M9", 221.160, 149.560], ["M9", 221.160, 153.560], ["M9", 221.160, 157.560], ["M9", 221.160, 161.560],
+  ["M9", 210.360, 192.760], ["M9", 210.360, 196.760], ["M9", 210.360, 200.760], ["M9", 210.360, 204.760],
+  ["M9", 221.160, 192.760], ["M9", 221.160, 196.760], ["M9", 221.160, 200.760], ["M9", 221.160, 204.760],
+  ["M9", 210.360, 235.960], ["M9", 210.360, 239.960], ["M9", 210.360, 243.960], ["M9", 210.360, 247.960],
+  ["M9", 221.160, 235.960], ["M9", 221.160, 239.960], ["M9", 221.160, 243.960], ["M9", 221.160, 247.960],
+  ["M9", 210.360, 279.160], ["M9", 210.360, 283.160], ["M9", 210.360, 287.160], ["M9", 210.360, 291.160],
+  ["M9", 221.160, 279.160], ["M9", 221.160, 283.160], ["M9", 221.160, 287.160], ["M9", 221.160, 291.160],
+  ["M9", 253.560, 19.960], ["M9", 253.560, 23.960], ["M9", 253.560, 27.960], ["M9", 253.560, 31.960],
+  ["M9", 264.360, 19.960], ["M9", 264.360, 23.960], ["M9", 264.360, 27.960], ["M9", 264.360, 31.960],
+  ["M9", 253.560, 63.160], ["M9", 253.560, 67.160], ["M9", 253.560, 71.160], ["M9", 253.560, 75.160],
+  ["M9", 264.360, 63.160], ["M9", 264.360, 67.160], ["M9", 264.360, 71.160], ["M9", 264.360, 75.160],
+  ["M9", 253.560, 106.360], ["M9", 253.560, 110.360], ["M9", 253.560, 114.360], ["M9", 253.560, 118.360],
+  ["M9", 264.360, 106.360], ["M9", 264.360, 110.360], ["M9", 264.360, 114.360], ["M9", 264.360, 118.360],
+  ["M9", 253.560, 149.560], ["M9", 253.560, 153.560], ["M9", 253.560, 157.560], ["M9", 253.560, 161.560],
+  ["M9", 264.360, 149.560], ["M9", 264.360, 153.560], ["M9", 264.360, 157.560], ["M9", 264.360, 161.560],
+  ["M9", 253.560, 192.760], ["M9", 253.560, 196.760], ["M9", 253.560, 200.760], ["M9", 253.560, 204.760],
+  ["M9", 264.360, 192.760], ["M9", 264.360, 196.760], ["M9", 264.360, 200.760], ["M9", 264.360, 204.760],
+  ["M9", 296.760, 19.960], ["M9", 296.760, 23.960], ["M9", 296.760, 27.960], ["M9", 296.760, 31.960],
+  ["M9", 307.560, 19.960], ["M9", 307.560, 23.960], ["M9", 307.560, 27.960], ["M9", 307.560, 31.960],
+  ["M9", 296.760, 63.160], ["M9", 296.760, 67.160], ["M9", 296.760, 71.160], ["M9", 296.760, 75.160],
+  ["M9", 307.560, 63.160], ["M9", 307.560, 67.160], ["M9", 307.560, 71.160], ["M9", 307.560, 75.160],
+  ["M9", 296.760, 106.360], ["M9", 296.760, 110.360], ["M9", 296.760, 114.360], ["M9", 296.760, 118.360],
+  ["M9", 307.560, 106.360], ["M9", 307.560, 110.360], ["M9", 307.560, 114.360], ["M9", 307.560, 118.360],
+  ["M9", 296.760, 149.560], ["M9", 296.760, 153.560], ["M9", 296.760, 157.560], ["M9", 296.760, 161.560],
+  ["M9", 307.560, 149.560], ["M9", 307.560, 153.560], ["M9", 307.560, 157.560], ["M9", 307.560, 161.560],
+  ["M9", 296.760, 192.760], ["M9", 296.760, 196.760], ["M9", 296.760, 200.760], ["M9", 296.760, 204.760],
+  ["M9", 307.560, 192.760], ["M9", 307.560, 196.760], ["M9", 307.560, 200.760], ["M9", 307.560, 204.760],
+  ["M9", 339.960, 19.960], ["M9", 339.960, 23.960], ["M9", 339.960, 27.960], ["M9", 339.960, 31.960],
+  ["M9", 350.760, 19.960], ["M9", 350.760, 23.960], ["M9", 350.760, 27.960], ["M9", 350.760, 31.960],
+  ["M9", 339.960, 63.160], ["M9", 339.960, 67.160], ["M9", 339.960, 71.160], ["M9", 339.960, 75.160],
+  ["M9", 350.760, 63.160], ["M9", 350.760, 67.160], ["M9", 350.760, 71.160], ["M9", 350.760, 75.160],
+  ["M9", 339.960, 106.360], ["M9", 339.960, 110.360], ["M9", 339.960, 114.360], ["M9", 339.960, 118.360],
+  ["M9", 350.760, 106.360], ["M9", 350.760, 110.360], ["M9", 350.760, 114.360], ["M9", 350.760, 118.360],
+  ["M9", 339.960, 149.560], ["M9", 339.960, 153.560], ["M9", 339.960, 157.560], ["M9", 339.960, 161.560],
+  ["M9", 350.760, 149.560], ["M9", 350.760, 153.560], ["M9", 350.760, 157.560], ["M9", 350.760, 161.560],
+  ["M9", 339.960, 192.760], ["M9", 339.960, 196.760], ["M9", 339.960, 200.760], ["M9", 339.960, 204.760],
+  ["M9", 350.760, 192.760], ["M9", 350.760, 196.760], ["M9", 350.760, 200.760], ["M9", 350.760, 204.760],
+  ["M9", 383.160, 19.960], ["M9", 383.160, 23.960], ["M9", 383.160, 27.960], ["M9", 383.160, 31.960],
+  ["M9", 393.960, 19.960], ["M9", 393.960, 23.960], ["M9", 393.960, 27.960], ["M9", 393.960, 31.960],
+  ["M9", 383.160, 63.160], ["M9", 383.160, 67.160], ["M9", 383.160, 71.160], ["M9", 383.160, 75.160],
+  ["M9", 393.960, 63.160], ["M9", 393.960, 67.160], ["M9", 393.960, 71.160], ["M9", 393.960, 75.160],
+  ["M9", 383.160, 106.360], ["M9", 383.160, 110.360], ["M9", 383.160, 114.360], ["M9", 383.160, 118.360],
+  ["M9", 393.960, 106.360], ["M9", 393.960, 110.360], ["M9", 393.960, 114.360], ["M9", 393.960, 118.360],
+  ["M9", 383.160, 149.560], ["M9", 383.160, 153.560], ["M9", 383.160, 157.560], ["M9", 383.160, 161.560],
+  ["M9", 393.960, 149.560], ["M9", 393.960, 153.560], ["M9", 393.960, 157.560], ["M9", 393.960, 161.560],
+  ["M9", 383.160, 192.760], ["M9", 383.160, 196.760], ["M9", 383.160, 200.760], ["M9", 383.160, 204.760],
+  ["M9", 393.960, 192.760], ["M9", 393.960, 196.760], ["M9", 393.960, 200.760], ["M9", 393.960, 204.760],
 ]
 
 [[mode]]
