@@ -13,7 +13,7 @@ SIGNOFF = signoff run signoff/scc.toml
 
 .DELETE_ON_ERROR:
 
-.PHONY: all synth floorplan pdn scan_swap global_place scan_stitch place cts global_route route final equiv early check check-bad picture \
+.PHONY: all synth floorplan pdn scan_swap global_place scan_stitch place cts global_route route eco final equiv early check check-bad picture \
   check-route views xcheck scan-sim scan-sim-bad ci clean FORCE
 
 all: place
@@ -48,6 +48,7 @@ place: $(B)/place/scc.odb
 cts: $(B)/cts/scc.odb
 global_route: $(B)/global_route/scc.odb
 route: $(B)/route/scc.odb
+eco: $(B)/eco/scc.odb
 final: $(B)/final/scc.gds
 
 $(B)/floorplan/inputs.sha: $(B)/synth/scc.v flow/floorplan.tcl $(SETTINGS) FORCE
@@ -68,7 +69,9 @@ $(B)/global_route/inputs.sha: $(B)/cts/scc.odb flow/global_route.tcl $(SETTINGS)
 	$(stamp)
 $(B)/route/inputs.sha: $(B)/global_route/scc.odb flow/route.tcl scripts/clock_report.tcl $(SETTINGS) FORCE
 	$(stamp)
-$(B)/final/inputs.sha: $(B)/route/scc.odb flow/final.tcl scripts/merge_gds.py $(SETTINGS) FORCE
+$(B)/eco/inputs.sha: $(B)/route/scc.odb flow/eco.tcl $(SETTINGS) FORCE
+	$(stamp)
+$(B)/final/inputs.sha: $(B)/eco/scc.odb flow/final.tcl scripts/merge_gds.py $(SETTINGS) FORCE
 	$(stamp)
 
 define stage
@@ -103,6 +106,10 @@ $(B)/global_route/scc.odb: $(B)/global_route/inputs.sha
 $(B)/route/scc.odb: $(B)/route/inputs.sha
 	$(call stage,route,flow/route.tcl)
 	@cat $(B)/route/wns_func.rpt $(B)/route/hold_func.rpt $(B)/route/hold_shift.rpt
+$(B)/eco/scc.odb: $(B)/eco/inputs.sha
+	$(call stage,eco,flow/eco.tcl)
+	@grep "^eco:" $(B)/eco/eco.log
+	@cat $(B)/eco/wns_func.rpt $(B)/eco/hold_func.rpt $(B)/eco/hold_shift.rpt
 $(B)/final/scc.gds: $(B)/final/inputs.sha
 	$(call stage,final,flow/final.tcl)
 	python3 scripts/merge_gds.py $(B)/final/scc.def $@ $(addprefix --macro ,$(MACROS)) > $(B)/final/merge_gds.log 2>&1 \
@@ -139,15 +146,15 @@ $(VIEWS)/pins.csv: $(VIEWS)/inputs.sha
 	python3 scripts/pin_order.py $(B)/final/scc.def $@
 
 # the router's result: every net routed, no DRC marker, and no negative slack that signoff/pending does not list
-check-route: $(B)/route/scc.odb
-	python3 scripts/check_route.py $(B)/route signoff/pending
+check-route: $(B)/eco/scc.odb
+	python3 scripts/check_route.py $(B)/eco signoff/pending
 
 # equivalence of the last netlist with the RTL
 equiv: $(B)/equiv/passed
 
-$(B)/equiv/passed: $(B)/route/scc.odb $(RTL) tools/equiv.yaml
+$(B)/equiv/passed: $(B)/eco/scc.odb $(RTL) tools/equiv.yaml
 	@rm -rf $(B)/equiv && mkdir -p $(B)/equiv/inputs
-	python3 scripts/remove_ports.py $(B)/route/scc.v $(B)/equiv/inputs/scc.v scan_out
+	python3 scripts/remove_ports.py $(B)/eco/scc.v $(B)/equiv/inputs/scc.v scan_out
 	$(call EQUIV,$(B)/equiv)
 
 # constraints and taps in every mode and corner, on the placed design
@@ -187,10 +194,10 @@ check-bad:
 # every chain of the routed netlist shifted from its scan_in to its scan_out
 scan-sim: $(B)/scan/passed
 
-$(B)/scan/passed: $(B)/route/scc.odb scripts/scan_shift.py $(MACROS:%=tb/macros/%.v) tools/tools.mk
+$(B)/scan/passed: $(B)/eco/scc.odb scripts/scan_shift.py $(MACROS:%=tb/macros/%.v) tools/tools.mk
 	@rm -rf $(B)/scan && mkdir -p $(B)/scan
 	@date +%s > $(B)/scan/start
-	python3 scripts/scan_shift.py $(B)/route/scc.v $(B)/scan > $(B)/scan/trace.log || (cat $(B)/scan/trace.log; false)
+	python3 scripts/scan_shift.py $(B)/eco/scc.v $(B)/scan > $(B)/scan/trace.log || (cat $(B)/scan/trace.log; false)
 	timeout 600 $(SCAN_SIM) $(B)/scan/bench.f > $(B)/scan/sim.log 2>&1 || (tail -30 $(B)/scan/sim.log; false)
 	@grep "^scan shift passed" $(B)/scan/sim.log || (tail -30 $(B)/scan/sim.log; false)
 	@sed -n '/^chain/,/^$$/p' $(B)/scan/chains.rpt
@@ -198,12 +205,12 @@ $(B)/scan/passed: $(B)/route/scc.odb scripts/scan_shift.py $(MACROS:%=tb/macros/
 	@touch $@
 
 # each scan fault in tests/cases must be refused, by the tracer or in the simulator
-scan-sim-bad: $(B)/route/scc.odb
+scan-sim-bad: $(B)/eco/scc.odb
 	@for fault in tests/cases/scan_*.fault; do \
 	  name=$$(basename $$fault .fault); \
 	  folder=$(B)/scan_bad/$$name; \
 	  rm -rf $$folder && mkdir -p $$folder; \
-	  if python3 scripts/scan_shift.py --fault $$fault $(B)/route/scc.v $$folder > $$folder/trace.log; then \
+	  if python3 scripts/scan_shift.py --fault $$fault $(B)/eco/scc.v $$folder > $$folder/trace.log; then \
 	    timeout 600 $(SCAN_SIM) $$folder/bench.f > $$folder/sim.log 2>&1; \
 	  fi; \
 	  if grep -q "^FAIL" $$folder/trace.log || grep -qs "scan shift failed" $$folder/sim.log; then \
@@ -251,7 +258,7 @@ doc/images/scc_placed.png: $(B)/place/scc.odb flow/picture.tcl
 # the early sign-off of the placed design and the placement checks
 ci:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
-	$(MAKE) route
+	$(MAKE) eco
 	$(MAKE) check-route
 	$(MAKE) equiv
 	$(SIGNOFF) --early $(B)/place/scc.$(LAYOUT_DATABASE) --out build/signoff/ci_early

@@ -1,7 +1,7 @@
 source flow/settings.tcl
 read_layouts
 read_libraries
-read_db $build/route/scc.odb
+read_db $build/eco/scc.odb
 
 write_db $build/final/scc.odb
 write_def $build/final/scc.def

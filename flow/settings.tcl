@@ -194,3 +194,6 @@ set routing_adjustment 0.25
 set route_hold_margin 2
 set fill_masters {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 set route_threads 8
+
+# eco
+set eco_rounds 3
