@@ -14,7 +14,7 @@ SIGNOFF = signoff run signoff/scc.toml
 .DELETE_ON_ERROR:
 
 .PHONY: all synth floorplan pdn scan_swap global_place scan_stitch place cts global_route route eco final equiv early check check-bad picture \
-  check-route views xcheck scan-sim scan-sim-bad ci clean FORCE
+  check-route views clock-check clock-check-bad xcheck scan-sim scan-sim-bad ci clean FORCE
 
 all: place
 
@@ -145,6 +145,30 @@ $(VIEWS)/scc.gds: $(VIEWS)/inputs.sha
 $(VIEWS)/pins.csv: $(VIEWS)/inputs.sha
 	python3 scripts/pin_order.py $(B)/final/scc.def $@
 
+# insertion delay, skew and port-register offsets from the mean arrival, a session for each mode and corner
+CLOCK_CHECK = CLOCK_DATABASE=$(B)/eco/scc.odb CLOCK_SPEF=$(B)/eco/scc.spef $(LAYOUT) scripts/clock_check.tcl
+
+clock-check: $(B)/eco/scc.odb scripts/clock_check.tcl
+	@mkdir -p $(B)/clock
+	@result=0; for mode in func shift; do for corner in ss ff; do \
+	  CLOCK_MODE=$$mode CLOCK_CORNER=$$corner CLOCK_REPORT=$(B)/clock/$${mode}_$$corner.rpt $(CLOCK_CHECK) \
+	    > $(B)/clock/$${mode}_$$corner.log 2>&1 || result=1; \
+	  cat $(B)/clock/$${mode}_$$corner.rpt 2>/dev/null || echo "FAIL $$mode $$corner: no report, see $(B)/clock/$${mode}_$$corner.log"; \
+	done; done; \
+	echo "hold buffers: $$(grep -c . $(B)/cts/hold_buffers.txt)"; exit $$result
+
+# the clock check must refuse a port register clocked 150 ps late
+clock-check-bad: $(B)/eco/scc.odb scripts/clock_check.tcl
+	@mkdir -p $(B)/clock
+	@if CLOCK_FAULT=tests/cases/clock_late_port_register.tcl CLOCK_MODE=func CLOCK_CORNER=ss \
+	  CLOCK_REPORT=$(B)/clock/bad.rpt $(CLOCK_CHECK) > $(B)/clock/bad.log 2>&1; then \
+	  echo "clock_check passed a port register clocked 150 ps late"; false; \
+	elif grep -q "^FAIL func ss clk: port register u_input.port_data" $(B)/clock/bad.rpt; then \
+	  echo "clock_check refused the late port register: $$(grep '^FAIL' $(B)/clock/bad.rpt)"; \
+	else \
+	  echo "clock_check failed on the bad input without judging it, see $(B)/clock/bad.log"; false; \
+	fi
+
 # the router's result: every net routed, no DRC marker, and no negative slack that signoff/pending does not list
 check-route: $(B)/eco/scc.odb
 	python3 scripts/check_route.py $(B)/eco signoff/pending
@@ -267,6 +291,8 @@ ci:
 	$(MAKE) scan-sim
 	$(MAKE) scan-sim-bad
 	$(MAKE) xcheck
+	$(MAKE) clock-check
+	$(MAKE) clock-check-bad
 
 clean:
 	rm -rf $(B)
