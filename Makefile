@@ -14,7 +14,7 @@ SIGNOFF = signoff run signoff/scc.toml
 .DELETE_ON_ERROR:
 
 .PHONY: all synth floorplan pdn scan_swap global_place scan_stitch place cts global_route route eco final equiv early check check-bad picture \
-  check-route views clock-check clock-check-bad xcheck scan-sim scan-sim-bad ci clean FORCE
+  check-route views clock-check clock-check-bad bus-plan bus-plan-bad xcheck scan-sim scan-sim-bad ci clean FORCE
 
 all: place
 
@@ -169,6 +169,29 @@ clock-check-bad: $(B)/eco/scc.odb scripts/clock_check.tcl
 	  echo "clock_check failed on the bad input without judging it, see $(B)/clock/bad.log"; false; \
 	fi
 
+# routed figures of the bus plan: slack, slew, repeaters and layers of each station-to-station segment
+BUS_RUN ?= run 9
+BUS_COMMIT ?= $(shell git rev-parse --short HEAD)
+BUS_FIGURES = BUS_DATABASE=$(B)/eco/scc.odb BUS_SPEF=$(B)/eco/scc.spef $(LAYOUT) scripts/bus_figures.tcl
+
+bus-plan: $(B)/eco/scc.odb scripts/bus_figures.tcl scripts/bus_plan_table.py
+	@mkdir -p $(B)/bus
+	BUS_CORNER=ss BUS_OUTPUT=$(B)/bus/ss.tsv $(BUS_FIGURES) > $(B)/bus/ss.log 2>&1 || (tail -5 $(B)/bus/ss.log; false)
+	BUS_CORNER=ff BUS_OUTPUT=$(B)/bus/ff.tsv $(BUS_FIGURES) > $(B)/bus/ff.log 2>&1 || (tail -5 $(B)/bus/ff.log; false)
+	python3 scripts/bus_plan_table.py $(B)/bus/ss.tsv $(B)/bus/ff.tsv "$(BUS_RUN)" $(BUS_COMMIT) doc/bus_plan_figures.rst
+
+# the bus figures must stop on a station that the netlist does not hold
+bus-plan-bad: $(B)/eco/scc.odb scripts/bus_figures.tcl
+	@mkdir -p $(B)/bus
+	@if BUS_SEGMENTS=tests/cases/bus_missing_stage.tcl BUS_CORNER=ss BUS_OUTPUT=$(B)/bus/bad.tsv $(BUS_FIGURES) \
+	  > $(B)/bus/bad.log 2>&1; then \
+	  echo "bus_figures passed a station that does not exist"; false; \
+	elif grep -q "no pins for reg:u_input.relay_data" $(B)/bus/bad.log; then \
+	  echo "bus_figures refused the missing station"; \
+	else \
+	  echo "bus_figures failed on the bad input for another reason, see $(B)/bus/bad.log"; false; \
+	fi
+
 # the router's result: every net routed, no DRC marker, and no negative slack that signoff/pending does not list
 check-route: $(B)/eco/scc.odb
 	python3 scripts/check_route.py $(B)/eco signoff/pending
@@ -293,6 +316,7 @@ ci:
 	$(MAKE) xcheck
 	$(MAKE) clock-check
 	$(MAKE) clock-check-bad
+	$(MAKE) bus-plan-bad
 
 clean:
 	rm -rf $(B)
