@@ -14,7 +14,7 @@ SIGNOFF = signoff run signoff/scc.toml
 .DELETE_ON_ERROR:
 
 .PHONY: all synth floorplan pdn scan_swap global_place scan_stitch place cts global_route route eco final equiv early check check-bad picture \
-  check-route views clock-check clock-check-bad bus-plan bus-plan-bad xcheck scan-sim scan-sim-bad ci clean FORCE
+  check-route views clock-check clock-check-bad bus-plan bus-plan-bad signoff xcheck scan-sim scan-sim-bad ci clean FORCE
 
 all: place
 
@@ -300,6 +300,11 @@ picture: doc/images/scc_placed.png
 
 doc/images/scc_placed.png: $(B)/place/scc.odb flow/picture.tcl
 	PICTURE_DEF=$(B)/place/scc.def PICTURE_PNG=$@ $(PICTURE) flow/picture.tcl > $(B)/place/picture.log 2>&1
+
+# the whole sign-off of the final database and the project's own checks, outside CI
+signoff: $(B)/final/scc.gds
+	$(SIGNOFF) --out build/signoff/full
+	$(MAKE) check check-route equiv scan-sim xcheck clock-check bus-plan views
 
 # what CI runs: the function checks, the flow through detailed routing with its route checks, equivalence,
 # the early sign-off of the placed design and the placement checks
