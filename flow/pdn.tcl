@@ -73,9 +73,15 @@ foreach net {VDD VSS} {
     lassign [lindex $straps $index] x0 y0 x1 y1
     for {set y [expr {$y0 / double($dbu) + $feed_pitch / 2}]} {$y < $y1 / double($dbu)} {set y [expr {$y + $feed_pitch}]} {
       foreach strap [lrange $straps $index [expr {$index + 1}]] {
-        set x [expr {([lindex $strap 0] + [lindex $strap 2]) / 2.0 / $dbu}]
+        lassign $strap strap_x0 strap_y0 strap_x1 strap_y1
+        set x [expr {($strap_x0 + $strap_x1) / 2.0 / $dbu}]
         foreach offset $feed_pad_offsets {
-          lappend points [format {["M9", %.3f, %.3f]} $x [expr {$y + $offset}]]
+          set point_y [expr {$y + $offset}]
+
+          # a strap that ends at the notch or the core edge takes only the points that lie on it
+          if {$point_y > $strap_y0 / double($dbu) + 1.0 && $point_y < $strap_y1 / double($dbu) - 1.0} {
+            lappend points [format {["M9", %.3f, %.3f]} $x $point_y]
+          }
         }
       }
     }

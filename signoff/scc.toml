@@ -69,7 +69,6 @@ sources.VDD = [
   ["M9", 204.960, 198.160], ["M9", 204.960, 202.160], ["M9", 204.960, 206.160], ["M9", 204.960, 210.160],
   ["M9", 215.760, 198.160], ["M9", 215.760, 202.160], ["M9", 215.760, 206.160], ["M9", 215.760, 210.160],
   ["M9", 204.960, 241.360], ["M9", 204.960, 245.360], ["M9", 204.960, 249.360], ["M9", 204.960, 253.360],
-  ["M9", 215.760, 241.360], ["M9", 215.760, 245.360], ["M9", 215.760, 249.360], ["M9", 215.760, 253.360],
   ["M9", 248.160, 25.360], ["M9", 248.160, 29.360], ["M9", 248.160, 33.360], ["M9", 248.160, 37.360],
   ["M9", 258.960, 25.360], ["M9", 258.960, 29.360], ["M9", 258.960, 33.360], ["M9", 258.960, 37.360],
   ["M9", 248.160, 68.560], ["M9", 248.160, 72.560], ["M9", 248.160, 76.560], ["M9", 248.160, 80.560],
@@ -78,8 +77,7 @@ sources.VDD = [
   ["M9", 258.960, 111.760], ["M9", 258.960, 115.760], ["M9", 258.960, 119.760], ["M9", 258.960, 123.760],
   ["M9", 248.160, 154.960], ["M9", 248.160, 158.960], ["M9", 248.160, 162.960], ["M9", 248.160, 166.960],
   ["M9", 258.960, 154.960], ["M9", 258.960, 158.960], ["M9", 258.960, 162.960], ["M9", 258.960, 166.960],
-  ["M9", 248.160, 198.160], ["M9", 248.160, 202.160], ["M9", 248.160, 206.160], ["M9", 248.160, 210.160],
-  ["M9", 258.960, 198.160], ["M9", 258.960, 202.160], ["M9", 258.960, 206.160], ["M9", 258.960, 210.160],
+  ["M9", 248.160, 198.160], ["M9", 248.160, 202.160], ["M9", 258.960, 198.160], ["M9", 258.960, 202.160],
   ["M9", 291.360, 25.360], ["M9", 291.360, 29.360], ["M9", 291.360, 33.360], ["M9", 291.360, 37.360],
   ["M9", 302.160, 25.360], ["M9", 302.160, 29.360], ["M9", 302.160, 33.360], ["M9", 302.160, 37.360],
   ["M9", 291.360, 68.560], ["M9", 291.360, 72.560], ["M9", 291.360, 76.560], ["M9", 291.360, 80.560],
@@ -88,8 +86,7 @@ sources.VDD = [
   ["M9", 302.160, 111.760], ["M9", 302.160, 115.760], ["M9", 302.160, 119.760], ["M9", 302.160, 123.760],
   ["M9", 291.360, 154.960], ["M9", 291.360, 158.960], ["M9", 291.360, 162.960], ["M9", 291.360, 166.960],
   ["M9", 302.160, 154.960], ["M9", 302.160, 158.960], ["M9", 302.160, 162.960], ["M9", 302.160, 166.960],
-  ["M9", 291.360, 198.160], ["M9", 291.360, 202.160], ["M9", 291.360, 206.160], ["M9", 291.360, 210.160],
-  ["M9", 302.160, 198.160], ["M9", 302.160, 202.160], ["M9", 302.160, 206.160], ["M9", 302.160, 210.160],
+  ["M9", 291.360, 198.160], ["M9", 291.360, 202.160], ["M9", 302.160, 198.160], ["M9", 302.160, 202.160],
   ["M9", 334.560, 25.360], ["M9", 334.560, 29.360], ["M9", 334.560, 33.360], ["M9", 334.560, 37.360],
   ["M9", 345.360, 25.360], ["M9", 345.360, 29.360], ["M9", 345.360, 33.360], ["M9", 345.360, 37.360],
   ["M9", 334.560, 68.560], ["M9", 334.560, 72.560], ["M9", 334.560, 76.560], ["M9", 334.560, 80.560],
@@ -98,8 +95,7 @@ sources.VDD = [
   ["M9", 345.360, 111.760], ["M9", 345.360, 115.760], ["M9", 345.360, 119.760], ["M9", 345.360, 123.760],
   ["M9", 334.560, 154.960], ["M9", 334.560, 158.960], ["M9", 334.560, 162.960], ["M9", 334.560, 166.960],
   ["M9", 345.360, 154.960], ["M9", 345.360, 158.960], ["M9", 345.360, 162.960], ["M9", 345.360, 166.960],
-  ["M9", 334.560, 198.160], ["M9", 334.560, 202.160], ["M9", 334.560, 206.160], ["M9", 334.560, 210.160],
-  ["M9", 345.360, 198.160], ["M9", 345.360, 202.160], ["M9", 345.360, 206.160], ["M9", 345.360, 210.160],
+  ["M9", 334.560, 198.160], ["M9", 334.560, 202.160], ["M9", 345.360, 198.160], ["M9", 345.360, 202.160],
   ["M9", 377.760, 25.360], ["M9", 377.760, 29.360], ["M9", 377.760, 33.360], ["M9", 377.760, 37.360],
   ["M9", 388.560, 25.360], ["M9", 388.560, 29.360], ["M9", 388.560, 33.360], ["M9", 388.560, 37.360],
   ["M9", 377.760, 68.560], ["M9", 377.760, 72.560], ["M9", 377.760, 76.560], ["M9", 377.760, 80.560],
@@ -108,8 +104,7 @@ sources.VDD = [
   ["M9", 388.560, 111.760], ["M9", 388.560, 115.760], ["M9", 388.560, 119.760], ["M9", 388.560, 123.760],
   ["M9", 377.760, 154.960], ["M9", 377.760, 158.960], ["M9", 377.760, 162.960], ["M9", 377.760, 166.960],
   ["M9", 388.560, 154.960], ["M9", 388.560, 158.960], ["M9", 388.560, 162.960], ["M9", 388.560, 166.960],
-  ["M9", 377.760, 198.160], ["M9", 377.760, 202.160], ["M9", 377.760, 206.160], ["M9", 377.760, 210.160],
-  ["M9", 388.560, 198.160], ["M9", 388.560, 202.160], ["M9", 388.560, 206.160], ["M9", 388.560, 210.160],
+  ["M9", 377.760, 198.160], ["M9", 377.760, 202.160], ["M9", 388.560, 198.160], ["M9", 388.560, 202.160],
 ]
 sources.VSS = [
   ["M9", 37.560, 19.960], ["M9", 37.560, 23.960], ["M9", 37.560, 27.960], ["M9", 37.560, 31.960],
@@ -124,8 +119,7 @@ sources.VSS = [
   ["M9", 48.360, 192.760], ["M9", 48.360, 196.760], ["M9", 48.360, 200.760], ["M9", 48.360, 204.760],
   ["M9", 37.560, 235.960], ["M9", 37.560, 239.960], ["M9", 37.560, 243.960], ["M9", 37.560, 247.960],
   ["M9", 48.360, 235.960], ["M9", 48.360, 239.960], ["M9", 48.360, 243.960], ["M9", 48.360, 247.960],
-  ["M9", 37.560, 279.160], ["M9", 37.560, 283.160], ["M9", 37.560, 287.160], ["M9", 37.560, 291.160],
-  ["M9", 48.360, 279.160], ["M9", 48.360, 283.160], ["M9", 48.360, 287.160], ["M9", 48.360, 291.160],
+  ["M9", 37.560, 279.160], ["M9", 37.560, 283.160], ["M9", 48.360, 279.160], ["M9", 48.360, 283.160],
   ["M9", 80.760, 19.960], ["M9", 80.760, 23.960], ["M9", 80.760, 27.960], ["M9", 80.760, 31.960],
   ["M9", 91.560, 19.960], ["M9", 91.560, 23.960], ["M9", 91.560, 27.960], ["M9", 91.560, 31.960],
   ["M9", 80.760, 63.160], ["M9", 80.760, 67.160], ["M9", 80.760, 71.160], ["M9", 80.760, 75.160],
@@ -138,8 +132,7 @@ sources.VSS = [
   ["M9", 91.560, 192.760], ["M9", 91.560, 196.760], ["M9", 91.560, 200.760], ["M9", 91.560, 204.760],
   ["M9", 80.760, 235.960], ["M9", 80.760, 239.960], ["M9", 80.760, 243.960], ["M9", 80.760, 247.960],
   ["M9", 91.560, 235.960], ["M9", 91.560, 239.960], ["M9", 91.560, 243.960], ["M9", 91.560, 247.960],
-  ["M9", 80.760, 279.160], ["M9", 80.760, 283.160], ["M9", 80.760, 287.160], ["M9", 80.760, 291.160],
-  ["M9", 91.560, 279.160], ["M9", 91.560, 283.160], ["M9", 91.560, 287.160], ["M9", 91.560, 291.160],
+  ["M9", 80.760, 279.160], ["M9", 80.760, 283.160], ["M9", 91.560, 279.160], ["M9", 91.560, 283.160],
   ["M9", 123.960, 19.960], ["M9", 123.960, 23.960], ["M9", 123.960, 27.960], ["M9", 123.960, 31.960],
   ["M9", 134.760, 19.960], ["M9", 134.760, 23.960], ["M9", 134.760, 27.960], ["M9", 134.760, 31.960],
   ["M9", 123.960, 63.160], ["M9", 123.960, 67.160], ["M9", 123.960, 71.160], ["M9", 123.960, 75.160],
@@ -152,8 +145,7 @@ sources.VSS = [
   ["M9", 134.760, 192.760], ["M9", 134.760, 196.760], ["M9", 134.760, 200.760], ["M9", 134.760, 204.760],
   ["M9", 123.960, 235.960], ["M9", 123.960, 239.960], ["M9", 123.960, 243.960], ["M9", 123.960, 247.960],
   ["M9", 134.760, 235.960], ["M9", 134.760, 239.960], ["M9", 134.760, 243.960], ["M9", 134.760, 247.960],
-  ["M9", 123.960, 279.160], ["M9", 123.960, 283.160], ["M9", 123.960, 287.160], ["M9", 123.960, 291.160],
-  ["M9", 134.760, 279.160], ["M9", 134.760, 283.160], ["M9", 134.760, 287.160], ["M9", 134.760, 291.160],
+  ["M9", 123.960, 279.160], ["M9", 123.960, 283.160], ["M9", 134.760, 279.160], ["M9", 134.760, 283.160],
   ["M9", 167.160, 19.960], ["M9", 167.160, 23.960], ["M9", 167.160, 27.960], ["M9", 167.160, 31.960],
   ["M9", 177.960, 19.960], ["M9", 177.960, 23.960], ["M9", 177.960, 27.960], ["M9", 177.960, 31.960],
   ["M9", 167.160, 63.160], ["M9", 167.160, 67.160], ["M9", 167.160, 71.160], ["M9", 167.160, 75.160],
@@ -166,8 +158,7 @@ sources.VSS = [
   ["M9", 177.960, 192.760], ["M9", 177.960, 196.760], ["M9", 177.960, 200.760], ["M9", 177.960, 204.760],
   ["M9", 167.160, 235.960], ["M9", 167.160, 239.960], ["M9", 167.160, 243.960], ["M9", 167.160, 247.960],
   ["M9", 177.960, 235.960], ["M9", 177.960, 239.960], ["M9", 177.960, 243.960], ["M9", 177.960, 247.960],
-  ["M9", 167.160, 279.160], ["M9", 167.160, 283.160], ["M9", 167.160, 287.160], ["M9", 167.160, 291.160],
-  ["M9", 177.960, 279.160], ["M9", 177.960, 283.160], ["M9", 177.960, 287.160], ["M9", 177.960, 291.160],
+  ["M9", 167.160, 279.160], ["M9", 167.160, 283.160], ["M9", 177.960, 279.160], ["M9", 177.960, 283.160],
   ["M9", 210.360, 19.960], ["M9", 210.360, 23.960], ["M9", 210.360, 27.960], ["M9", 210.360, 31.960],
   ["M9", 221.160, 19.960], ["M9", 221.160, 23.960], ["M9", 221.160, 27.960], ["M9", 221.160, 31.960],
   ["M9", 210.360, 63.160], ["M9", 210.360, 67.160], ["M9", 210.360, 71.160], ["M9", 210.360, 75.160],
@@ -179,49 +170,47 @@ sources.VSS = [
   ["M9", 210.360, 192.760], ["M9", 210.360, 196.760], ["M9", 210.360, 200.760], ["M9", 210.360, 204.760],
   ["M9", 221.160, 192.760], ["M9", 221.160, 196.760], ["M9", 221.160, 200.760], ["M9", 221.160, 204.760],
   ["M9", 210.360, 235.960], ["M9", 210.360, 239.960], ["M9", 210.360, 243.960], ["M9", 210.360, 247.960],
-  ["M9", 221.160, 235.960], ["M9", 221.160, 239.960], ["M9", 221.160, 243.960], ["M9", 221.160, 247.960],
-  ["M9", 210.360, 279.160], ["M9", 210.360, 283.160], ["M9", 210.360, 287.160], ["M9", 210.360, 291.160],
-  ["M9", 221.160, 279.160], ["M9", 221.160, 283.160], ["M9", 221.160, 287.160], ["M9", 221.160, 291.160],
-  ["M9", 253.560, 19.960], ["M9", 253.560, 23.960], ["M9", 253.560, 27.960], ["M9", 253.560, 31.960],
-  ["M9", 264.360, 19.960], ["M9", 264.360, 23.960], ["M9", 264.360, 27.960], ["M9", 264.360, 31.960],
-  ["M9", 253.560, 63.160], ["M9", 253.560, 67.160], ["M9", 253.560, 71.160], ["M9", 253.560, 75.160],
-  ["M9", 264.360, 63.160], ["M9", 264.360, 67.160], ["M9", 264.360, 71.160], ["M9", 264.360, 75.160],
-  ["M9", 253.560, 106.360], ["M9", 253.560, 110.360], ["M9", 253.560, 114.360], ["M9", 253.560, 118.360],
-  ["M9", 264.360, 106.360], ["M9", 264.360, 110.360], ["M9", 264.360, 114.360], ["M9", 264.360, 118.360],
-  ["M9", 253.560, 149.560], ["M9", 253.560, 153.560], ["M9", 253.560, 157.560], ["M9", 253.560, 161.560],
-  ["M9", 264.360, 149.560], ["M9", 264.360, 153.560], ["M9", 264.360, 157.560], ["M9", 264.360, 161.560],
-  ["M9", 253.560, 192.760], ["M9", 253.560, 196.760], ["M9", 253.560, 200.760], ["M9", 253.560, 204.760],
-  ["M9", 264.360, 192.760], ["M9", 264.360, 196.760], ["M9", 264.360, 200.760], ["M9", 264.360, 204.760],
-  ["M9", 296.760, 19.960], ["M9", 296.760, 23.960], ["M9", 296.760, 27.960], ["M9", 296.760, 31.960],
-  ["M9", 307.560, 19.960], ["M9", 307.560, 23.960], ["M9", 307.560, 27.960], ["M9", 307.560, 31.960],
-  ["M9", 296.760, 63.160], ["M9", 296.760, 67.160], ["M9", 296.760, 71.160], ["M9", 296.760, 75.160],
-  ["M9", 307.560, 63.160], ["M9", 307.560, 67.160], ["M9", 307.560, 71.160], ["M9", 307.560, 75.160],
-  ["M9", 296.760, 106.360], ["M9", 296.760, 110.360], ["M9", 296.760, 114.360], ["M9", 296.760, 118.360],
-  ["M9", 307.560, 106.360], ["M9", 307.560, 110.360], ["M9", 307.560, 114.360], ["M9", 307.560, 118.360],
-  ["M9", 296.760, 149.560], ["M9", 296.760, 153.560], ["M9", 296.760, 157.560], ["M9", 296.760, 161.560],
-  ["M9", 307.560, 149.560], ["M9", 307.560, 153.560], ["M9", 307.560, 157.560], ["M9", 307.560, 161.560],
-  ["M9", 296.760, 192.760], ["M9", 296.760, 196.760], ["M9", 296.760, 200.760], ["M9", 296.760, 204.760],
-  ["M9", 307.560, 192.760], ["M9", 307.560, 196.760], ["M9", 307.560, 200.760], ["M9", 307.560, 204.760],
-  ["M9", 339.960, 19.960], ["M9", 339.960, 23.960], ["M9", 339.960, 27.960], ["M9", 339.960, 31.960],
-  ["M9", 350.760, 19.960], ["M9", 350.760, 23.960], ["M9", 350.760, 27.960], ["M9", 350.760, 31.960],
-  ["M9", 339.960, 63.160], ["M9", 339.960, 67.160], ["M9", 339.960, 71.160], ["M9", 339.960, 75.160],
-  ["M9", 350.760, 63.160], ["M9", 350.760, 67.160], ["M9", 350.760, 71.160], ["M9", 350.760, 75.160],
-  ["M9", 339.960, 106.360], ["M9", 339.960, 110.360], ["M9", 339.960, 114.360], ["M9", 339.960, 118.360],
-  ["M9", 350.760, 106.360], ["M9", 350.760, 110.360], ["M9", 350.760, 114.360], ["M9", 350.760, 118.360],
-  ["M9", 339.960, 149.560], ["M9", 339.960, 153.560], ["M9", 339.960, 157.560], ["M9", 339.960, 161.560],
-  ["M9", 350.760, 149.560], ["M9", 350.760, 153.560], ["M9", 350.760, 157.560], ["M9", 350.760, 161.560],
-  ["M9", 339.960, 192.760], ["M9", 339.960, 196.760], ["M9", 339.960, 200.760], ["M9", 339.960, 204.760],
-  ["M9", 350.760, 192.760], ["M9", 350.760, 196.760], ["M9", 350.760, 200.760], ["M9", 350.760, 204.760],
-  ["M9", 383.160, 19.960], ["M9", 383.160, 23.960], ["M9", 383.160, 27.960], ["M9", 383.160, 31.960],
-  ["M9", 393.960, 19.960], ["M9", 393.960, 23.960], ["M9", 393.960, 27.960], ["M9", 393.960, 31.960],
-  ["M9", 383.160, 63.160], ["M9", 383.160, 67.160], ["M9", 383.160, 71.160], ["M9", 383.160, 75.160],
-  ["M9", 393.960, 63.160], ["M9", 393.960, 67.160], ["M9", 393.960, 71.160], ["M9", 393.960, 75.160],
-  ["M9", 383.160, 106.360], ["M9", 383.160, 110.360], ["M9", 383.160, 114.360], ["M9", 383.160, 118.360],
-  ["M9", 393.960, 106.360], ["M9", 393.960, 110.360], ["M9", 393.960, 114.360], ["M9", 393.960, 118.360],
-  ["M9", 383.160, 149.560], ["M9", 383.160, 153.560], ["M9", 383.160, 157.560], ["M9", 383.160, 161.560],
-  ["M9", 393.960, 149.560], ["M9", 393.960, 153.560], ["M9", 393.960, 157.560], ["M9", 393.960, 161.560],
-  ["M9", 383.160, 192.760], ["M9", 383.160, 196.760], ["M9", 383.160, 200.760], ["M9", 383.160, 204.760],
-  ["M9", 393.960, 192.760], ["M9", 393.960, 196.760], ["M9", 393.960, 200.760], ["M9", 393.960, 204.760],
+  ["M9", 210.360, 279.160], ["M9", 210.360, 283.160], ["M9", 253.560, 19.960], ["M9", 253.560, 23.960],
+  ["M9", 253.560, 27.960], ["M9", 253.560, 31.960], ["M9", 264.360, 19.960], ["M9", 264.360, 23.960],
+  ["M9", 264.360, 27.960], ["M9", 264.360, 31.960], ["M9", 253.560, 63.160], ["M9", 253.560, 67.160],
+  ["M9", 253.560, 71.160], ["M9", 253.560, 75.160], ["M9", 264.360, 63.160], ["M9", 264.360, 67.160],
+  ["M9", 264.360, 71.160], ["M9", 264.360, 75.160], ["M9", 253.560, 106.360], ["M9", 253.560, 110.360],
+  ["M9", 253.560, 114.360], ["M9", 253.560, 118.360], ["M9", 264.360, 106.360], ["M9", 264.360, 110.360],
+  ["M9", 264.360, 114.360], ["M9", 264.360, 118.360], ["M9", 253.560, 149.560], ["M9", 253.560, 153.560],
+  ["M9", 253.560, 157.560], ["M9", 253.560, 161.560], ["M9", 264.360, 149.560], ["M9", 264.360, 153.560],
+  ["M9", 264.360, 157.560], ["M9", 264.360, 161.560], ["M9", 253.560, 192.760], ["M9", 253.560, 196.760],
+  ["M9", 253.560, 200.760], ["M9", 253.560, 204.760], ["M9", 264.360, 192.760], ["M9", 264.360, 196.760],
+  ["M9", 264.360, 200.760], ["M9", 264.360, 204.760], ["M9", 296.760, 19.960], ["M9", 296.760, 23.960],
+  ["M9", 296.760, 27.960], ["M9", 296.760, 31.960], ["M9", 307.560, 19.960], ["M9", 307.560, 23.960],
+  ["M9", 307.560, 27.960], ["M9", 307.560, 31.960], ["M9", 296.760, 63.160], ["M9", 296.760, 67.160],
+  ["M9", 296.760, 71.160], ["M9", 296.760, 75.160], ["M9", 307.560, 63.160], ["M9", 307.560, 67.160],
+  ["M9", 307.560, 71.160], ["M9", 307.560, 75.160], ["M9", 296.760, 106.360], ["M9", 296.760, 110.360],
+  ["M9", 296.760, 114.360], ["M9", 296.760, 118.360], ["M9", 307.560, 106.360], ["M9", 307.560, 110.360],
+  ["M9", 307.560, 114.360], ["M9", 307.560, 118.360], ["M9", 296.760, 149.560], ["M9", 296.760, 153.560],
+  ["M9", 296.760, 157.560], ["M9", 296.760, 161.560], ["M9", 307.560, 149.560], ["M9", 307.560, 153.560],
+  ["M9", 307.560, 157.560], ["M9", 307.560, 161.560], ["M9", 296.760, 192.760], ["M9", 296.760, 196.760],
+  ["M9", 296.760, 200.760], ["M9", 296.760, 204.760], ["M9", 307.560, 192.760], ["M9", 307.560, 196.760],
+  ["M9", 307.560, 200.760], ["M9", 307.560, 204.760], ["M9", 339.960, 19.960], ["M9", 339.960, 23.960],
+  ["M9", 339.960, 27.960], ["M9", 339.960, 31.960], ["M9", 350.760, 19.960], ["M9", 350.760, 23.960],
+  ["M9", 350.760, 27.960], ["M9", 350.760, 31.960], ["M9", 339.960, 63.160], ["M9", 339.960, 67.160],
+  ["M9", 339.960, 71.160], ["M9", 339.960, 75.160], ["M9", 350.760, 63.160], ["M9", 350.760, 67.160],
+  ["M9", 350.760, 71.160], ["M9", 350.760, 75.160], ["M9", 339.960, 106.360], ["M9", 339.960, 110.360],
+  ["M9", 339.960, 114.360], ["M9", 339.960, 118.360], ["M9", 350.760, 106.360], ["M9", 350.760, 110.360],
+  ["M9", 350.760, 114.360], ["M9", 350.760, 118.360], ["M9", 339.960, 149.560], ["M9", 339.960, 153.560],
+  ["M9", 339.960, 157.560], ["M9", 339.960, 161.560], ["M9", 350.760, 149.560], ["M9", 350.760, 153.560],
+  ["M9", 350.760, 157.560], ["M9", 350.760, 161.560], ["M9", 339.960, 192.760], ["M9", 339.960, 196.760],
+  ["M9", 339.960, 200.760], ["M9", 339.960, 204.760], ["M9", 350.760, 192.760], ["M9", 350.760, 196.760],
+  ["M9", 350.760, 200.760], ["M9", 350.760, 204.760], ["M9", 383.160, 19.960], ["M9", 383.160, 23.960],
+  ["M9", 383.160, 27.960], ["M9", 383.160, 31.960], ["M9", 393.960, 19.960], ["M9", 393.960, 23.960],
+  ["M9", 393.960, 27.960], ["M9", 393.960, 31.960], ["M9", 383.160, 63.160], ["M9", 383.160, 67.160],
+  ["M9", 383.160, 71.160], ["M9", 383.160, 75.160], ["M9", 393.960, 63.160], ["M9", 393.960, 67.160],
+  ["M9", 393.960, 71.160], ["M9", 393.960, 75.160], ["M9", 383.160, 106.360], ["M9", 383.160, 110.360],
+  ["M9", 383.160, 114.360], ["M9", 383.160, 118.360], ["M9", 393.960, 106.360], ["M9", 393.960, 110.360],
+  ["M9", 393.960, 114.360], ["M9", 393.960, 118.360], ["M9", 383.160, 149.560], ["M9", 383.160, 153.560],
+  ["M9", 383.160, 157.560], ["M9", 383.160, 161.560], ["M9", 393.960, 149.560], ["M9", 393.960, 153.560],
+  ["M9", 393.960, 157.560], ["M9", 393.960, 161.560], ["M9", 383.160, 192.760], ["M9", 383.160, 196.760],
+  ["M9", 383.160, 200.760], ["M9", 383.160, 204.760], ["M9", 393.960, 192.760], ["M9", 393.960, 196.760],
+  ["M9", 393.960, 200.760], ["M9", 393.960, 204.760],
 ]
 
 [[mode]]
