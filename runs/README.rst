@@ -12,12 +12,21 @@ Run   Commit  Stage        WNS (ps) TNS (ps)   Hold    Overflow  DRC   Area (um2
 2     defe938 placement    +13.6    0          1 buf   n/a       n/a   14,134     93,396  0%    `first placement`_
 3     none    route        +3.6     0          13,050  0         0     n/a        n/a     0%    `first route`_
 4     cbe89f9 route        +1.1     0          8,077   0         0     n/a        112,643 0%    `first route`_
+5     none    route        +5.4     0          5,069   0         0     n/a        n/a     0%    `outline at freeze`_
+6     3e3b78b route        +16.5    0          5,420   0         0     14,116     110,164 0%    `outline at freeze`_
+7     none    route        0        0          4,370   0         0     14,116     n/a     0%    `scan enable and grid`_
+8     9fcfe33 route        -1.2     -2.1       4,855   0         0     14,116     110,614 0%    `scan enable and grid`_
+9     427300b eco          +1.1     0          4,855   0         0     14,116     110,614 0%    `whole sign-off`_
 ===== ======= ============ ======== ========== ======= ========= ===== ========== ======= ===== ===========================
 
-Run 1 used a working copy of the labeler before its first commit, and run 3 a working copy of the flow between c2cd77d
-and cbe89f9. Cells and area are the synthesized netlist's at placement, and the routed netlist's instances at routing.
+Run 1 used a working copy of the labeler before its first commit, run 3 a working copy of the flow between c2cd77d
+and cbe89f9, run 5 the RTL of 0bb5ce5 with the outline of 3e3b78b, and run 7 the flow of 0adef01 with the grid of 3e3b78b. Cells and area are the synthesized netlist's at placement, and the routed netlist's instances at routing (run 6: area
+of the synthesized cells, instances without fill and taps).
 WNS at routing is the flow's own, from its extracted parasitics. Hold is the number of hold buffers inserted, and
 overflow and DRC are counted from global and detailed routing on.
 
 .. _first placement: 01_first_placement.rst
 .. _first route: 02_first_route.rst
+.. _outline at freeze: 03_outline_at_freeze.rst
+.. _scan enable and grid: 04_scan_enable_and_grid.rst
+.. _whole sign-off: 05_whole_signoff.rst

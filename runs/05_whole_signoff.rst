@@ -1,0 +1,82 @@
+Whole sign-off of run 9
+=======================
+
+Run 9 is the flow of commit 427300b from synthesis to the ECO stage and the GDS: the frozen RTL on the frozen outline,
+the scan-enable tree of run 7, the memory grid and bump-pad feed points of run 8, and the ECO stage, which moved 14
+cells of three input port paths from RVT to LVT. The flow's figures after the ECO stage are setup +1.1 ps at SS,
+hold +12.7 ps (func) and +1.6 ps (shift) at FF, 4,855 hold buffers and 110,614 cells without fill and taps, with no
+overflow, no router DRC marker and no unrouted net. Runs 8 and 9 had the same database up to routing, which shows
+that the flow repeats exactly with its pinned thread counts.
+
+Run full3 was the whole sign-off of run 9, ``signoff run signoff/scc.toml -j 6``. Lines from its report:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  size         2 of 2 items passed, 73 s
+   PASS  design       14 of 14 items passed, 114 s
+   PASS  structure    7 of 7 items passed, 121 s
+   PASS  bench        16 of 16 items passed, 135 s
+   PASS  coverage     3 of 3 items passed, 322 s
+   PASS  placement    4 of 4 items passed, 358 s
+   PASS  equiv        6 of 6 items passed, 455 s
+   PASS  crossings    10 of 10 items passed, 486 s
+   PASS  rtl          6 of 6 items passed, 1060 s
+   PASS  grid         7 of 7 items passed, 2251 s
+   PASS  gatesim      22 of 22 items passed, 2860 s
+   PASS  lvs          7 of 7 items passed, 3120 s
+   PASS  mutants      2 of 2 items passed, 3937 s
+   PASS  power        5 of 5 items passed, 4246 s
+   ERROR ir           0 of 2 items passed, 4250 s
+           error drop/VDD: power.sources: ['M9', 215.76, 241.36] lies on no wire of VDD
+           error drop/VSS: power.sources: ['M9', 37.56, 287.16] lies on no wire of VSS
+   PASS  macros       23 of 23 items passed, 4420 s
+   FAIL  electrical   16 of 19 items passed, 4613 s
+           fail slew/func/SS: 156 pins over; worst u_ring.in_data[2]$_DFF_P_/SE 0.4572 ns (at most 0.32), ...
+   PASS  parasitics   3 of 3 items passed, 4621 s
+   PASS  slack        57 of 57 items passed, 4638 s
+   PASS  corners      14 of 14 items passed, 4642 s
+   PASS  drc          3 of 3 items passed, 5415 s
+   PASS  exceptions   3 of 3 items passed, 7403 s
+   PASS  clocks       18 of 18 items passed, 7406 s
+   PASS  constrained  26 of 26 items passed, 7407 s
+   PASS  sdc          31 of 31 items passed, 7407 s
+
+The checks routing, goals and record had not reported when this record was written.
+
+The worst slack in its timing reports is +6.0 ps for setup at SS (func), +11.0 ps for hold at FF (func) and +10.1 ps
+for hold at FF in shift and capture. The clocks check, which judges the registers on port paths against the mean
+arrival, passed in every mode and corner, as the project's clock check had shown (at most 14.8 ps from the mean).
+
+IR drop
+-------
+
+The IR check stopped on two feed points. The pads of the power grid stage spanned two straps, and the points on the
+second strap ran past its end where that strap stops at the notch or at the core's top edge. The stage now keeps each
+point on its own strap (commit e247f30 onward), and ``signoff run --only power,ir`` on run 9 with those points read:
+
+.. code-block:: text
+
+   PASS  power        5 of 5 items passed, 1256 s
+   FAIL  ir           0 of 2 items passed, 2074 s
+           fail drop/VDD: 2.0698 % (at most 2), 13 mV at clkbuf_6_0_0__047415_ (124.308, 196.29)
+           fail drop/VSS: 2.3763 % (at most 2), 15 mV at engine[2].u_engine.bank[1].u_bank.u_macro (76, 141.36)
+   figures: power_mw=254.47
+
+The memory grid and the pads took the drop from 7.8% and 7.5% (run full2) to 2.07% and 2.38%, both still over the
+2% limit. The block draws 254 mW at the workload, 211 mW of it in the memories. A trial that moved the VSS pads half a
+pitch off the VDD pads, as a checkerboard bump map, made the bank's VSS drop worse in the layout tool's analysis
+(13.7 against 12.8 mV). That analysis also read less drop than sign-off here (12.8 against 15 mV at the same bank),
+since it gives the logic almost no power, while sign-off finds the VDD maximum at a clock buffer. The next step is
+more metal in the core's own grid, where the clock buffers and the banks draw, and a finer bump pitch only if the
+chip's package allows one.
+
+Scan-enable slew
+----------------
+
+The new scan-enable tree of run 7 removed the placer's buffers, but 156 pins were still over the limit, now on the
+leaf and trunk nets (leaf buffers' inputs and SE pins, up to 457 ps against 320 ps). Case analysis holds scan_en
+constant in every mode, and a constant net carries no transition in the flow's timer, so repair never saw these
+slews; the flow's own slew report was empty for the same database. With the case lifted, the flow's timer read 212
+pins over, up to 484 ps. The next fix lifts the case analysis on scan_en for the design-rule repair only, in the
+detailed placement and global routing stages (run 10).

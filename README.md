@@ -9,55 +9,67 @@ with 35 SRAM macros, closed at 1.41 GHz (709 ps) at the slow corner.
 
 <img src="doc/images/scc_routed.png" width="480" alt="routed scc: engines and block buffers in the tall leg, region table and label map along the bottom band">
 
-The picture is the routed design of run 4 (commit cbe89f9): the L-shaped core with the notch at top right, the input link on the tall
-leg's top edge, the output stream on the lower leg's right edge, and the ring, clocks, resets and scan at bottom left.
+The picture is the routed design of run 9 (commit 427300b): the L-shaped core with the notch at top right, the input
+link on the tall leg's top edge, the output stream on the lower leg's right edge, and the ring, clocks, resets and scan
+at bottom left.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV, routed | 709 ps | setup WNS +1.1 ps (flow's extraction) | run 4, cbe89f9 |
-| Setup and hold, every mode and corner, sign-off | met | slack check passed: func SS setup +8.4 ps, hold +16.1 ps, shift FF hold +4.1 ps | run 3 (full1) |
-| Hold at FF, func, routed | met | +0.07 ps (flow's extraction) | run 4, cbe89f9 |
-| Sustained throughput (cycles per block x engines) | at most 256 | 32 x 8 = 256 | bench workload, f1059eb |
-| Credit stall in the sustained run | 0 cycles | 0 | bench workload, f1059eb |
-| Credit latency, capture to in_credit | at most 9 cycles | 5 on every beat of the sustained runs | bench, f1059eb |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV, routed | 709 ps | setup WNS +1.1 ps (flow's extraction, after the ECO stage) | run 9, 427300b |
+| Setup and hold, every mode and corner, sign-off | met | slack check passed in all 57 items: func setup at SS +6.0 ps, func hold at FF +11.0 ps, shift and capture hold at FF +10.1 ps | full3 on run 9, 427300b |
+| Hold at FF, func and shift, routed | met | func +12.7 ps, shift +1.6 ps (flow's extraction) | run 9, 427300b |
+| Static IR drop per rail, at SS with the memories' estimated powers | 2% | VDD 2.07%, VSS 2.38% (estimates); not met | run 9, sign-off power and ir checks with the feed points of e247f30 |
+| Sustained throughput (cycles per block x engines) | at most 256 | 32 x 8 = 256 | bench workload, full3 |
+| Credit stall in the sustained run | 0 cycles | 0 | bench workload, full3 |
+| Credit latency, capture to in_credit | at most 9 cycles | 5 on every beat of the sustained runs | bench |
 | Engines | 4 to 8, planned 8 | 8 | |
-| Cells | estimate 78,000, ceiling 156,000 | 93,396 synthesized, 112,643 routed | run 4, cbe89f9 |
-| Utilization of the L-shaped core at the outline | 62% | 62% at floorplan, 64.1% placed | run 2, defe938 |
-| SLVT share of cells | at most 25% | 0% | run 4, cbe89f9 |
-| Scan chains | 16 | 16 of 1,699 to 1,700 flops | run 4, cbe89f9 |
-| Routing layers | signals M1 to M7, power M8 and M9 | as limited; no overflow, no router DRC | run 4, cbe89f9 |
-| Coverage of lines and branches | 90% | 96% and 95% | run 3 (full1) |
-| Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | run 3 (full1) |
-| DRC and LVS | clean | passed | run 3 (full1) |
-| Static IR drop per rail | 2% | not measured (full1 ended before it) | |
-| Equivalence, routed netlist to RTL | proved | sign-off check failed in full1 (11 registers, tie cells on scan_out; fix not yet judged); the flow's own proof was inconclusive in run 4 (registers not paired by name) | run 3 (full1), run 4 |
-| Flat sign-off | SIGNOFF PASS | not reached | |
+| Cells | estimate 78,000, ceiling 156,000 | 93,407 synthesized, 110,614 routed without fill and taps | run 9, 427300b |
+| Utilization of the L-shaped core at the outline | 62% | 61.9% at the frozen outline, 62.2% placed | run 9, 427300b |
+| SLVT share of cells | at most 25% | 0% | run 9, 427300b |
+| Scan chains | 16 | 16 of 1,699 to 1,700 flops, each shifted in simulation | run 9, 427300b |
+| Port registers from the mean clock arrival | 5% of the period or 30 ps | at most 14.8 ps (clk, SS) | run 9, 427300b |
+| Routing layers | signals M1 to M7, power M8 and M9 | as limited; no overflow, no router DRC | run 9, 427300b |
+| Coverage of lines and branches | 90% | passed (above 90%) | full3 on run 9, 427300b |
+| Mutants caught | 85% of 30, 70% of 20 in control | passed | full3 on run 9, 427300b |
+| DRC and LVS | clean | passed | full3 on run 9, 427300b |
+| Equivalence, final netlist to RTL | proved | sign-off equiv and rtl passed; the flow's own proof passed in 36 s | full3 on run 9, 427300b |
+| No control output unknown after reset (four-state simulation) | none | none from the fourth edge after each reset | c515de7 |
+| Flat sign-off | SIGNOFF PASS | not reached: electrical (scan_en slew) and IR drop fail | full3 on run 9, 427300b |
 
-Timing figures rest on the memories' typical-only views, derated by 10%, and are estimates for the SRAM paths. The
-level is flat, so its timing is the flat timing of the block. `runs/` holds the table of runs and a record of each, with
-excerpts of the sign-off report.
+Timing figures rest on the memories' typical-only views, derated by 10%, and are estimates for the SRAM paths, and so
+are the IR drop figures, which take the memories' power from those views plus the specification's estimates. The
+level is flat, so its timing is the flat timing of the block. `runs/` holds the table of runs and a record of each,
+with excerpts of the sign-off reports.
 
 ## Status
 
-The design is not signed off. Closed: the interface specification, the specification with its derived budgets, the
-design review table, the reference model with its generated cases, the full-size RTL at eight engines, the
-self-checking testbench with coverage and mutants, the constraints of the modes func, shift and capture, and the flow
-from synthesis through scan stitching, clock trees, detailed routing and GDS.
+The design is not signed off. The whole sign-off run full3 on run 9 passed every check that had reported but two (routing,
+goals and record were still running when this was written): electrical, where 156
+pins of the scan_en tree are over the 320 ps slew limit (up to 457 ps), and the IR drop, which the run could not judge
+because two of its feed points lay off the straps; with corrected feed points the drop is 2.07% on VDD and 2.38% on VSS
+against 2%. Both misses stand in `signoff/pending` with their figures and causes, and `runs/05_whole_signoff.rst`
+gives the report's lines.
 
-Open, each with its figure in `signoff/pending`:
+Closed: the interface specification, the specification with its derived budgets, the design review table, the
+reference model with its generated cases, the full-size RTL at eight engines, frozen at c515de7, the outline fixed at
+62% on the frozen netlist, the self-checking testbench with coverage and mutants, the four-state check after reset,
+the constraints of the modes func, shift and capture, the flow from synthesis through scan stitching, clock trees,
+detailed routing, the ECO stage and GDS, the scan shift simulation of every chain, the clock check, the equivalence
+proof of the final netlist, the bus plan with routed figures (doc/bus_plan.rst), and the hand-off views with the
+integration notes (doc/integration.rst).
 
-* a whole sign-off run to its verdict: run full1 ended before clocks, power, IR drop, routing, sdc and goals reported;
-* the fixes of run 4 for the tie cells on scan_out (structure, equivalence), the scan_en slew and the port buffers,
-  which no sign-off run has judged yet;
-* the flow's own equivalence proof, inconclusive because the RTL reference and the netlist name their registers
-  differently;
-* two labeler paths that close only after repair (the find from region-table macro 0, the resolve's class decision);
+Open:
+
+* the scan_en slew: the flow's repair cannot see the slew of a net held constant by case analysis, and the next fix
+  lifts the case for the design-rule repair only;
+* the static IR drop, 0.07 and 0.38 points over the limit, which needs more metal in the core's grid where the clock
+  buffers and the histogram banks draw (the memories take 211 of the block's 254 mW at the workload, an estimate);
 * the output pass, which spends a cycle on each empty label-map entry (344 cycles a touched row, as the specification
-  states);
-* the scan shift simulation through every chain, the four-state simulation after reset, the bus plan with routed
-  figures, the RTL freeze and the final outline, and the hand-off views.
+  states).
+
+The figures of this README come from run 9 (commit 427300b) and its sign-off run full3, unless a row names another.
 
 ## Use
 
@@ -66,10 +78,16 @@ The test command, which CI runs:
     make ci
 
 It runs the sign-off command's lock, design, bench, coverage and mutation checks, the flow at full size through
-detailed routing with the route checks (`make check-route`), the equivalence check of the routed netlist with the RTL
-(`make equiv`), the early sign-off of the placed design and the placement check. `make place` builds the layout through
-detailed placement into `build/`, `make route` through detailed routing and `make final` writes the GDS and the routed
-picture. `make early`, `make check` and `make picture` run the single steps.
+detailed routing and the ECO stage with the route checks (`make check-route`), the equivalence proof of the ECO's
+netlist against the RTL (`make equiv`), the early sign-off of the placed design, the placement check, and the
+project's own checks, each with its bad input: the scan shift simulation (`make scan-sim`), the four-state check
+after reset (`make xcheck`), the clock check (`make clock-check`) and the bus figures (`make bus-plan-bad`).
+
+`make place` builds the layout through detailed placement into `build/`, `make route` through detailed routing,
+`make eco` through the ECO stage and `make final` writes the GDS and the routed picture. `make views` writes the
+hand-off views for chip integration (doc/integration.rst), `make bus-plan` the routed figures of the bus plan
+(doc/bus_plan.rst), and `make signoff` the whole sign-off run of the final database with the project's own checks,
+which takes about two hours and runs outside CI.
 
 The project needs the sign-off command `signoff` (read `signoff help`), the ASAP7 platform of OpenROAD-flow-scripts in
 `$FLOW_HOME`, OpenROAD, Yosys, Verilator and Python 3. The tools that synthesize, place and route, simulate and prove
@@ -82,11 +100,11 @@ equivalence, with their versions and the steps each runs, are described in [tool
 | `rtl/` | Verilog, one module per file, top `scc` |
 | `tb/` | testbench, macro simulation models, clock-gate cell model |
 | `model/` | reference model and case generator |
-| `tests/cases/` | generated cases and the placement check's bad inputs |
-| `constraints/` | SDC of the modes func and shift |
+| `tests/cases/` | generated cases and the bad inputs of the project's own checks |
+| `constraints/` | SDC of the modes func, shift and capture |
 | `flow/` | one script per stage of the layout |
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configuration and the locked limits |
-| `doc/` | specification, interface, design review |
+| `doc/` | specification, interface, design review, bus plan, integration notes |
 | `runs/` | table of runs and run records |
 | `tools/` | synthesis script, make include and tool notes |
