@@ -177,18 +177,18 @@ only that corner's libraries loaded, because a model written with several corner
 clock-to-output. The tools that run these steps are listed in tools/README.rst.
 
 ============== ============================================================================ ==============
-File           Contents                                                                     Run 6 size
+File           Contents                                                                     Run 9 size
 ============== ============================================================================ ==============
 scc.lef        abstract: bounding box, 350 signal pins, VDD and VSS on the M9 straps,        60 kB
                M1 to M8 obstructed over the L, notch and pad layer free
-scc.v          routed netlist without fill and tap cells                                    15.1 MB
-scc_power.v    the same netlist with VDD and VSS as ports and on every cell                 18.4 MB
-scc.spef       parasitics of every net at the platform's one RC corner                      151 MB
+scc.v          routed netlist without fill and tap cells                                    15.4 MB
+scc_power.v    the same netlist with VDD and VSS as ports and on every cell                 18.8 MB
+scc.spef       parasitics of every net at the platform's one RC corner                      152 MB
 scc_SS.lib     timing model at SS (0.63 V, 100 C), library scc_SS, cell scc                 0.94 MB
 scc_TT.lib     timing model at TT (0.70 V, 25 C)                                            0.94 MB
 scc_FF.lib     timing model at FF (0.77 V, 0 C)                                             0.93 MB
 scc.sdc        copy of constraints/scc_func.sdc                                             5 kB
-scc.gds        copy of the final GDS, with the memories merged                              213 MB
+scc.gds        copy of the final GDS, with the memories merged                              216 MB
 pins.csv       pin order, one row a pin                                                     17 kB
 ============== ============================================================================ ==============
 
@@ -208,16 +208,14 @@ constraints/scc_capture.sdc.
 What is not signed off
 ----------------------
 
-The block is not signed off, and its views inherit that. These are open (README.md and signoff/pending):
+The block is not signed off, and its views inherit that. The whole sign-off run of run 9 failed on two checks,
+listed in signoff/pending with their figures:
 
-* a whole sign-off run to its verdict (run full1 ended before clocks, power, IR drop, routing and sdc reported)
-* the fixes of run 4 for the tie cells on scan_out, the scan_en slew and the port buffers, which no sign-off run has
-  judged yet
-* the equivalence proof of the routed netlist, inconclusive in run 4
-* two labeler paths that close only after repair
-* the static IR drop and the logic power, neither measured yet
-* the scan shift simulation through every chain and the four-state simulation after reset
-* the RTL freeze and the final outline
+* slew on the scan_en tree, 156 pins up to 457 ps against the 320 ps limit, which matters in shift and at the
+  switch between shift and capture
+* static IR drop, 2.07% on VDD and 2.38% on VSS against 2%, with the bump pads described above
 
-The views of run 4 were read back by OpenROAD and OpenSTA, but no chip top has used them yet. The SPEF and the models
+Every other check of that run that reported passed, setup and hold in every mode and corner among them.
+
+The views were read back by OpenROAD and OpenSTA in run 4, but no chip top has used them yet. The SPEF and the models
 rest on one RC corner.
