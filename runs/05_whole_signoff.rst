@@ -41,8 +41,16 @@ Run full3 was the whole sign-off of run 9, ``signoff run signoff/scc.toml -j 6``
    PASS  clocks       18 of 18 items passed, 7406 s
    PASS  constrained  26 of 26 items passed, 7407 s
    PASS  sdc          31 of 31 items passed, 7407 s
+   PASS  routing      6 of 6 items passed, 8304 s
+   PASS  goals        2 of 2 items passed, 0 s
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for scc: run once with --record, and commit it
+   SIGNOFF FAIL scc (not signed off): 26 passed; failed: ir, electrical, record; not applicable: frozen, antenna, rebuilt, levels, faults
 
-The checks routing, goals and record had not reported when this record was written.
+The run took 2 h 18 min beside other work on the machine. Its figures include 93,372 synthesized cells as it counts
+them, a die bounding box of 124,140 um2 (the L itself covers 109,004 um2), 254.5 mW at the workload, and a block
+interval of 256 (32 cycles at eight engines) for the goals. The record check needs a row in runs/signoff.csv, which
+only a whole run with ``--record`` writes; that run is left for the design that passes the other checks.
 
 The worst slack in its timing reports is +6.0 ps for setup at SS (func), +11.0 ps for hold at FF (func) and +10.1 ps
 for hold at FF in shift and capture. The clocks check, which judges the registers on port paths against the mean

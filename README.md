@@ -36,7 +36,7 @@ at bottom left.
 | DRC and LVS | clean | passed | full3 on run 9, 427300b |
 | Equivalence, final netlist to RTL | proved | sign-off equiv and rtl passed; the flow's own proof passed in 36 s | full3 on run 9, 427300b |
 | No control output unknown after reset (four-state simulation) | none | none from the fourth edge after each reset | c515de7 |
-| Flat sign-off | SIGNOFF PASS | not reached: electrical (scan_en slew) and IR drop fail | full3 on run 9, 427300b |
+| Flat sign-off | SIGNOFF PASS | SIGNOFF FAIL: 26 passed; electrical (scan_en slew), IR drop and record failed | full3 on run 9, 427300b |
 
 Timing figures rest on the memories' typical-only views, derated by 10%, and are estimates for the SRAM paths, and so
 are the IR drop figures, which take the memories' power from those views plus the specification's estimates. The
@@ -45,11 +45,11 @@ with excerpts of the sign-off reports.
 
 ## Status
 
-The design is not signed off. The whole sign-off run full3 on run 9 passed every check that had reported but two (routing,
-goals and record were still running when this was written): electrical, where 156
+The design is not signed off. The whole sign-off run full3 on run 9 ended SIGNOFF FAIL with 26 checks passed and three
+failed: record, because no run has yet written runs/signoff.csv with `--record`, electrical, where 156
 pins of the scan_en tree are over the 320 ps slew limit (up to 457 ps), and the IR drop, which the run could not judge
 because two of its feed points lay off the straps; with corrected feed points the drop is 2.07% on VDD and 2.38% on VSS
-against 2%. Both misses stand in `signoff/pending` with their figures and causes, and `runs/05_whole_signoff.rst`
+against 2%. The misses stand in `signoff/pending` with their figures and causes, and `runs/05_whole_signoff.rst`
 gives the report's lines.
 
 Closed: the interface specification, the specification with its derived budgets, the design review table, the
