@@ -5,7 +5,7 @@ set reports $build/place
 # a buffer at every port that switches, then design rules and legal places
 buffer_ports
 estimate_parasitics -placement
-repair_design {*}$repair_design_options
+repair_design_rules
 detailed_placement
 
 # setup at the slow corner

@@ -17,7 +17,7 @@ set_mode func
 
 # repair on the routed estimates, then route the changes
 global_route -start_incremental
-repair_design {*}$repair_design_options
+repair_design_rules
 repair_timing -setup
 set before_hold {}
 foreach inst [$block getInsts] {

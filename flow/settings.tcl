@@ -103,6 +103,15 @@ proc read_constraints {} {
   set_mode func
 }
 
+# design rules on the scan_en tree: case analysis holds the net constant in every mode, and a constant net carries
+# no transition, so repair would not see the slew of its long wires unless the case is lifted for the repair
+proc repair_design_rules {} {
+  global repair_design_options scan_enable_port
+  unset_case_analysis [get_ports $scan_enable_port]
+  repair_design {*}$repair_design_options
+  set_case_analysis 0 [get_ports $scan_enable_port]
+}
+
 proc connect_supplies {} {
   add_global_connection -net VDD -pin_pattern {^VDD$} -power
   add_global_connection -net VSS -pin_pattern {^VSS$} -ground
