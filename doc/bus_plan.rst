@@ -47,12 +47,12 @@ the stage before. Figures of the segments into and out of the memories rest on t
 
 .. include:: bus_plan_figures.rst
 
-Every segment meets setup and hold. The tightest is the first, from the input pins to the port registers, whose 320 ps
-budget outside the block counts from the mean clock arrival at the registers: it closes with +1.1 ps after the ECO
-stage. Its 820 repeaters are mostly the hold buffers that the shift and capture modes call for on these inputs, whose
-outside budget there starts at 0 ps. The broadcast into the tiles is the largest bus, 1,536 bits to the eight engine
-write registers, and runs mostly on M5 and M7 above the trunk. The label map's return from the macros runs on M5 and M6
-over the band. The output segments keep about 50 ps of setup margin.
+Every segment meets setup and hold in run 10. The tightest are the output stream's skid buffer to its port registers
+(+26.7 ps) and the input pins to the port registers (+24.0 ps), whose 320 ps budget outside the block counts from the
+mean clock arrival at the registers. The 697 repeaters of that first segment are mostly the hold buffers that the
+shift and capture modes call for on these inputs, whose outside budget there starts at 0 ps. The broadcast into the
+tiles is the largest bus, 1,536 bits to the eight engine write registers, and runs mostly on M5, then M3 and M7.
+The label map's return from the macros runs on M5 and M6 over the band.
 
 What is not measured
 --------------------

@@ -6,7 +6,7 @@ block with 35 SRAM macros, closed at 1.41 GHz (709 ps) at the slow corner. Block
 edge, records leave for mode decision at its right edge, and thresholds and counters are reached over the chip's
 register ring. The ports and their protocols are defined in doc/interface.rst.
 
-The figures here are those of run 9 (commit 427300b), on the outline fixed at RTL freeze.
+The figures here are those of run 10 (commit a27e71d), on the outline fixed at RTL freeze.
 
 Outline
 -------
@@ -74,9 +74,9 @@ scan_mode is 1, so in shift and capture every register runs on scan_clk.
 ============ ========= ========================== ======================= =======================
 Clock        Period    Registers                  Insertion delay at SS   Insertion delay at FF
 ============ ========= ========================== ======================= =======================
-clk          709 ps    core                       496.3 to 648.5 ps       303.2 to 386.7 ps
-ring_clk     5 ns      register ring and bank     279.3 to 341.2 ps       167.0 to 201.9 ps
-scan_clk     10 ns     all, in shift and capture  491.1 to 645.0 ps       299.9 to 384.7 ps
+clk          709 ps    core                       489.9 to 632.2 ps       295.6 to 386.0 ps
+ring_clk     5 ns      register ring and bank     244.5 to 312.1 ps       144.8 to 190.1 ps
+scan_clk     10 ns     all, in shift and capture  485.3 to 629.3 ps       292.5 to 384.1 ps
 ============ ========= ========================== ======================= =======================
 
 Insertion delays are the rising-edge latencies from the pin to the register and memory clock pins in the flow's clock
@@ -141,7 +141,7 @@ clock gating check against the selected one. The constraints therefore hold the 
 keep scan_clk low in functional use and clk and ring_clk low in test.
 
 The 16 chains run from scan_in[i] to scan_out[i]. The ASAP7 scan flops have only a QN output, so every stage inverts, and
-the buffers and inverters between the flops add an even number of inversions on every chain. In run 9, chains 5, 10 and
+the buffers and inverters between the flops add an even number of inversions on every chain. In run 10, chains 5, 10 and
 15 hold 1,700 flops and deliver scan_in true at scan_out, and the other 13 hold 1,699 flops and deliver it inverted.
 ``make scan-sim`` traces the chains of the routed netlist into build/scc/scan/chains.rpt (length, inversion, first and
 last flop of each) and shifts patterns through all of them. The layout flow stitches and reorders the chains in every
@@ -208,14 +208,10 @@ constraints/scc_capture.sdc.
 What is not signed off
 ----------------------
 
-The block is not signed off, and its views inherit that. The whole sign-off run of run 9 failed on two checks,
-listed in signoff/pending with their figures:
-
-* slew on the scan_en tree, 156 pins up to 457 ps against the 320 ps limit, which matters in shift and at the
-  switch between shift and capture
-* static IR drop, 2.07% on VDD and 2.38% on VSS against 2%, with the bump pads described above
-
-Every other check of that run that reported passed, setup and hold in every mode and corner among them.
+The block is not signed off, and its views inherit that. The last whole sign-off run, on run 9, failed on the slew of
+the scan_en tree, which run 10 repairs (its electrical check passed), on the static IR drop, 2.07% on VDD and 2.38% on
+VSS against 2% with the bump pads described above, and on its record. Every other check passed, setup and hold in
+every mode and corner among them. No whole sign-off run has judged run 10.
 
 The views were read back by OpenROAD and OpenSTA in run 4, but no chip top has used them yet. The SPEF and the models
 rest on one RC corner.

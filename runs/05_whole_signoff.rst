@@ -88,3 +88,25 @@ constant in every mode, and a constant net carries no transition in the flow's t
 slews; the flow's own slew report was empty for the same database. With the case lifted, the flow's timer read 212
 pins over, up to 484 ps. The next fix lifts the case analysis on scan_en for the design-rule repair only, in the
 detailed placement and global routing stages (run 10).
+
+Run 10 takes that fix (commit a27e71d). Repair at detailed placement found 114 slew violations and inserted 425
+buffers, and sign-off's electrical check passed all 19 items, with no pin over the slew limit in any mode or corner.
+
+================================== =============== ===============
+Figure                             Run 9 (427300b) Run 10 (a27e71d)
+================================== =============== ===============
+Setup WNS, func, SS (flow)         +1.1 ps         +19.2 ps
+Hold WNS, func, FF (flow)          +12.7 ps        +7.0 ps
+Hold WNS, shift, FF (flow)         +1.6 ps         +4.6 ps
+Hold buffers                       4,855           4,331
+Cells swapped by the ECO stage     14              0
+Setup, func, SS (sign-off)         +6.0 ps         +25.5 ps
+Hold, func, FF (sign-off)          +11.0 ps        +8.6 ps
+Hold, capture and shift, FF        +10.1 ps        +4.6 ps
+Pins over the slew limit           156             0
+================================== =============== ===============
+
+The sign-off figures of run 10 are read from the timing reports of its electrical run; its slack check was not run.
+The equivalence proof, the scan shift simulation, the clock check (at most 15.8 ps from the mean) and the placement
+check passed on run 10, and the bus plan's figures are run 10's. No whole sign-off run has judged run 10.
+

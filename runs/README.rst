@@ -17,6 +17,7 @@ Run   Commit  Stage        WNS (ps) TNS (ps)   Hold    Overflow  DRC   Area (um2
 7     none    route        0        0          4,370   0         0     14,116     n/a     0%    `scan enable and grid`_
 8     9fcfe33 route        -1.2     -2.1       4,855   0         0     14,116     110,614 0%    `scan enable and grid`_
 9     427300b eco          +1.1     0          4,855   0         0     14,116     110,614 0%    `whole sign-off`_
+10    a27e71d eco          +19.2    0          4,331   0         0     14,116     109,797 0%    `whole sign-off`_
 ===== ======= ============ ======== ========== ======= ========= ===== ========== ======= ===== ===========================
 
 Run 1 used a working copy of the labeler before its first commit, run 3 a working copy of the flow between c2cd77d

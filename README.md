@@ -9,7 +9,7 @@ with 35 SRAM macros, closed at 1.41 GHz (709 ps) at the slow corner.
 
 <img src="doc/images/scc_routed.png" width="480" alt="routed scc: engines and block buffers in the tall leg, region table and label map along the bottom band">
 
-The picture is the routed design of run 9 (commit 427300b): the L-shaped core with the notch at top right, the input
+The picture is the routed design of run 10 (commit a27e71d): the L-shaped core with the notch at top right, the input
 link on the tall leg's top edge, the output stream on the lower leg's right edge, and the ring, clocks, resets and scan
 at bottom left.
 
@@ -17,25 +17,26 @@ at bottom left.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV, routed | 709 ps | setup WNS +1.1 ps (flow's extraction, after the ECO stage) | run 9, 427300b |
-| Setup and hold, every mode and corner, sign-off | met | slack check passed in all 57 items: func setup at SS +6.0 ps, func hold at FF +11.0 ps, shift and capture hold at FF +10.1 ps | full3 on run 9, 427300b |
-| Hold at FF, func and shift, routed | met | func +12.7 ps, shift +1.6 ps (flow's extraction) | run 9, 427300b |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV, routed | 709 ps | setup WNS +19.2 ps (flow's extraction); +25.5 ps in sign-off's timing reports | run 10, a27e71d |
+| Setup and hold, every mode and corner, sign-off | met | slack check passed in all 57 items: func setup at SS +6.0 ps, func hold at FF +11.0 ps, shift and capture hold at FF +10.1 ps (run 10's electrical run reports hold at FF +8.6 ps func, +4.6 ps capture; its slack check was not run) | full3 on run 9, 427300b |
+| Hold at FF, func and shift, routed | met | func +7.0 ps, shift +4.6 ps (flow's extraction), 4,331 hold buffers | run 10, a27e71d |
 | Static IR drop per rail, at SS with the memories' estimated powers | 2% | VDD 2.07%, VSS 2.38% (estimates); not met | run 9, sign-off power and ir checks with the feed points of e247f30 |
 | Sustained throughput (cycles per block x engines) | at most 256 | 32 x 8 = 256 | bench workload, full3 |
 | Credit stall in the sustained run | 0 cycles | 0 | bench workload, full3 |
 | Credit latency, capture to in_credit | at most 9 cycles | 5 on every beat of the sustained runs | bench |
 | Engines | 4 to 8, planned 8 | 8 | |
-| Cells | estimate 78,000, ceiling 156,000 | 93,407 synthesized, 110,614 routed without fill and taps | run 9, 427300b |
+| Cells | estimate 78,000, ceiling 156,000 | 93,407 synthesized, 109,797 routed without fill and taps | run 10, a27e71d |
 | Utilization of the L-shaped core at the outline | 62% | 61.9% at the frozen outline, 62.2% placed | run 9, 427300b |
-| SLVT share of cells | at most 25% | 0% | run 9, 427300b |
-| Scan chains | 16 | 16 of 1,699 to 1,700 flops, each shifted in simulation | run 9, 427300b |
-| Port registers from the mean clock arrival | 5% of the period or 30 ps | at most 14.8 ps (clk, SS) | run 9, 427300b |
-| Routing layers | signals M1 to M7, power M8 and M9 | as limited; no overflow, no router DRC | run 9, 427300b |
+| SLVT share of cells | at most 25% | 0% | run 10, a27e71d |
+| Scan chains | 16 | 16 of 1,699 to 1,700 flops, each shifted in simulation | run 10, a27e71d |
+| Port registers from the mean clock arrival | 5% of the period or 30 ps | at most 15.8 ps (clk, SS); sign-off clocks check passed | run 10, a27e71d; full3 on run 9 |
+| Routing layers | signals M1 to M7, power M8 and M9 | as limited; no overflow, no router DRC | run 10, a27e71d |
 | Coverage of lines and branches | 90% | passed (above 90%) | full3 on run 9, 427300b |
 | Mutants caught | 85% of 30, 70% of 20 in control | passed | full3 on run 9, 427300b |
 | DRC and LVS | clean | passed | full3 on run 9, 427300b |
-| Equivalence, final netlist to RTL | proved | sign-off equiv and rtl passed; the flow's own proof passed in 36 s | full3 on run 9, 427300b |
+| Equivalence, final netlist to RTL | proved | sign-off equiv and rtl passed (run 9); the flow's own proof passed on runs 9 and 10 | full3 on run 9; run 10 |
 | No control output unknown after reset (four-state simulation) | none | none from the fourth edge after each reset | c515de7 |
+| Slew, capacitance and port buffers | Liberty's and the SDC's limits | electrical check passed, 19 of 19 items (156 scan_en pins over 320 ps in run 9) | run 10, a27e71d |
 | Flat sign-off | SIGNOFF PASS | SIGNOFF FAIL: 26 passed; electrical (scan_en slew), IR drop and record failed | full3 on run 9, 427300b |
 
 Timing figures rest on the memories' typical-only views, derated by 10%, and are estimates for the SRAM paths, and so
@@ -45,12 +46,13 @@ with excerpts of the sign-off reports.
 
 ## Status
 
-The design is not signed off. The whole sign-off run full3 on run 9 ended SIGNOFF FAIL with 26 checks passed and three
-failed: record, because no run has yet written runs/signoff.csv with `--record`, electrical, where 156
-pins of the scan_en tree are over the 320 ps slew limit (up to 457 ps), and the IR drop, which the run could not judge
-because two of its feed points lay off the straps; with corrected feed points the drop is 2.07% on VDD and 2.38% on VSS
-against 2%. The misses stand in `signoff/pending` with their figures and causes, and `runs/05_whole_signoff.rst`
-gives the report's lines.
+The design is not signed off. The last whole sign-off run, full3 on run 9 (commit 427300b), ended SIGNOFF FAIL with 26
+checks passed and three failed: record, because no run has yet written runs/signoff.csv with `--record`, electrical,
+where 156 pins of the scan_en tree were over the 320 ps slew limit (up to 457 ps), and the IR drop. Run 10 (commit
+a27e71d) lifts the case analysis on scan_en for the design-rule repair, and sign-off's electrical check passed on it;
+no whole run has judged run 10 yet. The IR drop, with the feed points corrected, is 2.07% on VDD and 2.38% on VSS
+against 2% (run 9). The misses stand in `signoff/pending` with their figures and causes, and runs/ gives the reports'
+lines.
 
 Closed: the interface specification, the specification with its derived budgets, the design review table, the
 reference model with its generated cases, the full-size RTL at eight engines, frozen at c515de7, the outline fixed at
@@ -62,14 +64,15 @@ integration notes (doc/integration.rst).
 
 Open:
 
-* the scan_en slew: the flow's repair cannot see the slew of a net held constant by case analysis, and the next fix
-  lifts the case for the design-rule repair only;
-* the static IR drop, 0.07 and 0.38 points over the limit, which needs more metal in the core's grid where the clock
-  buffers and the histogram banks draw (the memories take 211 of the block's 254 mW at the workload, an estimate);
+* the static IR drop, over the limit by 0.07 and 0.38 points in run 9, which needs more metal in the core's grid where
+  the clock buffers and the histogram banks draw (the memories take 211 of the block's 254 mW at the workload, an
+  estimate);
+* a whole sign-off run of the design that meets the IR limit, with `--record`;
 * the output pass, which spends a cycle on each empty label-map entry (344 cycles a touched row, as the specification
   states).
 
-The figures of this README come from run 9 (commit 427300b) and its sign-off run full3, unless a row names another.
+The figures of this README come from run 10 (commit a27e71d) and from run 9 (commit 427300b) with its sign-off run
+full3, as each row names.
 
 ## Use
 
