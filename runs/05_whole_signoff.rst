@@ -104,6 +104,8 @@ Setup, func, SS (sign-off)         +6.0 ps         +25.5 ps
 Hold, func, FF (sign-off)          +11.0 ps        +8.6 ps
 Hold, capture and shift, FF        +10.1 ps        +4.6 ps
 Pins over the slew limit           156             0
+clk insertion at SS (clock check)  538 to 567 ps   530 to 560 ps
+clk skew at SS, registers          29.0 ps         30.6 ps
 ================================== =============== ===============
 
 The sign-off figures of run 10 are read from the timing reports of its electrical run; its slack check was not run.
