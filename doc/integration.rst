@@ -209,8 +209,8 @@ What is not signed off
 ----------------------
 
 The block is not signed off, and its views inherit that. The last whole sign-off run, on run 9, failed on the slew of
-the scan_en tree, which run 10 repairs (its electrical check passed), on the static IR drop, 2.07% on VDD and 2.38% on
-VSS against 2% with the bump pads described above, and on its record. Every other check passed, setup and hold in
+the scan_en tree, which run 10 repairs (its electrical check passed), on the static IR drop, which is 2.01% on VDD and 2.37%
+on VSS against 2% in run 10 with the bump pads described above, and on its record. Every other check passed, setup and hold in
 every mode and corner among them. No whole sign-off run has judged run 10.
 
 The views were read back by OpenROAD and OpenSTA in run 4, but no chip top has used them yet. The SPEF and the models

@@ -110,5 +110,7 @@ clk skew at SS, registers          29.0 ps         30.6 ps
 
 The sign-off figures of run 10 are read from the timing reports of its electrical run; its slack check was not run.
 The equivalence proof, the scan shift simulation, the clock check (at most 15.8 ps from the mean) and the placement
-check passed on run 10, and the bus plan's figures are run 10's. No whole sign-off run has judged run 10.
+check passed on run 10, and the bus plan's figures are run 10's. ``signoff run --only power,ir`` on run 10 read
+254.1 mW and a drop of 2.0148% on VDD (12.7 mV at the clock buffer clkbuf_memory_7) and 2.3733% on VSS (15 mV at the
+bank of engine 2), both still over 2%. No whole sign-off run has judged run 10.
 

@@ -20,7 +20,7 @@ at bottom left.
 | Core clock at SS, 0.63 V, 100 C, 5% OCV, routed | 709 ps | setup WNS +19.2 ps (flow's extraction); +25.5 ps in sign-off's timing reports | run 10, a27e71d |
 | Setup and hold, every mode and corner, sign-off | met | slack check passed in all 57 items: func setup at SS +6.0 ps, func hold at FF +11.0 ps, shift and capture hold at FF +10.1 ps (run 10's electrical run reports hold at FF +8.6 ps func, +4.6 ps capture; its slack check was not run) | full3 on run 9, 427300b |
 | Hold at FF, func and shift, routed | met | func +7.0 ps, shift +4.6 ps (flow's extraction), 4,331 hold buffers | run 10, a27e71d |
-| Static IR drop per rail, at SS with the memories' estimated powers | 2% | VDD 2.07%, VSS 2.38% (estimates); not met | run 9, sign-off power and ir checks with the feed points of e247f30 |
+| Static IR drop per rail, at SS with the memories' estimated powers | 2% | VDD 2.01%, VSS 2.37% (estimates); not met | run 10, sign-off power and ir checks |
 | Sustained throughput (cycles per block x engines) | at most 256 | 32 x 8 = 256 | bench workload, full3 |
 | Credit stall in the sustained run | 0 cycles | 0 | bench workload, full3 |
 | Credit latency, capture to in_credit | at most 9 cycles | 5 on every beat of the sustained runs | bench |
@@ -50,8 +50,8 @@ The design is not signed off. The last whole sign-off run, full3 on run 9 (commi
 checks passed and three failed: record, because no run has yet written runs/signoff.csv with `--record`, electrical,
 where 156 pins of the scan_en tree were over the 320 ps slew limit (up to 457 ps), and the IR drop. Run 10 (commit
 a27e71d) lifts the case analysis on scan_en for the design-rule repair, and sign-off's electrical check passed on it;
-no whole run has judged run 10 yet. The IR drop, with the feed points corrected, is 2.07% on VDD and 2.38% on VSS
-against 2% (run 9). The misses stand in `signoff/pending` with their figures and causes, and runs/ gives the reports'
+no whole run has judged run 10 yet. The IR drop, with the feed points corrected, is 2.01% on VDD and 2.37% on VSS
+against 2% (run 10). The misses stand in `signoff/pending` with their figures and causes, and runs/ gives the reports'
 lines.
 
 Closed: the interface specification, the specification with its derived budgets, the design review table, the
@@ -64,7 +64,7 @@ integration notes (doc/integration.rst).
 
 Open:
 
-* the static IR drop, over the limit by 0.07 and 0.38 points in run 9, which needs more metal in the core's grid where
+* the static IR drop, over the limit by 0.01 and 0.37 points in run 10, which needs more metal in the core's grid where
   the clock buffers and the histogram banks draw (the memories take 211 of the block's 254 mW at the workload, an
   estimate);
 * a whole sign-off run of the design that meets the IR limit, with `--record`;
