@@ -114,3 +114,18 @@ check passed on run 10, and the bus plan's figures are run 10's. ``signoff run -
 254.1 mW and a drop of 2.0148% on VDD (12.7 mV at the clock buffer clkbuf_memory_7) and 2.3733% on VSS (15 mV at the
 bank of engine 2), both still over 2%. No whole sign-off run has judged run 10.
 
+Weaknesses found beside the runs
+--------------------------------
+
+In an OpenROAD session with the shift constraints, 25,546 of the 27,226 scan_clk clock pins get only the falling
+edge of scan_clk. With scan_en held at 1 the timer disables the clock gates' default CLK to GCLK arc, and the arc
+that stays enabled carries the falling edge alone, so that session leaves most shift paths untimed (check_setup
+reports 50,099 unconstrained endpoints). The flow's own shift-mode hold repair and its shift figures therefore rest
+on a small part of the flops. Sign-off times these registers itself: its constrained check passed and its shift hold
+is +10.1 ps at FF on run 9. The flow's shift timing is not yet corrected for this.
+
+On run 4 an OpenROAD session that read the parasitics before the constraints, as sign-off does, put the hold of
+in_valid to its port register at -0.2 ps at FF, where the flow had read +0.07 ps, because the reference pin of the
+port budget is chosen when the constraints are read. Runs 9 and 10 keep more hold margin there (+11.0 ps and
++8.6 ps in sign-off's reports), but the flow still reads its constraints before the parasitics.
+

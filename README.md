@@ -68,6 +68,8 @@ Open:
   the clock buffers and the histogram banks draw (the memories take 211 of the block's 254 mW at the workload, an
   estimate);
 * a whole sign-off run of the design that meets the IR limit, with `--record`;
+* the flow's own shift-mode timing, in which the clock gates held open by scan_en pass only the falling edge of
+  scan_clk, so most shift paths go untimed there (sign-off times them; runs/05_whole_signoff.rst);
 * the output pass, which spends a cycle on each empty label-map entry (344 cycles a touched row, as the specification
   states).
 
