@@ -86,3 +86,14 @@ max = 256.0
 [[goal]]
 figure = "bench_credit_stall_cycles"
 max = 0.0
+
+# eight engines, so one block per 32 cycles
+[[goal]]
+figure = "bench_cycles_per_block"
+max = 32.0
+
+# the outline fixed at RTL freeze from 62% utilization: the bounding box of the L-shaped die,
+# 430.488 x 288.360 um
+[[goal]]
+figure = "die_area_um2"
+max = 124136.0
