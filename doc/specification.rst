@@ -14,7 +14,10 @@ estimates, because the kit's SRAM models exist for the typical corner only and a
 in the README and in runs/, each with its run.
 
 The RTL is frozen at commit c515de7, and the outline below was fixed on its netlist. A later RTL change needs a reason
-from a sign-off report, the design review or a failing test, and is recorded in runs/ with it.
+from a sign-off report, the design review or a failing test, and is recorded in runs/ with it. One such change has been
+made: every memory clock pin got a clock gate of its own (runs/06_memory_clock_gates.rst), because the power report of
+run 10 charged the memories 211 of the block's 254 mW, most of it on clock edges of cycles without an access. The
+outline and the pins did not move with it, since they are data (flow/outline.json).
 
 Throughput
 ----------
@@ -284,7 +287,8 @@ reset or none. Each reset is built as follows:
   clock.
 * Two plain flops follow the synchronizer. The second drives every synchronous reset of the domain (``rst`` in the core,
   active high), so both edges of every unit's reset are clocked and timed.
-* Every clock gate is held open while its domain's reset is high, so a reset can never leave a gated unit half cleared.
+* Every clock gate of registers is held open while its domain's reset is high, so a reset can never leave a gated unit
+  half cleared. The memories have no reset, and their gates follow their accesses only.
 * ``scan_mode`` = 1 holds both synchronizers released.
 
 With this structure ``rst`` is high from the second clk edge after ``rst_n`` falls, and every core register is reset at
@@ -562,5 +566,14 @@ held released by ``scan_mode``. Shift runs at 100 MHz with the scan ports budget
 
 Clock gates are ICG cells behind ``scc_clock_gate``. They gate each engine while it has no block, the broadcast and record
 stations by their valid bits, and the labeler while it is idle. Every gate is forced open by ``test_enable`` (``scan_en``)
-in shift and by the domain's reset. At eight engines and the sustained rate the engines never idle, so gating saves power
-only at lighter load.
+in shift, and every gate of registers also by the domain's reset. At eight engines and the sustained rate the engines
+never idle, so their gates save power only at lighter load.
+
+Each memory clock pin has a gate of its own inside the memory's wrapper, enabled by exactly the access that the macro
+takes at that edge: the chip enable of a single-port SRAM, and the write and the read enable of each histogram bank's
+two ports. The macros' views charge about 1.3 pJ on each edge of a clock pin whether the macro is accessed or not, so an
+ungated memory costs about 3.8 mW a clock pin at 1.41 GHz. The label map and region table macros are accessed in a small
+share of cycles, and an engine's resting histogram bank and its block buffer between writes need no clock at all. A
+memory holds its read data while it is not enabled, so the gate changes nothing at the ports. The gate's enable is timed
+against the gate's clock pin, which the layout places beside the memory's clock pin and drives from the clock tree level
+above the nearest leaf.

@@ -1,5 +1,6 @@
 module scc_block_reader (
   input  wire         clk,
+  input  wire         scan_en,
   input  wire         rst,
   input  wire         beat_write,
   input  wire [5:0]   beat_address,
@@ -75,6 +76,7 @@ module scc_block_reader (
 
   scc_sram_64x256 u_buffer (
     .clk          (clk),
+    .test_enable  (scan_en),
     .chip_enable  (write_valid | read_issue),
     .write_enable (write_valid),
     .address      (write_valid ? write_address : {read_slot, read_word}),

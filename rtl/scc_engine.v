@@ -69,6 +69,7 @@ module scc_engine #(
 
   scc_block_reader u_reader (
     .clk           (engine_clk),
+    .scan_en       (scan_en),
     .rst           (rst),
     .beat_write    (beat_write),
     .beat_address  (beat_address),
@@ -303,6 +304,7 @@ module scc_engine #(
 
       scc_regfile_64x64 u_bank (
         .clk           (engine_clk),
+        .test_enable   (scan_en),
         .write_enable  (clear_write | counter_writes | scan_here),
         .write_address (clear_write ? clear_word : (counter_writes ? counter_write_word : scan_word)),
         .write_data    (counter_writes ? counter_write_data : 64'd0),

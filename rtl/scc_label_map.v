@@ -1,5 +1,6 @@
 module scc_label_map (
   input  wire        clk,
+  input  wire        scan_en,
   input  wire        rst,
   output reg         init_done,
   input  wire        label_request,
@@ -119,6 +120,7 @@ module scc_label_map (
 
       scc_sram_2048x39 u_sram (
         .clk          (clk),
+        .test_enable  (scan_en),
         .chip_enable  (station_enable[m]),
         .write_enable (station_write[m]),
         .address      (station_address[m]),

@@ -61,6 +61,7 @@ module scc_labeler (
 
   scc_region_table u_region_table (
     .clk                (core_clk),
+    .scan_en            (scan_en),
     .finding            (finding),
     .label_use          (table_use),
     .label_write        (table_write),
@@ -93,6 +94,7 @@ module scc_labeler (
 
   scc_region_find u_region_find (
     .clk                (core_clk),
+    .scan_en            (scan_en),
     .rst                (rst),
     .init_done          (init_done),
     .record_valid       (queue_valid),
@@ -134,6 +136,7 @@ module scc_labeler (
 
   scc_resolve u_resolve (
     .clk               (core_clk),
+    .scan_en           (scan_en),
     .rst               (rst),
     .start             (handover),
     .start_count       (frame_labels),
@@ -167,6 +170,7 @@ module scc_labeler (
 
   scc_label_map u_label_map (
     .clk           (core_clk),
+    .scan_en       (scan_en),
     .rst           (rst),
     .init_done     (init_done),
     .label_request (label_map_request),

@@ -1,5 +1,6 @@
 module scc_region_find (
   input  wire         clk,
+  input  wire         scan_en,
   input  wire         rst,
   input  wire         init_done,
   input  wire         record_valid,
@@ -251,6 +252,7 @@ module scc_region_find (
 
   scc_sram_256x64 u_previous_row (
     .clk          (clk),
+    .test_enable  (scan_en),
     .chip_enable  (start_block | take),
     .write_enable (take),
     .address      (block_column),

@@ -1,5 +1,6 @@
 module scc_region_table (
   input  wire         clk,
+  input  wire         scan_en,
   input  wire         finding,
   input  wire         label_use,
   input  wire         label_write,
@@ -25,6 +26,7 @@ module scc_region_table (
     for (m = 0; m < 3; m = m + 1) begin : g_macro
       scc_sram_2048x39 u_sram (
         .clk          (clk),
+        .test_enable  (scan_en),
         .chip_enable  (enable[m]),
         .write_enable (write),
         .address      (address),

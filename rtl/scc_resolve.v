@@ -1,5 +1,6 @@
 module scc_resolve (
   input  wire         clk,
+  input  wire         scan_en,
   input  wire         rst,
   input  wire         start,
   input  wire [11:0]  start_count,
@@ -252,6 +253,7 @@ module scc_resolve (
 
   scc_sram_256x128 u_resolved (
     .clk          (clk),
+    .test_enable  (scan_en),
     .chip_enable  (grant_write | grant_class | pass_read_grant),
     .write_enable (grant_write),
     .address      (grant_write ? closing_index : (grant_class ? class_parent[10:3] : pass_read_address)),
