@@ -13,7 +13,7 @@ SIGNOFF = signoff run signoff/scc.toml
 
 .DELETE_ON_ERROR:
 
-.PHONY: all synth floorplan pdn scan_swap global_place scan_stitch place cts global_route route eco final equiv early check check-bad picture \
+.PHONY: all synth floorplan pdn scan_swap global_place scan_stitch place cts global_route route eco final equiv early check check-outline check-bad picture \
   check-route views clock-check clock-check-bad bus-plan bus-plan-bad signoff xcheck scan-sim scan-sim-bad ci clean FORCE
 
 all: place
@@ -51,7 +51,7 @@ route: $(B)/route/scc.odb
 eco: $(B)/eco/scc.odb
 final: $(B)/final/scc.gds
 
-$(B)/floorplan/inputs.sha: $(B)/synth/scc.v flow/floorplan.tcl $(SETTINGS) FORCE
+$(B)/floorplan/inputs.sha: $(B)/synth/scc.v flow/floorplan.tcl flow/outline.json $(SETTINGS) FORCE
 	$(stamp)
 $(B)/pdn/inputs.sha: $(B)/floorplan/scc.odb flow/pdn.tcl $(SETTINGS) FORCE
 	$(stamp)
@@ -213,6 +213,14 @@ check: $(B)/place/scc.odb
 	python3 scripts/check_placement.py $(B)/place/scc.def
 	python3 scripts/slvt_share.py $(B)/place/scc.def
 
+# die, rows and pins of the routed and the final DEF against flow/outline.json
+check-outline: $(B)/eco/scc.odb
+	python3 scripts/check_placement.py --outline-only $(B)/eco/scc.def
+	@if [ -f $(B)/final/scc.def ]; then \
+	  echo "python3 scripts/check_placement.py --outline-only $(B)/final/scc.def"; \
+	  python3 scripts/check_placement.py --outline-only $(B)/final/scc.def; \
+	fi
+
 # each check must refuse a bad input
 check-bad:
 	@python3 scripts/check_placement.py tests/cases/notch_pin.def > build/check_bad.log; \
@@ -221,6 +229,14 @@ check-bad:
 	  echo "check_placement refused the pin on the notch edge"; \
 	else \
 	  echo "check_placement did not refuse the pin on the notch edge"; false; \
+	fi
+	@python3 scripts/check_placement.py --outline-only tests/cases/outline_pin_moved.def > build/check_bad_outline.log; \
+	status=$$?; cat build/check_bad_outline.log; \
+	if [ $$status -eq 1 ] && grep -q "^FAIL outline pins: [0-9]* frozen pins, 1 differ" build/check_bad_outline.log \
+	  && grep -q "^  in_data\[100\] on M5 at (127.356 288.318)" build/check_bad_outline.log; then \
+	  echo "check_placement refused in_data[100] moved by one track"; \
+	else \
+	  echo "check_placement did not refuse in_data[100] moved by one track"; false; \
 	fi
 	@if python3 scripts/slvt_share.py tests/cases/slvt_heavy.v; then \
 	  echo "slvt_share passed a netlist of half SLVT cells"; false; \
@@ -312,6 +328,7 @@ ci:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
 	$(MAKE) eco
 	$(MAKE) check-route
+	$(MAKE) check-outline
 	$(MAKE) equiv
 	$(SIGNOFF) --early $(B)/place/scc.$(LAYOUT_DATABASE) --out build/signoff/ci_early
 	$(MAKE) check

@@ -328,9 +328,13 @@ The outline is an L, a 3:2 box of width W and height H with its top-right corner
 controller. The core is therefore 7/8 of the box. Utilization counts standard cells, taps and macros over the L, and is
 62% at RTL freeze.
 
-The outline was fixed at RTL freeze from the frozen netlist. The floorplan stage sums the synthesized cells with every
-flop counted at the size of its scan twin, the macros and an estimate of the taps, divides by 0.62, and rounds the
-height up to four rows and the width to two sites.
+The outline was fixed at RTL freeze from the frozen netlist, which summed the synthesized cells with every flop counted
+at the size of its scan twin, the macros and an estimate of the taps, divided by 0.62, and rounded the height up to four
+rows and the width to two sites. The die, the core, the rows and every pin are now data in flow/outline.json, written
+by scripts/freeze_outline.py from the final DEF of run 10, and the floorplan stage reads them and reports the
+utilization that the netlist of the run gives over the frozen L. The placement check fails on a DEF whose die, rows or
+pins differ from that file. With the memory clock gates (the only RTL change after the freeze) and the taps actually
+inserted, the utilization is 61.6%.
 
 ========================= ============= ==================
 Quantity                  Plan estimate At RTL freeze

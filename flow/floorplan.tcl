@@ -7,51 +7,107 @@ link_design scc
 read_sdc $func_sdc
 set block [ord::get_db_block]
 
-# outline from the synthesized area, each flop counted at the size of its scan twin
+# the layout tool may come without tcllib, so outline.json is read here
+proc json_value {tokens index_name} {
+  upvar $index_name index
+  set token [lindex $tokens $index]
+  incr index
+  switch -- $token {
+    "\{" {
+      set object {}
+      while {[lindex $tokens $index] ne "\}"} {
+        set key [json_value $tokens index]
+        if {[lindex $tokens $index] ne ":"} {
+          error "outline.json: no colon after \"$key\""
+        }
+        incr index
+        dict set object $key [json_value $tokens index]
+        if {[lindex $tokens $index] eq ","} {
+          incr index
+        }
+      }
+      incr index
+      return $object
+    }
+    "\[" {
+      set array {}
+      while {[lindex $tokens $index] ne "\]"} {
+        lappend array [json_value $tokens index]
+        if {[lindex $tokens $index] eq ","} {
+          incr index
+        }
+      }
+      incr index
+      return $array
+    }
+    "" - ":" - "," - "\}" - "\]" {
+      error "outline.json: unexpected \"$token\" at token $index"
+    }
+    default {
+      if {[string index $token 0] eq "\""} {
+        return [subst -nocommands -novariables [string range $token 1 end-1]]
+      }
+      return $token
+    }
+  }
+}
+
+proc read_json {path} {
+  set channel [open $path]
+  set text [read $channel]
+  close $channel
+  set tokens [regexp -all -inline {"(?:[^"\\]|\\.)*"|-?[0-9][0-9.eE+-]*|true|false|null|[][{}:,]} $text]
+  set index 0
+  return [json_value $tokens index]
+}
+
+# frozen outline
+set outline [read_json flow/outline.json]
 set dbu [$block getDefUnits]
-set cell_area 0.0
-set macro_area 0.0
-set scan_growth 0.0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[regexp {^(DFFHQNx\d+)(_ASAP7_75t_\w+)$} [$master getName] -> flop suffix]} {
-    set scan_master [[ord::get_db] findMaster "[dict get $scan_flop_map $flop]$suffix"]
-    set scan_growth [expr {$scan_growth + double([$scan_master getWidth] - [$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
-    set master $scan_master
-  }
-  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
-  if {[$master isBlock]} {
-    set macro_area [expr {$macro_area + $area}]
-  } else {
-    set cell_area [expr {$cell_area + $area}]
-  }
+proc to_dbu {value} {
+  expr {round($value * $::dbu)}
 }
-set tap [[ord::get_db] findMaster $tap_master]
-set tap_area [expr {double([$tap getWidth]) * [$tap getHeight] / $dbu / $dbu}]
 
-# the L is the 3:2 box less a quarter of its height over half its width, so it holds 7/8 of the box
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-for {set pass 0} {$pass < 3} {incr pass} {
-  set box_area [expr {$core_area * 8.0 / 7.0}]
-  set height [expr {sqrt($box_area / $width_over_height)}]
-  set rows [expr {$height / $row_height}]
-  set taps [expr {$core_area / $row_height / $tap_distance + 6 * $rows}]
-  set core_area [expr {($cell_area + $macro_area + $taps * $tap_area) / $utilization}]
-}
-set height [expr {ceil($height / (4 * $row_height)) * 4 * $row_height}]
-set width [expr {ceil($height * $width_over_height / (2 * $site_width)) * 2 * $site_width}]
-set notch_x [expr {$width / 2}]
-set notch_y [expr {$height * 3 / 4}]
-puts [format "outline: standard cells %.0f um2 (%.0f um2 of it scan flops' growth), macros %.0f um2, taps about %.0f um2" $cell_area $scan_growth $macro_area [expr {$taps * $tap_area}]]
-puts [format "outline: box %.3f x %.3f um, notch %.3f x %.3f um, L core %.0f um2" $width $height [expr {$width - $notch_x}] [expr {$height - $notch_y}] [expr {$width * $height - ($width - $notch_x) * ($height - $notch_y)}]]
-
-set m $core_margin
-set core_polygon [list $m $m [expr {$m + $width}] $m [expr {$m + $width}] [expr {$m + $notch_y}] \
-  [expr {$m + $notch_x}] [expr {$m + $notch_y}] [expr {$m + $notch_x}] [expr {$m + $height}] $m [expr {$m + $height}]]
-set die_polygon [list 0 0 [expr {$width + 2 * $m}] 0 [expr {$width + 2 * $m}] [expr {$notch_y + 2 * $m}] \
-  [expr {$notch_x + 2 * $m}] [expr {$notch_y + 2 * $m}] [expr {$notch_x + 2 * $m}] [expr {$height + 2 * $m}] 0 [expr {$height + 2 * $m}]]
-initialize_floorplan -die_area $die_polygon -core_area $core_polygon -site $site
+set die_polygon [concat {*}[dict get $outline die]]
+set core_polygon [concat {*}[dict get $outline core]]
+set core_xs [lsort -real -unique [lmap {x y} $core_polygon {set x}]]
+set core_ys [lsort -real -unique [lmap {x y} $core_polygon {set y}]]
+set core_x [lindex $core_xs 0]
+set core_y [lindex $core_ys 0]
+set width [expr {double([to_dbu [lindex $core_xs end]] - [to_dbu $core_x]) / $dbu}]
+set height [expr {double([to_dbu [lindex $core_ys end]] - [to_dbu $core_y]) / $dbu}]
+set rows [dict get $outline rows]
+initialize_floorplan -die_area $die_polygon -core_area $core_polygon -site [dict get $rows site]
 source $platform/openRoad/make_tracks.tcl
+
+# rows exactly as frozen, in place of those derived from the core
+set site NULL
+foreach library [[ord::get_db] getLibs] {
+  foreach candidate [$library getSites] {
+    if {[$candidate getName] eq [dict get $rows site]} {
+      set site $candidate
+    }
+  }
+}
+set site_step [to_dbu [dict get $rows site_width]]
+if {$site eq "NULL" || [$site getWidth] != $site_step || [$site getHeight] != [to_dbu [dict get $rows row_height]]} {
+  error "site [dict get $rows site] is missing or not [dict get $rows site_width] x [dict get $rows row_height] um"
+}
+foreach row [$block getRows] {
+  odb::dbRow_destroy $row
+}
+set orientations [lmap orientation [dict get $rows orientations] {dict get {N R0 FS MX S R180 FN MY} $orientation}]
+set row_index 0
+foreach band [dict get $rows bands] {
+  set x [to_dbu [dict get $band x]]
+  set y [to_dbu [dict get $band y]]
+  for {set row 0} {$row < [dict get $band rows]} {incr row} {
+    set orientation [lindex $orientations [expr {$row_index % [llength $orientations]}]]
+    odb::dbRow_create $block ROW_$row_index $site $x $y $orientation HORIZONTAL [dict get $band sites] $site_step
+    set y [expr {$y + [$site getHeight]}]
+    incr row_index
+  }
+}
 
 # macros
 proc snap {value grid} {
@@ -59,9 +115,9 @@ proc snap {value grid} {
 }
 
 proc place_memory {inst x y orientation} {
-  global m site_width macro_y_grid
-  set x [expr {ceil(($m + $x) / $site_width - 1e-6) * $site_width}]
-  set y [snap [expr {$m + $y}] $macro_y_grid]
+  global core_x core_y site_width macro_y_grid
+  set x [expr {ceil(($core_x + $x) / $site_width - 1e-6) * $site_width}]
+  set y [snap [expr {$core_y + $y}] $macro_y_grid]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
   $inst setPlacementStatus FIRM
 }
@@ -182,46 +238,61 @@ foreach inst [$block getInsts] {
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
 
-# pins
-proc place_row {ports layer x0 y0 x1 y1} {
-  set count [llength $ports]
-  set index 0
-  foreach port $ports {
-    set fraction [expr {($index + 0.5) / $count}]
-    set x [expr {$x0 + ($x1 - $x0) * $fraction}]
-    set y [expr {$y0 + ($y1 - $y0) * $fraction}]
-    place_pin -pin_name $port -layer $layer -location [list $x $y] -force_to_die_boundary
-    incr index
+# pins exactly as frozen
+set tech [[ord::get_db] getTech]
+foreach pin [dict get $outline pins] {
+  set name [dict get $pin name]
+  set term [$block findBTerm $name]
+  if {$term eq "NULL"} {
+    error "outline pin $name is no port of the netlist"
   }
-}
-
-proc bus {name width} {
-  set bits {}
-  for {set bit 0} {$bit < $width} {incr bit} {
-    lappend bits "$name\[$bit\]"
+  set layer [$tech findLayer [dict get $pin layer]]
+  if {$layer eq "NULL"} {
+    error "outline pin $name is on [dict get $pin layer], which the technology does not have"
   }
-  return $bits
+  set half_width [expr {[to_dbu [dict get $pin width]] / 2}]
+  set half_height [expr {[to_dbu [dict get $pin height]] / 2}]
+  set x [to_dbu [dict get $pin x]]
+  set y [to_dbu [dict get $pin y]]
+  set shape [odb::dbBPin_create $term]
+  odb::dbBox_create $shape $layer [expr {$x - $half_width}] [expr {$y - $half_height}] [expr {$x + $half_width}] [expr {$y + $half_height}]
+  $shape setPlacementStatus FIRM
 }
-
-set die_top [expr {$height + 2 * $m}]
-set die_right [expr {$width + 2 * $m}]
-set link_pins [concat in_valid [bus in_pos 32] [bus in_data 192] in_credit]
-place_row $link_pins $pin_layer_horizontal_edge [expr {$m + 4}] $die_top [expr {$m + $notch_x - 4}] $die_top
-set stream_pins [concat out_tready out_tvalid out_tlast [bus out_tdata 64]]
-place_row $stream_pins $pin_layer_vertical_edge $die_right [expr {$m + 4}] $die_right [expr {$m + $notch_y - 4}]
-set scan_pins {}
-for {set chain 0} {$chain < $scan_chains} {incr chain} {
-  lappend scan_pins "scan_in\[$chain\]" "scan_out\[$chain\]"
-}
-set control_pins [concat clk rst_n scan_clk scan_mode scan_en $scan_pins ring_clk ring_rst_n \
-  ring_in_valid [bus ring_in_data 8] ring_out_valid [bus ring_out_data 8]]
-place_row $control_pins $pin_layer_horizontal_edge [expr {$m + 4}] 0 [expr {$m + $control_pins_x_end}] 0
 
 foreach term [$block getBTerms] {
   if {[$term getFirstPinPlacementStatus] eq "NONE"} {
     error "port [$term getName] has no place"
   }
 }
+
+# utilization at the frozen outline, each flop counted at the size of its scan twin
+set cell_area 0.0
+set scan_growth 0.0
+set macro_area 0.0
+set tap_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[regexp {^(DFFHQNx\d+)(_ASAP7_75t_\w+)$} [$master getName] -> flop suffix]} {
+    set scan_master [[ord::get_db] findMaster "[dict get $scan_flop_map $flop]$suffix"]
+    set scan_growth [expr {$scan_growth + double([$scan_master getWidth] - [$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    set master $scan_master
+  }
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } elseif {[$master getName] eq $tap_master} {
+    set tap_area [expr {$tap_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set core_area 0.0
+foreach {x0 y0} $core_polygon {x1 y1} [concat [lrange $core_polygon 2 end] [lrange $core_polygon 0 1]] {
+  set core_area [expr {$core_area + ($x0 * $y1 - $x1 * $y0) / 2}]
+}
+set used [expr {$cell_area + $macro_area + $tap_area}]
+puts [format "outline: standard cells %.0f um2 (%.0f um2 of it scan flops' growth), macros %.0f um2, taps %.0f um2" $cell_area $scan_growth $macro_area $tap_area]
+puts [format "outline: frozen core box %.3f x %.3f um, L core %.0f um2, utilization %.1f%%" $width $height $core_area [expr {100 * $used / $core_area}]]
 
 report_design_area
 write_db $build/floorplan/scc.odb

@@ -127,12 +127,8 @@ if {[info exists ::env(LAYOUT_OPTIONS)]} {
 set func_sdc constraints/scc_func.sdc
 set shift_sdc constraints/scc_shift.sdc
 
-# floorplan
-set site asap7sc7p5t
-set utilization 0.62
-set width_over_height 1.5
+# floorplan, on the die, rows and pins of flow/outline.json
 set core_margin 2.16
-set row_height 0.27
 set site_width 0.054
 set macro_y_grid 2.16
 set macro_halo 2.0
@@ -154,11 +150,6 @@ set engine_pattern {engine\D*?(\d+)}
 set bank_pattern {bank\D*?(\d+)}
 set region_table_pattern {region_table\D*?(\d+)}
 set label_map_pattern {label_map\D*?(\d+)}
-
-# pins
-set pin_layer_horizontal_edge M5
-set pin_layer_vertical_edge M4
-set control_pins_x_end 150.0
 
 # routing
 set signal_layers M2-M7

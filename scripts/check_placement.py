@@ -1,13 +1,18 @@
 #!/usr/bin/env python3
-"""Holds a placed DEF of scc and the flow settings to the floorplan and scan targets."""
+"""Holds a placed DEF of scc and the flow settings to the floorplan and scan targets, and a DEF's die, rows and pins
+to the frozen outline."""
 
 import argparse
 import glob
+import json
 import os
 import re
 import sys
 
+from freeze_outline import core_polygon, counter_clockwise, read_outline, row_bands
+
 PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")
+UTILIZATION_TARGET = 0.62
 UTILIZATION_TOLERANCE = (0.95, 1.25)
 CHAIN_SPREAD = 0.02
 LEG_CONTROL_PORTS = re.compile(r"^(clk|rst_n|ring_\w+|scan_\w+)(\[\d+\])?$")
@@ -175,9 +180,14 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("def_file")
     parser.add_argument("--settings", default="flow/settings.tcl")
+    parser.add_argument("--outline", default="flow/outline.json")
+    parser.add_argument("--outline-only", action="store_true", help="compare die, rows and pins, and nothing else")
     arguments = parser.parse_args()
 
     failures = Failures()
+    check_outline(arguments.def_file, arguments.outline, failures)
+    if arguments.outline_only:
+        return finish(failures)
     settings = read_settings(arguments.settings)
     sizes, pin_edges = read_lefs()
     design = read_def(arguments.def_file)
@@ -185,7 +195,7 @@ def main():
     margin = float(settings["core_margin"])
     halo = float(settings["macro_halo"])
     channel = float(settings["channel"])
-    target = float(settings["utilization"])
+    target = UTILIZATION_TARGET
     chains = int(settings["scan_chains"])
 
     # outline
@@ -316,6 +326,80 @@ def main():
     failures.check("supply straps", not missing, f"supply layers {sorted(design['special_layers'])}")
 
     return finish(failures)
+
+
+def check_outline(def_file, outline_file, failures):
+    with open(outline_file) as handle:
+        frozen = json.load(handle)
+    outline = read_outline(def_file)
+    dbu = outline["dbu"]
+
+    def to_dbu(value):
+        return round(value * dbu)
+
+    def points(polygon):
+        return " ".join(f"({x / dbu:.3f} {y / dbu:.3f})" for x, y in polygon)
+
+    die = counter_clockwise(outline["die"])
+    frozen_die = [(to_dbu(x), to_dbu(y)) for x, y in frozen["die"]]
+    failures.check("outline die", die == frozen_die,
+                   points(die) + ("" if die == frozen_die else f", frozen {points(frozen_die)}"))
+
+    try:
+        rows = row_bands(outline["rows"])
+        core = core_polygon(rows)
+        problem = None
+    except ValueError as error:
+        rows = None
+        core = []
+        problem = str(error)
+    frozen_core = [(to_dbu(x), to_dbu(y)) for x, y in frozen["core"]]
+    failures.check("outline core", core == frozen_core,
+                   (problem or points(core)) + ("" if core == frozen_core else f", frozen {points(frozen_core)}"))
+
+    frozen_rows = dict(frozen["rows"])
+    frozen_rows["site_width"] = to_dbu(frozen_rows["site_width"])
+    frozen_rows["row_height"] = to_dbu(frozen_rows["row_height"])
+    frozen_rows["bands"] = [{"x": to_dbu(band["x"]), "y": to_dbu(band["y"]), "rows": band["rows"],
+                             "sites": band["sites"]} for band in frozen_rows["bands"]]
+
+    def describe(bands):
+        return ", ".join(f"{band['rows']} x {band['sites']} sites at ({band['x'] / dbu:.3f} {band['y'] / dbu:.3f})"
+                         for band in bands)
+
+    detail = problem or f"{rows['site']} rows {describe(rows['bands'])}, orientations {'/'.join(rows['orientations'])}"
+    if rows != frozen_rows:
+        detail += f", frozen {describe(frozen_rows['bands'])}, orientations {'/'.join(frozen_rows['orientations'])}"
+    failures.check("outline rows", rows == frozen_rows, detail)
+
+    def shape(layer, x, y, width, height):
+        return f"{layer} at ({x / dbu:.3f} {y / dbu:.3f}) {width / dbu:.3f} x {height / dbu:.3f} um"
+
+    differences = []
+    for pin in frozen["pins"]:
+        expected = shape(pin["layer"], to_dbu(pin["x"]), to_dbu(pin["y"]), to_dbu(pin["width"]), to_dbu(pin["height"]))
+        found = outline["pins"].get(pin["name"])
+        if found is None or found["location"] is None or found["rect"] is None or len(found["rect"]) != 4:
+            differences.append(f"{pin['name']} is missing or unplaced, frozen on {expected}")
+            continue
+        x0, y0, x1, y1 = found["rect"]
+        x, y = found["location"]
+        actual = shape(found["layer"], x + (x0 + x1) // 2, y + (y0 + y1) // 2, x1 - x0, y1 - y0)
+        if found["shapes"] != 1:
+            actual += f" in {found['shapes']} shapes"
+        if found["orientation"] != "N":
+            actual += f" turned {found['orientation']}"
+        if actual != expected:
+            differences.append(f"{pin['name']} on {actual}, frozen on {expected}")
+    names = {pin["name"] for pin in frozen["pins"]}
+    for name in sorted(set(outline["pins"]) - names):
+        differences.append(f"{name} is no frozen pin")
+    failures.check("outline pins", not differences,
+                   f"{len(frozen['pins'])} frozen pins, {len(differences)} differ in {def_file}")
+    for difference in differences[:10]:
+        print(f"  {difference}")
+    if len(differences) > 10:
+        print(f"  and {len(differences) - 10} more")
 
 
 def overlap(a, b, gap):
