@@ -3,8 +3,8 @@ open_scenes $build/place/scc.odb
 set block [ord::get_db_block]
 set reports $build/cts
 
-# the memories wait off the tree, each clock pin remembered by the driver of its net
-set memory_clocks {}
+# each memory clock pin has a clock gate of its own, which waits off the tree, remembered by the net of its clock
+set memory_gates {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
@@ -15,21 +15,24 @@ foreach inst [$block getInsts] {
       continue
     }
     set driver [[$iterm getNet] getFirstOutput]
-    if {$driver eq "NULL"} {
-      error "[$inst getName]/$pin has no clock driver"
+    if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+      error "[$inst getName]/$pin is not driven by a clock gate"
     }
-    lappend memory_clocks [list $iterm [[$driver getInst] getName] [[$driver getMTerm] getName]]
-    $iterm disconnect
+    set gate [$driver getInst]
+    set gate_clock [$gate findITerm CLK]
+    lappend memory_gates [list $iterm $gate [[$gate_clock getNet] getName]]
+    $gate_clock disconnect
   }
 }
-puts "clock tree: [llength $memory_clocks] memory clock pins held off the tree"
+puts "clock tree: [llength $memory_gates] memory clock gates held off the tree"
 
 # trees
 set_wire_rc -clock -layer $clock_wire_layer
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew
 
-# each memory gets a buffer of its own beside the leaf of its clock nearest to it, driven from the net above
-# that leaf. A memory clock pin loads as much as fifty registers, so on the leaf itself it would come late.
+# each memory gate is placed at its clock pin and driven from the net above the leaf of its clock nearest to it,
+# so the memory is clocked about as early as a register there. A memory clock pin loads as much as fifty registers,
+# so the gate is sized up to drive it.
 proc is_tree_buffer {inst} {
   expr {[[$inst getMaster] getName] in [concat $::clock_buffers $::clock_root_buffer]}
 }
@@ -56,12 +59,10 @@ proc pin_center {iterm} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-set memory_buffer_master [[ord::get_db] findMaster $memory_clock_buffer]
-set memory_buffers {}
-foreach item $memory_clocks {
-  lassign $item iterm driver_name driver_pin
-  set inst [$iterm getInst]
-  set source [[[$block findInst $driver_name] findITerm $driver_pin] getNet]
+set memory_gate_master [[ord::get_db] findMaster $memory_gate_cell]
+foreach item $memory_gates {
+  lassign $item iterm gate source_name
+  set source [$block findNet $source_name]
   lassign [pin_center $iterm] x y
   set best ""
   set best_distance 0
@@ -85,25 +86,16 @@ foreach item $memory_clocks {
     set feed [[[$driver getInst] findITerm A] getNet]
   }
 
-  # one buffer for every clock pin of a memory
-  set key [list [$inst getName] [$feed getName]]
-  if {![dict exists $memory_buffers $key]} {
-    set name "clkbuf_memory_[dict size $memory_buffers]"
-    set buffer [odb::dbInst_create $block $memory_buffer_master $name]
-    set net [odb::dbNet_create $block "${name}_net"]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $feed
-    [$buffer findITerm Y] connect $net
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    dict set memory_buffers $key $net
-  }
-  $iterm connect [dict get $memory_buffers $key]
-  puts [format "memory clock: %s/%s from %s, %.1f um" [$inst getName] [[$iterm getMTerm] getName] [$feed getName] [expr {$best_distance / 1000.0}]]
+  $gate swapMaster $memory_gate_master
+  [$gate findITerm CLK] connect $feed
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
+  puts [format "memory clock: %s/%s through %s from %s, %.1f um" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
+    [$gate getName] [$feed getName] [expr {$best_distance / 1000.0}]]
 }
 connect_supplies
 detailed_placement
-puts "clock tree: [dict size $memory_buffers] memory clock buffers"
+puts "clock tree: [llength $memory_gates] memory clock gates on the tree"
 
 # scan chains again, each in the order of the clock leaves of its flops, so that neighbours in a chain share a leaf
 # and shift needs fewer hold buffers; each chain keeps its flops and its two ends

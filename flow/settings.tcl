@@ -186,7 +186,7 @@ set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_max_skew 25
 set memory_clock_pins {clk wclk rclk}
-set memory_clock_buffer BUFx8_ASAP7_75t_L
+set memory_gate_cell ICGx8DC_ASAP7_75t_L
 set hold_margin 5
 
 # routing
