@@ -328,6 +328,24 @@ def sparse_case():
     return {"sparse": frames}
 
 
+def pass_rows_case():
+    stream = Stream(0x50415353)
+
+    # touched rows held at columns 0 and 255, in every phase of a row against the label-map words
+    rows = Frame(0x50, 11)
+    for row in (0, 1, 2, 3, 70, 141, 143):
+        columns = {0, 255} | {1 + stream.below(254) for _ in range(row % 3)}
+        for column in sorted(columns):
+            rows.blocks.append(random_block(stream, column, row))
+
+    # the two edge rows alone
+    edges = Frame(0x51, 11)
+    for row in (0, 143):
+        for column in (0, 255):
+            edges.blocks.append(random_block(stream, column, row))
+    return {"pass_rows": [rows, edges]}
+
+
 def checkerboard_case():
     stream = Stream(0x43484B52)
     frame = Frame(0x21, 5)
@@ -645,7 +663,7 @@ def paths_case():
     return {"paths": [luma, chain.sorted()]}
 
 
-CASES = (workload_case, regions_case, sparse_case, checkerboard_case, one_block_case, staircase_case,
+CASES = (workload_case, regions_case, sparse_case, pass_rows_case, checkerboard_case, one_block_case, staircase_case,
          directed_case, thresholds_case, paths_case)
 EXPECT_BANKS = {"thresholds": {"thresholds_a": model.RESET_THRESHOLDS, "thresholds_b": BANK_B}}
 

@@ -7,6 +7,7 @@ module scc_tb;
   localparam int INITIAL_CREDITS = 12;
   localparam int CREDIT_LATENCY = 9;
   localparam int CREDIT_DUE = 5;
+  localparam int PASS_ROW_CYCLES = 344;
   localparam int BEATS = 32;
   localparam int CAPACITY = 8192;
   localparam real RESET_NS = 20.0;
@@ -248,6 +249,19 @@ module scc_tb;
   int ready_phase = 0;
   int ready_percent = 100;
 
+  // output pass cost, from the record transfers
+  bit pass_measure = 1'b0;
+  bit pass_frame_open = 1'b0;
+  longint pass_frame_first = 0;
+  int pass_frame_rows = 0;
+  int pass_last_row = -1;
+  int pass_row = -1;
+  longint pass_row_first = 0;
+  int pass_rows_measured = 0;
+  int pass_row_worst = 0;
+  int pass_frames_measured = 0;
+  real pass_span_worst = 0.0;
+
   // ring domain state
   longint ring_edges = 0;
   int ring_release_edges = 0;
@@ -291,6 +305,8 @@ module scc_tb;
       sender_on = 1'b0;
       window_open = 1'b0;
       held_valid = 1'b0;
+      pass_frame_open = 1'b0;
+      pass_row = -1;
       count_blocks = 0;
       count_frames = 0;
       count_unlabeled = 0;
@@ -392,6 +408,7 @@ module scc_tb;
         if (out_tdata[43] === 1'b1) count_unlabeled++;
         last_transfer_edge = clk_edges;
         last_progress_edge = clk_edges;
+        if (pass_measure) measure_pass();
         if (scoreboard_on) check_record();
       end else if (out_tvalid === 1'b1) begin
         held_valid = 1'b1;
@@ -428,6 +445,49 @@ module scc_tb;
   function automatic string describe(logic [64:0] word);
     return $sformatf("col %0d row %0d frame %0d desktop %0d own %0d region %0d label %0d unlabeled %0d last %0d",
                      word[7:0], word[15:8], word[23:16], word[27:24], word[29:28], word[31:30], word[42:32], word[43], word[64]);
+  endfunction
+
+  // with out_tready held high every record spends the same cycles between the pass and the port,
+  // so the spacing of transfers is the spacing at which the pass sends them
+  function automatic void measure_pass();
+    int column;
+    int row;
+    int cost;
+    longint span;
+    column = int'(out_tdata[7:0]);
+    row = int'(out_tdata[15:8]);
+    if (!pass_frame_open) begin
+      pass_frame_open = 1'b1;
+      pass_frame_first = clk_edges;
+      pass_frame_rows = 0;
+      pass_last_row = -1;
+      pass_row = -1;
+    end
+    if (row != pass_last_row) begin
+      pass_frame_rows++;
+      pass_last_row = row;
+    end
+
+    // a row held at both ends
+    if (column == 0) begin
+      pass_row = row;
+      pass_row_first = clk_edges;
+    end else if (column == 255 && row == pass_row) begin
+      cost = int'(clk_edges - pass_row_first);
+      pass_rows_measured++;
+      if (cost > pass_row_worst) pass_row_worst = cost;
+      if (cost > PASS_ROW_CYCLES) begin
+        fail($sformatf("output pass took %0d cycles from column 0 to column 255 of row %0d, at most %0d a touched row stated", cost, row, PASS_ROW_CYCLES));
+      end
+    end
+
+    // whole frame, first record to last
+    if (out_tlast === 1'b1) begin
+      span = clk_edges - pass_frame_first;
+      pass_frames_measured++;
+      if (real'(span) / real'(pass_frame_rows) > pass_span_worst) pass_span_worst = real'(span) / real'(pass_frame_rows);
+      pass_frame_open = 1'b0;
+    end
   endfunction
 
   function automatic void check_record();
@@ -907,6 +967,20 @@ module scc_tb;
       sustained_case("paths");
     endtask
 
+    // sparse frames and rows held at both ends, with out_tready high
+    static task automatic test_sparse();
+      watchdog_ns = 240000.0;
+      power_up(1'b0);
+      pass_measure = 1'b1;
+      run_case("sparse", "sparse", 0);
+      run_case("pass_rows", "pass_rows", 0);
+      pass_measure = 1'b0;
+      $display("output pass: %0d rows and %0d frames measured", pass_rows_measured, pass_frames_measured);
+      $display("FIGURE pass_row_cycles %0d", pass_row_worst);
+      $display("FIGURE pass_cycles_per_row %0.1f", pass_span_worst);
+      if (pass_rows_measured == 0 || pass_frames_measured == 0) fail("no touched row or frame of the output pass was measured");
+    endtask
+
     static task automatic test_plain(input string name, input real limit_ns);
       watchdog_ns = limit_ns;
       power_up(1'b0);
@@ -1301,7 +1375,7 @@ module scc_tb;
       "workload": steps::test_workload();
       "backpressure": steps::test_backpressure();
       "regions": steps::test_regions();
-      "sparse": steps::test_plain("sparse", 230000.0);
+      "sparse": steps::test_sparse();
       "checkerboard": steps::test_checkerboard();
       "staircase": steps::test_sustained("staircase", 450000.0);
       "directed": steps::test_plain("directed", 70000.0);
