@@ -233,14 +233,21 @@ Pass cost
 
 Let F have B changed blocks in R touched rows and use N labels. The pass as built gives each label-map word of a touched
 row one read, one clearing write and one cycle for each of its three entries, whether or not the entry holds a block, so
-with ``out_tready`` high it takes up to four cycles a word:
+with ``out_tready`` high it takes four cycles a word, 344 cycles for the 86 words of a row. A record whose label lies in
+another resolved-class word than the one read before waits two cycles for that word, and each untouched row costs one
+cycle. For a touched row of b blocks, timed from its first word's first record to its last word's last, and for the
+whole frame from its first record to its last:
 
-    C  <=  4 x 86 R = 344 R  cycles,
+    C_row  <=  344 + 2 b  cycles,
 
-and the resolve takes at most 9N/8 further cycles of the table port (N parent reads and N/8 word writes), N being at most
-min(B, 2,048). A full frame (B = 36,864, R = 144) costs at most 49,536 cycles, about 4% of the 1,179,648 cycles in which
-the next full frame arrives. A frame of two blocks in rows 0 and 143 costs at most 688 cycles. A pass that skips empty
-entries and sends one record a cycle would bring a full frame down to about 36,864 cycles; it is not built.
+    C      <=  344 R + 2 B + (144 - R)  cycles.
+
+Both hold while the label map and the resolved-class table are free. The resolve takes at most 9N/8 further cycles of the
+table port (N parent reads and N/8 word writes), N being at most min(B, 2,048), and the next frame's labeling takes the
+label-map port ahead of the pass, so either adds to C when it meets the pass. A full frame (B = 36,864, R = 144) costs at
+most 123,264 cycles, about 10% of the 1,179,648 cycles in which the next full frame arrives. A frame of two blocks in rows
+0 and 143 costs at most 834 cycles. A pass that skips empty entries and sends one record a cycle would bring a full frame
+down to about 36,864 cycles; it is not built.
 
 Back-to-back full frames never wait. Block k of frame F+1 reaches the labeler about 32(k+1) cycles after F's last block,
 while F's pass clears word k/3 after at most about 4k/3 + 10 cycles, and F's resolve passes label k in about 9k/8 cycles.
