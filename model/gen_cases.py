@@ -343,7 +343,26 @@ def pass_rows_case():
     for row in (0, 143):
         for column in (0, 255):
             edges.blocks.append(random_block(stream, column, row))
-    return {"pass_rows": [rows, edges]}
+
+    # 33 lone blocks with labels in five resolved-class words, in label order
+    labels = Frame(0x52, 11)
+    columns = list(range(0, 256, 8)) + [255]
+    for column in columns:
+        labels.blocks.append(random_block(stream, column, 20))
+
+    # a bar in every column, dark and light in turn so that neighbours never join, with the light
+    # bars one row shorter, so the labels of rows 61 and 62 alternate between two resolved-class words
+    colours = [stream.colour() & 0x7F7F7F | (column & 1) * 0x808080 for column in range(256)]
+    for row in (60, 61, 62):
+        for column in range(256):
+            if row > 60 or column % 2 == 0:
+                labels.add(column, row, SOLID, 0, colours[column])
+
+    # one block at each end of the frame
+    pair = Frame(0x53, 11)
+    pair.blocks.append(random_block(stream, 0, 0))
+    pair.blocks.append(random_block(stream, 255, 143))
+    return {"pass_rows": [rows, edges, labels, pair]}
 
 
 def checkerboard_case():

@@ -8,6 +8,9 @@ module scc_tb;
   localparam int CREDIT_LATENCY = 9;
   localparam int CREDIT_DUE = 5;
   localparam int PASS_ROW_CYCLES = 344;
+  localparam int PASS_BLOCK_CYCLES = 2;
+  localparam int PASS_EMPTY_ROW_CYCLES = 1;
+  localparam int FRAME_ROWS = 144;
   localparam int BEATS = 32;
   localparam int CAPACITY = 8192;
   localparam real RESET_NS = 20.0;
@@ -251,15 +254,24 @@ module scc_tb;
 
   // output pass cost, from the record transfers
   bit pass_measure = 1'b0;
+  bit frame_hold = 1'b0;
+  longint beats_sent = 0;
+  int frames_sent = 0;
+  longint frame_end_beats[$];
   bit pass_frame_open = 1'b0;
   longint pass_frame_first = 0;
   int pass_frame_rows = 0;
+  int pass_frame_blocks = 0;
   int pass_last_row = -1;
   int pass_row = -1;
+  int pass_row_blocks = 0;
   longint pass_row_first = 0;
   int pass_rows_measured = 0;
   int pass_row_worst = 0;
+  int pass_row_margin = -1000000;
+  int pass_frames_seen = 0;
   int pass_frames_measured = 0;
+  int pass_frame_margin = -1000000;
   real pass_span_worst = 0.0;
 
   // ring domain state
@@ -307,6 +319,8 @@ module scc_tb;
       held_valid = 1'b0;
       pass_frame_open = 1'b0;
       pass_row = -1;
+      frame_end_beats.delete();
+      frames_sent = 0;
       count_blocks = 0;
       count_frames = 0;
       count_unlabeled = 0;
@@ -349,7 +363,7 @@ module scc_tb;
       end
 
       // sender
-      want = sender_on && send_block < block_total;
+      want = sender_on && send_block < block_total && !(frame_hold && frames_sent != count_frames);
       if (junk_beats && release_edges < INITIAL_FIRST - 1) begin
         in_valid <= noise[0];
         in_data <= noise;
@@ -365,6 +379,11 @@ module scc_tb;
         in_pos <= desc[119:88];
         credits--;
         outstanding.push_back(clk_edges + 1);
+        beats_sent++;
+        if (send_beat == BEATS - 1 && desc[116]) begin
+          frames_sent++;
+          if (pass_measure) frame_end_beats.push_back(beats_sent);
+        end
         last_progress_edge = clk_edges;
         if (send_beat == 0 && send_block == 0) begin
           first_beat_edge = clk_edges + 1;
@@ -453,16 +472,20 @@ module scc_tb;
     int column;
     int row;
     int cost;
+    int bound;
     longint span;
+    longint frame_end;
     column = int'(out_tdata[7:0]);
     row = int'(out_tdata[15:8]);
     if (!pass_frame_open) begin
       pass_frame_open = 1'b1;
       pass_frame_first = clk_edges;
       pass_frame_rows = 0;
+      pass_frame_blocks = 0;
       pass_last_row = -1;
       pass_row = -1;
     end
+    pass_frame_blocks++;
     if (row != pass_last_row) begin
       pass_frame_rows++;
       pass_last_row = row;
@@ -472,21 +495,38 @@ module scc_tb;
     if (column == 0) begin
       pass_row = row;
       pass_row_first = clk_edges;
-    end else if (column == 255 && row == pass_row) begin
+      pass_row_blocks = 1;
+    end else if (row == pass_row) begin
+      pass_row_blocks++;
+    end
+    if (column == 255 && row == pass_row) begin
       cost = int'(clk_edges - pass_row_first);
+      bound = PASS_ROW_CYCLES + PASS_BLOCK_CYCLES * pass_row_blocks;
       pass_rows_measured++;
+      $display("output pass: row %0d of frame %0d, %0d blocks, %0d cycles, bound %0d", row, out_tdata[23:16], pass_row_blocks, cost, bound);
       if (cost > pass_row_worst) pass_row_worst = cost;
-      if (cost > PASS_ROW_CYCLES) begin
-        fail($sformatf("output pass took %0d cycles from column 0 to column 255 of row %0d, at most %0d a touched row stated", cost, row, PASS_ROW_CYCLES));
+      if (cost - bound > pass_row_margin) pass_row_margin = cost - bound;
+      if (cost > bound) begin
+        fail($sformatf("output pass took %0d cycles from column 0 to column 255 of row %0d, at most %0d stated for its %0d blocks", cost, row, bound, pass_row_blocks));
       end
     end
 
-    // whole frame, first record to last
+    // whole frame, first record to last, when no later beat was sent before its last record
     if (out_tlast === 1'b1) begin
-      span = clk_edges - pass_frame_first;
-      pass_frames_measured++;
-      if (real'(span) / real'(pass_frame_rows) > pass_span_worst) pass_span_worst = real'(span) / real'(pass_frame_rows);
       pass_frame_open = 1'b0;
+      pass_frames_seen++;
+      frame_end = frame_end_beats.size() != 0 ? frame_end_beats.pop_front() : -1;
+      if (frame_end == beats_sent) begin
+        span = clk_edges - pass_frame_first;
+        bound = PASS_ROW_CYCLES * pass_frame_rows + PASS_BLOCK_CYCLES * pass_frame_blocks + PASS_EMPTY_ROW_CYCLES * (FRAME_ROWS - pass_frame_rows);
+        pass_frames_measured++;
+        $display("output pass: frame %0d, %0d blocks in %0d rows, %0d cycles, bound %0d", out_tdata[23:16], pass_frame_blocks, pass_frame_rows, span, bound);
+        if (int'(span) - bound > pass_frame_margin) pass_frame_margin = int'(span) - bound;
+        if (real'(span) / real'(pass_frame_rows) > pass_span_worst) pass_span_worst = real'(span) / real'(pass_frame_rows);
+        if (span > longint'(bound)) begin
+          fail($sformatf("output pass took %0d cycles from the first record to the last of frame %0d, at most %0d stated for %0d blocks in %0d rows", span, out_tdata[23:16], bound, pass_frame_blocks, pass_frame_rows));
+        end
+      end
     end
   endfunction
 
@@ -967,18 +1007,33 @@ module scc_tb;
       sustained_case("paths");
     endtask
 
-    // sparse frames and rows held at both ends, with out_tready high
+    // sparse frames, then rows held at both ends and frames sent one at a time, with out_tready high
     static task automatic test_sparse();
+      int frames;
+      int measured;
       watchdog_ns = 240000.0;
       power_up(1'b0);
       pass_measure = 1'b1;
       run_case("sparse", "sparse", 0);
+      measured = pass_frames_measured;
+      frame_hold = 1'b1;
       run_case("pass_rows", "pass_rows", 0);
+      frame_hold = 1'b0;
       pass_measure = 1'b0;
-      $display("output pass: %0d rows and %0d frames measured", pass_rows_measured, pass_frames_measured);
+
+      frames = 0;
+      for (int i = 0; i < expect_total; i++) begin
+        if (expect_list[i][64]) frames++;
+      end
+      $display("output pass: %0d rows measured, %0d of %0d frames measured with the link idle", pass_rows_measured, pass_frames_measured, pass_frames_seen);
       $display("FIGURE pass_row_cycles %0d", pass_row_worst);
+      $display("FIGURE pass_row_margin %0d", pass_row_margin);
+      $display("FIGURE pass_frame_margin %0d", pass_frame_margin);
       $display("FIGURE pass_cycles_per_row %0.1f", pass_span_worst);
-      if (pass_rows_measured == 0 || pass_frames_measured == 0) fail("no touched row or frame of the output pass was measured");
+      if (pass_rows_measured == 0) fail("no touched row of the output pass was measured");
+      if (pass_frames_measured - measured != frames) begin
+        fail($sformatf("%0d of the %0d frames of pass_rows were measured with the link idle", pass_frames_measured - measured, frames));
+      end
     endtask
 
     static task automatic test_plain(input string name, input real limit_ns);
