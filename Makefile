@@ -2,7 +2,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 
 B := build/scc
 RTL := $(sort $(wildcard rtl/*.v))
-SDC := constraints/scc_func.sdc constraints/scc_shift.sdc
+SDC := constraints/scc_func.sdc constraints/scc_shift.sdc constraints/scc_capture.sdc
 SETTINGS := flow/settings.tcl tools/layout.tcl $(SDC)
 MACROS := fakeram7_64x256 fakeregfile_64x64 fakeram7_2048x39 fakeram_256x64 fakeram_256x128
 
@@ -98,18 +98,18 @@ $(B)/place/scc.odb: $(B)/place/inputs.sha
 	@cat $(B)/place/wns.rpt $(B)/place/tns.rpt
 $(B)/cts/scc.odb: $(B)/cts/inputs.sha
 	$(call stage,cts,flow/cts.tcl)
-	@cat $(B)/cts/wns_func.rpt $(B)/cts/hold_func.rpt $(B)/cts/hold_shift.rpt
+	@cat $(B)/cts/wns_func.rpt $(B)/cts/hold_func.rpt $(B)/cts/hold_shift.rpt $(B)/cts/hold_capture.rpt
 	@grep -E "^hold buffers|^clock tree cells" $(B)/cts/clock.rpt
 $(B)/global_route/scc.odb: $(B)/global_route/inputs.sha
 	$(call stage,global_route,flow/global_route.tcl)
-	@cat $(B)/global_route/wns_func.rpt $(B)/global_route/hold_func.rpt $(B)/global_route/hold_shift.rpt
+	@cat $(B)/global_route/wns_func.rpt $(B)/global_route/hold_func.rpt $(B)/global_route/hold_shift.rpt $(B)/global_route/hold_capture.rpt
 $(B)/route/scc.odb: $(B)/route/inputs.sha
 	$(call stage,route,flow/route.tcl)
-	@cat $(B)/route/wns_func.rpt $(B)/route/hold_func.rpt $(B)/route/hold_shift.rpt
+	@cat $(B)/route/wns_func.rpt $(B)/route/hold_func.rpt $(B)/route/hold_shift.rpt $(B)/route/hold_capture.rpt
 $(B)/eco/scc.odb: $(B)/eco/inputs.sha
 	$(call stage,eco,flow/eco.tcl)
 	@grep "^eco:" $(B)/eco/eco.log
-	@cat $(B)/eco/wns_func.rpt $(B)/eco/hold_func.rpt $(B)/eco/hold_shift.rpt
+	@cat $(B)/eco/wns_func.rpt $(B)/eco/hold_func.rpt $(B)/eco/hold_shift.rpt $(B)/eco/hold_capture.rpt
 $(B)/final/scc.gds: $(B)/final/inputs.sha
 	$(call stage,final,flow/final.tcl)
 	python3 scripts/merge_gds.py $(B)/final/scc.def $@ $(addprefix --macro ,$(MACROS)) > $(B)/final/merge_gds.log 2>&1 \

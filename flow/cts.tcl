@@ -207,15 +207,7 @@ source scripts/clock_report.tcl
 report_worst_slack -max
 report_worst_slack -min
 report_tns
-foreach mode {func shift} {
-  set_mode $mode
-  report_wns > $reports/wns_$mode.rpt
-  report_tns > $reports/tns_$mode.rpt
-  report_worst_slack -min > $reports/hold_$mode.rpt
-  report_checks -path_delay max -group_path_count 10 -sort_by_slack -fields {fanout cap slew} -digits 1 > $reports/worst_paths_$mode.rpt
-  report_checks -path_delay min -group_path_count 10 -sort_by_slack -digits 1 > $reports/hold_paths_$mode.rpt
-}
-set_mode func
+report_modes $reports
 
 write_db $build/cts/scc.odb
 write_def $build/cts/scc.def

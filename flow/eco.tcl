@@ -1,7 +1,6 @@
 source flow/settings.tcl
 set ::clock_tree_built 1
-open_scenes $build/route/scc.odb
-read_spef $build/route/scc.spef
+open_scenes $build/route/scc.odb $build/route/scc.spef
 set block [ord::get_db_block]
 set db [ord::get_db]
 set reports $build/eco
@@ -49,18 +48,5 @@ file copy -force $build/route/scc.spef $reports/scc.spef
 file copy -force $build/route/unrouted.txt $reports/unrouted.txt
 file copy -force $build/route/drc.rpt $reports/drc.rpt
 
-foreach mode {func shift} {
-  set_mode $mode
-  foreach corner $corners {
-    set scene [expr {$mode eq "func" ? $corner : "shift_$corner"}]
-    foreach side {max min} {
-      report_checks -path_delay $side -scenes $scene -group_path_count 1000 -endpoint_path_count 1 -slack_max 0 \
-        -format end > $reports/violations_${mode}_${corner}_$side.rpt
-      report_checks -path_delay $side -scenes $scene -format slack_only > $reports/slack_${mode}_${corner}_$side.rpt
-    }
-  }
-  report_wns > $reports/wns_$mode.rpt
-  report_tns > $reports/tns_$mode.rpt
-  report_worst_slack -min > $reports/hold_$mode.rpt
-}
-set_mode func
+report_scenes $reports
+report_modes $reports

@@ -8,12 +8,11 @@ set reports $build/global_route
 set_global_routing_layer_adjustment $signal_layers $routing_adjustment
 global_route -congestion_report_file $reports/congestion.rpt
 estimate_parasitics -global_routing
-foreach mode {func shift} {
-  set_mode $mode
-  report_worst_slack -max
-  report_worst_slack -min
+foreach mode $modes {
+  lassign [mode_slack $mode max] setup
+  lassign [mode_slack $mode min] hold
+  puts [format "first route %s: setup %.2f, hold %.2f" $mode $setup $hold]
 }
-set_mode func
 
 # repair on the routed estimates, then route the changes
 global_route -start_incremental
@@ -37,15 +36,7 @@ global_route -end_incremental -congestion_report_file $reports/congestion_repair
 estimate_parasitics -global_routing
 
 check_antennas -report_file $reports/antenna.rpt
-foreach mode {func shift} {
-  set_mode $mode
-  report_wns > $reports/wns_$mode.rpt
-  report_tns > $reports/tns_$mode.rpt
-  report_worst_slack -min > $reports/hold_$mode.rpt
-  report_checks -path_delay max -group_path_count 10 -sort_by_slack -fields {fanout cap slew} -digits 1 > $reports/worst_paths_$mode.rpt
-  report_checks -path_delay min -group_path_count 10 -sort_by_slack -digits 1 > $reports/hold_paths_$mode.rpt
-}
-set_mode func
+report_modes $reports
 report_worst_slack -max
 report_worst_slack -min
 

@@ -37,23 +37,12 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $reports/scc.spef
 read_spef $reports/scc.spef
 
+# the routers time their nets, so the constraints are read before routing. Read again here, they choose the port
+# budgets' reference pins from the extracted clock arrivals, as in a session that reads the parasitics first.
+read_constraints
+
 source scripts/clock_report.tcl
-foreach mode {func shift} {
-  set_mode $mode
-  foreach corner $corners {
-    set scene [expr {$mode eq "func" ? $corner : "shift_$corner"}]
-    foreach side {max min} {
-      report_checks -path_delay $side -scenes $scene -group_path_count 1000 -endpoint_path_count 1 -slack_max 0 \
-        -format end > $reports/violations_${mode}_${corner}_$side.rpt
-      report_checks -path_delay $side -scenes $scene -format slack_only > $reports/slack_${mode}_${corner}_$side.rpt
-    }
-  }
-  report_wns > $reports/wns_$mode.rpt
-  report_tns > $reports/tns_$mode.rpt
-  report_worst_slack -min > $reports/hold_$mode.rpt
-  report_checks -path_delay max -group_path_count 10 -sort_by_slack -fields {fanout cap slew} -digits 1 > $reports/worst_paths_$mode.rpt
-  report_checks -path_delay min -group_path_count 10 -sort_by_slack -digits 1 > $reports/hold_paths_$mode.rpt
-}
-set_mode func
+report_scenes $reports
+report_modes $reports
 report_worst_slack -max
 report_worst_slack -min

@@ -11,11 +11,44 @@ if {[info exists ::env(SYNTH_SLVT)] && $::env(SYNTH_SLVT)} {
 }
 set macro_masters {fakeram7_64x256 fakeregfile_64x64 fakeram7_2048x39 fakeram_256x64 fakeram_256x128}
 
+# OpenSTA turns off a clock gate's CLK to GCLK arc without a condition, the only arc with a rising edge, wherever
+# it finds the condition of another arc between the same pins to be 1. The open-gate arc (ENA + !ENA * SE) carries
+# only the falling edge, and its condition is 1 once SE or ENA is held at 1, as scan_en holds SE in shift, so the
+# registers behind every gate would get no rising edge. The sessions read a copy of the library without that one
+# condition, and an open gate then passes both edges as the cell does. The closed-gate arc keeps its condition.
+set gate_libraries {}
+
+proc timing_liberty {file} {
+  global build gate_libraries
+  if {[dict exists $gate_libraries $file]} {
+    return [dict get $gate_libraries $file]
+  }
+  set input [open $file]
+  set text [read $input]
+  close $input
+  set gates [regexp -all {clock_gating_integrated_cell\s*:} $text]
+  set open_gate {(timing_type : combinational_fall;[ \t]*\n)[ \t]*when : "\(ENA\) \+ \(!ENA \* SE\)";[ \t]*\n}
+  set dropped [regsub -all $open_gate $text {\1} text]
+  if {$gates == 0 || $dropped != $gates} {
+    error "$file: $gates clock gates, but $dropped open-gate conditions on a falling CLK to GCLK arc"
+  }
+
+  # each session writes its own copy and moves it in place, so that sessions side by side never read half a file
+  set copy $build/liberty/[file tail $file]
+  file mkdir $build/liberty
+  set output [open $copy.[pid] w]
+  puts -nonewline $output $text
+  close $output
+  file rename -force $copy.[pid] $copy
+  dict set gate_libraries $file $copy
+  return $copy
+}
+
 proc read_libraries {} {
   global platform lib_dir vts macro_masters
   foreach vt $vts {
     set name [dict get {R RVT L LVT SL SLVT} $vt]
-    read_liberty $lib_dir/asap7sc7p5t_SEQ_${name}_SS_nldm_220123.lib
+    read_liberty [timing_liberty $lib_dir/asap7sc7p5t_SEQ_${name}_SS_nldm_220123.lib]
     foreach group {AO INVBUF OA SIMPLE} {
       read_liberty [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${name}_SS_nldm_211120.lib.gz $lib_dir/asap7sc7p5t_${group}_${name}_SS_nldm_220122.lib.gz]] 0]
     }
@@ -46,7 +79,7 @@ proc open_stage {checkpoint sdc} {
   set_routing_layers -signal $::signal_layers -clock $::clock_layers
 }
 
-# from the clock tree on, a stage times both modes at the slow and the fast corner
+# from the clock tree on, a stage times every mode at the slow and the fast corner
 set corners {ss ff}
 set corner_tags {ss SS ff FF}
 set library_dates {SEQ 220123.lib AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SIMPLE 211120.lib.gz}
@@ -57,7 +90,11 @@ proc corner_libraries {corner} {
   foreach vt $vts {
     set name [dict get {R RVT L LVT SL SLVT} $vt]
     dict for {group date} $library_dates {
-      lappend files $lib_dir/asap7sc7p5t_${group}_${name}_[dict get $corner_tags $corner]_nldm_$date
+      set file $lib_dir/asap7sc7p5t_${group}_${name}_[dict get $corner_tags $corner]_nldm_$date
+      if {$group eq "SEQ"} {
+        set file [timing_liberty $file]
+      }
+      lappend files $file
     }
   }
   foreach macro $macro_masters {
@@ -66,8 +103,27 @@ proc corner_libraries {corner} {
   return $files
 }
 
-proc open_scenes {checkpoint} {
-  global corners func_sdc shift_sdc
+# func scenes take the corners' own names
+proc scene {mode corner} {
+  expr {$mode eq "func" ? $corner : "${mode}_$corner"}
+}
+
+proc mode_scenes {mode} {
+  lmap corner $::corners {scene $mode $corner}
+}
+
+proc read_modes {} {
+  foreach mode $::modes {
+    read_sdc -mode $mode [dict get $::mode_constraints $mode]
+  }
+  set_mode func
+}
+
+# every scene stands before the constraints, so that port budgets find their corners. Parasitics, where given, go
+# first too, as in sign-off, because a port budget counts from the clock arrival at a reference pin that the
+# constraints choose when they are read.
+proc open_scenes {checkpoint {parasitics ""}} {
+  global corners modes
   read_layouts
   define_corners {*}$corners
   foreach corner $corners {
@@ -76,30 +132,86 @@ proc open_scenes {checkpoint} {
     }
   }
   read_db $checkpoint
-  read_sdc -mode func $func_sdc
-
-  # the shift scenes stand before the constraints, so that port budgets find their corners
-  set_mode shift
-  foreach corner $corners {
-    define_scene shift_$corner -mode shift -liberty [corner_libraries $corner]
+  set_mode func
+  foreach mode [lrange $modes 1 end] {
+    set_mode $mode
+    foreach corner $corners {
+      define_scene [scene $mode $corner] -mode $mode -liberty [corner_libraries $corner]
+    }
   }
-  read_sdc -mode shift $shift_sdc
   set_mode func
   source $::platform/setRC.tcl
   set_routing_layers -signal $::signal_layers -clock $::clock_layers
+  if {$parasitics ne ""} {
+    read_spef $parasitics
+  }
+  read_modes
 }
 
-# delays set against the ideal clocks would stay beside the new ones, so they go first
+# delays set earlier would stay beside the new ones, so they go first
 proc read_constraints {} {
-  foreach mode {func shift} {
+  foreach mode $::modes {
     set_mode $mode
     foreach clock [all_clocks] {
       unset_input_delay -clock $clock [all_inputs]
       unset_output_delay -clock $clock [all_outputs]
     }
   }
-  read_sdc -mode func $::func_sdc
-  read_sdc -mode shift $::shift_sdc
+  read_modes
+}
+
+# worst slack and total negative slack of a mode over its own scenes, since report_worst_slack and report_tns take
+# every scene of the session
+proc mode_slack {mode side} {
+  set scenes [mode_scenes $mode]
+  set worst ""
+  foreach path [find_timing_paths -path_delay $side -scenes $scenes -group_path_count 1 -endpoint_path_count 1] {
+    set slack [get_property $path slack]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  set total 0.0
+  foreach path [find_timing_paths -path_delay $side -scenes $scenes -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0] {
+    set total [expr {$total + [get_property $path slack]}]
+  }
+  list $worst $total
+}
+
+proc write_line {file line} {
+  set output [open $file w]
+  puts $output $line
+  close $output
+}
+
+proc report_modes {reports} {
+  foreach mode $::modes {
+    set_mode $mode
+    set scenes [mode_scenes $mode]
+    lassign [mode_slack $mode max] setup setup_total
+    lassign [mode_slack $mode min] hold
+    write_line $reports/wns_$mode.rpt [format "wns max %.2f" [expr {min(0.0, $setup)}]]
+    write_line $reports/tns_$mode.rpt [format "tns max %.2f" $setup_total]
+    write_line $reports/hold_$mode.rpt [format "worst slack min %.2f" $hold]
+    check_setup -verbose > $reports/check_setup_$mode.rpt
+    report_checks -path_delay max -scenes $scenes -group_path_count 10 -sort_by_slack -fields {fanout cap slew} -digits 1 > $reports/worst_paths_$mode.rpt
+    report_checks -path_delay min -scenes $scenes -group_path_count 10 -sort_by_slack -digits 1 > $reports/hold_paths_$mode.rpt
+  }
+  set_mode func
+}
+
+# every miss and the worst slack of each group, by mode, corner and side
+proc report_scenes {reports} {
+  foreach mode $::modes {
+    set_mode $mode
+    foreach corner $::corners {
+      foreach side {max min} {
+        report_checks -path_delay $side -scenes [scene $mode $corner] -group_path_count 1000 -endpoint_path_count 1 -slack_max 0 \
+          -format end > $reports/violations_${mode}_${corner}_$side.rpt
+        report_checks -path_delay $side -scenes [scene $mode $corner] -format slack_only > $reports/slack_${mode}_${corner}_$side.rpt
+      }
+    }
+  }
   set_mode func
 }
 
@@ -126,6 +238,9 @@ if {[info exists ::env(LAYOUT_OPTIONS)]} {
 
 set func_sdc constraints/scc_func.sdc
 set shift_sdc constraints/scc_shift.sdc
+set capture_sdc constraints/scc_capture.sdc
+set modes {func shift capture}
+set mode_constraints [dict create func $func_sdc shift $shift_sdc capture $capture_sdc]
 
 # floorplan, on the die, rows and pins of flow/outline.json
 set core_margin 2.16

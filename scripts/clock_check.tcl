@@ -10,10 +10,10 @@ foreach file [corner_libraries $corner] {
   read_liberty $file
 }
 read_db $database
-set ::clock_tree_built 1
-read_sdc [dict get {func constraints/scc_func.sdc shift constraints/scc_shift.sdc} $mode]
 source $platform/setRC.tcl
 read_spef $::env(CLOCK_SPEF)
+set ::clock_tree_built 1
+read_sdc [dict get {func constraints/scc_func.sdc shift constraints/scc_shift.sdc} $mode]
 
 # a planted fault for the check's bad input
 if {[info exists ::env(CLOCK_FAULT)] && $::env(CLOCK_FAULT) ne ""} {
