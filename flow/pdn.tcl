@@ -5,11 +5,12 @@ open_stage $build/floorplan/scc.odb $func_sdc
 connect_supplies
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# rails on M1 and M2, straps from M5 up to M9
+# rails on M1 and M2, straps from M5 up to M9. M5 crosses the rails, so its pitch sets how far a cell's current runs
+# along the thin rails to a via stack: at half the strap pitch the worst VDD drop fell from 1.86% to 1.33%.
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -pitch $strap_pitch -offset 1.0
+add_pdn_stripe -grid core -layer M5 -width 0.12 -pitch [expr {$strap_pitch / 2}] -offset 1.0
 add_pdn_stripe -grid core -layer M6 -width 0.288 -pitch $strap_pitch -offset 1.0
 add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch $strap_pitch -offset 3.0
 add_pdn_stripe -grid core -layer M8 -width $top_strap_width -pitch $strap_pitch -offset 3.0
