@@ -14,7 +14,7 @@ SIGNOFF = signoff run signoff/scc.toml
 .DELETE_ON_ERROR:
 
 .PHONY: all synth floorplan pdn scan_swap global_place scan_stitch place cts global_route route eco final equiv early check check-outline check-bad picture \
-  check-route views clock-check clock-check-bad bus-plan bus-plan-bad signoff xcheck scan-sim scan-sim-bad ci clean FORCE
+  check-route views views-update views-check views-check-bad ir-bumps clock-check clock-check-bad bus-plan bus-plan-bad signoff xcheck scan-sim scan-sim-bad ci clean FORCE
 
 all: place
 
@@ -119,12 +119,14 @@ $(B)/final/scc.gds: $(B)/final/inputs.sha
 
 # hand-off views for chip integration, each from the final database
 VIEWS := $(B)/views
-VIEW_FILES := scc.lef scc.v scc_power.v scc.spef scc_SS.lib scc_TT.lib scc_FF.lib scc.sdc scc.gds pins.csv
+VIEW_CORNERS := SS TT FF
+VIEW_MODELS := $(VIEW_CORNERS:%=scc_%) $(VIEW_CORNERS:%=scc_shift_%)
+VIEW_FILES := scc.lef scc.v scc_power.v scc.spef $(VIEW_MODELS:%=%.lib) $(VIEW_MODELS:%=%.sdc) scc.gds pins.csv
 VIEW_LAYOUT = VIEWS_DATABASE=$(B)/final/scc.odb VIEWS_OUTPUT=$(VIEWS) $(LAYOUT) flow/views.tcl
 
 views: $(addprefix $(VIEWS)/,$(VIEW_FILES))
 
-$(VIEWS)/inputs.sha: $(B)/final/scc.gds flow/views.tcl scripts/pin_order.py constraints/scc_func.sdc $(SETTINGS) FORCE
+$(VIEWS)/inputs.sha: $(B)/final/scc.gds flow/views.tcl scripts/pin_order.py $(SETTINGS) FORCE
 	$(stamp)
 	@mkdir -p $(VIEWS)/logs
 
@@ -132,18 +134,122 @@ $(VIEWS)/scc.lef $(VIEWS)/scc.v $(VIEWS)/scc_power.v $(VIEWS)/scc.spef &: $(VIEW
 	$(VIEW_LAYOUT) > $(VIEWS)/logs/views.log 2>&1 || (tail -30 $(VIEWS)/logs/views.log; false)
 	@grep -E "^(outline|supply pins|abstract):" $(VIEWS)/logs/views.log
 
-# one session a corner, with only that corner's libraries loaded
-$(VIEWS)/scc_%.lib: $(VIEWS)/scc.spef $(VIEWS)/inputs.sha
-	VIEWS_CORNER=$* $(VIEW_LAYOUT) > $(VIEWS)/logs/timing_$*.log 2>&1 || (tail -30 $(VIEWS)/logs/timing_$*.log; false)
+# one session a mode and corner, with only that corner's libraries loaded, for the model and its SDC
+$(VIEWS)/scc_shift_%.lib $(VIEWS)/scc_shift_%.sdc &: $(VIEWS)/scc.spef $(VIEWS)/inputs.sha
+	VIEWS_MODE=shift VIEWS_CORNER=$* $(VIEW_LAYOUT) > $(VIEWS)/logs/timing_shift_$*.log 2>&1 \
+	  || (tail -30 $(VIEWS)/logs/timing_shift_$*.log; false)
+	@grep "^reference:" $(VIEWS)/logs/timing_shift_$*.log
 
-$(VIEWS)/scc.sdc: $(VIEWS)/inputs.sha
-	cp constraints/scc_func.sdc $@
+$(VIEWS)/scc_%.lib $(VIEWS)/scc_%.sdc &: $(VIEWS)/scc.spef $(VIEWS)/inputs.sha
+	VIEWS_MODE=func VIEWS_CORNER=$* $(VIEW_LAYOUT) > $(VIEWS)/logs/timing_$*.log 2>&1 || (tail -30 $(VIEWS)/logs/timing_$*.log; false)
+	@grep "^reference:" $(VIEWS)/logs/timing_$*.log
 
 $(VIEWS)/scc.gds: $(VIEWS)/inputs.sha
 	cp $(B)/final/scc.gds $@
 
 $(VIEWS)/pins.csv: $(VIEWS)/inputs.sha
 	python3 scripts/pin_order.py $(B)/final/scc.def $@
+
+# the views that integration receives are committed under views/; sign-off compares them with the built ones
+COMMITTED_VIEWS := scc.lef pins.csv $(VIEW_MODELS:%=%.lib) $(VIEW_MODELS:%=%.sdc)
+
+views-update: views
+	@mkdir -p views
+	cp $(addprefix $(VIEWS)/,$(COMMITTED_VIEWS)) views/
+
+# chip-level trial of the views: the LEF against the pins, the outline and the GDS, and the models with their SDC
+# against the block's flat timing and the clock check, in OpenSTA
+VIEWS_CHECK := $(B)/views_check
+VIEWS_TOLERANCE ?= 5
+VIEWS_OUTLINE = $(wildcard flow/outline.json)
+VIEWS_TIMING = VIEWS_CHECK_TRIAL=$(VIEWS_CHECK) openroad -no_init -exit scripts/views_timing.tcl
+VIEWS_GEOMETRY = python3 scripts/views_geometry.py
+VIEWS_COMPARE = python3 scripts/views_compare.py --tolerance $(VIEWS_TOLERANCE)
+VIEWS_TABLES := $(foreach mode,func shift,$(foreach corner,SS FF,$(VIEWS_CHECK)/flat_$(mode)_$(corner).tsv) \
+  $(foreach corner,$(VIEW_CORNERS),$(VIEWS_CHECK)/model_$(mode)_$(corner).tsv $(VIEWS_CHECK)/trial_$(mode)_$(corner).tsv))
+
+$(VIEWS_CHECK)/floorplan.tcl: $(addprefix $(VIEWS)/,pins.csv $(VIEW_MODELS:%=%.lib) $(VIEW_MODELS:%=%.sdc)) scripts/views_trial.py
+	python3 scripts/views_trial.py $(VIEWS) $(B)/final/scc.def $(VIEWS_CHECK)
+
+# one session a side, mode and corner: the flat block, the model alone with its SDC, and the trial top
+define views_session
+	@mkdir -p $(VIEWS_CHECK)
+	@stem=$(notdir $*); VIEWS_CHECK_SIDE=$(1) VIEWS_CHECK_MODE=$${stem%_*} VIEWS_CHECK_CORNER=$${stem##*_} \
+	  VIEWS_CHECK_VIEWS=$(VIEWS) VIEWS_CHECK_OUTPUT=$@.new $(VIEWS_TIMING) > $(VIEWS_CHECK)/$(1)_$*.log 2>&1 \
+	  || (tail -5 $(VIEWS_CHECK)/$(1)_$*.log; false)
+	@mv $@.new $@
+endef
+
+$(VIEWS_CHECK)/flat_%.tsv: $(VIEWS)/scc.v $(VIEWS)/scc.spef scripts/views_timing.tcl $(SDC)
+	$(call views_session,flat)
+$(VIEWS_CHECK)/model_%.tsv: $(VIEWS_CHECK)/floorplan.tcl scripts/views_timing.tcl
+	$(call views_session,model)
+$(VIEWS_CHECK)/trial_%.tsv: $(VIEWS_CHECK)/floorplan.tcl scripts/views_timing.tcl
+	$(call views_session,trial)
+
+views-check: views clock-check
+	@mkdir -p $(VIEWS_CHECK)
+	@$(MAKE) --no-print-directory -k $(VIEWS_TABLES); tables=$$?; \
+	$(VIEWS_GEOMETRY) $(VIEWS)/scc.lef $(VIEWS)/pins.csv $(B)/final/scc.def --gds $(VIEWS)/scc.gds \
+	  $(if $(VIEWS_OUTLINE),--outline $(VIEWS_OUTLINE)); geometry=$$?; \
+	$(VIEWS_COMPARE) $(VIEWS) $(VIEWS_CHECK) $(B)/clock; timing=$$?; \
+	test $$tables -eq 0 -a $$geometry -eq 0 -a $$timing -eq 0
+
+# each comparison must refuse a bad input: a fault planted in a copy of the small views, a reduced outline or DEF,
+# or a floorplan that the block does not fit
+VIEWS_BAD := $(B)/views_bad
+VIEWS_FAULTS := $(wildcard tests/cases/views_*.fault)
+
+define views_refused
+if grep -q "^FAIL $(2)" $(VIEWS_BAD)/$(1).log; then \
+  echo "views check refused $(1): $$(grep -m1 '^FAIL $(2)' $(VIEWS_BAD)/$(1).log)"; \
+else \
+  echo "views check did not refuse $(1), see $(VIEWS_BAD)/$(1).log"; result=1; \
+fi
+endef
+
+views-check-bad: views $(VIEWS_CHECK)/floorplan.tcl $(VIEWS_CHECK)/flat_func_SS.tsv $(VIEWS_CHECK)/flat_func_FF.tsv \
+  $(VIEWS_CHECK)/model_func_FF.tsv
+	@if [ -z "$(VIEWS_FAULTS)" ]; then echo "no bad input tests/cases/views_*.fault for the views check"; false; fi
+	@rm -rf $(VIEWS_BAD) && mkdir -p $(VIEWS_BAD)
+	@result=0; for fault in $(VIEWS_FAULTS); do \
+	  name=$$(basename $$fault .fault); folder=$(VIEWS_BAD)/$$name; \
+	  python3 scripts/views_fault.py $$fault $(VIEWS) $$folder > $(VIEWS_BAD)/$$name.log 2>&1 || result=1; \
+	  $(VIEWS_GEOMETRY) $$folder/scc.lef $$folder/pins.csv $(B)/final/scc.def >> $(VIEWS_BAD)/$$name.log 2>&1; \
+	  cp $(VIEWS_CHECK)/flat_func_*.tsv $(VIEWS_CHECK)/model_func_FF.tsv $(VIEWS_CHECK)/floorplan.tcl \
+	    $(VIEWS_CHECK)/scc_alone.v $(VIEWS_CHECK)/trial_func* $$folder/; \
+	  for side in model trial; do \
+	    VIEWS_CHECK_SIDE=$$side VIEWS_CHECK_MODE=func VIEWS_CHECK_CORNER=SS VIEWS_CHECK_VIEWS=$$folder \
+	      VIEWS_CHECK_TRIAL=$$folder VIEWS_CHECK_OUTPUT=$$folder/$${side}_func_SS.tsv \
+	      openroad -no_init -exit scripts/views_timing.tcl > $$folder/$$side.log 2>&1; \
+	  done; \
+	  $(VIEWS_COMPARE) $$folder $$folder $(B)/clock --modes func --flat-corners SS FF --trial-corners SS \
+	    >> $(VIEWS_BAD)/$$name.log 2>&1; \
+	  sed -n 's/^# refused with: //p' $$fault > $$folder/expected; \
+	  if [ ! -s $$folder/expected ]; then echo "$$fault names no refusal"; result=1; fi; \
+	  while IFS= read -r expected; do \
+	    if grep -qF "FAIL $$expected" $(VIEWS_BAD)/$$name.log; then \
+	      echo "views check refused $$name: $$(grep -m1 -F "FAIL $$expected" $(VIEWS_BAD)/$$name.log)"; \
+	    else \
+	      echo "views check did not refuse $$name with FAIL $$expected, see $(VIEWS_BAD)/$$name.log"; result=1; \
+	    fi; \
+	  done < $$folder/expected; \
+	done; \
+	$(VIEWS_GEOMETRY) $(VIEWS)/scc.lef $(VIEWS)/pins.csv $(B)/final/scc.def \
+	  --outline tests/cases/views_outline_moved.json > $(VIEWS_BAD)/outline_moved.log 2>&1; \
+	$(call views_refused,outline_moved,outline pin in_valid); \
+	$(VIEWS_GEOMETRY) $(VIEWS)/scc.lef $(VIEWS)/pins.csv tests/cases/views_other_design.def \
+	  --gds $(VIEWS)/scc.gds > $(VIEWS_BAD)/other_design.log 2>&1; \
+	$(call views_refused,other_design,gds top cell); \
+	mkdir -p $(VIEWS_BAD)/small_die && cp $(VIEWS_CHECK)/scc_alone.v $(VIEWS_CHECK)/trial_func* $(VIEWS_BAD)/small_die/ \
+	  && cp tests/cases/views_small_die.tcl $(VIEWS_BAD)/small_die/floorplan.tcl; \
+	VIEWS_CHECK_SIDE=trial VIEWS_CHECK_MODE=func VIEWS_CHECK_CORNER=SS VIEWS_CHECK_VIEWS=$(VIEWS) \
+	  VIEWS_CHECK_TRIAL=$(VIEWS_BAD)/small_die VIEWS_CHECK_OUTPUT=$(VIEWS_BAD)/small_die/trial_func_SS.tsv \
+	  openroad -no_init -exit scripts/views_timing.tcl > $(VIEWS_BAD)/small_die/trial.log 2>&1; \
+	$(VIEWS_COMPARE) $(VIEWS) $(VIEWS_BAD)/small_die $(B)/clock --modes func --flat-corners --trial-corners SS \
+	  > $(VIEWS_BAD)/small_die.log 2>&1; \
+	$(call views_refused,small_die,trial func SS: the block was not placed); \
+	exit $$result
 
 # insertion delay, skew and port-register offsets from the mean arrival, a session for each mode and corner
 CLOCK_CHECK = CLOCK_DATABASE=$(B)/eco/scc.odb CLOCK_SPEF=$(B)/eco/scc.spef $(LAYOUT) scripts/clock_check.tcl
@@ -316,6 +422,14 @@ picture: doc/images/scc_placed.png
 
 doc/images/scc_placed.png: $(B)/place/scc.odb flow/picture.tcl
 	PICTURE_DEF=$(B)/place/scc.def PICTURE_PNG=$@ $(PICTURE) flow/picture.tcl > $(B)/place/picture.log 2>&1
+
+# the drop of the final database with bumps at twice the feed points' pitch, every other pad column and row, for the
+# chip's bump plan; the ir check is expected to fail there, and only its figures are read
+ir-bumps: $(B)/final/scc.gds scripts/sparse_bumps.py
+	@mkdir -p build/signoff
+	python3 scripts/sparse_bumps.py signoff/scc.toml 43.2 build/signoff/scc_bumps.toml
+	-signoff run build/signoff/scc_bumps.toml --only power,ir -v --out build/signoff/ir_bumps > build/signoff/ir_bumps.log 2>&1
+	@grep -E "drop/(VDD|VSS)" build/signoff/ir_bumps.log || (tail -20 build/signoff/ir_bumps.log; false)
 
 # the whole sign-off of the final database and the project's own checks, outside CI
 signoff: $(B)/final/scc.gds

@@ -171,39 +171,152 @@ chip's grid down to those points is budgeted at chip level and adds to the block
 Views
 -----
 
-``make views`` writes the hand-off views into ``build/scc/views/`` from the final stage's database. flow/views.tcl writes
-the abstract, the netlists and the parasitics in one layout session, and each timing model in a session of its own with
-only that corner's libraries loaded, because a model written with several corners loaded can take the slow corner's
-clock-to-output. The tools that run these steps are listed in tools/README.rst.
+``make views`` writes the hand-off views into ``build/scc/views/`` from the final stage's database. flow/views.tcl
+writes the abstract, the netlists and the parasitics in one layout session. Each timing model is written with its
+constraints in a session of its own, for one mode at one corner with only that corner's libraries loaded, because a
+model written with several corners loaded can take the slow corner's clock-to-output. The tools that run these steps
+are listed in tools/README.rst.
 
-============== ============================================================================ ==============
-File           Contents                                                                     Run 9 size
-============== ============================================================================ ==============
-scc.lef        abstract: bounding box, 350 signal pins, VDD and VSS on the M9 straps,        60 kB
-               M1 to M8 obstructed over the L, notch and pad layer free
-scc.v          routed netlist without fill and tap cells                                    15.4 MB
-scc_power.v    the same netlist with VDD and VSS as ports and on every cell                 18.8 MB
-scc.spef       parasitics of every net at the platform's one RC corner                      152 MB
-scc_SS.lib     timing model at SS (0.63 V, 100 C), library scc_SS, cell scc                 0.94 MB
-scc_TT.lib     timing model at TT (0.70 V, 25 C)                                            0.94 MB
-scc_FF.lib     timing model at FF (0.77 V, 0 C)                                             0.93 MB
-scc.sdc        copy of constraints/scc_func.sdc                                             5 kB
-scc.gds        copy of the final GDS, with the memories merged                              216 MB
-pins.csv       pin order, one row a pin                                                     17 kB
-============== ============================================================================ ==============
+================ ======================================================================= ===========
+File             Contents                                                                Run 10 size
+================ ======================================================================= ===========
+scc.lef          abstract: bounding box, 350 signal pins, VDD and VSS on the M9 straps,  60 kB
+                 M1 to M8 obstructed over the L, notch and pad layer free
+scc.v            routed netlist without fill and tap cells                               15.4 MB
+scc_power.v      the same netlist with VDD and VSS as ports and on every cell            18.7 MB
+scc.spef         parasitics of every net at the platform's one RC corner                 153 MB
+scc_SS.lib       functional timing model at SS (0.63 V, 100 C), library scc_SS, cell scc 0.91 MB
+scc_TT.lib       the same at TT (0.70 V, 25 C)                                           0.91 MB
+scc_FF.lib       the same at FF (0.77 V, 0 C)                                            0.91 MB
+scc_shift_SS.lib scan model at SS, library scc_shift_SS, cell scc                        0.91 MB
+scc_shift_TT.lib the same at TT                                                          0.92 MB
+scc_shift_FF.lib the same at FF                                                          0.91 MB
+scc_SS.sdc       self-contained functional constraints of scc_SS.lib, and so on          5 kB
+scc_shift_SS.sdc self-contained shift constraints of scc_shift_SS.lib, and so on         2 kB
+scc.gds          copy of the final GDS, with the memories merged                         217 MB
+pins.csv         pin order, one row a pin                                                17 kB
+================ ======================================================================= ===========
 
-The timing models are written from the func constraints without their set_driving_cell line, with propagated clocks
-and the SPEF of the views. Their setup and hold checks and the minimum period include the block's derates
+The abstract, the models, their constraints and the pin order are also committed in ``views/`` (views/README.rst).
+``make views-update`` copies them there from the build, and sign-off's rebuilt check compares the committed copies
+with the views built from the signed-off database. The GDS, the netlists and the parasitics stay build products.
+
+Timing models
+~~~~~~~~~~~~~
+
+The chip uses one model and its constraints for each analysis, at the corner of its libraries.
+
+===================================== ======================== ==================================================
+Chip analysis                         Model and constraints    Pins with checks and arcs
+===================================== ======================== ==================================================
+functional timing                     scc_CORNER.lib,          every data port against clk or ring_clk, the
+                                      scc_CORNER.sdc           resets included; scan_in and scan_out against clk
+scan shift and capture                scc_shift_CORNER.lib,    every data port, scan_in, scan_out and scan_en
+                                      scc_shift_CORNER.sdc     against scan_clk
+===================================== ======================== ==================================================
+
+The functional models hold scan_mode, scan_en and scan_clk at 0, as the block's func constraints do, so these three
+pins have no arcs there. The scan models are written from the shift constraints with scan_en left free, so scan_en has
+setup and hold checks against scan_clk at every scan flop and clock gate, and each data input is checked at its
+capture register as in capture. clk and ring_clk are held at 0 and scan_mode at 1. scan_mode has no arcs in any model,
+because it selects the clock at the multiplexers and holds both reset synchronizers released. It must be set while
+every clock is stopped and held through the whole test, and the chip holds it by case analysis. rst_n and ring_rst_n
+have no arcs in the scan models, since scan_mode holds their synchronizers released. In the functional models they are
+checked against clk and ring_clk like data inputs. Their asynchronous assertion has no arc, and the bound from each
+reset pin to its synchronizer (709 ps and 5 ns, ignoring the clock trees) holds only in the block's own timing.
+
+The models are written from the mode's constraints without their set_driving_cell line, because a driver on the clock
+port would be counted into every arc. Their setup and hold checks and the minimum period include the block's derates
 (5%, and 10% on the memories). Their clock-to-output arcs and clock tree paths do not, so the chip's own derates apply
-to those. The test controls are held by case analysis in func, so scan_clk, scan_mode and scan_en have no arcs, and
-shift and capture are timed only inside the block. The models leave out the path exceptions that end on a clock. These
-are the crossings between clk and ring_clk, which concern only paths inside the block. The memories have a typical view only, so every
-model times their paths from that view and the figures there are estimates.
+to those, and the 5% of the constraints below reproduce the block's flat clock-to-output. Each output has two arcs
+from its clock pin. The one under the condition 1'b1 holds the earliest clock-to-output and the other the latest, and a
+timer that reads both takes the later for setup and the earlier for hold. The memories have a typical view only, so
+every model times their paths from that view and the figures there are estimates.
 
-scc.sdc is the block's func constraints as the flow uses them. It sources the sign-off command's sdc.tcl to place the
-port budgets at the mean clock arrival, so it reads only where that command is installed. At chip level its port budgets
-give way to the real paths. The shift and capture constraints are constraints/scc_shift.sdc and
-constraints/scc_capture.sdc.
+The clock tree paths of each clock pin give the earliest and the latest register or memory clock pin, without derates
+and without an input driver. The values below are those at a clock slew of 0.
+
+========== ==================== ==================== ====================
+Clock      SS                   TT                   FF
+========== ==================== ==================== ====================
+clk        488.4 to 572.7 ps    369.7 to 433.1 ps    299.9 to 355.8 ps
+ring_clk   244.5 to 281.7 ps    181.4 to 212.6 ps    146.2 to 173.9 ps
+scan_clk   484.8 to 571.1 ps    366.5 to 431.4 ps    296.8 to 354.1 ps
+========== ==================== ==================== ====================
+
+Constraints
+~~~~~~~~~~~
+
+Each model comes with its own constraint file, written in the same session from constraints/scc_func.sdc or
+constraints/scc_shift.sdc. It holds the clocks, their uncertainty, the case analysis of the mode, the BUFx2 drivers
+and 5 fF loads that the block was closed with, the 5% derates on cells and nets, and the exceptions on the resets and
+the crossings. The memories' derates are left out, because they are inside the model's checks. The port budgets count
+from the mean clock arrival at the block's registers, and the file resolves them to plain numbers at its corner: an
+input delay is the budget plus the clock arrival at the register nearest that mean, late for -max and early for -min,
+and an output delay is the budget less that arrival. The register and its arrival are stated in a comment above the
+delays. The scan constraints leave scan_en free like their models, with the same 4 ns budget as the other inputs.
+
+=========== ====================================== =================== =================== ===================
+Clock       Register nearest the mean at SS        SS, early to late   TT, early to late   FF, early to late
+=========== ====================================== =================== =================== ===================
+clk         engine[4].u_engine.u_sobel.             501.0 to 583.2 ps   376.5 to 436.6 ps   306.6 to 353.9 ps
+            row_above[111]
+ring_clk    u_regs.bank_hold[48]                   254.7 to 306.8 ps   190.3 to 228.0 ps   153.9 to 183.7 ps
+scan_clk    engine[4].u_engine.u_scan.              496.4 to 580.7 ps   373.1 to 434.2 ps   303.5 to 352.0 ps
+            quarter_lane[7]
+=========== ====================================== =================== =================== ===================
+
+The register is chosen again at each corner, so the TT and FF files may name another one. A constraint file fits only
+the model of its own corner, and at chip level its port budgets give way to the real paths.
+
+Chip-level trial
+~~~~~~~~~~~~~~~~
+
+``make views-check`` reads the views as a chip would and compares them with the block itself.
+
+* The abstract's pins must agree with pins.csv and with the frozen outline (flow/outline.json) in layer, edge,
+  centre and size, its obstructions on M1 to M7 must cover the L and leave the notch open, and the GDS must have one
+  top cell of the DEF's name, the DEF's die outline and the routing layers that the DEF uses.
+* Each model with its constraints is timed alone in OpenSTA at SS and FF, and the block's flat timing in OpenSTA (the
+  routed netlist, the views' parasitics and constraints/scc_func.sdc or constraints/scc_shift.sdc with scan_en free)
+  is set against it port by port: the latest and earliest arrival that each input accepts, the latest and earliest
+  clock-to-output of each output, and the slack of each against the budgets of the constraints.
+* The clock tree paths of each model are set against the flat timing's earliest and latest clock pin, and the flat
+  register insertion against the clock check (``make clock-check``).
+* A small top places the block in a die 30 um larger on every side, keeps the notch free with a placement blockage,
+  and connects every port but the clocks to a register outside it. The outside registers are clocked at the
+  reference arrival of the constraints, and the top is timed in OpenSTA with the LEF and the models at SS, TT and FF.
+  Every pin with an arc must be timed, and no path may fail.
+
+A difference over 5 ps (``VIEWS_TOLERANCE``) prints a line starting FAIL. ``make views-check-bad`` plants a fault in
+a copy of the small views for each file tests/cases/views_*.fault, and runs the comparisons on a reduced outline, the
+DEF of another design and a die too small for the block, each of which must be refused.
+
+Run 10 gave the differences below, the model less the flat timing. Negative input figures and positive output
+figures are on the safe side for the chip.
+
+================================ ================ ================ ================ ================
+Pins, figure                     func SS          func FF          shift SS         shift FF
+================================ ================ ================ ================ ================
+inputs, latest arrival           -1.4 to +0.9 ps  -2.4 to +0.8 ps  -1.8 to +0.5 ps  -2.8 to +0.4 ps
+inputs, earliest arrival         +1.5 to +9.1 ps  -0.5 to +5.1 ps  +1.2 to +8.9 ps  -0.8 to +4.8 ps
+outputs, latest clock-to-output  +3.8 to +4.9 ps  +2.2 to +3.2 ps  +3.9 to +6.7 ps  +2.6 to +3.9 ps
+outputs, earliest                +0.2 to +1.0 ps  +0.0 to +0.8 ps  -0.2 to +0.6 ps  +0.1 to +0.4 ps
+clock tree paths                 +1.5 to +5.4 ps  +0.8 to +4.1 ps  +2.3 to +4.8 ps  +1.8 to +3.5 ps
+================================ ================ ================ ================ ================
+
+The models come from the layout tool's timer, which reads late edges about 0.6% later than OpenSTA, so the latest
+clock-to-output and the clock tree paths run a few ps long. The largest difference is the earliest arrival of
+out_tready (+9.1 ps at SS), whose hold paths that timer reads 8 ps tighter in the flat block too (45.7 ps of slack
+against 54.0 ps in OpenSTA). All differences over 5 ps are on the safe side but for the latest clock tree path of
+clk at SS (+5.4 ps). The reference arrivals of the constraints lie within 3.5 ps of OpenSTA's. The trial top timed
+every pin with an arc (342 in func, 341 in shift) with no failing path at any corner, and nothing was placed in the
+notch. ``make views-check`` therefore ends with FAIL lines on run 10, for the differences over 5 ps above and for
+scan_en.
+
+scan_en misses its zero minimum budget in the scan models and in the flat timing alike, by 4.8 ps at SS and 15.6 ps at
+FF. Sign-off never times this path, because every mode holds scan_en by case analysis. The chip must change scan_en
+at least 16 ps after the reference arrival of scan_clk, for example from a register on the falling edge.
 
 What is not signed off
 ----------------------

@@ -305,3 +305,20 @@ name = ["*"]
 modes = ["capture"]
 input_pct = [0.0, 40.0]
 output_pct = [0.0, 40.0]
+
+# the hand-off views in views/, against those that make views builds from the final database
+[[rebuilt]]
+committed = "views/scc.lef"
+built = "build/scc/views/scc.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built = "build/scc/views/*.lib"
+
+[[rebuilt]]
+committed = "views/*.sdc"
+built = "build/scc/views/*.sdc"
+
+[[rebuilt]]
+committed = "views/pins.csv"
+built = "build/scc/views/pins.csv"
