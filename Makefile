@@ -14,7 +14,7 @@ SIGNOFF = signoff run signoff/scc.toml
 .DELETE_ON_ERROR:
 
 .PHONY: all synth floorplan pdn scan_swap global_place scan_stitch place cts global_route route eco final equiv early check check-outline check-bad picture \
-  check-route views views-update views-check views-check-bad ir-bumps clock-check clock-check-bad bus-plan bus-plan-bad signoff xcheck scan-sim scan-sim-bad ci clean FORCE
+  check-route views views-update views-check views-check-bad ir-bumps clock-check clock-check-bad bus-plan bus-plan-bad bus-plan-check bus-plan-check-bad signoff xcheck scan-sim scan-sim-bad ci clean FORCE
 
 all: place
 
@@ -275,27 +275,83 @@ clock-check-bad: $(B)/eco/scc.odb scripts/clock_check.tcl
 	  echo "clock_check failed on the bad input without judging it, see $(B)/clock/bad.log"; false; \
 	fi
 
-# routed figures of the bus plan: slack, slew, repeaters and layers of each station-to-station segment
-BUS_RUN ?= run 9
+# bus plan: the tables in doc/bus_plan, the routed figures of each segment between two stations, and the
+# check of the routed design against the tables
+BUS_RUN ?= run 10
 BUS_COMMIT ?= $(shell git rev-parse --short HEAD)
+# the figures read the stations and segments, not the regions
+BUS_PLAN := doc/bus_plan/stations.tsv doc/bus_plan/segments.tsv
+BUS_SCRIPTS := scripts/bus_figures.tcl scripts/bus_plan.py
 BUS_FIGURES = BUS_DATABASE=$(B)/eco/scc.odb BUS_SPEF=$(B)/eco/scc.spef $(LAYOUT) scripts/bus_figures.tcl
+BUS_LIBERTY := $(foreach vt,RVT LVT,$(foreach lib,SEQ_$(vt)_SS_nldm_220123.lib AO_$(vt)_SS_nldm_211120.lib.gz \
+  INVBUF_$(vt)_SS_nldm_220122.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz SIMPLE_$(vt)_SS_nldm_211120.lib.gz,\
+  $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(lib))) $(MACROS:%=$(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib)
+BUS_CHECK = python3 scripts/bus_plan_check.py --slow $(B)/bus/ss.tsv --fast $(B)/bus/ff.tsv --geometry $(B)/bus/geometry.tsv \
+  --sdc constraints/scc_func.sdc
 
-bus-plan: $(B)/eco/scc.odb scripts/bus_figures.tcl scripts/bus_plan_table.py
+# the plan's stations table with the rows of a bad input in place of the rows of the same path and station
+define bus_stations
+	awk -F '\t' 'NR == FNR {rows[$$1 FS $$2] = $$0; next} ($$1 FS $$2) in rows {$$0 = rows[$$1 FS $$2]; found++} {print} END {exit !found}' \
+	  $(1) doc/bus_plan/stations.tsv > $(2) || (echo "$(1) replaces no row of doc/bus_plan/stations.tsv"; false)
+endef
+
+$(B)/bus/ss.tsv $(B)/bus/geometry.tsv &: $(B)/eco/scc.odb $(BUS_SCRIPTS) $(BUS_PLAN)
 	@mkdir -p $(B)/bus
-	BUS_CORNER=ss BUS_OUTPUT=$(B)/bus/ss.tsv $(BUS_FIGURES) > $(B)/bus/ss.log 2>&1 || (tail -5 $(B)/bus/ss.log; false)
-	BUS_CORNER=ff BUS_OUTPUT=$(B)/bus/ff.tsv $(BUS_FIGURES) > $(B)/bus/ff.log 2>&1 || (tail -5 $(B)/bus/ff.log; false)
-	python3 scripts/bus_plan_table.py $(B)/bus/ss.tsv $(B)/bus/ff.tsv "$(BUS_RUN)" $(BUS_COMMIT) doc/bus_plan_figures.rst
+	BUS_CORNER=ss BUS_OUTPUT=$(B)/bus/ss.tsv BUS_GEOMETRY=$(B)/bus/geometry.tsv $(BUS_FIGURES) > $(B)/bus/ss.log 2>&1 \
+	  || (tail -5 $(B)/bus/ss.log; false)
+
+$(B)/bus/ff.tsv: $(B)/eco/scc.odb $(BUS_SCRIPTS) $(BUS_PLAN)
+	@mkdir -p $(B)/bus
+	BUS_CORNER=ff BUS_OUTPUT=$@ $(BUS_FIGURES) > $(B)/bus/ff.log 2>&1 || (tail -5 $(B)/bus/ff.log; false)
+
+bus-plan: $(B)/bus/ss.tsv $(B)/bus/ff.tsv $(B)/bus/geometry.tsv scripts/bus_plan_table.py
+	python3 scripts/bus_plan_table.py $(B)/bus/ss.tsv $(B)/bus/ff.tsv $(B)/bus/geometry.tsv "$(BUS_RUN)" $(BUS_COMMIT) \
+	  doc/bus_plan_figures.rst
 
 # the bus figures must stop on a station that the netlist does not hold
-bus-plan-bad: $(B)/eco/scc.odb scripts/bus_figures.tcl
-	@mkdir -p $(B)/bus
-	@if BUS_SEGMENTS=tests/cases/bus_missing_stage.tcl BUS_CORNER=ss BUS_OUTPUT=$(B)/bus/bad.tsv $(BUS_FIGURES) \
-	  > $(B)/bus/bad.log 2>&1; then \
+bus-plan-bad: $(B)/eco/scc.odb $(BUS_SCRIPTS) $(BUS_PLAN) tests/cases/bus_missing_stage.tsv
+	@mkdir -p $(B)/bus/bad
+	@$(call bus_stations,tests/cases/bus_missing_stage.tsv,$(B)/bus/bad/missing_stage.tsv)
+	@if BUS_STATIONS=$(B)/bus/bad/missing_stage.tsv BUS_CORNER=ss BUS_OUTPUT=$(B)/bus/bad/missing_stage_ss.tsv \
+	  $(BUS_FIGURES) > $(B)/bus/bad/missing_stage.log 2>&1; then \
 	  echo "bus_figures passed a station that does not exist"; false; \
-	elif grep -q "no pins for reg:u_input.relay_data" $(B)/bus/bad.log; then \
+	elif grep -q "no pins for input_broadcast trunk_data (register u_input.relay_data\*)" $(B)/bus/bad/missing_stage.log; then \
 	  echo "bus_figures refused the missing station"; \
 	else \
-	  echo "bus_figures failed on the bad input for another reason, see $(B)/bus/bad.log"; false; \
+	  echo "bus_figures failed on the bad input for another reason, see $(B)/bus/bad/missing_stage.log"; false; \
+	fi
+
+# the routed design against the plan: stations in their regions, register stages, wire in its corridors and
+# layers, repeaters, and setup at SS, hold at FF and transition at SS of each segment
+bus-plan-check: $(B)/bus/ss.tsv $(B)/bus/ff.tsv $(B)/bus/geometry.tsv $(B)/eco/scc.odb scripts/bus_plan_check.py
+	@$(BUS_CHECK) --netlist $(B)/eco/scc.v $(BUS_LIBERTY) > $(B)/bus/check.log; status=$$?; \
+	grep -v "^ok " $(B)/bus/check.log; exit $$status
+
+# the check must refuse a plan with one station moved and a netlist with one register more on a path, each with
+# a FAIL line that the routed design and its own plan do not give
+bus-plan-check-bad: $(B)/bus/ss.tsv $(B)/bus/ff.tsv $(B)/bus/geometry.tsv $(B)/eco/scc.odb scripts/bus_plan_check.py \
+  tests/cases/bus_plan_station_moved.tsv tests/cases/bus_extra_stage.py
+	@mkdir -p $(B)/bus/bad
+	@$(BUS_CHECK) --netlist $(B)/eco/scc.v $(BUS_LIBERTY) > $(B)/bus/bad/plan.log; \
+	if ! grep -q "^bus plan check" $(B)/bus/bad/plan.log; then \
+	  echo "bus_plan_check did not run on the plan, see $(B)/bus/bad/plan.log"; false; \
+	fi
+	@$(call bus_stations,tests/cases/bus_plan_station_moved.tsv,$(B)/bus/bad/station_moved.tsv)
+	@$(BUS_CHECK) --stations $(B)/bus/bad/station_moved.tsv --netlist $(B)/eco/scc.v $(BUS_LIBERTY) \
+	  > $(B)/bus/bad/station_moved.log; \
+	refused=$$(grep "^FAIL station output port_data:" $(B)/bus/bad/station_moved.log); \
+	if [ $$? -ne 0 ] || grep -q "^FAIL station output port_data:" $(B)/bus/bad/plan.log; then \
+	  echo "bus_plan_check did not refuse the moved station, see $(B)/bus/bad/station_moved.log"; false; \
+	else \
+	  echo "bus_plan_check refused the moved station: $$refused"; \
+	fi
+	@python3 tests/cases/bus_extra_stage.py $(B)/eco/scc.v $(B)/bus/bad/extra_stage.v
+	@$(BUS_CHECK) --netlist $(B)/bus/bad/extra_stage.v $(BUS_LIBERTY) > $(B)/bus/bad/extra_stage.log; \
+	refused=$$(grep -E "^FAIL (stages|latency) input_broadcast" $(B)/bus/bad/extra_stage.log); \
+	if [ $$? -ne 0 ] || grep -qE "^FAIL (stages|latency) input_broadcast" $(B)/bus/bad/plan.log; then \
+	  echo "bus_plan_check did not refuse the added register, see $(B)/bus/bad/extra_stage.log"; false; \
+	else \
+	  echo "bus_plan_check refused the added register:"; echo "$$refused"; \
 	fi
 
 # the router's result: every net routed, no DRC marker, and no negative slack that signoff/pending does not list
@@ -453,6 +509,8 @@ ci:
 	$(MAKE) clock-check
 	$(MAKE) clock-check-bad
 	$(MAKE) bus-plan-bad
+	$(MAKE) bus-plan-check
+	$(MAKE) bus-plan-check-bad
 
 clean:
 	rm -rf $(B)
