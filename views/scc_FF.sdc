@@ -32,34 +32,34 @@ set_timing_derate -late 1.05
 # port budgets count from the mean clock arrival at the registers
 
 # input link
-# clk reaches u_input.trunk_data[16]$_DFF_P_/CLK, the register nearest its mean arrival, at 306.6 ps early and 353.9 ps late at FF
+# clk reaches engine[2].u_engine.u_reader.entries[8]$_DFFE_PP_/CLK, the register nearest its mean arrival, at 266.2 ps early and 314.0 ps late at FF
 # input delays below add that arrival to their budget, and output delays take it off
-set_input_delay -clock clk -max 673.9 [get_ports {in_valid in_data[*] in_pos[*]}]
-set_input_delay -clock clk -min 306.6 [get_ports {in_valid in_data[*] in_pos[*]}] -add_delay
-set_output_delay -clock clk -max -33.9 [get_ports {in_credit}]
-set_output_delay -clock clk -min -306.6 [get_ports {in_credit}] -add_delay
+set_input_delay -clock clk -max 634.0 [get_ports {in_valid in_data[*] in_pos[*]}]
+set_input_delay -clock clk -min 266.2 [get_ports {in_valid in_data[*] in_pos[*]}] -add_delay
+set_output_delay -clock clk -max 6.0 [get_ports {in_credit}]
+set_output_delay -clock clk -min -266.2 [get_ports {in_credit}] -add_delay
 
 # output stream
-set_input_delay -clock clk -max 638.9 [get_ports {out_tready}]
-set_input_delay -clock clk -min 306.6 [get_ports {out_tready}] -add_delay
-set_output_delay -clock clk -max -68.9 [get_ports {out_tvalid out_tdata[*] out_tlast}]
-set_output_delay -clock clk -min -306.6 [get_ports {out_tvalid out_tdata[*] out_tlast}] -add_delay
+set_input_delay -clock clk -max 599.0 [get_ports {out_tready}]
+set_input_delay -clock clk -min 266.2 [get_ports {out_tready}] -add_delay
+set_output_delay -clock clk -max -29.0 [get_ports {out_tvalid out_tdata[*] out_tlast}]
+set_output_delay -clock clk -min -266.2 [get_ports {out_tvalid out_tdata[*] out_tlast}] -add_delay
 
 # scan ports
 # scan_clk, scan_in and scan_out have no function in this mode and the chains hold core flops at both ends,
 # so these ports get 40% of the clk period outside.
-set_input_delay -clock clk -max 637.5 [get_ports {scan_clk scan_in[*] scan_en scan_mode}]
-set_input_delay -clock clk -min 306.6 [get_ports {scan_clk scan_in[*] scan_en scan_mode}] -add_delay
-set_output_delay -clock clk -max -70.3 [get_ports {scan_out[*]}]
-set_output_delay -clock clk -min -306.6 [get_ports {scan_out[*]}] -add_delay
+set_input_delay -clock clk -max 597.6 [get_ports {scan_clk scan_in[*] scan_en scan_mode}]
+set_input_delay -clock clk -min 266.2 [get_ports {scan_clk scan_in[*] scan_en scan_mode}] -add_delay
+set_output_delay -clock clk -max -30.4 [get_ports {scan_out[*]}]
+set_output_delay -clock clk -min -266.2 [get_ports {scan_out[*]}] -add_delay
 
 # register ring
-# ring_clk reaches u_regs.u_snap_ack_sync.stage2$_DFF_P_/CLK, the register nearest its mean arrival, at 153.9 ps early and 183.7 ps late at FF
+# ring_clk reaches u_ring.packet_ours$_DFFE_PP_/CLK, the register nearest its mean arrival, at 163.2 ps early and 191.0 ps late at FF
 # input delays below add that arrival to their budget, and output delays take it off
-set_input_delay -clock ring_clk -max 2683.7 [get_ports {ring_in_valid ring_in_data[*]}]
-set_input_delay -clock ring_clk -min 153.9 [get_ports {ring_in_valid ring_in_data[*]}] -add_delay
-set_output_delay -clock ring_clk -max 2316.3 [get_ports {ring_out_valid ring_out_data[*]}]
-set_output_delay -clock ring_clk -min -153.9 [get_ports {ring_out_valid ring_out_data[*]}] -add_delay
+set_input_delay -clock ring_clk -max 2691.0 [get_ports {ring_in_valid ring_in_data[*]}]
+set_input_delay -clock ring_clk -min 163.2 [get_ports {ring_in_valid ring_in_data[*]}] -add_delay
+set_output_delay -clock ring_clk -max 2309.0 [get_ports {ring_out_valid ring_out_data[*]}]
+set_output_delay -clock ring_clk -min -163.2 [get_ports {ring_out_valid ring_out_data[*]}] -add_delay
 
 # resets
 # rst_n is asserted asynchronously and released through the two-stage synchronizer in the clk domain,

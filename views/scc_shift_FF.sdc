@@ -27,11 +27,11 @@ set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
 # port budgets count from the mean clock arrival at the registers
-# scan_clk reaches u_input.column[1].station_data[35]$_DFF_P_/CLK, the register nearest its mean arrival, at 303.5 ps early and 352.0 ps late at FF
+# scan_clk reaches engine[2].u_engine.stage_pos[21]$_DFFE_PP_/CLK, the register nearest its mean arrival, at 262.9 ps early and 306.9 ps late at FF
 # input delays below add that arrival to their budget, and output delays take it off
 
 # every port but the shift clock; clk and ring_clk end at the clock multiplexers here
-set_input_delay -clock scan_clk -max 4352.0 [get_ports {clk ring_clk rst_n ring_rst_n scan_mode scan_en scan_in[*] in_valid in_data[*] in_pos[*] out_tready ring_in_valid ring_in_data[*]}]
-set_input_delay -clock scan_clk -min 303.5 [get_ports {clk ring_clk rst_n ring_rst_n scan_mode scan_en scan_in[*] in_valid in_data[*] in_pos[*] out_tready ring_in_valid ring_in_data[*]}] -add_delay
-set_output_delay -clock scan_clk -max 3648.0 [get_ports {in_credit out_tdata[*] out_tlast out_tvalid ring_out_data[*] ring_out_valid scan_out[*]}]
-set_output_delay -clock scan_clk -min -303.5 [get_ports {in_credit out_tdata[*] out_tlast out_tvalid ring_out_data[*] ring_out_valid scan_out[*]}] -add_delay
+set_input_delay -clock scan_clk -max 4306.9 [get_ports {clk ring_clk rst_n ring_rst_n scan_mode scan_en scan_in[*] in_valid in_data[*] in_pos[*] out_tready ring_in_valid ring_in_data[*]}]
+set_input_delay -clock scan_clk -min 262.9 [get_ports {clk ring_clk rst_n ring_rst_n scan_mode scan_en scan_in[*] in_valid in_data[*] in_pos[*] out_tready ring_in_valid ring_in_data[*]}] -add_delay
+set_output_delay -clock scan_clk -max 3693.1 [get_ports {in_credit out_tdata[*] out_tlast out_tvalid ring_out_data[*] ring_out_valid scan_out[*]}]
+set_output_delay -clock scan_clk -min -262.9 [get_ports {in_credit out_tdata[*] out_tlast out_tvalid ring_out_data[*] ring_out_valid scan_out[*]}] -add_delay

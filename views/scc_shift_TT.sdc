@@ -27,11 +27,11 @@ set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
 # port budgets count from the mean clock arrival at the registers
-# scan_clk reaches engine[3].u_engine.header_pos_1[17]$_DFFE_PP_/CLK, the register nearest its mean arrival, at 373.1 ps early and 434.2 ps late at TT
+# scan_clk reaches engine[2].u_engine.u_sobel.absolute_y[4]$_DFF_P_/CLK, the register nearest its mean arrival, at 324.1 ps early and 380.6 ps late at TT
 # input delays below add that arrival to their budget, and output delays take it off
 
 # every port but the shift clock; clk and ring_clk end at the clock multiplexers here
-set_input_delay -clock scan_clk -max 4434.2 [get_ports {clk ring_clk rst_n ring_rst_n scan_mode scan_en scan_in[*] in_valid in_data[*] in_pos[*] out_tready ring_in_valid ring_in_data[*]}]
-set_input_delay -clock scan_clk -min 373.1 [get_ports {clk ring_clk rst_n ring_rst_n scan_mode scan_en scan_in[*] in_valid in_data[*] in_pos[*] out_tready ring_in_valid ring_in_data[*]}] -add_delay
-set_output_delay -clock scan_clk -max 3565.8 [get_ports {in_credit out_tdata[*] out_tlast out_tvalid ring_out_data[*] ring_out_valid scan_out[*]}]
-set_output_delay -clock scan_clk -min -373.1 [get_ports {in_credit out_tdata[*] out_tlast out_tvalid ring_out_data[*] ring_out_valid scan_out[*]}] -add_delay
+set_input_delay -clock scan_clk -max 4380.6 [get_ports {clk ring_clk rst_n ring_rst_n scan_mode scan_en scan_in[*] in_valid in_data[*] in_pos[*] out_tready ring_in_valid ring_in_data[*]}]
+set_input_delay -clock scan_clk -min 324.1 [get_ports {clk ring_clk rst_n ring_rst_n scan_mode scan_en scan_in[*] in_valid in_data[*] in_pos[*] out_tready ring_in_valid ring_in_data[*]}] -add_delay
+set_output_delay -clock scan_clk -max 3619.4 [get_ports {in_credit out_tdata[*] out_tlast out_tvalid ring_out_data[*] ring_out_valid scan_out[*]}]
+set_output_delay -clock scan_clk -min -324.1 [get_ports {in_credit out_tdata[*] out_tlast out_tvalid ring_out_data[*] ring_out_valid scan_out[*]}] -add_delay
