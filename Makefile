@@ -158,14 +158,19 @@ views-update: views
 	cp $(addprefix $(VIEWS)/,$(COMMITTED_VIEWS)) views/
 
 # chip-level trial of the views: the LEF against the pins, the outline and the GDS, and the models with their SDC
-# against the block's flat timing and the clock check, in OpenSTA
+# against the block's flat timing and the clock check. The model alone and the flat block are timed by the layout
+# tool that writes the models, so that their difference is what the abstraction loses. The trial top and a second
+# flat timing, for the correlation table, run in OpenSTA as a chip would time them.
 VIEWS_CHECK := $(B)/views_check
 VIEWS_TOLERANCE ?= 5
 VIEWS_OUTLINE = $(wildcard flow/outline.json)
-VIEWS_TIMING = VIEWS_CHECK_TRIAL=$(VIEWS_CHECK) openroad -no_init -exit scripts/views_timing.tcl
+VIEWS_REQUIREMENTS = doc/integration.rst
+VIEWS_TIMING = $(LAYOUT) scripts/views_timing.tcl
+VIEWS_STA = openroad -no_init -exit scripts/views_timing.tcl
 VIEWS_GEOMETRY = python3 scripts/views_geometry.py
 VIEWS_COMPARE = python3 scripts/views_compare.py --tolerance $(VIEWS_TOLERANCE)
-VIEWS_TABLES := $(foreach mode,func shift,$(foreach corner,SS FF,$(VIEWS_CHECK)/flat_$(mode)_$(corner).tsv) \
+VIEWS_TABLES := $(foreach mode,func shift,\
+  $(foreach corner,SS FF,$(VIEWS_CHECK)/flat_$(mode)_$(corner).tsv $(VIEWS_CHECK)/opensta_$(mode)_$(corner).tsv) \
   $(foreach corner,$(VIEW_CORNERS),$(VIEWS_CHECK)/model_$(mode)_$(corner).tsv $(VIEWS_CHECK)/trial_$(mode)_$(corner).tsv))
 
 $(VIEWS_CHECK)/floorplan.tcl: $(addprefix $(VIEWS)/,pins.csv $(VIEW_MODELS:%=%.lib) $(VIEW_MODELS:%=%.sdc)) scripts/views_trial.py
@@ -174,29 +179,33 @@ $(VIEWS_CHECK)/floorplan.tcl: $(addprefix $(VIEWS)/,pins.csv $(VIEW_MODELS:%=%.l
 # one session a side, mode and corner: the flat block, the model alone with its SDC, and the trial top
 define views_session
 	@mkdir -p $(VIEWS_CHECK)
+	@rm -f $@
 	@stem=$(notdir $*); VIEWS_CHECK_SIDE=$(1) VIEWS_CHECK_MODE=$${stem%_*} VIEWS_CHECK_CORNER=$${stem##*_} \
-	  VIEWS_CHECK_VIEWS=$(VIEWS) VIEWS_CHECK_OUTPUT=$@.new $(VIEWS_TIMING) > $(VIEWS_CHECK)/$(1)_$*.log 2>&1 \
-	  || (tail -5 $(VIEWS_CHECK)/$(1)_$*.log; false)
+	  VIEWS_CHECK_VIEWS=$(VIEWS) VIEWS_CHECK_TRIAL=$(VIEWS_CHECK) VIEWS_CHECK_OUTPUT=$@.new $(2) > $(basename $@).log 2>&1 \
+	  || (tail -5 $(basename $@).log; false)
 	@mv $@.new $@
 endef
 
 $(VIEWS_CHECK)/flat_%.tsv: $(VIEWS)/scc.v $(VIEWS)/scc.spef scripts/views_timing.tcl $(SDC)
-	$(call views_session,flat)
+	$(call views_session,flat,$(VIEWS_TIMING))
+$(VIEWS_CHECK)/opensta_%.tsv: $(VIEWS)/scc.v $(VIEWS)/scc.spef scripts/views_timing.tcl $(SDC)
+	$(call views_session,flat,$(VIEWS_STA))
 $(VIEWS_CHECK)/model_%.tsv: $(VIEWS_CHECK)/floorplan.tcl scripts/views_timing.tcl
-	$(call views_session,model)
+	$(call views_session,model,$(VIEWS_TIMING))
 $(VIEWS_CHECK)/trial_%.tsv: $(VIEWS_CHECK)/floorplan.tcl scripts/views_timing.tcl
-	$(call views_session,trial)
+	$(call views_session,trial,$(VIEWS_STA))
 
 views-check: views clock-check
 	@mkdir -p $(VIEWS_CHECK)
 	@$(MAKE) --no-print-directory -k $(VIEWS_TABLES); tables=$$?; \
 	$(VIEWS_GEOMETRY) $(VIEWS)/scc.lef $(VIEWS)/pins.csv $(B)/final/scc.def --gds $(VIEWS)/scc.gds \
 	  $(if $(VIEWS_OUTLINE),--outline $(VIEWS_OUTLINE)); geometry=$$?; \
-	$(VIEWS_COMPARE) $(VIEWS) $(VIEWS_CHECK) $(B)/clock; timing=$$?; \
+	$(VIEWS_COMPARE) $(VIEWS) $(VIEWS_CHECK) $(B)/clock --requirements $(VIEWS_REQUIREMENTS); timing=$$?; \
 	test $$tables -eq 0 -a $$geometry -eq 0 -a $$timing -eq 0
 
 # each comparison must refuse a bad input: a fault planted in a copy of the small views, a reduced outline or DEF,
-# or a floorplan that the block does not fit
+# a floorplan that the block does not fit, a requirement on the chip that no longer covers scan_en, or a missing
+# OpenSTA timing for the correlation
 VIEWS_BAD := $(B)/views_bad
 VIEWS_FAULTS := $(wildcard tests/cases/views_*.fault)
 
@@ -209,20 +218,20 @@ fi
 endef
 
 views-check-bad: views $(VIEWS_CHECK)/floorplan.tcl $(VIEWS_CHECK)/flat_func_SS.tsv $(VIEWS_CHECK)/flat_func_FF.tsv \
-  $(VIEWS_CHECK)/model_func_FF.tsv
+  $(VIEWS_CHECK)/opensta_func_SS.tsv $(VIEWS_CHECK)/opensta_func_FF.tsv $(VIEWS_CHECK)/model_func_SS.tsv \
+  $(VIEWS_CHECK)/model_func_FF.tsv $(VIEWS_CHECK)/flat_shift_FF.tsv $(VIEWS_CHECK)/model_shift_FF.tsv
 	@if [ -z "$(VIEWS_FAULTS)" ]; then echo "no bad input tests/cases/views_*.fault for the views check"; false; fi
 	@rm -rf $(VIEWS_BAD) && mkdir -p $(VIEWS_BAD)
 	@result=0; for fault in $(VIEWS_FAULTS); do \
 	  name=$$(basename $$fault .fault); folder=$(VIEWS_BAD)/$$name; \
 	  python3 scripts/views_fault.py $$fault $(VIEWS) $$folder > $(VIEWS_BAD)/$$name.log 2>&1 || result=1; \
 	  $(VIEWS_GEOMETRY) $$folder/scc.lef $$folder/pins.csv $(B)/final/scc.def >> $(VIEWS_BAD)/$$name.log 2>&1; \
-	  cp $(VIEWS_CHECK)/flat_func_*.tsv $(VIEWS_CHECK)/model_func_FF.tsv $(VIEWS_CHECK)/floorplan.tcl \
-	    $(VIEWS_CHECK)/scc_alone.v $(VIEWS_CHECK)/trial_func* $$folder/; \
-	  for side in model trial; do \
-	    VIEWS_CHECK_SIDE=$$side VIEWS_CHECK_MODE=func VIEWS_CHECK_CORNER=SS VIEWS_CHECK_VIEWS=$$folder \
-	      VIEWS_CHECK_TRIAL=$$folder VIEWS_CHECK_OUTPUT=$$folder/$${side}_func_SS.tsv \
-	      openroad -no_init -exit scripts/views_timing.tcl > $$folder/$$side.log 2>&1; \
-	  done; \
+	  cp $(VIEWS_CHECK)/flat_func_*.tsv $(VIEWS_CHECK)/opensta_func_*.tsv $(VIEWS_CHECK)/model_func_FF.tsv \
+	    $(VIEWS_CHECK)/floorplan.tcl $(VIEWS_CHECK)/scc_alone.v $(VIEWS_CHECK)/trial_func* $$folder/; \
+	  VIEWS_CHECK_SIDE=model VIEWS_CHECK_MODE=func VIEWS_CHECK_CORNER=SS VIEWS_CHECK_VIEWS=$$folder \
+	    VIEWS_CHECK_TRIAL=$$folder VIEWS_CHECK_OUTPUT=$$folder/model_func_SS.tsv $(VIEWS_TIMING) > $$folder/model.log 2>&1; \
+	  VIEWS_CHECK_SIDE=trial VIEWS_CHECK_MODE=func VIEWS_CHECK_CORNER=SS VIEWS_CHECK_VIEWS=$$folder \
+	    VIEWS_CHECK_TRIAL=$$folder VIEWS_CHECK_OUTPUT=$$folder/trial_func_SS.tsv $(VIEWS_STA) > $$folder/trial.log 2>&1; \
 	  $(VIEWS_COMPARE) $$folder $$folder $(B)/clock --modes func --flat-corners SS FF --trial-corners SS \
 	    >> $(VIEWS_BAD)/$$name.log 2>&1; \
 	  sed -n 's/^# refused with: //p' $$fault > $$folder/expected; \
@@ -245,10 +254,21 @@ views-check-bad: views $(VIEWS_CHECK)/floorplan.tcl $(VIEWS_CHECK)/flat_func_SS.
 	  && cp tests/cases/views_small_die.tcl $(VIEWS_BAD)/small_die/floorplan.tcl; \
 	VIEWS_CHECK_SIDE=trial VIEWS_CHECK_MODE=func VIEWS_CHECK_CORNER=SS VIEWS_CHECK_VIEWS=$(VIEWS) \
 	  VIEWS_CHECK_TRIAL=$(VIEWS_BAD)/small_die VIEWS_CHECK_OUTPUT=$(VIEWS_BAD)/small_die/trial_func_SS.tsv \
-	  openroad -no_init -exit scripts/views_timing.tcl > $(VIEWS_BAD)/small_die/trial.log 2>&1; \
+	  $(VIEWS_STA) > $(VIEWS_BAD)/small_die/trial.log 2>&1; \
 	$(VIEWS_COMPARE) $(VIEWS) $(VIEWS_BAD)/small_die $(B)/clock --modes func --flat-corners --trial-corners SS \
 	  > $(VIEWS_BAD)/small_die.log 2>&1; \
 	$(call views_refused,small_die,trial func SS: the block was not placed); \
+	$(VIEWS_COMPARE) $(VIEWS) $(VIEWS_CHECK) $(B)/clock --modes shift --flat-corners FF --trial-corners \
+	  --correlation-corners --requirements tests/cases/views_scan_en_short.rst > $(VIEWS_BAD)/scan_en_short.log 2>&1; \
+	$(call views_refused,scan_en_short,shift FF scan_en: hold slack); \
+	$(VIEWS_COMPARE) $(VIEWS) $(VIEWS_CHECK) $(B)/clock --modes shift --flat-corners FF --trial-corners \
+	  --correlation-corners > $(VIEWS_BAD)/scan_en_unstated.log 2>&1; \
+	$(call views_refused,scan_en_unstated,shift FF scan_en: hold slack); \
+	mkdir -p $(VIEWS_BAD)/no_opensta && cp $(VIEWS_CHECK)/floorplan.tcl $(VIEWS_CHECK)/flat_func_SS.tsv \
+	  $(VIEWS_CHECK)/model_func_SS.tsv $(VIEWS_BAD)/no_opensta/; \
+	$(VIEWS_COMPARE) $(VIEWS) $(VIEWS_BAD)/no_opensta $(B)/clock --modes func --flat-corners SS --trial-corners \
+	  > $(VIEWS_BAD)/no_opensta.log 2>&1; \
+	$(call views_refused,no_opensta,opensta func SS: no figures); \
 	exit $$result
 
 # insertion delay, skew and port-register offsets from the mean arrival, a session for each mode and corner

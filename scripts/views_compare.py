@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
-"""Compares the timing of the hand-off models with the block's flat timing, their clock insertion with the clock
-check's, and judges the chip-level trial. Prints a line starting FAIL for every difference over the tolerance."""
+"""Compares the timing of the hand-off models with the block's flat timing in the same timer, their clock insertion
+with the clock check's, and judges the chip-level trial. Prints a line starting FAIL for every difference over the
+tolerance, and the difference between the two timers' flat timing as a correlation table."""
 
 import argparse
 import os
@@ -129,6 +130,79 @@ def port_class(name):
     return re.sub(r"\[\d+\]$", "", name)
 
 
+def read_requirements(path):
+    """Rows of the table of requirements on the chip in the integration notes: {(pin, mode): {clock, figure}}.
+    A requirement of the earliest change after a clock's reference arrival is a minimum input budget, so it
+    stands in for the zero budget of that pin's hold check."""
+    found = {}
+    if path is None:
+        return found
+    with open(path) as handle:
+        lines = handle.read().splitlines()
+    for index, line in enumerate(lines):
+        columns = line.split()
+        if columns[:2] != ["Pin", "Mode"] or columns[-1] != "Figure" or index + 2 >= len(lines):
+            continue
+        rule = lines[index - 1] if index else ""
+        if not re.fullmatch(r"=+( +=+)+", rule.strip()):
+            continue
+        for row in lines[index + 2:]:
+            if not row.strip() or re.fullmatch(r"=+( +=+)+", row.strip()):
+                break
+            match = re.fullmatch(r"(\S+)\s+(\S+)\s+(.*?)\s+(\d+(?:\.\d+)?) ps", row.strip())
+            wording = re.fullmatch(r"earliest change after the reference arrival of (\S+)", match.group(3)) if match else None
+            if not wording:
+                raise SystemExit(f"views_compare: no reading of the requirement '{row.strip()}' in {path}")
+            found[(match.group(1), match.group(2))] = {"clock": wording.group(1), "figure": float(match.group(4)),
+                                                       "used": False}
+    return found
+
+
+def references(table):
+    """{clock: {min, max, pin}} of the reference registers in a flat timing table."""
+    found = {}
+    for words in table[1]:
+        if words[0] == "reference":
+            found[words[1]] = {"pin": words[2], "min": float(words[3]), "max": float(words[4])}
+    return found
+
+
+def port_figures(table, name, sdc, own):
+    """Slack and the block's own figure of a port, for each side: for an input the latest (max) and earliest (min)
+    arrival that it accepts from the clock edge at its source, for an output its clock-to-output. own holds the
+    table's reference arrivals for a flat timing, whose port budgets count from its own reference register, and is
+    None for a model, whose delays are the hand-off's plain numbers."""
+    row = table[0][name]
+    clock = sdc["clock"][name]
+    found = {}
+    for side in ("max", "min"):
+        slack = row[f"slack_{side}"]
+        if row["direction"] == "output":
+            figure = row[f"arrival_{side}"]
+        elif slack is None:
+            figure = None
+        else:
+            delay = sdc["delay"][(name, side)]
+            stated = sdc["reference"].get(clock)
+            if own is not None and stated:
+                if clock not in own:
+                    raise KeyError(clock)
+                delay = own[clock][side] + delay - stated[side]
+            figure = delay + (slack if side == "max" else -slack)
+        found[side] = {"slack": slack, "figure": figure}
+    return found
+
+
+FIGURES = {("input", "max"): "latest arrival", ("input", "min"): "earliest arrival",
+           ("output", "max"): "clock-to-output max", ("output", "min"): "clock-to-output min"}
+
+
+def spread(values, width=19):
+    if not values:
+        return f"{'-':>{width}}"
+    return f"{min(values):+7.1f} to {max(values):+5.1f}".rjust(width)
+
+
 class Judge:
     def __init__(self, tolerance):
         self.tolerance = tolerance
@@ -147,74 +221,137 @@ class Judge:
             self.fail(f"{what}: {first:.1f} against {second:.1f} ps{side}")
 
 
-def compare_ports(judge, mode, corner, sdc, flat, model):
-    """Latest and earliest accepted input arrival, clock-to-output and slack, model against flat."""
-    references = {}
-    for words in flat[1]:
-        if words[0] == "reference":
-            references[words[1]] = {"min": float(words[3]), "max": float(words[4])}
+def compare_ports(judge, mode, corner, sdc, flat, model, requirements, source):
+    """Accepted input arrivals and input slack, and clock-to-output, model against flat. The flat timing reads an
+    output delay's reference register as a capture clock, so output slack is left to the clock-to-output."""
+    own = references(flat)
     classes = {}
-    for name, row in sorted(flat[0].items()):
+    for name in sorted(flat[0]):
+        row = flat[0][name]
         if name in CLOCK_PORTS or name in sdc["held"] or name not in sdc["clock"]:
             continue
-        other = model[0].get(name)
-        if other is None:
+        if name not in model[0]:
             judge.fail(f"{mode} {corner} {name}: the model session has no pin of this name")
             continue
-        clock = sdc["clock"][name]
-        entry = classes.setdefault(port_class(name), {"ports": 0, "direction": row["direction"], "first": [],
-                                                       "second": [], "slack_max": [], "slack_min": [], "delta": []})
+        try:
+            flat_figures = port_figures(flat, name, sdc, own)
+        except KeyError as missing:
+            judge.fail(f"{mode} {corner} {name}: the flat timing gives no reference arrival of {missing}")
+            continue
+        model_figures = port_figures(model, name, sdc, None)
+        direction = row["direction"]
+        entry = classes.setdefault(port_class(name), {"ports": 0, "direction": direction, "clock": sdc["clock"][name],
+                                                       "max": [], "min": [], "slack": [], "slack_max": [],
+                                                       "slack_min": []})
         entry["ports"] += 1
         for side in ("max", "min"):
-            flat_slack, model_slack = row[f"slack_{side}"], other[f"slack_{side}"]
+            check = "setup" if side == "max" else "hold"
+            flat_slack, model_slack = flat_figures[side]["slack"], model_figures[side]["slack"]
             if (flat_slack is None) != (model_slack is None):
                 timed = "the flat timing" if model_slack is None else "the model"
-                judge.fail(f"{mode} {corner} {name}: only {timed} times {'setup' if side == 'max' else 'hold'}")
+                judge.fail(f"{mode} {corner} {name}: only {timed} times {check}")
                 continue
             if flat_slack is None:
                 continue
             entry[f"slack_{side}"].append(model_slack)
-            entry["delta"].append(model_slack - flat_slack)
-            judge.within(f"{mode} {corner} {name} {'setup' if side == 'max' else 'hold'} slack, model against flat",
-                         model_slack, flat_slack, -1)
-            if row["direction"] == "input":
-                # the latest (max) or earliest (min) arrival that the block accepts, from the clock edge at its source
-                handed = sdc["delay"][(name, side)]
-                reference = sdc["reference"].get(clock)
-                budget = handed - reference[side] if reference else handed
-                flat_delay = references[clock][side] + budget if reference else handed
-                sign = 1 if side == "max" else -1
-                flat_figure = flat_delay + sign * flat_slack
-                model_figure = handed + sign * model_slack
-            else:
-                flat_figure, model_figure = row[f"arrival_{side}"], other[f"arrival_{side}"]
-                if flat_figure is None or model_figure is None:
-                    judge.fail(f"{mode} {corner} {name}: no {side} arrival at the output")
-                    continue
-            entry["first" if side == "max" else "second"].append(model_figure - flat_figure)
-            kind = {("input", "max"): "latest arrival", ("input", "min"): "earliest arrival",
-                    ("output", "max"): "clock-to-output max", ("output", "min"): "clock-to-output min"}
+            if direction == "input":
+                entry["slack"].append(model_slack - flat_slack)
+                judge.within(f"{mode} {corner} {name} {check} slack, model against flat", model_slack, flat_slack, -1)
+            first, second = model_figures[side]["figure"], flat_figures[side]["figure"]
+            if first is None or second is None:
+                judge.fail(f"{mode} {corner} {name}: no {side} arrival at the output")
+                continue
+            entry[side].append(first - second)
             safer = {("input", "max"): -1, ("input", "min"): 1, ("output", "max"): 1, ("output", "min"): -1}
-            judge.within(f"{mode} {corner} {name} {kind[(row['direction'], side)]}, model against flat",
-                         model_figure, flat_figure, safer[(row["direction"], side)])
-    for clock, reference in sdc["reference"].items():
-        if clock in references:
+            judge.within(f"{mode} {corner} {name} {FIGURES[(direction, side)]}, model against flat", first, second,
+                         safer[(direction, side)])
+    for clock, stated in sdc["reference"].items():
+        if clock in own:
             for side, word in (("min", "early"), ("max", "late")):
                 judge.within(f"{mode} {corner} {clock} reference arrival ({word}), SDC against flat",
-                             reference[side], references[clock][side])
-    print(f"{mode} {corner}: ports (model against flat, ps; worst model slack against the SDC's budgets, ps)")
+                             stated[side], own[clock][side])
+
+    print(f"{mode} {corner}: ports, model less flat in ps (input slack, accepted arrival and clock-to-output), and the "
+          f"worst model slack against the SDC's budgets")
     print(f"  {'class':16} {'dir':6} {'ports':>5} {'setup/max':>19} {'hold/min':>19} {'slack':>8} {'setup':>8} {'hold':>8}")
     for name, entry in classes.items():
-        def spread(values):
-            return f"{min(values):+7.1f} to {max(values):+5.1f}" if values else f"{'-':>19}"
         worst_max = f"{min(entry['slack_max']):8.1f}" if entry["slack_max"] else f"{'-':>8}"
         worst_min = f"{min(entry['slack_min']):8.1f}" if entry["slack_min"] else f"{'-':>8}"
-        delta = f"{max(abs(value) for value in entry['delta']):8.1f}" if entry["delta"] else f"{'-':>8}"
-        print(f"  {name:16} {entry['direction']:6} {entry['ports']:5} {spread(entry['first'])} {spread(entry['second'])}"
+        delta = f"{max(abs(value) for value in entry['slack']):8.1f}" if entry["slack"] else f"{'-':>8}"
+        print(f"  {name:16} {entry['direction']:6} {entry['ports']:5} {spread(entry['max'])} {spread(entry['min'])}"
               f" {delta} {worst_max} {worst_min}")
-        for label, values in (("setup", entry["slack_max"]), ("hold", entry["slack_min"])):
-            if values and min(values) < 0:
-                judge.fail(f"{mode} {corner} {name}: {label} slack {min(values):.1f} ps against the SDC's budget")
+
+    # budgets: zero unless the integration notes state a requirement on the chip for the pin
+    for name, entry in classes.items():
+        for label, side, values in (("setup", "max", entry["slack_max"]), ("hold", "min", entry["slack_min"])):
+            if not values:
+                continue
+            worst = min(values)
+            requirement = requirements.get((name, mode)) if side == "min" and entry["direction"] == "input" else None
+            if requirement is None:
+                if worst < 0:
+                    judge.fail(f"{mode} {corner} {name}: {label} slack {worst:.1f} ps against the SDC's budget")
+                continue
+            requirement["used"] = True
+            if requirement["clock"] != entry["clock"]:
+                judge.fail(f"{mode} {corner} {name}: the requirement in {source} counts from {requirement['clock']}, "
+                           f"the budget from another clock")
+            elif worst + requirement["figure"] < 0:
+                judge.fail(f"{mode} {corner} {name}: {label} slack {worst:.1f} ps against the SDC's zero budget, past "
+                           f"the {requirement['figure']:g} ps that {source} requires of the chip")
+            else:
+                print(f"{mode} {corner} {name}: {label} slack {worst:.1f} ps against the SDC's zero budget, "
+                      f"{worst + requirement['figure']:.1f} ps inside the {requirement['figure']:g} ps that {source} "
+                      f"requires of the chip")
+
+
+def correlate(mode, corner, sdc, flat, other):
+    """The layout tool's flat timing less OpenSTA's, by port class, with the largest differences named."""
+    own, theirs = references(flat), references(other)
+    classes = {}
+    largest = {}
+    for name in sorted(flat[0]):
+        row = flat[0][name]
+        if name in CLOCK_PORTS or name in sdc["held"] or name not in sdc["clock"] or name not in other[0]:
+            continue
+        try:
+            first = port_figures(flat, name, sdc, own)
+            second = port_figures(other, name, sdc, theirs)
+        except KeyError:
+            continue
+        entry = classes.setdefault(port_class(name), {"ports": 0, "direction": row["direction"], "setup": [],
+                                                       "hold": [], "max": [], "min": []})
+        entry["ports"] += 1
+        for side, check in (("max", "setup"), ("min", "hold")):
+            for key, label in (("slack", f"{check} slack"), ("figure", FIGURES[(row["direction"], side)])):
+                if first[side][key] is None or second[side][key] is None:
+                    continue
+                difference = first[side][key] - second[side][key]
+                entry[check if key == "slack" else side].append(difference)
+                if abs(difference) > abs(largest.get(label, (0.0, ""))[0]):
+                    largest[label] = (difference, name)
+
+    print(f"correlation {mode} {corner}: the layout tool's flat timing less OpenSTA's, ps")
+    print(f"  {'class':16} {'dir':6} {'ports':>5} {'setup slack':>19} {'hold slack':>19} {'latest/max':>19} "
+          f"{'earliest/min':>19}")
+    for name, entry in classes.items():
+        print(f"  {name:16} {entry['direction']:6} {entry['ports']:5} {spread(entry['setup'])} {spread(entry['hold'])} "
+              f"{spread(entry['max'])} {spread(entry['min'])}")
+    for clock in sorted(set(own) & set(theirs)):
+        print(f"  {clock} reference: {own[clock]['min']:.1f} to {own[clock]['max']:.1f} ps at {own[clock]['pin']} "
+              f"(layout tool), {theirs[clock]['min']:.1f} to {theirs[clock]['max']:.1f} ps at {theirs[clock]['pin']} "
+              f"(OpenSTA)")
+    insertion = {}
+    for table in (flat, other):
+        for words in table[1]:
+            if words[0] == "insertion" and words[2] == "register":
+                insertion.setdefault(words[1], []).append([float(value) for value in words[6:9]])
+    for clock, pair in sorted(insertion.items()):
+        if len(pair) == 2:
+            print(f"  {clock} registers: first {pair[0][0] - pair[1][0]:+.1f}, last {pair[0][1] - pair[1][1]:+.1f}, "
+                  f"mean {pair[0][2] - pair[1][2]:+.1f} ps")
+    for label, (difference, name) in sorted(largest.items(), key=lambda item: -abs(item[1][0])):
+        print(f"  largest {label}: {difference:+.1f} ps at {name}")
 
 
 def compare_insertion(judge, mode, corner, sdc, flat, model_file, report):
@@ -283,12 +420,23 @@ def judge_trial(judge, mode, corner, sdc, trial, floorplan, arcs):
     setup, hold = (float(value) for value in rows["worst_slack"][:2])
     if setup < 0 or hold < 0:
         judge.fail(f"trial {mode} {corner}: worst slack {setup:.1f} ps setup, {hold:.1f} ps hold")
+    worst = {}
     for name, row in trial[0].items():
         if name in arcs and name not in sdc["held"] and row["slack_max"] is None and row["slack_min"] is None:
             judge.fail(f"trial {mode} {corner}: the path at {name} is not timed")
+        for side, check in (("max", "setup"), ("min", "hold")):
+            slack = row[f"slack_{side}"]
+            if slack is None:
+                continue
+            if slack < 0:
+                judge.fail(f"trial {mode} {corner}: {name} {check} slack {slack:.1f} ps")
+            if check not in worst or slack < worst[check][0]:
+                worst[check] = (slack, name)
     timed = sum(1 for row in trial[0].values() if row["slack_max"] is not None or row["slack_min"] is not None)
+    margins = ", ".join(f"{check} {slack:.1f} ps at {name}" for check, (slack, name) in sorted(worst.items(), reverse=True))
     print(f"trial {mode} {corner}: die {die_width:.3f} x {die_height:.3f} um, block at ({x0:.3f} {y0:.3f}), {cells} "
-          f"cells, {in_notch} in the notch, {timed} block pins timed, worst slack {setup:.1f} ps setup, {hold:.1f} ps hold")
+          f"cells, {in_notch} in the notch, {timed} block pins timed, worst slack {setup:.1f} ps setup, {hold:.1f} ps hold"
+          f" ({margins or 'no block pin timed'})")
 
 
 def main():
@@ -299,9 +447,14 @@ def main():
     parser.add_argument("--modes", nargs="+", default=["func", "shift"])
     parser.add_argument("--flat-corners", nargs="*", default=["SS", "FF"])
     parser.add_argument("--trial-corners", nargs="*", default=["SS", "TT", "FF"])
+    parser.add_argument("--correlation-corners", nargs="*", help="corners of OpenSTA's flat timing (default: the flat ones)")
+    parser.add_argument("--requirements", help="integration notes with the table of requirements on the chip")
     parser.add_argument("--tolerance", type=float, default=5.0, help="ps")
     arguments = parser.parse_args()
     judge = Judge(arguments.tolerance)
+    requirements = read_requirements(arguments.requirements)
+    source = arguments.requirements
+    correlation_corners = arguments.flat_corners if arguments.correlation_corners is None else arguments.correlation_corners
 
     floorplan = {}
     with open(os.path.join(arguments.check, "floorplan.tcl")) as handle:
@@ -317,14 +470,16 @@ def main():
             return None
         return read_table(path)
 
+    correlations = []
     for mode in arguments.modes:
-        for corner in sorted(set(arguments.flat_corners) | set(arguments.trial_corners), key="SSTTFF".find):
+        corners = set(arguments.flat_corners) | set(arguments.trial_corners) | set(correlation_corners)
+        for corner in sorted(corners, key="SSTTFF".find):
             name = model_name(mode, corner)
             handoff = os.path.join(arguments.views, f"{name}.sdc")
             if not os.path.exists(handoff):
                 judge.fail(f"{mode} {corner}: no hand-off SDC {handoff}")
                 continue
-            flat = load("flat", mode, corner) if corner in arguments.flat_corners else None
+            flat = load("flat", mode, corner) if corner in arguments.flat_corners or corner in correlation_corners else None
             names = list(flat[0]) if flat else []
             if corner in arguments.trial_corners:
                 trial = load("trial", mode, corner)
@@ -335,11 +490,25 @@ def main():
             if flat is None:
                 continue
             sdc = read_handoff(handoff, names)
+            if corner in correlation_corners:
+                other = load("opensta", mode, corner)
+                if other:
+                    correlations.append((mode, corner, sdc, flat, other))
+            if corner not in arguments.flat_corners:
+                continue
             model = load("model", mode, corner)
             if model:
-                compare_ports(judge, mode, corner, sdc, flat, model)
+                compare_ports(judge, mode, corner, sdc, flat, model, requirements, source)
             report = os.path.join(arguments.clock, f"{mode}_{corner.lower()}.rpt")
             compare_insertion(judge, mode, corner, sdc, flat, os.path.join(arguments.views, f"{name}.lib"), report)
+
+    for (pin, mode), requirement in requirements.items():
+        if mode in arguments.modes and arguments.flat_corners and not requirement["used"]:
+            judge.fail(f"{mode} {pin}: the requirement in {source} meets no timed hold check of the models")
+
+    # figures for the chip, not judged
+    for correlation in correlations:
+        correlate(*correlation)
 
     if judge.failures:
         print(f"views timing: {judge.failures} differences over {arguments.tolerance:g} ps or failed judgements")

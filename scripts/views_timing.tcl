@@ -90,9 +90,25 @@ if {$side eq "flat"} {
   read_spef $views/scc.spef
   sta::worst_slack_cmd max
 
-  foreach {key pin} [array get ::clock_arrival::chosen] {
-    lassign [split $key ,] clock name
-    puts $report [format "reference\t%s\t%s\t%.2f\t%.2f" $clock $name [clock_arrival $pin min] [clock_arrival $pin max]]
+  # reference registers of the port budgets; the constraints' helper keeps its choice only in OpenSTA, and
+  # elsewhere gives the same register when asked again
+  set references {}
+  if {[array exists ::clock_arrival::chosen]} {
+    foreach {key pin} [array get ::clock_arrival::chosen] {
+      dict set references [lindex [split $key ,] 0] $pin
+    }
+  } else {
+    foreach clock $clocks {
+      set words [at_mean_arrival $clock]
+      set index [lsearch $words -reference_pin]
+      if {$index >= 0} {
+        dict set references $clock [lindex $words $index+1]
+      }
+    }
+  }
+  dict for {clock pin} $references {
+    puts $report [format "reference\t%s\t%s\t%.2f\t%.2f" $clock [get_full_name $pin] [clock_arrival $pin min] \
+      [clock_arrival $pin max]]
   }
 
   # insertion at the register and memory clock pins; clock gates are no sinks

@@ -189,19 +189,25 @@ def write_constraints(path, source, sdc, clock_ports, register_clock):
         handle.write("\n".join(lines) + "\n")
 
 
-def die_polygon(definition):
+def die_outline(definition):
+    """The die polygon in um and the site of the first row."""
+    polygon = None
     with open(definition) as handle:
         for line in handle:
             if line.startswith("UNITS"):
                 units = int(line.split()[3])
-            if line.startswith("DIEAREA"):
+            elif line.startswith("DIEAREA"):
                 values = [int(value) for value in re.findall(r"-?\d+", line)]
                 points = list(zip(values[0::2], values[1::2]))
                 if len(points) == 2:
                     (x0, y0), (x1, y1) = points
                     points = [(x0, y0), (x1, y0), (x1, y1), (x0, y1)]
-                return [(x / units, y / units) for x, y in points]
-    fail(f"{definition} has no DIEAREA")
+                polygon = [(x / units, y / units) for x, y in points]
+            elif line.startswith("ROW "):
+                if polygon is None:
+                    break
+                return polygon, line.split()[2]
+    fail(f"{definition} has no DIEAREA or no ROW after it")
 
 
 def notches(polygon):
@@ -262,7 +268,7 @@ def main():
                 write_constraints(os.path.join(arguments.output, f"trial_{mode}_{corner}.sdc"), source, sdc,
                                   clock_ports, register_clock)
 
-    polygon = die_polygon(arguments.definition)
+    polygon, site = die_outline(arguments.definition)
     width = max(x for x, _ in polygon) - min(x for x, _ in polygon)
     height = max(y for _, y in polygon) - min(y for _, y in polygon)
     missing = notches(polygon)
@@ -275,6 +281,7 @@ def main():
         handle.write(f"set block_x {MARGIN:.3f}\n")
         handle.write(f"set block_y {MARGIN:.3f}\n")
         handle.write(f"set notch {{{x0 + MARGIN:.3f} {y0 + MARGIN:.3f} {x1 + MARGIN:.3f} {y1 + MARGIN:.3f}}}\n")
+        handle.write(f"set site {site}\n")
     print(f"trial: {len(ports)} ports, {len(ports) - len(clock_ports)} registers outside, modes "
           f"{' '.join(sorted({mode for mode, _ in handoffs}))}, corners {' '.join(sorted({c for _, c in handoffs}))}")
 
