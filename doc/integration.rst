@@ -6,7 +6,8 @@ block with 35 SRAM macros, closed at 1.41 GHz (709 ps) at the slow corner. Block
 edge, records leave for mode decision at its right edge, and thresholds and counters are reached over the chip's
 register ring. The ports and their protocols are defined in doc/interface.rst.
 
-The figures here are those of run 10 (commit a27e71d), on the outline fixed at RTL freeze.
+The figures here are those of run 12 (commit 0b891d7), the design of record, on the outline and pins fixed at RTL
+freeze.
 
 Outline
 -------
@@ -26,7 +27,9 @@ right of the notch  (430.488, 217.350)   (428.328, 215.190)
 lower right         (430.488, 0.000)     (428.328, 2.160)
 =================== ==================== ====================
 
-The die covers 109,004 um2 and the core 105,918 um2.
+The die covers 109,004 um2 and the core 105,918 um2. The die and core polygons, the rows and every pin are data in
+flow/outline.json, which the floorplan reads, and the placement check fails on a DEF that differs from it (``make
+check-outline``), so a netlist change cannot move them.
 
 The kit's technology LEF defines no OVERLAP layer, so the abstract gives only the bounding box as its size. Its
 obstructions follow the L and leave the notch free on every layer. A placer that checks overlap by the bounding box will
@@ -36,7 +39,8 @@ Pins
 ----
 
 Every signal pin sits on one of three outer edges. The west edge and both notch edges carry none. A pin is 0.024 um wide
-along its edge and 0.084 um deep, on M5 on the south and north edges and on M4 on the east edge.
+along its edge and 0.084 um deep, on M5 on the south and north edges and on M4 on the east edge, and it touches the
+die edge, so its centre lies 0.042 um inside it. Spans below are pin centres.
 
 ============ ===== ===== ============================================================ ========================
 Edge         Layer Pins  Order along the edge                                         Span (um)
@@ -45,10 +49,10 @@ south (y 0)  M5    5     clk, rst_n, scan_clk, scan_mode, scan_en, left to right
 south (y 0)  M5    32    scan_in[i] and scan_out[i] in pairs, i = 0 to 15               x 20.268 to 99.660
 south (y 0)  M5    20    ring_clk, ring_rst_n, ring_in_valid, ring_in_data[7:0],        x 102.204 to 150.876
                          ring_out_valid, ring_out_data[7:0], low bits first
-east         M4    67    out_tready, out_tvalid, out_tlast, out_tdata[63:0], upward,    y 7.644 to 206.460
-(x 424.008)              low bits first
-north        M5    226   in_valid, in_pos[31:0], in_data[191:0], in_credit, left to     x 6.588 to 207.564
-(y 284.040)              right, low bits first
+east         M4    67    out_tready, out_tvalid, out_tlast, out_tdata[63:0], upward,    y 7.692 to 209.676
+(x 430.488)              low bits first
+north        M5    226   in_valid, in_pos[31:0], in_data[191:0], in_credit, left to     x 6.636 to 210.780
+(y 288.360)              right, low bits first
 ============ ===== ===== ============================================================ ========================
 
 The exact place of every pin is in ``pins.csv`` among the views. It has one row a pin, ordered counterclockwise from the
@@ -71,17 +75,20 @@ Clocks
 The three clocks are asynchronous to each other. Each domain root has a clock multiplexer that selects scan_clk when
 scan_mode is 1, so in shift and capture every register runs on scan_clk.
 
-============ ========= ========================== ======================= =======================
-Clock        Period    Registers                  Insertion delay at SS   Insertion delay at FF
-============ ========= ========================== ======================= =======================
-clk          709 ps    core                       489.9 to 632.2 ps       295.6 to 386.0 ps
-ring_clk     5 ns      register ring and bank     244.5 to 312.1 ps       144.8 to 190.1 ps
-scan_clk     10 ns     all, in shift and capture  485.3 to 629.3 ps       292.5 to 384.1 ps
-============ ========= ========================== ======================= =======================
+============ ========= ========================== ================================ ================================
+Clock        Period    Registers                  Insertion at SS (skew)           Insertion at FF (skew)
+============ ========= ========================== ================================ ================================
+clk          709 ps    core                       469.4 to 510.1 ps (40.7 ps)      278.1 to 305.3 ps (27.1 ps)
+ring_clk     5 ns      register ring and bank     281.1 to 295.9 ps (14.9 ps)      167.9 to 182.2 ps (14.4 ps)
+scan_clk     10 ns     all, in shift and capture  460.3 to 517.1 ps (56.9 ps)      272.8 to 309.0 ps (36.2 ps)
+============ ========= ========================== ================================ ================================
 
-Insertion delays are the rising-edge latencies from the pin to the register and memory clock pins in the flow's clock
-report, with the 5% early and late derates. The latest clk sinks are memory clock pins. Each timing model carries its
-own corner's clock tree paths.
+Insertion delays are the rising-edge arrivals from the pin at every register clock pin, midway between the early and
+late derated arrival, as the clock check (``make clock-check``, build/scc/clock/) measures them on the routed database
+with its parasitics. The 35 memories are clocked through their own clock gates at 482.7 to 514.2 ps (SS) and 287.2 to
+312.1 ps (FF) on clk. Every port register lies within 11.6 ps of its clock's mean arrival (limit 35.5 ps on clk). The
+chip balances the registers at the other end of each port to the mean arrival, 481.5 ps at SS and 290.1 ps at FF for
+clk, and each timing model carries its own corner's clock tree paths.
 
 Port budgets
 ------------
@@ -125,6 +132,23 @@ ring_rst_n   ring_clk  20 ns (4 ring_clk cycles)
 A core reset voids the credits that the sender holds, so the link partner must be reset with it. scan_mode = 1 holds
 both synchronizers released, and the resets then have no effect.
 
+Register ring
+-------------
+
+The block is node 0x53 on the chip's register ring. A packet is four bytes on consecutive ring_clk cycles, and every
+byte leaves the node two ring_clk edges after it entered, so the node adds two cycles to the ring's latency. The
+registers are defined in doc/interface.rst.
+
+============ ========================================================================
+Addresses    Registers
+============ ========================================================================
+0x00 to 0x03 ENGINES, VERSION (0x01), STATUS and SNAPSHOT
+0x08 to 0x10 the nine thresholds, read and write, in the ring's own register bank
+0x18 to 0x1E snapshot of the records, frames and unlabeled records sent
+============ ========================================================================
+
+Other addresses answer with status 0x02.
+
 Scan
 ----
 
@@ -141,7 +165,7 @@ clock gating check against the selected one. The constraints therefore hold the 
 keep scan_clk low in functional use and clk and ring_clk low in test.
 
 The 16 chains run from scan_in[i] to scan_out[i]. The ASAP7 scan flops have only a QN output, so every stage inverts, and
-the buffers and inverters between the flops add an even number of inversions on every chain. In run 10, chains 5, 10 and
+the buffers and inverters between the flops add an even number of inversions on every chain. In run 12, chains 5, 10 and
 15 hold 1,700 flops and deliver scan_in true at scan_out, and the other 13 hold 1,699 flops and deliver it inverted.
 ``make scan-sim`` traces the chains of the routed netlist into build/scc/scan/chains.rpt (length, inversion, first and
 last flop of each) and shifts patterns through all of them. The layout flow stitches and reorders the chains in every
@@ -277,46 +301,153 @@ Chip-level trial
 * The abstract's pins must agree with pins.csv and with the frozen outline (flow/outline.json) in layer, edge,
   centre and size, its obstructions on M1 to M7 must cover the L and leave the notch open, and the GDS must have one
   top cell of the DEF's name, the DEF's die outline and the routing layers that the DEF uses.
-* Each model with its constraints is timed alone in OpenSTA at SS and FF, and the block's flat timing in OpenSTA (the
-  routed netlist, the views' parasitics and constraints/scc_func.sdc or constraints/scc_shift.sdc with scan_en free)
-  is set against it port by port: the latest and earliest arrival that each input accepts, the latest and earliest
-  clock-to-output of each output, and the slack of each against the budgets of the constraints.
-* The clock tree paths of each model are set against the flat timing's earliest and latest clock pin, and the flat
-  register insertion against the clock check (``make clock-check``).
+* Each model is timed alone with its constraints at SS and FF, and so is the flat block (the routed netlist, the
+  views' parasitics and constraints/scc_func.sdc or constraints/scc_shift.sdc with scan_en free). Both run in the
+  timer of the layout tool, which writes the models, so that their difference is what the abstraction loses. Each
+  input is compared on its setup and hold slack and on the latest and earliest arrival that it accepts from the clock
+  edge at its source, and each output on its latest and earliest clock-to-output.
+* The clock tree paths of each model are set against the flat timing's earliest and latest clock pin, the reference
+  arrivals stated in the constraints against the flat timing's, and the flat register insertion against the clock
+  check (``make clock-check``).
+* No model slack may be negative against the budgets of its constraints, unless a requirement on the chip below
+  gives the pin another budget.
 * A small top places the block in a die 30 um larger on every side, keeps the notch free with a placement blockage,
   and connects every port but the clocks to a register outside it. The outside registers are clocked at the
-  reference arrival of the constraints, and the top is timed in OpenSTA with the LEF and the models at SS, TT and FF.
-  Every pin with an arc must be timed, and no path may fail.
+  reference arrival of the constraints, and the top is timed in OpenSTA with the LEF and the models at SS, TT and FF,
+  as a chip would time it. Every pin with an arc must be timed, and every path through a block pin must meet.
+* The flat block is also timed in OpenSTA, and its difference from the layout tool's flat timing is printed as a
+  correlation table. It is a figure for the chip and has no verdict.
 
-A difference over 5 ps (``VIEWS_TOLERANCE``) prints a line starting FAIL. ``make views-check-bad`` plants a fault in
-a copy of the small views for each file tests/cases/views_*.fault, and runs the comparisons on a reduced outline, the
-DEF of another design and a die too small for the block, each of which must be refused.
+A difference over 5 ps (``VIEWS_TOLERANCE``) in either direction prints a line starting FAIL, and so do a failing
+path, a missed budget and a missing table. ``make views-check-bad`` plants a fault in a copy of the small views for
+each file tests/cases/views_*.fault, and runs the comparisons on a reduced outline, the DEF of another design, a die
+too small for the block, a requirement on scan_en smaller than its miss, no stated requirement and no OpenSTA timing.
+Each of them must be refused.
 
-Run 10 gave the differences below, the model less the flat timing. Negative input figures and positive output
-figures are on the safe side for the chip.
+On run 12 every comparison passed, and ``make views-check-bad`` refused each of its bad
+inputs. The models differ from the layout tool's flat timing as below, the model less the flat timing. A negative
+slack, a negative latest input arrival and a positive latest clock-to-output are on the safe side for the chip, and so
+are a positive earliest input arrival and a negative earliest clock-to-output.
 
 ================================ ================ ================ ================ ================
 Pins, figure                     func SS          func FF          shift SS         shift FF
 ================================ ================ ================ ================ ================
-inputs, latest arrival           -1.4 to +0.9 ps  -2.4 to +0.8 ps  -1.8 to +0.5 ps  -2.8 to +0.4 ps
-inputs, earliest arrival         +1.5 to +9.1 ps  -0.5 to +5.1 ps  +1.2 to +8.9 ps  -0.8 to +4.8 ps
-outputs, latest clock-to-output  +3.8 to +4.9 ps  +2.2 to +3.2 ps  +3.9 to +6.7 ps  +2.6 to +3.9 ps
-outputs, earliest                +0.2 to +1.0 ps  +0.0 to +0.8 ps  -0.2 to +0.6 ps  +0.1 to +0.4 ps
-clock tree paths                 +1.5 to +5.4 ps  +0.8 to +4.1 ps  +2.3 to +4.8 ps  +1.8 to +3.5 ps
+inputs, setup slack              -1.3 to +0.3 ps  -1.3 to +0.5 ps  -1.3 to +0.1 ps  -1.2 to +0.3 ps
+inputs, hold slack               -0.4 to +1.4 ps  -0.5 to +1.5 ps  -0.2 to +1.2 ps  -0.4 to +1.2 ps
+inputs, latest arrival           -1.3 to +0.2 ps  -1.3 to +0.5 ps  -1.3 to +0.0 ps  -1.2 to +0.3 ps
+inputs, earliest arrival         -1.4 to +0.4 ps  -1.4 to +0.5 ps  -1.2 to +0.2 ps  -1.2 to +0.3 ps
+outputs, latest clock-to-output  +0.2 to +1.2 ps  +0.1 to +1.2 ps  +0.5 to +1.7 ps  +0.6 to +1.0 ps
+outputs, earliest                -0.3 to +0.3 ps  -0.1 to +0.4 ps  -0.5 to +0.0 ps  -0.1 to +0.1 ps
+clock tree paths                 +0.3 to +2.1 ps  +0.3 to +1.9 ps  +1.4 to +1.9 ps  +1.5 ps
 ================================ ================ ================ ================ ================
 
-The models come from the layout tool's timer, which reads late edges about 0.6% later than OpenSTA, so the latest
-clock-to-output and the clock tree paths run a few ps long. The largest difference is the earliest arrival of
-out_tready (+9.1 ps at SS), whose hold paths that timer reads 8 ps tighter in the flat block too (45.7 ps of slack
-against 54.0 ps in OpenSTA). All differences over 5 ps are on the safe side but for the latest clock tree path of
-clk at SS (+5.4 ps). The reference arrivals of the constraints lie within 3.5 ps of OpenSTA's. The trial top timed
-every pin with an arc (342 in func, 341 in shift) with no failing path at any corner, and nothing was placed in the
-notch. ``make views-check`` therefore ends with FAIL lines on run 10, for the differences over 5 ps above and for
-scan_en.
+The reference arrivals stated in the constraints agree with the flat timing within 0.1 ps, and so does the flat register
+insertion with the clock check. Output slack is not compared, because the layout tool reads an output delay's reference
+register differently from the constraints (see below), and the clock-to-output carries the model's part of it.
 
-scan_en misses its zero minimum budget in the scan models and in the flat timing alike, by 4.8 ps at SS and 15.6 ps at
-FF. Sign-off never times this path, because every mode holds scan_en by case analysis. The chip must change scan_en
-at least 16 ps after the reference arrival of scan_clk, for example from a register on the falling edge.
+The trial top timed every pin with an arc (342 in func, 341 in shift), placed nothing in the notch and met every
+path. Its smallest margins were these.
+
+=========== ========================== ==========================
+Trial       Worst setup slack          Worst hold slack
+=========== ========================== ==========================
+func SS     249.0 ps at out_tready     39.9 ps at out_tdata[54]
+func TT     384.9 ps at out_tready     17.5 ps at out_tdata[54]
+func FF     459.7 ps at out_tready     0.9 ps at out_tdata[54]
+shift SS    6716.7 ps at scan_en       46.2 ps at out_tdata[54]
+shift TT    7740.9 ps at scan_en       20.9 ps at out_tdata[54]
+shift FF    8296.3 ps at scan_en       4.1 ps at out_tdata[54]
+=========== ========================== ==========================
+
+The outside registers of the trial are clocked at the reference arrival of the constraints, so the hold margin of the
+output stream at FF (0.9 ps) holds only while the chip clocks the register that takes out_tdata no later than that.
+
+Correlation with OpenSTA
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The layout tool and OpenSTA time the same flat block differently, and a chip timed in either should expect the
+same. The tables give the layout tool's flat timing less OpenSTA's on the layout of run 12, as the largest
+difference in each port class. A negative slack difference means that the layout tool is the more pessimistic.
+
+=============== ================ ================ ================ ================
+Slack, ps       func SS          func FF          shift SS         shift FF
+(setup / hold)
+=============== ================ ================ ================ ================
+in_valid        -4.1 / -3.8      -2.7 / -2.6      -1.7 / -1.4      -1.6 / -1.5
+in_data         -4.1 / -4.0      -2.7 / -2.6      -1.7 / -1.6      -1.6 / -1.6
+in_pos          -4.0 / -4.2      -2.7 / -2.7      -1.5 / -1.7      -1.6 / -1.6
+in_credit       -34.5 / -34.8    -16.5 / -16.6    -40.1 / -40.4    -16.4 / -16.5
+out_tready      -3.9 / -8.5      -2.6 / -4.9      -1.5 / -6.0      -1.5 / -3.8
+out_tvalid      -41.0 / -41.0    -22.7 / -22.5    -34.9 / -34.8    -22.6 / -22.4
+out_tdata       -41.1 / -41.0    -22.8 / -22.5    -35.0 / -34.9    -22.6 / -22.4
+out_tlast       -41.1 / -41.0    -22.8 / -22.5    -35.0 / -34.8    -22.6 / -22.3
+ring_in_valid   -2.6 / -2.8      -1.5 / -1.5      -1.6 / -2.6      -1.6 / -2.2
+ring_in_data    -2.8 / -2.7      -1.6 / -1.5      -1.8 / -2.5      -1.7 / -2.3
+ring_out_valid  -18.9 / -18.8    -11.3 / -11.2    -72.0 / -71.1    -41.7 / -41.0
+ring_out_data   -18.9 / -18.9    -11.4 / -11.3    -72.0 / -71.2    -41.7 / -41.0
+scan_in         -4.0 / -4.1      -2.8 / -2.6      -1.6 / -1.7      -1.7 / -1.5
+scan_en         held             held             -1.8 / -1.5      -1.9 / -1.5
+scan_out        -34.8 / -34.7    -19.1 / -19.2    -40.4 / -40.3    -18.9 / -19.1
+=============== ================ ================ ================ ================
+
+For the figures below, an input's is the latest and the earliest arrival that it accepts from the clock edge at its
+source, and an output's is its latest and earliest clock-to-output.
+
+=============== ================ ================ ================ ================
+Figures, ps     func SS          func FF          shift SS         shift FF
+(latest /
+earliest)
+=============== ================ ================ ================ ================
+in_valid        +0.4 / +3.5      +0.1 / +1.9      +0.4 / +3.3      +0.1 / +1.8
+in_data         +0.6 / +3.7      +0.2 / +2.0      +0.6 / +3.5      +0.2 / +1.8
+in_pos          +0.7 / +3.8      +0.2 / +2.0      +0.7 / +3.6      +0.2 / +1.8
+in_credit       +3.4 / +0.4      +1.9 / +0.1      +3.2 / +0.4      +1.8 / +0.1
+out_tready      +0.6 / +8.1      +0.2 / +4.2      +0.5 / +7.9      +0.2 / +4.1
+out_tvalid      +3.6 / +0.6      +2.1 / +0.2      +3.4 / +0.5      +1.9 / +0.2
+out_tdata       +3.8 / +0.7      +2.1 / +0.3      +3.5 / +0.6      +2.0 / +0.3
+out_tlast       +3.7 / +0.6      +2.1 / +0.3      +3.5 / +0.5      +2.0 / +0.3
+ring_in_valid   +0.4 / +3.2      +0.1 / +1.6      +0.4 / +4.5      +0.1 / +2.5
+ring_in_data    +0.6 / +3.1      +0.2 / +1.7      +0.5 / +4.4      +0.1 / +2.5
+ring_out_valid  +3.1 / +0.4      +1.7 / +0.2      +4.4 / +0.4      +2.5 / +0.1
+ring_out_data   +3.1 / +0.5      +1.7 / +0.2      +4.4 / +0.4      +2.6 / +0.2
+scan_in         +0.6 / +3.8      +0.1 / +1.9      +0.6 / +3.6      +0.1 / +1.8
+scan_en         held             held             +0.2 / +3.4      -0.2 / +1.8
+scan_out        +3.7 / +0.6      +1.9 / +0.1      +3.5 / +0.6      +1.8 / +0.1
+=============== ================ ================ ================ ================
+
+The largest differences are in output slack, up to 72.0 ps at ring_out_data[2] in shift at SS and 41.1 ps at
+out_tdata[35] in func at SS. The layout tool reads the reference register of an output delay as the capturing clock,
+with its early arrival for setup and its late arrival for hold, and removes the pessimism of the clock path that this
+register shares with the launching one. OpenSTA adds the register's late arrival for setup and its early arrival for
+hold, and the hand-off constraints follow that reading, which is also sign-off's. An output's slack therefore differs
+by about the spread between the early and late arrival of the reference register (76 ps for scan_clk and 84 ps for
+clk at SS) less the credit on the shared clock path, which is small for the ring outputs in shift. At chip level the
+outside register's own clock takes the place of the reference register, so the difference does not carry over to a
+chip timed with the models.
+
+Apart from that, the layout tool reads delays up to about 0.5% later than OpenSTA. Clock-to-output is up to 4.4 ps later
+at SS (ring_out_data[2] in shift) and 2.6 ps at FF, the register insertion 1.8 to 2.4 ps later at SS and 0.9 to 1.3 ps
+at FF, and the inputs keep 1.3 to 4.2 ps less slack. The earliest arrival of out_tready differs most among the inputs,
+8.1 ps at SS, with its hold slack 8.5 ps tighter in the layout tool.
+
+Requirement on the chip
+~~~~~~~~~~~~~~~~~~~~~~~
+
+scan_en misses its zero minimum budget in the scan models and in the flat timing alike. Its hold slack in the scan
+models of run 12 is -7.1 ps at SS and -15.6 ps at FF (-4.8 and -15.6 ps in run 10), and the layout tool's flat
+timing agrees within 0.5 ps. Sign-off never times this path, because every mode holds scan_en by case analysis. The
+chip must meet the requirement below, for example by driving scan_en from a register on the falling edge of
+scan_clk.
+
+========= ===== =========================================================== ======
+Pin       Mode  Requirement on the chip                                     Figure
+========= ===== =========================================================== ======
+scan_en   shift earliest change after the reference arrival of scan_clk     20 ps
+========= ===== =========================================================== ======
+
+``make views-check`` reads this table and holds the hold slack of scan_en in every scan model to the figure, in place
+of the zero budget of the constraints. It fails once the miss outgrows the figure, and also when a row matches no
+timed hold check.
 
 What is not signed off
 ----------------------

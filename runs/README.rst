@@ -18,16 +18,21 @@ Run   Commit  Stage        WNS (ps) TNS (ps)   Hold    Overflow  DRC   Area (um2
 8     9fcfe33 route        -1.2     -2.1       4,855   0         0     14,116     110,614 0%    `scan enable and grid`_
 9     427300b eco          +1.1     0          4,855   0         0     14,116     110,614 0%    `whole sign-off`_
 10    a27e71d eco          +19.2    0          4,331   0         0     14,116     109,797 0%    `whole sign-off`_
+11    1c94bd0 eco          +15.2    0          5,229   0         0     14,080     n/a     0%    `memory clock gates`_
+12    0b891d7 eco          +10.4    0          4,194   0         0     14,080     107,244 0%    `sign-off of run 12`_
 ===== ======= ============ ======== ========== ======= ========= ===== ========== ======= ===== ===========================
 
 Run 1 used a working copy of the labeler before its first commit, run 3 a working copy of the flow between c2cd77d
 and cbe89f9, run 5 the RTL of 0bb5ce5 with the outline of 3e3b78b, and run 7 the flow of 0adef01 with the grid of 3e3b78b. Cells and area are the synthesized netlist's at placement, and the routed netlist's instances at routing (run 6: area
 of the synthesized cells, instances without fill and taps).
 WNS at routing is the flow's own, from its extracted parasitics. Hold is the number of hold buffers inserted, and
-overflow and DRC are counted from global and detailed routing on.
+overflow and DRC are counted from global and detailed routing on. From run 11 on, area is the synthesized standard-cell
+area without the scan flops' growth, as the floorplan log gives it, and cells are counted without fill, taps and decaps.
 
 .. _first placement: 01_first_placement.rst
 .. _first route: 02_first_route.rst
 .. _outline at freeze: 03_outline_at_freeze.rst
 .. _scan enable and grid: 04_scan_enable_and_grid.rst
 .. _whole sign-off: 05_whole_signoff.rst
+.. _memory clock gates: 06_memory_clock_gates.rst
+.. _sign-off of run 12: 07_signoff_of_run_12.rst
