@@ -9,10 +9,10 @@ each station-to-station segment within one cycle at 709 ps. The floorplan is des
 (doc/specification.rst, section Floorplan) and shown in doc/images/scc_routed.png.
 
 The plan of record is the set of three tables in ``doc/bus_plan/``: the regions of the outline, the stations of each
-path, and the segments between them. The tables describe the floorplan as implemented in run 10. Where run 10 placed a
-station outside the region that the specification gives it, the table follows the layout, and the departure is listed
-in the section Departures from the specification. ``make bus-plan-check`` checks the routed database against the
-tables, and ``make bus-plan`` writes the routed figures of every segment from the same tables.
+path, and the segments between them. The tables describe the floorplan as implemented in run 12, the design of record.
+Where run 12 places a station outside the region that the specification gives it, the table follows the layout, and the
+departure is listed in the section Departures from the specification. ``make bus-plan-check`` checks the routed database
+against the tables, and ``make bus-plan`` writes the routed figures of every segment from the same tables.
 
 Paths
 -----
@@ -56,16 +56,33 @@ Seven regions follow from ``flow/floorplan.tcl`` and ``flow/settings.tcl``: the 
 of 11 um below the core top, the two engine columns of 79 um above the control height of 60 um, the output strip of
 18 um at the right edge, and the band of 166.6 um macros from the engines to the output strip. A region that meets the
 die edge reaches it. The band ends at the edge of the last label-map macro, 0.206 um into the output strip, because
-the macros stand on the site grid. These are the specification's regions, and a station keeps its region where every
-member of run 10 lies in it.
+the macros stand on the site grid. These are the specification's regions. A station keeps the specification's region
+where its members lie in it, and names a fitted region in addition or instead where some or all of them lie elsewhere.
 
 The region ``labeler_core_above_band`` is the lower leg above the band right of the inner corner, which the
-specification assigns to no unit. It holds the collector and most of the labeler core in run 10, and reaches 10 um
-down into the band so that registers in the top of the band's channels are also inside.
+specification assigns to no unit. It holds the collector and most of the labeler core in runs 10 and 12, and reaches
+10 um down into the band so that registers in the top of the band's channels are also inside.
 
-The other five regions are fitted to run 10: each is the box of its stations' member centres, and of their segments'
-wire outside the specification's regions, widened by 10 um on every side and cut at the core's top and right edges.
-The margin is meant to hold a layout of the same flow with small netlist changes.
+The other seven regions are fitted to the placement. Each is the box of its stations' member centres, and of their
+segments' wire outside the specification's regions, widened by 10 um on every side and cut at the core's top and right
+edges. The region ``trunk_crossing`` holds no station and is the box of one segment's wire only. The regions
+``trunk_station``, ``engine_record_stage`` and ``output_pass`` were fitted to run 10 and still hold run 12. The others
+were fitted to run 12:
+
+==================== ================================ ================================
+Region               Run 10 (x0, y0, x1, y1 in um)    Run 12 (x0, y0, x1, y1 in um)
+==================== ================================ ================================
+credit_control       79.8, 112.9, 145.9, 230.2        70.1, 130.2, 163.7, 228.1
+band_left_edge       160.16, 87.8, 176.8, 159.0       160.16, 112.3, 181.1, 173.8
+inner_corner_flags   not used                         171.4, 159.9, 231.3, 222.4
+trunk_crossing       not used                         150.2, 155.4, 217.7, 178.8
+==================== ================================ ================================
+
+The regions follow the placement of the design of record. They must be fitted again when a floorplan or clock tree
+change moves it, because the flow does not hold the stations in their regions. Runs 10 and 12 differ in the memories'
+clock gating and in the core's M5 straps, and the 10 um margin did not hold between them. The median register of a
+station moved by 2 to 44 um along x plus along y, depending on the station, and the slot-state registers of engine 4 by
+up to 149 um.
 
 .. csv-table::
    :file: bus_plan/regions.tsv
@@ -95,13 +112,14 @@ Segments
 --------
 
 A segment runs from the outputs of one station to the inputs of the next, and holds every pin that lies both in the
-fan-out of the first and in the fan-in of the second. Scan branches and side loads are therefore left out. Its
-corridor is the regions of its two stations, and in addition the regions that the box between the two stations
-crosses. Only the two credit segments that reach the top edge cross other regions, the input strip and the engine
-columns. The ``in_credit`` pin stands above the inner corner, so the segment to it also crosses the inner corner. The
-wire must stay within the corridor and on the listed layers, which are the flow's signal layers. The specification's
-bus plan named M6 and M7 for the broadcast and the records. The flow does not steer these nets to those layers, and
-the table does not require them.
+fan-out of the first and in the fan-in of the second. Scan branches and side loads are therefore left out. Its corridor
+is the regions of its two stations, and in addition the regions that the box between the two stations crosses. Only the
+two credit segments that reach the top edge cross other regions, the input strip and the engine columns. The
+``in_credit`` pin stands above the inner corner, so the segment to it also crosses the inner corner. The trunk register
+of bit 182 sits in the inner corner, and its wire to the two column stations runs along the top of the band, so that
+segment also takes ``trunk_crossing``. The wire must stay within the corridor and on the listed layers, which are the
+flow's signal layers. The specification's bus plan named M6 and M7 for the broadcast and the records. The flow does not
+steer these nets to those layers, and the table does not require them.
 
 A segment may carry up to four repeaters (buffers, inverters and hold buffers) for each capture pin. This allows the
 inverter that the flops' inverted output calls for, two buffers over the stage's span of at most 150 um, and one hold
@@ -115,75 +133,83 @@ buffer. The budget is a rule of this plan, and timing does not derive it.
 Departures from the specification
 ---------------------------------
 
-Run 10 places 17 stations outside the regions that the specification gives them. The table lists them with the
+Run 12 places 18 stations outside the regions that the specification gives them. The table lists them with the
 spread of their member centres and the largest distance of a centre from the specification's region, measured along
-x plus along y. The wire of 16 segments leaves the corridors that those regions would give. Stage counts, latencies, layers,
-repeaters, slack and transition are as planned.
+x plus along y. The wire of 17 segments leaves the corridors that those regions would give. Stage counts, latencies,
+layers, repeaters, slack and transition are as planned.
 
 ================================= =================== ============================ ================ ==========
-Station                           Specification       Run 10 (um)                  Outside          Distance
+Station                           Specification       Run 12 (um)                  Outside          Distance
 ================================= =================== ============================ ================ ==========
-input broadcast ``trunk_data``    input strip         x 48 to 206, y 268 to 286    51 of 192        7.0 um
-credit return ``port_valid``      input strip         x 90, y 218                  1 of 1           57.7 um
-credit return ``trunk_valid``     input strip         x 102, y 174                 1 of 1           100.9 um
-credit return ``pending``         input strip         x 98 to 101, y 161 to 163    5 of 5           114.4 um
-credit return ``credit``          input strip         x 136, y 166                 1 of 1           109.6 um
-slot state ``slot_busy``          engines             x 69 to 166, y 102 to 274    4 of 16          6.0 um
-slot state ``busy_station``       engines             x 91 to 165, y 98 to 244     3 of 16          4.4 um
-slot state ``busy_seen``          input strip         x 98 to 163, y 123 to 220    16 of 16         152.2 um
-feature records ``record``        engines             x 180 to 348, y 130 to 218   320 of 320       188.0 um
-feature records ``collect``       inner corner        x 260 to 354, y 183 to 205   40 of 40         136.5 um
-feature records ``queue``         inner corner, band  x 348 to 388, y 183 to 215   640 of 640       46.0 um
-label map write ``word``          inner corner, band  x 339 to 347, y 177 to 188   39 of 39         19.0 um
-label map write ``request``       inner corner, band  x 338 to 349, y 174 to 188   39 of 39         19.0 um
-label map read ``pass_word``      inner corner, band  x 361 to 369, y 173 to 179   14 of 14         10.4 um
-label map read ``request``        inner corner, band  x 338 to 371, y 171 to 175   14 of 14         6.6 um
-output ``record``                 inner corner, band  x 209 to 415, y 114 to 195   54 of 189        12.5 um
-output ``pass``                   band                x 226 to 424, y 137 to 190   45 of 65         21.2 um
+input broadcast ``trunk_data``    input strip         x 43 to 208, y 193 to 285    45 of 192        82.6 um
+credit return ``port_valid``      input strip         x 80, y 218                  1 of 1           57.2 um
+credit return ``trunk_valid``     input strip         x 92, y 165                  1 of 1           110.6 um
+credit return ``pending``         input strip         x 93 to 94, y 158 to 160     5 of 5           117.1 um
+credit return ``credit``          input strip         x 154, y 168                 1 of 1           106.9 um
+slot state ``slot_busy``          engines             x 69 to 221, y 101 to 214    8 of 16          60.4 um
+slot state ``busy_station``       engines             x 89 to 220, y 118 to 210    8 of 16          59.4 um
+slot state ``busy_seen``          input strip         x 93 to 186, y 140 to 187    16 of 16         134.9 um
+feature records ``record``        engines             x 183 to 337, y 171 to 203   320 of 320       177.0 um
+feature records ``collect``       inner corner        x 224 to 342, y 173 to 200   40 of 40         124.1 um
+feature records ``queue``         inner corner, band  x 342 to 380, y 184 to 215   640 of 640       45.8 um
+label map write ``word``          inner corner, band  x 335 to 353, y 148 to 175   30 of 39         6.6 um
+label map write ``request``       inner corner, band  x 335 to 357, y 138 to 176   30 of 39         6.9 um
+label map read ``pass_word``      inner corner, band  x 365 to 371, y 172 to 180   14 of 14         11.7 um
+label map read ``request``        inner corner, band  x 334 to 370, y 164 to 175   11 of 14         6.1 um
+label map read ``station``        band                x 282 to 387, y 141 to 172   1 of 66          2.8 um
+output ``record``                 inner corner, band  x 208 to 402, y 121 to 199   43 of 189        10.4 um
+output ``pass``                   band                x 215 to 423, y 158 to 191   64 of 65         28.1 um
 ================================= =================== ============================ ================ ==========
 
-The reports of run 10 show the following about each group. Where they show no cause, none is given.
+The reports of run 12 show the following about each group. Where they show no cause, none is given.
 
 Credit control
-  The valid bits, the pending count, the credit register and ``busy_seen`` sit together in the right engine column by
-  the tiles of engines 5 and 6, 58 to 152 um below the input strip. Their inputs come from the ``in_valid`` pin on the
-  top edge, the slot-state stations of all eight tiles, and the start-up credit counter (``u_input.startup_count``) in
-  the control region at y 36 um, where the worst path into the credit register starts. Every segment of the credit
-  return meets setup at SS by 47.0 ps or more, the least on the 154 um path from ``in_valid`` to the port valid bit.
-  The credit register's 198 um of wire to ``in_credit`` meets setup by 134.1 ps.
+  The valid bits, the pending count and the credit register sit in the right engine column by the tiles of engines 5
+  and 6, 57 to 117 um below the input strip, with nine of the ``busy_seen`` registers. The worst path into the pending
+  count and into the credit register starts at ``u_input.target_slot`` beside them. Every segment of the credit return
+  meets setup at SS by 47.5 ps or more, the least from the column valid bits to the pending count. The credit
+  register's 177 um of wire to ``in_credit`` meets setup by 80.4 ps.
 
 Trunk
-  51 trunk registers sit up to 7 um below the input strip, and the segment from the port registers meets setup by
-  421.3 ps. The reports show no cause.
+  44 trunk registers sit up to 6.7 um below the input strip. The register of bit 182 sits in the inner corner at
+  (208.4, 192.6), between its port register on the top edge and its two column stations at y 165. The segment from the
+  port registers meets setup by 376.1 ps, and the segment to the column stations by 306.4 ps.
 
 Slot flags
-  The slot flags of engines 6 and 7 and three ``busy_station`` registers sit up to 6 um right of the engine columns,
-  beside those two tiles. Both slot-state segments meet setup by 158.1 ps or more.
+  The slot flags of engines 6 and 7, ``busy_station`` 12 to 15 and ``busy_seen`` 12 to 14 sit up to 11 um right of the
+  engine columns at the left edge of the band. The slot flags of engines 4 and 5 and ``busy_station`` and ``busy_seen``
+  8 to 11 sit at the foot of the inner corner and in the lower leg beside it, up to 60 um right of the engine columns.
+  Run 10 placed those inside the engine columns. The worst path into every ``busy_station`` and ``busy_seen`` register
+  starts at the core reset register ``u_clock_reset.rst``, which run 12 places in the inner corner at (209.1, 172.4) and
+  run 10 in the band at (280.9, 41.7). Both slot-state segments meet setup by 221.2 ps or more.
 
 Records
-  The engines' logic is spread well beyond the tiles, and only 2,833 of its 7,839 um2 of standard cells lie in the
-  engine columns. The stage registers that feed each record lie above the band (for example 217 of the 232
+  The engines' logic is spread well beyond the tiles, and only 2,904 of its 7,862 um2 of standard cells lie in the
+  engine columns. The stage registers that feed each record lie above the band (for example 229 of the 232
   ``stage_pos`` registers and all eight ``stage_ready``), and the record registers sit beside them, near the
-  collector. The path into a record register from the engine's own registers spans at most 129 um from start to end
-  and meets setup by 186.7 ps. The worst path into every record register starts at the collector's handshake
-  (``u_collect.station_valid`` and ``u_collect.turn``), with 154.6 ps. The record-to-collect segment therefore stays
-  in the lower leg and meets setup by 97.3 ps.
+  collector. The path into a record register from the engine's own registers spans at most 123 um from start to end
+  and meets setup by 185.9 ps. The worst path into every record register starts at the collector's handshake
+  (``u_collect.station_valid`` and ``u_collect.turn``), with 81.6 ps. The record-to-collect segment runs from the inner
+  corner into the lower leg and meets setup by 124.7 ps.
 
 Labeler core
-  The labeler core lies mostly above the band right of the inner corner: 1,265 of the 1,602 cells of
-  ``u_region_find``, all 653 of ``u_queue`` and all 49 of the collector. The record queue, the label map's request
-  registers and the pass word sit with it. Their segments meet setup by 108.3 ps or more.
+  The labeler core lies mostly above the band right of the inner corner: 1,303 of the 1,603 cells of
+  ``u_region_find``, all 653 of ``u_queue`` and all 49 of the collector. The record queue, the pass word and most of
+  the label map's request registers sit with it. Eight ``word_data`` and eight ``request_data`` registers sit in the
+  band below it, at x 335 and y 138 to 156. The segments of the labeler core meet setup by 75.7 ps or more, the least
+  from the pass word to the read request.
 
 Output pass
-  The output record spreads from the inner corner to the output strip, and 32 of the 65 pass registers sit in the
-  output strip beside the skid buffer. Record to pass meets setup by 83.0 ps and pass to skid by 198.6 ps.
+  The output record spreads from the inner corner to the output strip. 58 of the 65 pass registers sit above the band,
+  and 20 sit in the output strip beside the skid buffer. Record to pass meets setup by 71.1 ps and pass to skid by
+  160.3 ps.
 
 The check
 ---------
 
 ``make bus-plan-check`` reads the ECO database ``build/scc/eco/scc.odb`` with its SPEF through
 ``scripts/bus_figures.tcl`` at SS and FF, and the netlist ``build/scc/eco/scc.v``, then runs
-``scripts/bus_plan_check.py``. It takes about a minute. It prints a line starting ``FAIL`` and exits 1 when any of the
+``scripts/bus_plan_check.py``. It takes about 40 s. It prints a line starting ``FAIL`` and exits 1 when any of the
 following holds:
 
 * a station has more or fewer members than its count, or a member lies outside its regions;
@@ -203,19 +229,19 @@ wire of a net shared with a scan branch is cut back to the tree that joins the s
 ``constraints/scc_func.sdc`` sets no maximum transition, so the limit is the Liberty default: 320 ps on the standard
 cells and ports, and 227 ps on the pins of the memories.
 
-On run 10 the check passes::
+On run 12 the check passes::
 
     bus plan check passed: 34 stations and 26 segments
 
-The fitted regions hold run 10's placement with 10 um to spare. A layout whose floorplan or clock tree changes can
-move stations further than that, and the check then fails on their regions and corridors. The regions must then be
-fitted again to that layout, and each new departure stated here.
+The same check with the regions fitted to run 10 failed on run 12 with 15 lines, eight on stations and seven on
+corridors, and on nothing else. A layout whose floorplan or clock tree changes can fail in the same way. Its regions are
+then fitted again, and each new departure is stated here.
 
 ``make bus-plan-check-bad`` shows that the check refuses two bad inputs, each with FAIL lines that the plan and the
 routed design do not give. The first is the plan with the output port registers moved into the engine columns
 (``tests/cases/bus_plan_station_moved.tsv``)::
 
-    FAIL station output port_data: 65 of 65 registers outside engines, up to 295.8 um (u_output.port_last$_DFFE_PP_ at 415.0, 21.2)
+    FAIL station output port_data: 65 of 65 registers outside engines, up to 266.5 um (u_output.port_data[63]$_DFFE_PP_ at 426.6, 186.7)
 
 The second is the routed netlist with one register added in front of the D pin of
 ``u_input.column[0].station_data[5]``, written by ``tests/cases/bus_extra_stage.py`` into the build folder::
@@ -236,16 +262,16 @@ the segment with the share of each metal layer. The slack at a capture pin is it
 segment's figure can come from a path that does not start at the station before. Figures of the segments into and out
 of the memories rest on their typical-only views, derated by 10%, and are estimates.
 
-The figures below come from the database of run 10 (commit a27e71d).
+The figures below come from the database of run 12 (commit 0b891d7).
 
 .. include:: bus_plan_figures.rst
 
-Every segment meets setup and hold in run 10. The tightest are the input pins to the port registers (+24.0 ps) and the
-output stream's skid buffer to its port registers (+26.7 ps). The first budget outside the block, 320 ps, counts from
-the mean clock arrival at the registers. The 697 repeaters of that first segment are mostly the hold buffers that the
-shift and capture modes call for on these inputs, whose outside budget there starts at 0 ps. The broadcast into the
-tiles is the largest bus, 1,536 bits to the eight engine write registers, and runs mostly on M5, then M3 and M7. The
-label map's return from the macros runs on M5 and M6 over the band.
+Every segment meets setup and hold in run 12. The tightest are the input pins to the port registers (+23.4 ps) and the
+column valid bits to the pending count (+47.5 ps). The first budget outside the block, 320 ps, counts from the mean
+clock arrival at the registers. 593 of the 595 repeaters of that first segment are hold buffers, which the shift and
+capture modes call for on these inputs, whose outside budget there starts at 0 ps. The broadcast into the tiles is the
+largest bus, 1,536 bits to the eight engine write registers, and runs mostly on M5, then M3 and M7. The label map's
+return from the macros runs on M6 and M5 over the band.
 
 What is not measured
 --------------------
