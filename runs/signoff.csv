@@ -1,0 +1,22 @@
+name,figure,value
+scc,bench_credit_stall_cycles,0
+scc,bench_cycles_per_block,32
+scc,bench_engines,8
+scc,bench_pass_cycles_per_row,613.8
+scc,bench_pass_frame_margin,-16
+scc,bench_pass_row_cycles,850
+scc,bench_pass_row_margin,-6
+scc,block_interval_norm,256
+scc,cell_area_um2,17186.2
+scc,core_area_um2,121049
+scc,die_area_um2,124136
+scc,excepted_endpoints,358
+scc,exceptions,17
+scc,hold_slack_ns,0.006909
+scc,max_delays_ns,5.709
+scc,period_ns,0.709
+scc,power_mw,178.458
+scc,setup_slack_ns,0.011235
+scc,synth_cells,92499
+scc,timed_endpoints,176876
+scc,wire_length_um,987678
