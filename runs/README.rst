@@ -20,10 +20,12 @@ Run   Commit  Stage        WNS (ps) TNS (ps)   Hold    Overflow  DRC   Area (um2
 10    a27e71d eco          +19.2    0          4,331   0         0     14,116     109,797 0%    `whole sign-off`_
 11    1c94bd0 eco          +15.2    0          5,229   0         0     14,080     n/a     0%    `memory clock gates`_
 12    0b891d7 eco          +10.4    0          4,194   0         0     14,080     107,244 0%    `sign-off of run 12`_
+clock  none    eco          +8.8     0          11,314  0         0     14,116     n/a     0%    `clock tree trial`_
 ===== ======= ============ ======== ========== ======= ========= ===== ========== ======= ===== ===========================
 
 Run 1 used a working copy of the labeler before its first commit, run 3 a working copy of the flow between c2cd77d
-and cbe89f9, run 5 the RTL of 0bb5ce5 with the outline of 3e3b78b, and run 7 the flow of 0adef01 with the grid of 3e3b78b. Cells and area are the synthesized netlist's at placement, and the routed netlist's instances at routing (run 6: area
+and cbe89f9, run 5 the RTL of 0bb5ce5 with the outline of 3e3b78b, and run 7 the flow of 0adef01 with the grid of 3e3b78b. The clock tree trial used run 10's RTL and a working
+copy of the clock tree stage, and its hold column counts the buffers of the tree and global route stages. Cells and area are the synthesized netlist's at placement, and the routed netlist's instances at routing (run 6: area
 of the synthesized cells, instances without fill and taps).
 WNS at routing is the flow's own, from its extracted parasitics. Hold is the number of hold buffers inserted, and
 overflow and DRC are counted from global and detailed routing on. From run 11 on, area is the synthesized standard-cell
@@ -36,3 +38,4 @@ area without the scan flops' growth, as the floorplan log gives it, and cells ar
 .. _whole sign-off: 05_whole_signoff.rst
 .. _memory clock gates: 06_memory_clock_gates.rst
 .. _sign-off of run 12: 07_signoff_of_run_12.rst
+.. _clock tree trial: 08_clock_tree_trial.rst
