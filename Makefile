@@ -508,9 +508,9 @@ ir-bumps: $(B)/final/scc.gds scripts/sparse_bumps.py
 	@grep -E "drop/(VDD|VSS)" build/signoff/ir_bumps.log || (tail -20 build/signoff/ir_bumps.log; false)
 
 # the whole sign-off of the final database and the project's own checks, outside CI
-signoff: $(B)/final/scc.gds
+signoff: $(B)/final/scc.gds views
 	$(SIGNOFF) --out build/signoff/full
-	$(MAKE) check check-route equiv scan-sim xcheck clock-check bus-plan views
+	$(MAKE) check check-outline check-route equiv scan-sim xcheck clock-check bus-plan-check views-check
 
 # what CI runs: the function checks, the flow through detailed routing with its route checks, equivalence,
 # the early sign-off of the placed design and the placement checks

@@ -175,9 +175,29 @@ Power
 -----
 
 The block has one supply pair, VDD and VSS, at 0.63 V at SS, 0.70 V at TT and 0.77 V at FF. The grid has rails on M1 and
-M2 and straps from M5 up. The top straps are 1.6 um wide, horizontal on M8 and vertical on M9, at a 10.8 um pitch for
-each net, with VDD and VSS alternating 5.4 um apart. The abstract gives the 39 M9 straps of each net as its supply pins,
-and the pad layer above the block stays free for the chip's bumps.
+M2 under every row edge and straps on M5 to M9. The top straps are 1.6 um wide, horizontal on M8 and vertical on M9, at
+a 10.8 um pitch for each net, with VDD and VSS alternating 5.4 um apart. The abstract gives the 39 M9 straps of each
+net as its supply pins, and the pad layer above the block stays free for the chip's bumps.
+
+=========== =========== ==================== ========== ===========================================================
+Layer       Width (um)  Pitch per net (um)   Tracks     Why it is there
+=========== =========== ==================== ========== ===========================================================
+M1, M2      0.018       0.54 (every row)     1 of 7 M2  the cells' supply pins
+M5          0.12        5.4                  7%         crosses the rails and takes their current through via
+                                                        stacks; at 10.8 um the worst VDD drop was 1.86%, at 5.4 um
+                                                        1.33% (runs/06_memory_clock_gates.rst)
+M6          0.288       10.8                 7%         joins the vertical M5 and M7, which never cross, and carries
+                                                        the memories' grids
+M7          0.544       10.8                 12%        joins M6 to M8; the memories' and banks' grids reach M8 only
+                                                        through it, and a grid without core M6 and M7 left them cut
+                                                        off from the core
+M8, M9      1.6         10.8                 31%        top straps, fed from the chip's bumps
+=========== =========== ==================== ========== ===========================================================
+
+Tracks is the share of the layer's signal tracks that the straps of both nets take, with spacing. Over the memories
+the grid has M5 (0.12 um) and M6 (0.288 um) straps at 2.16 um that join the macros' M4 pins, and over the histogram
+banks a denser grid of M5 (0.216 um at 1.08 um), M6 (0.576 um at 2.16 um) and M7 (0.544 um at 2.16 um), because four
+banks stand side by side at the engine columns' inner edge. Signals use M2 to M7.
 
 The grid is judged with the block fed through bump pads on M9 (``[power]`` sources in signoff/scc.toml, written by
 the power grid stage). Each supply has one 16 um pad for every fourth pair of its M9 straps, 43.2 um apart along the
@@ -188,9 +208,26 @@ from there. The lowest row of VDD pads is centered at y 31.36 um and that of VSS
 as four points on each of its two straps, 4 um apart. The chip must place a bump of the right supply at every pad, or
 feed the block more densely, or the block's drop figure does not hold.
 
-Static IR drop is budgeted at 2% of 0.63 V (12.6 mV) on each rail, measured from the M9 feed points, with the macros at
-their estimated 70.2 mW (111 mA at 0.63 V) and the logic at the activity of the sustained workload. The drop of the
-chip's grid down to those points is budgeted at chip level and adds to the block's own.
+Static IR drop is budgeted at 2% of 0.63 V (12.6 mV) on each rail at SS, measured from the M9 feed points, with the
+logic at the activity of the sustained workload and each memory at its Liberty view's power plus the estimate that the
+limits give it (3.0 mW for a 2048x39, 2.5 mW for a 64x256 or 256x128, 1.5 mW for the 256x64 and 1.2 mW for a 64x64, 70.2
+mW for the 35). In run 12 (sign-off run full4) the block draws 178.5 mW: 65.6 mW from the memories' views, 70.2 mW of
+estimates and 42.6 mW in the standard cells. The memories' views charge each edge of a clock pin, and every memory
+clock pin is gated by its own access. The drop of the chip's grid down to the feed points is budgeted at chip level and
+adds to the block's own.
+
+======================================= ================================ ================================
+Feed points                             VDD                              VSS
+======================================= ================================ ================================
+pads as above (sign-off, run full4)     1.33% (8.4 mV) at a cell at      1.65% (10.4 mV) at histogram bank
+                                        (93.2, 126.1)                    engine[2].bank[1]
+every other pad column and row          @VDD2@                           @VSS2@
+(``make ir-bumps``)
+======================================= ================================ ================================
+
+The second row keeps every other pad column and every other pad row, so the bumps stand 86.4 um apart, twice the pitch
+above, and tells the chip's bump plan how much margin the pitch of the feed points leaves. These figures rest on the
+memories' typical-only views and on the estimates, so they are estimates.
 
 Views
 -----
@@ -202,13 +239,13 @@ model written with several corners loaded can take the slow corner's clock-to-ou
 are listed in tools/README.rst.
 
 ================ ======================================================================= ===========
-File             Contents                                                                Run 10 size
+File             Contents                                                                Run 12 size
 ================ ======================================================================= ===========
 scc.lef          abstract: bounding box, 350 signal pins, VDD and VSS on the M9 straps,  60 kB
                  M1 to M8 obstructed over the L, notch and pad layer free
-scc.v            routed netlist without fill and tap cells                               15.4 MB
-scc_power.v      the same netlist with VDD and VSS as ports and on every cell            18.7 MB
-scc.spef         parasitics of every net at the platform's one RC corner                 153 MB
+scc.v            routed netlist without fill and tap cells                               15.1 MB
+scc_power.v      the same netlist with VDD and VSS as ports and on every cell            18.4 MB
+scc.spef         parasitics of every net at the platform's one RC corner                 150 MB
 scc_SS.lib       functional timing model at SS (0.63 V, 100 C), library scc_SS, cell scc 0.91 MB
 scc_TT.lib       the same at TT (0.70 V, 25 C)                                           0.91 MB
 scc_FF.lib       the same at FF (0.77 V, 0 C)                                            0.91 MB
@@ -217,7 +254,7 @@ scc_shift_TT.lib the same at TT                                                 
 scc_shift_FF.lib the same at FF                                                          0.91 MB
 scc_SS.sdc       self-contained functional constraints of scc_SS.lib, and so on          5 kB
 scc_shift_SS.sdc self-contained shift constraints of scc_shift_SS.lib, and so on         2 kB
-scc.gds          copy of the final GDS, with the memories merged                         217 MB
+scc.gds          copy of the final GDS, with the memories merged                         220 MB
 pins.csv         pin order, one row a pin                                                17 kB
 ================ ======================================================================= ===========
 
@@ -263,9 +300,9 @@ and without an input driver. The values below are those at a clock slew of 0.
 ========== ==================== ==================== ====================
 Clock      SS                   TT                   FF
 ========== ==================== ==================== ====================
-clk        488.4 to 572.7 ps    369.7 to 433.1 ps    299.9 to 355.8 ps
-ring_clk   244.5 to 281.7 ps    181.4 to 212.6 ps    146.2 to 173.9 ps
-scan_clk   484.8 to 571.1 ps    366.5 to 431.4 ps    296.8 to 354.1 ps
+clk        425.6 to 504.0 ps    320.5 to 379.3 ps    258.4 to 311.3 ps
+ring_clk   258.8 to 289.7 ps    193.7 to 219.4 ps    156.9 to 180.0 ps
+scan_clk   421.8 to 502.4 ps    317.1 to 376.6 ps    255.4 to 305.9 ps
 ========== ==================== ==================== ====================
 
 Constraints
@@ -283,11 +320,10 @@ delays. The scan constraints leave scan_en free like their models, with the same
 =========== ====================================== =================== =================== ===================
 Clock       Register nearest the mean at SS        SS, early to late   TT, early to late   FF, early to late
 =========== ====================================== =================== =================== ===================
-clk         engine[4].u_engine.u_sobel.             501.0 to 583.2 ps   376.5 to 436.6 ps   306.6 to 353.9 ps
-            row_above[111]
-ring_clk    u_regs.bank_hold[48]                   254.7 to 306.8 ps   190.3 to 228.0 ps   153.9 to 183.7 ps
-scan_clk    engine[4].u_engine.u_scan.              496.4 to 580.7 ps   373.1 to 434.2 ps   303.5 to 352.0 ps
-            quarter_lane[7]
+clk         engine[1].u_engine.u_reader.           439.5 to 523.4 ps   328.9 to 388.7 ps   266.2 to 314.0 ps
+            entries[141]
+ring_clk    u_regs.bank_hold[54]                   266.7 to 315.7 ps   200.5 to 236.0 ps   163.2 to 191.0 ps
+scan_clk    u_labeler.u_resolve.closing_word[20]   434.6 to 510.9 ps   324.1 to 380.6 ps   262.9 to 306.9 ps
 =========== ====================================== =================== =================== ===================
 
 The register is chosen again at each corner, so the TT and FF files may name another one. A constraint file fits only
@@ -449,13 +485,28 @@ scan_en   shift earliest change after the reference arrival of scan_clk     20 p
 of the zero budget of the constraints. It fails once the miss outgrows the figure, and also when a row matches no
 timed hold check.
 
-What is not signed off
-----------------------
+Sign-off and open items
+-----------------------
 
-The block is not signed off, and its views inherit that. The last whole sign-off run, on run 9, failed on the slew of
-the scan_en tree, which run 10 repairs (its electrical check passed), on the static IR drop, which is 2.01% on VDD and 2.37%
-on VSS against 2% in run 10 with the bump pads described above, and on its record. Every other check passed, setup and hold in
-every mode and corner among them. No whole sign-off run has judged run 10.
+Run 12 is signed off: the whole sign-off run full4, ``signoff run signoff/scc.toml --record`` on commit 0b891d7, ended
+SIGNOFF PASS with 29 checks passed (runs/07_signoff_of_run_12.rst). Its worst slack is +11.2 ps for setup at SS and
++6.9 ps for hold at FF, and the drop is 1.33% on VDD and 1.65% on VSS. The release run, which compares its figures
+with runs/signoff.csv, is described in doc/release.rst.
 
-The views were read back by OpenROAD and OpenSTA in run 4, but no chip top has used them yet. The SPEF and the models
-rest on one RC corner.
+These items stay open or rest on assumptions that the chip must share:
+
+* The memories have typical-only views, derated by 10% in timing, and their power is the views' plus the estimates of
+  the limits, so the memory paths' slack, the power and the drop are estimates.
+* The drop holds only with a bump of the right supply at every feed point above; the second row of the drop table
+  shows the drop with bumps at twice the pitch.
+* scan_en must change at least 20 ps after the reference arrival of scan_clk (Requirement on the chip, above).
+* The layout tool and OpenSTA differ by up to 41 ps on the block's output slack (Correlation, above); the models agree
+  with the layout tool's flat timing, in which the block was closed.
+* The SPEF and the models rest on the platform's one RC corner.
+* clk reaches the registers 469 to 510 ps after the pin at SS. A trial that moved the clock multiplexers to the pins
+  cut that by about 100 ps but doubled the hold buffers, and is not in the delivered block
+  (runs/08_clock_tree_trial.rst).
+* The bus plan's regions follow the placement of run 12 (doc/bus_plan.rst), since the flow does not hold the stations
+  in them.
+
+Every figure in these notes comes from run 12 (commit 0b891d7) unless a line names another run.

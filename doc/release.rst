@@ -1,0 +1,68 @@
+Modra-SCC release 1.0
+=====================
+
+Release 1.0 hands the screen-content region classifier ``scc`` to chip integration as one flat ASAP7 block with 35
+SRAM macros, closed at 1.41 GHz (709 ps) at SS. It is run 12 of the flow, built from commit 0b891d7, and signed off by
+the whole sign-off run full4 (SIGNOFF PASS, runs/07_signoff_of_run_12.rst).
+
+Delivered views
+---------------
+
+================================ ====================================================== ==============================
+View                             File                                                   Where
+================================ ====================================================== ==============================
+LEF abstract                     scc.lef                                                views/ and build/scc/views/
+timing models, func and shift    scc_SS.lib to scc_FF.lib, scc_shift_SS.lib to ...FF    views/ and build/scc/views/
+self-contained constraints       scc_SS.sdc to scc_shift_FF.sdc, one for each model     views/ and build/scc/views/
+pin order                        pins.csv                                               views/ and build/scc/views/
+GDS with the memories merged     scc.gds                                                build/scc/views/
+netlists                         scc.v, scc_power.v                                     build/scc/views/
+parasitics                       scc.spef                                               build/scc/views/
+================================ ====================================================== ==============================
+
+``make views`` builds them from a checkout, and sign-off's rebuilt check holds the committed copies equal to what the
+signed-off database builds. doc/integration.rst describes the outline, pins, clocks, resets, register ring, scan
+chains, power grid and feed points, and which model serves which analysis.
+
+Targets
+-------
+
+================================ ==================================== ============================================
+Target                           Limit                                Run 12 (sign-off run full4 unless named)
+================================ ==================================== ============================================
+core clock at SS                 709 ps                               setup +11.2 ps
+hold, every mode, FF             met                                  +6.9 ps (func), +7.6 ps (shift, capture)
+static IR drop per rail          2%                                   VDD 1.33%, VSS 1.65% (estimates)
+throughput                       one block per 32 cycles              32 cycles, no credit stall (bench)
+credit latency                   at most 9 cycles                     5 cycles on every beat (bench)
+die area                         at most 124,136 um2                  124,135.5 um2, outline and pins frozen
+SLVT share                       at most 25%                          0%
+scan                             16 chains                            16 of 1,699 to 1,700 flops, shifted in
+                                                                      simulation
+coverage and mutants             90%; 85% and 70%                     98.4% lines, 98.1% branches; 26 of 30,
+                                                                      19 of 20
+DRC, LVS, equivalence            clean, proved                        passed
+bus plan                         matches the routed database          34 stations and 26 segments passed
+================================ ==================================== ============================================
+
+Known limits
+------------
+
+* The memories have typical-only views. Their paths are derated by 10% in every corner, and their slack is an
+  estimate.
+* The memories' power is their views' plus the estimates that the limits give each macro (70.2 mW for the 35), so the
+  block's 178.5 mW and its IR drop are estimates.
+* The drop holds only with a bump of the right supply at every feed point of doc/integration.rst; the notes give the
+  drop at twice their pitch too.
+* scan_en must change at least 20 ps after scan_clk's reference arrival, a path that sign-off does not time.
+* The models agree with the layout tool's flat timing within 2.1 ps; OpenSTA reads the block's output slack up to
+  41 ps higher than the layout tool.
+* clk reaches the registers 469 to 510 ps after the pin at SS; the chip balances its port registers to that.
+* The SPEF and the models rest on the platform's one RC corner.
+
+Release run
+-----------
+
+A release run, ``signoff run signoff/scc.toml --release``, applies the release bars and fails on any open item. It
+compares its figures with runs/signoff.csv, which full4 wrote, so it runs after full4 as a run of its own, on the
+same database.

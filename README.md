@@ -9,7 +9,7 @@ with 35 SRAM macros, closed at 1.41 GHz (709 ps) at the slow corner.
 
 <img src="doc/images/scc_routed.png" width="480" alt="routed scc: engines and block buffers in the tall leg, region table and label map along the bottom band">
 
-The picture is the routed design of run 10 (commit a27e71d): the L-shaped core with the notch at top right, the input
+The picture is the routed design of run 12 (commit 0b891d7): the L-shaped core with the notch at top right, the input
 link on the tall leg's top edge, the output stream on the lower leg's right edge, and the ring, clocks, resets and scan
 at bottom left.
 
@@ -17,64 +17,71 @@ at bottom left.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV, routed | 709 ps | setup WNS +19.2 ps (flow's extraction); +25.5 ps in sign-off's timing reports | run 10, a27e71d |
-| Setup and hold, every mode and corner, sign-off | met | slack check passed in all 57 items: func setup at SS +6.0 ps, func hold at FF +11.0 ps, shift and capture hold at FF +10.1 ps (run 10's electrical run reports hold at FF +8.6 ps func, +4.6 ps capture; its slack check was not run) | full3 on run 9, 427300b |
-| Hold at FF, func and shift, routed | met | func +7.0 ps, shift +4.6 ps (flow's extraction), 4,331 hold buffers | run 10, a27e71d |
-| Static IR drop per rail, at SS with the memories' estimated powers | 2% | VDD 2.01%, VSS 2.37% (estimates); not met | run 10, sign-off power and ir checks |
-| Sustained throughput (cycles per block x engines) | at most 256 | 32 x 8 = 256 | bench workload, full3 |
-| Credit stall in the sustained run | 0 cycles | 0 | bench workload, full3 |
+| Flat sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed (frozen, antenna, levels, faults and record not applicable) | full4 on run 12, 0b891d7 |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV, routed | 709 ps | setup +11.2 ps in sign-off (find step from region-table macro 0); +10.4 ps in the flow's extraction | full4 on run 12 |
+| Setup and hold, every mode and corner | met | slack check passed in all 57 items; hold +6.9 ps (func, FF, input port), +7.6 ps (shift and capture, FF) | full4 on run 12 |
+| Static IR drop per rail, at SS with the memories' estimated powers | 2% | VDD 1.33% (8.4 mV), VSS 1.65% (10.4 mV) at the feed points of doc/integration.rst; 178.5 mW (estimates) | full4 on run 12 |
+| Slew, capacitance, clock slew | Liberty's, the SDC's, 60 ps at clock pins | electrical check passed, 19 of 19; worst signal slew 252 ps of 320, clock 28 ps of 60 | full4 on run 12 |
+| Sustained throughput (cycles per block) | at most 32 at eight engines | 32 (goal bench_cycles_per_block) | full4 on run 12 |
+| Credit stall in the sustained run | 0 cycles | 0 | full4 on run 12 |
 | Credit latency, capture to in_credit | at most 9 cycles | 5 on every beat of the sustained runs | bench |
+| Output pass cost | 344 + 2b cycles a touched row of b blocks, 344R + 2B + (144 - R) a frame | worst row 850 of 856, worst frame 16 cycles under its bound | bench, run sparse |
+| Die area (bounding box of the L) | at most 124,136 um2 | 124,135.5 um2 (430.488 x 288.360 um), outline and pins frozen in flow/outline.json | full4 on run 12 |
+| Utilization of the L-shaped core | 62% at the outline | 61.6% of the frozen L | run 12 |
 | Engines | 4 to 8, planned 8 | 8 | |
-| Cells | estimate 78,000, ceiling 156,000 | 93,407 synthesized, 109,797 routed without fill and taps | run 10, a27e71d |
-| Utilization of the L-shaped core at the outline | 62% | 61.9% at the frozen outline, 62.2% placed | run 9, 427300b |
-| SLVT share of cells | at most 25% | 0% | run 10, a27e71d |
-| Scan chains | 16 | 16 of 1,699 to 1,700 flops, each shifted in simulation | run 10, a27e71d |
-| Port registers from the mean clock arrival | 5% of the period or 30 ps | at most 15.8 ps (clk, SS); sign-off clocks check passed | run 10, a27e71d; full3 on run 9 |
-| Routing layers | signals M1 to M7, power M8 and M9 | as limited; no overflow, no router DRC | run 10, a27e71d |
-| Coverage of lines and branches | 90% | passed (above 90%) | full3 on run 9, 427300b |
-| Mutants caught | 85% of 30, 70% of 20 in control | passed | full3 on run 9, 427300b |
-| DRC and LVS | clean | passed | full3 on run 9, 427300b |
-| Equivalence, final netlist to RTL | proved | sign-off equiv and rtl passed (run 9); the flow's own proof passed on runs 9 and 10 | full3 on run 9; run 10 |
-| No control output unknown after reset (four-state simulation) | none | none from the fourth edge after each reset | c515de7 |
-| Slew, capacitance and port buffers | Liberty's and the SDC's limits | electrical check passed, 19 of 19 items (156 scan_en pins over 320 ps in run 9) | run 10, a27e71d |
-| Flat sign-off | SIGNOFF PASS | SIGNOFF FAIL: 26 passed; electrical (scan_en slew), IR drop and record failed | full3 on run 9, 427300b |
+| Cells | estimate 78,000, ceiling 156,000 | 92,534 synthesized, 107,244 routed without fill and taps | run 12 |
+| SLVT share of cells | at most 25% | 0% | run 12 |
+| Scan chains | 16 | 16 of 1,699 to 1,700 flops, each shifted in simulation | run 12 |
+| Port registers from the mean clock arrival | 5% of the period or 30 ps | at most 11.6 ps (clk, SS); sign-off clocks check passed | run 12, full4 |
+| Routing layers | signals M1 to M7, power M8 and M9 | signals M2 to M7; supply straps M5 to M9; no overflow, no router DRC | run 12 |
+| Coverage of lines and branches | 90% | 98.4% and 98.1% | full4 on run 12 |
+| Mutants caught | 85% of 30, 70% of 20 in control | 26 of 30, 19 of 20 | full4 on run 12 |
+| DRC and LVS | clean | passed | full4 on run 12 |
+| Equivalence, final netlist to RTL | proved | sign-off equiv and rtl passed; the flow's own proof passed | full4 on run 12 |
+| No control output unknown after reset (four-state simulation) | none | none from the fourth edge after each reset | xcheck |
+| Bus plan against the routed database | matches | bus plan check passed, 34 stations and 26 segments | run 12 |
+| Hand-off views | usable at chip level | views check passed: models within 2.1 ps of the flat timing, trial top met every path at SS, TT and FF | run 12 |
 
 Timing figures rest on the memories' typical-only views, derated by 10%, and are estimates for the SRAM paths, and so
-are the IR drop figures, which take the memories' power from those views plus the specification's estimates. The
+are the power and IR drop figures, which take the memories' power from those views plus the limits' estimates. The
 level is flat, so its timing is the flat timing of the block. `runs/` holds the table of runs and a record of each,
-with excerpts of the sign-off reports.
+with excerpts of the sign-off reports, and runs/signoff.csv the figures of the recorded run.
 
 ## Status
 
-The design is not signed off. The last whole sign-off run, full3 on run 9 (commit 427300b), ended SIGNOFF FAIL with 26
-checks passed and three failed: record, because no run has yet written runs/signoff.csv with `--record`, electrical,
-where 156 pins of the scan_en tree were over the 320 ps slew limit (up to 457 ps), and the IR drop. Run 10 (commit
-a27e71d) lifts the case analysis on scan_en for the design-rule repair, and sign-off's electrical check passed on it;
-no whole run has judged run 10 yet. The IR drop, with the feed points corrected, is 2.01% on VDD and 2.37% on VSS
-against 2% (run 10). The misses stand in `signoff/pending` with their figures and causes, and runs/ gives the reports'
-lines.
+Run 12 is signed off. The whole sign-off run full4, `signoff run signoff/scc.toml --record` on commit 0b891d7, ended
+SIGNOFF PASS, and runs/signoff.csv holds its figures. The RTL was frozen at c515de7 and changed once since, to gate
+each memory's clock by its own access (commit 6b16683), because run 10's power report charged the memories 211 of the
+block's 254 mW; the IR drop then met its limit (runs/06_memory_clock_gates.rst). The outline and pins are frozen as
+data and did not move. The pending list is empty. The release run is described in doc/release.rst.
 
 Closed: the interface specification, the specification with its derived budgets, the design review table, the
-reference model with its generated cases, the full-size RTL at eight engines, frozen at c515de7, the outline fixed at
-62% on the frozen netlist, the self-checking testbench with coverage and mutants, the four-state check after reset,
-the constraints of the modes func, shift and capture, the flow from synthesis through scan stitching, clock trees,
-detailed routing, the ECO stage and GDS, the scan shift simulation of every chain, the clock check, the equivalence
-proof of the final netlist, the bus plan with routed figures (doc/bus_plan.rst), and the hand-off views with the
-integration notes (doc/integration.rst).
+reference model with its generated cases, the full-size RTL at eight engines, the self-checking testbench with
+coverage and mutants and the output pass cost, the four-state check after reset, the constraints of the modes func,
+shift and capture, the flow from synthesis through scan stitching, clock trees, detailed routing, the ECO stage and
+GDS, with its own timing of all three modes, the frozen outline and pins, the scan shift simulation of every chain, the
+clock check with its breakdown of the insertion by stage, the equivalence proof of the final netlist, the bus plan as
+a table checked against the routed database (doc/bus_plan.rst), and the hand-off views with their chip-level trial and
+the integration notes (doc/integration.rst).
 
-Open:
+Open, with their figures:
 
-* the static IR drop, over the limit by 0.01 and 0.37 points in run 10, which needs more metal in the core's grid where
-  the clock buffers and the histogram banks draw (the memories take 211 of the block's 254 mW at the workload, an
-  estimate);
-* a whole sign-off run of the design that meets the IR limit, with `--record`;
-* the flow's own shift-mode timing, in which the clock gates held open by scan_en pass only the falling edge of
-  scan_clk, so most shift paths go untimed there (sign-off times them; runs/05_whole_signoff.rst);
-* the output pass, which spends a cycle on each empty label-map entry (344 cycles a touched row, as the specification
-  states).
+* clk reaches the registers 469 to 510 ps after the pin at SS. A trial that keeps the pin nets free of buffers cut
+  about 100 ps but added 5,700 hold buffers and lost 10 ps of setup, and it is not in the signed-off design
+  (runs/08_clock_tree_trial.rst).
+* scan_en must change at least 20 ps after scan_clk's reference arrival: its hold in the scan models misses the zero
+  budget by 15.6 ps at FF, a path that sign-off does not time because every mode holds scan_en constant.
+* The layout tool and OpenSTA differ by up to 41 ps on output slack (tools/README.rst); the models agree with the
+  layout tool's flat timing.
+* The bus plan's regions follow the placement of run 12 and must be fitted again when the floorplan or the clock tree
+  moves it, since the flow does not hold the stations in them.
+* The bench cannot see the record and output latencies from the ports; the bus plan check counts their register
+  stages on the netlist instead.
+* The memories' views are typical-only and their power is estimated, so the SRAM path slack, the power and the drop
+  are estimates.
 
-The figures of this README come from run 10 (commit a27e71d) and from run 9 (commit 427300b) with its sign-off run
-full3, as each row names.
+The figures of this README come from run 12 (commit 0b891d7) and its sign-off run full4, and from the bench at the
+same commit, as each row names.
 
 ## Use
 
@@ -83,16 +90,19 @@ The test command, which CI runs:
     make ci
 
 It runs the sign-off command's lock, design, bench, coverage and mutation checks, the flow at full size through
-detailed routing and the ECO stage with the route checks (`make check-route`), the equivalence proof of the ECO's
-netlist against the RTL (`make equiv`), the early sign-off of the placed design, the placement check, and the
-project's own checks, each with its bad input: the scan shift simulation (`make scan-sim`), the four-state check
-after reset (`make xcheck`), the clock check (`make clock-check`) and the bus figures (`make bus-plan-bad`).
+detailed routing and the ECO stage with the route checks (`make check-route`), the frozen outline and pins
+(`make check-outline`), the equivalence proof of the ECO's netlist against the RTL (`make equiv`), the early sign-off
+of the placed design, the placement check, and the project's own checks, each with its bad input: the scan shift
+simulation (`make scan-sim`), the four-state check after reset (`make xcheck`), the clock check (`make clock-check`)
+and the bus plan check (`make bus-plan-check`). A clean run takes about 30 minutes.
 
 `make place` builds the layout through detailed placement into `build/`, `make route` through detailed routing,
 `make eco` through the ECO stage and `make final` writes the GDS and the routed picture. `make views` writes the
-hand-off views for chip integration (doc/integration.rst), `make bus-plan` the routed figures of the bus plan
-(doc/bus_plan.rst), and `make signoff` the whole sign-off run of the final database with the project's own checks,
-which takes about two hours and runs outside CI.
+hand-off views for chip integration (doc/integration.rst) into `build/scc/views/`, `make views-update` copies the
+small ones into `views/`, and `make views-check` reads them in a trial top and compares them with the block's flat
+timing. `make bus-plan` writes the routed figures of the bus plan (doc/bus_plan.rst), `make ir-bumps` the IR drop with
+bumps at twice the feed points' pitch, and `make signoff` the whole sign-off run of the final database with the
+project's own checks, which takes about two hours and runs outside CI.
 
 The project needs the sign-off command `signoff` (read `signoff help`), the ASAP7 platform of OpenROAD-flow-scripts in
 `$FLOW_HOME`, OpenROAD, Yosys, Verilator and Python 3. The tools that synthesize, place and route, simulate and prove
@@ -110,6 +120,7 @@ equivalence, with their versions and the steps each runs, are described in [tool
 | `flow/` | one script per stage of the layout |
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configuration and the locked limits |
-| `doc/` | specification, interface, design review, bus plan, integration notes |
+| `doc/` | specification, interface, design review, bus plan, integration notes, release note |
+| `views/` | hand-off views, generated by `make views-update` |
 | `runs/` | table of runs and run records |
 | `tools/` | synthesis script, make include and tool notes |
