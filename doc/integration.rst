@@ -221,12 +221,13 @@ Feed points                             VDD                              VSS
 ======================================= ================================ ================================
 pads as above (sign-off, run full4)     1.33% (8.4 mV) at a cell at      1.65% (10.4 mV) at histogram bank
                                         (93.2, 126.1)                    engine[2].bank[1]
-every other pad column and row          @VDD2@                           @VSS2@
-(``make ir-bumps``)
+every other pad column and row          5.70% (35.9 mV) at bank          4.46% (28.1 mV) at bank
+(``make ir-bumps``)                     engine[0].bank[1]                engine[4].bank[1]
 ======================================= ================================ ================================
 
 The second row keeps every other pad column and every other pad row, so the bumps stand 86.4 um apart, twice the pitch
-above, and tells the chip's bump plan how much margin the pitch of the feed points leaves. These figures rest on the
+above, and tells the chip's bump plan how much margin the pitch of the feed points leaves: none, since the drop then
+exceeds the 2% limit on both rails, so the chip must keep the pitch of the pads above. These figures rest on the
 memories' typical-only views and on the estimates, so they are estimates.
 
 Views
@@ -490,8 +491,8 @@ Sign-off and open items
 
 Run 12 is signed off: the whole sign-off run full4, ``signoff run signoff/scc.toml --record`` on commit 0b891d7, ended
 SIGNOFF PASS with 29 checks passed (runs/07_signoff_of_run_12.rst). Its worst slack is +11.2 ps for setup at SS and
-+6.9 ps for hold at FF, and the drop is 1.33% on VDD and 1.65% on VSS. The release run, which compares its figures
-with runs/signoff.csv, is described in doc/release.rst.
++6.9 ps for hold at FF, and the drop is 1.33% on VDD and 1.65% on VSS. The release run release1 (``--release``) on the same
+database also passed, with its figures within 2% of runs/signoff.csv (doc/release.rst).
 
 These items stay open or rest on assumptions that the chip must share:
 

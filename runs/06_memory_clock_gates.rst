@@ -5,16 +5,16 @@ Run 10 (commit a27e71d) missed the static IR limit of 2% on both rails, with VDD
 buffer clkbuf_memory_7) and VSS at 2.37% (15 mV at histogram bank engine[2].bank[1]). Sign-off's power check gave the
 block 254.1 mW at the workload, and its instance table (power/instances.tsv) split it as follows:
 
-=================== ===== ================== ================= ==================== ===========
-Instances           Count Internal (mW)      Leakage (mW)      Estimate added (mW)  Total (mW)
-=================== ===== ================== ================= ==================== ===========
-fakeregfile_64x64   16    82.9               2.1               19.2                 104.2
-fakeram7_2048x39    9     26.5               1.2               27.0                 54.6
-fakeram7_64x256     8     20.7 (+0.2 switch) 1.0               20.0                 42.0
-fakeram_256x128     1     2.9                0.1               2.5                  5.6
-fakeram_256x64      1     2.9                0.1               1.5                  4.6
-standard cells            31.6 (+11.2 switch) 0.4                                  43.1
-=================== ===== ================== ================= ==================== ===========
+================= ===== =================== ============ =================== ==========
+Instances         Count Internal (mW)       Leakage (mW) Estimate added (mW) Total (mW)
+================= ===== =================== ============ =================== ==========
+fakeregfile_64x64 16    82.9                2.1          19.2                104.2
+fakeram7_2048x39  9     26.5                1.2          27.0                54.6
+fakeram7_64x256   8     20.7 (+0.2 switch)  1.0          20.0                42.0
+fakeram_256x128   1     2.9                 0.1          2.5                 5.6
+fakeram_256x64    1     2.9                 0.1          1.5                 4.6
+standard cells          31.6 (+11.2 switch) 0.4                              43.1
+================= ===== =================== ============ =================== ==========
 
 The memories took 211 of the 254 mW: 140.7 mW from their Liberty views and 70.2 mW of the estimates that the limits
 add for each macro (``power.macro_mw``). The views charge 1.345 pJ on each edge of each clock pin, about 3.8 mW a pin

@@ -72,16 +72,16 @@ Power
 
 Sign-off's power check gave 178.5 mW at the workload (run 10: 254.1 mW):
 
-=================== ===== ================== ============= ==================== ===========
-Instances           Count Internal (mW)      Leakage (mW)  Estimate added (mW)  Total (mW)
-=================== ===== ================== ============= ==================== ===========
-fakeregfile_64x64   16    50.8               2.1           19.2                 72.1
-fakeram7_2048x39    9     4.8                1.2           27.0                 33.0
-fakeram7_64x256     8     5.1 (+0.2 switch)  1.0           20.0                 26.3
-fakeram_256x128     1     0.02               0.1           2.5                  2.6
-fakeram_256x64      1     0.2                0.1           1.5                  1.8
-standard cells            31.4 (+10.9 switch) 0.3                                42.6
-=================== ===== ================== ============= ==================== ===========
+================= ===== =================== ============ =================== ==========
+Instances         Count Internal (mW)       Leakage (mW) Estimate added (mW) Total (mW)
+================= ===== =================== ============ =================== ==========
+fakeregfile_64x64 16    50.8                2.1          19.2                72.1
+fakeram7_2048x39  9     4.8                 1.2          27.0                33.0
+fakeram7_64x256   8     5.1 (+0.2 switch)   1.0          20.0                26.3
+fakeram_256x128   1     0.02                0.1          2.5                 2.6
+fakeram_256x64    1     0.2                 0.1          1.5                 1.8
+standard cells          31.4 (+10.9 switch) 0.3                              42.6
+================= ===== =================== ============ =================== ==========
 
 The histogram banks take most of what is left: each engine counts into one bank every cycle of a block, so its two
 ports are clocked almost every cycle. The figures rest on the memories' typical-only views and the estimates of the

@@ -53,7 +53,9 @@ Run 12 is signed off. The whole sign-off run full4, `signoff run signoff/scc.tom
 SIGNOFF PASS, and runs/signoff.csv holds its figures. The RTL was frozen at c515de7 and changed once since, to gate
 each memory's clock by its own access (commit 6b16683), because run 10's power report charged the memories 211 of the
 block's 254 mW; the IR drop then met its limit (runs/06_memory_clock_gates.rst). The outline and pins are frozen as
-data and did not move. The pending list is empty. The release run is described in doc/release.rst.
+data and did not move. The pending list is empty. This is release 1.0 (doc/release.rst): the release run release1,
+`signoff run signoff/scc.toml --release` on the same database, ended SIGNOFF PASS with 30 checks passed, the record
+among them. `make signoff` from a clean checkout has not been run for it.
 
 Closed: the interface specification, the specification with its derived budgets, the design review table, the
 reference model with its generated cases, the full-size RTL at eight engines, the self-checking testbench with
