@@ -63,7 +63,7 @@ Known limits
 Release run
 -----------
 
-The release run release1, ``signoff run signoff/scc.toml --release`` on the same database at commit 151d198, ended
+The release run release1, ``signoff run signoff/scc.toml --release`` on the same database, started at commit 6fb0d48, ended
 SIGNOFF PASS with 30 checks passed, its record check among them (every main figure within 2% of runs/signoff.csv),
 and frozen, antenna, levels and faults not applicable. Nothing was open. ``make signoff`` from a clean checkout, which
 rebuilds the database and runs the project's own checks after the sign-off run, has not been run for this release.
