@@ -90,7 +90,7 @@ if {$side eq "flat"} {
   read_spef $views/scc.spef
   sta::worst_slack_cmd max
 
-  # reference registers of the port budgets; the constraints' helper keeps its choice only in OpenSTA, and
+  # reference registers of the port budgets; the constraints' procedure keeps its choice only in OpenSTA, and
   # elsewhere gives the same register when asked again
   set references {}
   if {[array exists ::clock_arrival::chosen]} {
