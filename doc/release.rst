@@ -65,5 +65,9 @@ Release run
 
 The release run release1, ``signoff run signoff/scc.toml --release`` on the same database, started at commit 6fb0d48, ended
 SIGNOFF PASS with 30 checks passed, its record check among them (every main figure within 2% of runs/signoff.csv),
-and frozen, antenna, levels and faults not applicable. Nothing was open. ``make signoff`` from a clean checkout, which
-rebuilds the database and runs the project's own checks after the sign-off run, has not been run for this release.
+and frozen, antenna, levels and faults not applicable. Nothing was open.
+
+``make signoff`` from a clean checkout of commit 1eb48bd (run full5), which rebuilds the database and the views and runs
+the project's own checks after the sign-off run, ended with SIGNOFF PASS, 30 checks passed, the record among them, and
+every own check passed, in 2 h 52 min. 116 of its 117 figures equal full4's; the other is the wall time of the RTL
+simulation (runs/09_clean_checkout_signoff.rst).

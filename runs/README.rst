@@ -39,3 +39,6 @@ area without the scan flops' growth, as the floorplan log gives it, and cells ar
 .. _memory clock gates: 06_memory_clock_gates.rst
 .. _sign-off of run 12: 07_signoff_of_run_12.rst
 .. _clock tree trial: 08_clock_tree_trial.rst
+
+Run full5 (09_clean_checkout_signoff.rst) is ``make signoff`` from a clean checkout of 1eb48bd: it rebuilt run 12
+with every figure of sign-off but the wall time of its RTL simulation equal, so it has no row of its own.

@@ -55,7 +55,9 @@ each memory's clock by its own access (commit 6b16683), because run 10's power r
 block's 254 mW; the IR drop then met its limit (runs/06_memory_clock_gates.rst). The outline and pins are frozen as
 data and did not move. The pending list is empty. This is release 1.0 (doc/release.rst): the release run release1,
 `signoff run signoff/scc.toml --release` on the same database, ended SIGNOFF PASS with 30 checks passed, the record
-among them. `make signoff` from a clean checkout has not been run for it.
+among them. `make signoff` from a clean checkout of 1eb48bd (run full5) rebuilt the database and the views, ended
+SIGNOFF PASS with 30 checks passed, the record among them, and every own check passed; 116 of its 117 figures equal
+full4's, the wall time of the RTL simulation being the other (runs/09_clean_checkout_signoff.rst).
 
 Closed: the interface specification, the specification with its derived budgets, the design review table, the
 reference model with its generated cases, the full-size RTL at eight engines, the self-checking testbench with
@@ -83,7 +85,7 @@ Open, with their figures:
   are estimates.
 
 The figures of this README come from run 12 (commit 0b891d7) and its sign-off run full4, and from the bench at the
-same commit, as each row names.
+same commit, as each row names; run full5, `make signoff` from a clean checkout of 1eb48bd, gave the same figures.
 
 ## Use
 
@@ -104,7 +106,7 @@ hand-off views for chip integration (doc/integration.rst) into `build/scc/views/
 small ones into `views/`, and `make views-check` reads them in a trial top and compares them with the block's flat
 timing. `make bus-plan` writes the routed figures of the bus plan (doc/bus_plan.rst), `make ir-bumps` the IR drop with
 bumps at twice the feed points' pitch, and `make signoff` the whole sign-off run of the final database with the
-project's own checks, which takes about two hours and runs outside CI.
+project's own checks, which took 2 h 52 min from a clean checkout (full5) and runs outside CI.
 
 The project needs the sign-off command `signoff` (read `signoff help`), the ASAP7 platform of OpenROAD-flow-scripts in
 `$FLOW_HOME`, OpenROAD, Yosys, Verilator and Python 3. The tools that synthesize, place and route, simulate and prove
