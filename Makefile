@@ -14,7 +14,7 @@ SIGNOFF = signoff run signoff/scc.toml
 .DELETE_ON_ERROR:
 
 .PHONY: all synth floorplan pdn scan_swap global_place scan_stitch place cts global_route route eco final equiv early check check-outline check-bad picture \
-  check-route views views-update views-check views-check-bad ir-bumps clock-check clock-check-bad bus-plan bus-plan-bad bus-plan-check bus-plan-check-bad signoff xcheck scan-sim scan-sim-bad ci clean FORCE
+  check-route views views-update views-check views-check-bad ir-bumps clock-check clock-check-bad bus-plan bus-plan-bad bus-plan-check bus-plan-check-bad signoff xcheck latency latency-bad scan-sim scan-sim-bad ci clean FORCE
 
 all: place
 
@@ -494,6 +494,37 @@ xcheck:
 	  fi; \
 	done; exit $$result
 
+# record latency from an engine register to the record queue and output latency from the output pass register to
+# the port register, on the RTL of the three modules and then with each copy in tests/cases/latency_*.v in place of
+# the module of its name, which must fail
+LATENCY_BUILD ?= build/latency
+LATENCY_RTL := rtl/scc_collect.v rtl/scc_record_queue.v rtl/scc_output.v
+LATENCY_BAD := $(wildcard tests/cases/latency_*.v)
+
+latency:
+	@mkdir -p $(LATENCY_BUILD)
+	@$(call XSIM,scc_latency,$(LATENCY_RTL) tb/scc_latency.sv) > $(LATENCY_BUILD)/design.log 2>&1; \
+	status=$$?; grep -E "^(record|output) path|^LATENCY" $(LATENCY_BUILD)/design.log; \
+	if [ $$status -ne 0 ] || ! grep -q "^LATENCY PASS" $(LATENCY_BUILD)/design.log; then \
+	  echo "latency check failed on the RTL, see $(LATENCY_BUILD)/design.log"; false; \
+	fi
+
+latency-bad:
+	@mkdir -p $(LATENCY_BUILD)
+	@if [ -z "$(LATENCY_BAD)" ]; then echo "no bad input tests/cases/latency_*.v for the latency check"; false; fi
+	@result=0; for bad in $(LATENCY_BAD); do \
+	  module=$$(sed -n 's/^module \([a-z0-9_]*\).*/\1/p' $$bad); \
+	  log=$(LATENCY_BUILD)/$$(basename $$bad .v).log; \
+	  rtl=$$(echo $(LATENCY_RTL) | tr ' ' '\n' | grep -v "^rtl/$$module\.v$$"); \
+	  $(call XSIM,scc_latency,$$rtl $$bad tb/scc_latency.sv) > $$log 2>&1; \
+	  status=$$?; \
+	  if [ $$status -ne 0 ] && grep -q "LATENCY FAIL" $$log; then \
+	    echo "the latency check refused $$bad: $$(grep -m1 '^LATENCY FAIL' $$log)"; \
+	  else \
+	    echo "the latency check did not refuse $$bad, see $$log"; result=1; \
+	  fi; \
+	done; exit $$result
+
 picture: doc/images/scc_placed.png
 
 doc/images/scc_placed.png: $(B)/place/scc.odb flow/picture.tcl
@@ -526,6 +557,8 @@ ci:
 	$(MAKE) scan-sim
 	$(MAKE) scan-sim-bad
 	$(MAKE) xcheck
+	$(MAKE) latency
+	$(MAKE) latency-bad
 	$(MAKE) clock-check
 	$(MAKE) clock-check-bad
 	$(MAKE) bus-plan-bad

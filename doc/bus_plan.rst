@@ -41,10 +41,13 @@ Output           output pass above the band to the skid buffer    output pass re
                  and port registers at the right edge             register (``u_output.port_data``)
 ================ ================================================ ============================================ ==========
 
-The latency is the number of register stages between a path's first and last station, and the RTL holds it. A beat
-is captured in the port register at edge 0 and written into its block buffer at edge 4. Its credit leaves the credit
-register after edge 4 and is sampled by the sender at edge 5. The testbench measures that credit latency at 5 cycles on
-every beat of the sustained runs, within the limit of 9.
+The latency is the number of register stages between a path's first and last station, and the RTL holds it. A beat is
+captured in the port register at edge 0 and written into its block buffer at edge 4. Its credit leaves the credit
+register after edge 4 and is sampled by the sender at edge 5. The testbench measures that credit latency at 5 cycles
+on every beat of the sustained runs, within the limit of 9. The latency bench (tb/README.rst, ``make latency``)
+measures the feature records at 2 edges from an engine's record register into the record queue, and the output at 2
+edges from the output pass register to the port register, on every record that meets no back-pressure. The output
+path's first stage lies inside the output pass and is counted on the netlist by the check below.
 
 Regions
 -------

@@ -25,6 +25,7 @@ at bottom left.
 | Sustained throughput (cycles per block) | at most 32 at eight engines | 32 (goal bench_cycles_per_block) | full4 on run 12 |
 | Credit stall in the sustained run | 0 cycles | 0 | full4 on run 12 |
 | Credit latency, capture to in_credit | at most 9 cycles | 5 on every beat of the sustained runs | bench |
+| Record and output latencies (bus plan) | 2 cycles; 3 cycles | 2 edges on every record without back-pressure; 2 edges from the output pass register to the port (the first of the 3 stages not simulated) | latency bench, seed 1 |
 | Output pass cost | 344 + 2b cycles a touched row of b blocks, 344R + 2B + (144 - R) a frame | worst row 850 of 856, worst frame 16 cycles under its bound | bench, run sparse |
 | Die area (bounding box of the L) | at most 124,136 um2 | 124,135.5 um2 (430.488 x 288.360 um), outline and pins frozen in flow/outline.json | full4 on run 12 |
 | Utilization of the L-shaped core | 62% at the outline | 61.6% of the frozen L | run 12 |
@@ -61,12 +62,13 @@ full4's, the wall time of the RTL simulation being the other (runs/09_clean_chec
 
 Closed: the interface specification, the specification with its derived budgets, the design review table, the
 reference model with its generated cases, the full-size RTL at eight engines, the self-checking testbench with
-coverage and mutants and the output pass cost, the four-state check after reset, the constraints of the modes func,
-shift and capture, the flow from synthesis through scan stitching, clock trees, detailed routing, the ECO stage and
-GDS, with its own timing of all three modes, the frozen outline and pins, the scan shift simulation of every chain, the
-clock check with its breakdown of the insertion by stage, the equivalence proof of the final netlist, the bus plan as
-a table checked against the routed database (doc/bus_plan.rst), and the hand-off views with their chip-level trial and
-the integration notes (doc/integration.rst).
+coverage and mutants and the output pass cost, the four-state check after reset, the latency bench of the record and
+output paths, the constraints of the modes func, shift and capture, the flow from synthesis through scan stitching,
+clock trees, detailed routing, the ECO stage and GDS, with its own timing of all three modes, the frozen outline and
+pins, the scan shift simulation of every chain, the clock check with its breakdown of the insertion by stage, the
+equivalence proof of the final netlist, the bus plan as a table checked against the routed database
+(doc/bus_plan.rst), and the hand-off views with their chip-level trial and the integration notes
+(doc/integration.rst).
 
 Open, with their figures:
 
@@ -79,8 +81,10 @@ Open, with their figures:
   layout tool's flat timing.
 * The bus plan's regions follow the placement of run 12 and must be fitted again when the floorplan or the clock tree
   moves it, since the flow does not hold the stations in them.
-* The bench cannot see the record and output latencies from the ports; the bus plan check counts their register
-  stages on the netlist instead.
+* The bench of the top cannot see the record and output latencies from the ports. The latency bench measures them on
+  the modules of the two paths (`make latency`): 2 edges from an engine's record register to the record queue, and
+  2 edges from the output pass register to the port register. The output path's first stage, inside the output
+  pass, is counted only on the netlist by the bus plan check.
 * The memories' views are typical-only and their power is estimated, so the SRAM path slack, the power and the drop
   are estimates.
 
@@ -97,7 +101,8 @@ It runs the sign-off command's lock, design, bench, coverage and mutation checks
 detailed routing and the ECO stage with the route checks (`make check-route`), the frozen outline and pins
 (`make check-outline`), the equivalence proof of the ECO's netlist against the RTL (`make equiv`), the early sign-off
 of the placed design, the placement check, and the project's own checks, each with its bad input: the scan shift
-simulation (`make scan-sim`), the four-state check after reset (`make xcheck`), the clock check (`make clock-check`)
+simulation (`make scan-sim`), the four-state check after reset (`make xcheck`), the latency bench of the record and
+output paths (`make latency`), the clock check (`make clock-check`)
 and the bus plan check (`make bus-plan-check`). A clean run takes about 30 minutes.
 
 `make place` builds the layout through detailed placement into `build/`, `make route` through detailed routing,
