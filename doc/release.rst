@@ -71,3 +71,7 @@ and frozen, antenna, levels and faults not applicable. Nothing was open.
 the project's own checks after the sign-off run, ended with SIGNOFF PASS, 30 checks passed, the record among them, and
 every own check passed, in 2 h 52 min. 116 of its 117 figures equal full4's; the other is the wall time of the RTL
 simulation (runs/09_clean_checkout_signoff.rst).
+
+The release run release2, ``signoff run signoff/scc.toml --release`` in that clone at commit de9d238, the commit that
+records full5, ended SIGNOFF PASS with 30 checks passed, the record among them, in 2 h 1 min. The later commits add
+the latency bench of the record and output paths (``make latency``, outside the sign-off run) and documents.

@@ -81,5 +81,6 @@ runs/07_signoff_of_run_12.rst and doc/integration.rst.
 Not run
 -------
 
-This run did not record (``--record``) and was not a release run; the release run release1 and the recorded run full4
-stand as they are (doc/release.rst).
+This run did not record (``--record``) and was not a release run, and the recorded run full4 stands as it is. The
+release run release2, ``--release`` in the same clone at commit de9d238, followed on the rebuilt database and ended
+SIGNOFF PASS with 30 checks passed (doc/release.rst).

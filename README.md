@@ -58,7 +58,8 @@ data and did not move. The pending list is empty. This is release 1.0 (doc/relea
 `signoff run signoff/scc.toml --release` on the same database, ended SIGNOFF PASS with 30 checks passed, the record
 among them. `make signoff` from a clean checkout of 1eb48bd (run full5) rebuilt the database and the views, ended
 SIGNOFF PASS with 30 checks passed, the record among them, and every own check passed; 116 of its 117 figures equal
-full4's, the wall time of the RTL simulation being the other (runs/09_clean_checkout_signoff.rst).
+full4's, the wall time of the RTL simulation being the other (runs/09_clean_checkout_signoff.rst). The release run
+release2, `--release` on that rebuilt database at de9d238, ended SIGNOFF PASS with 30 checks passed.
 
 Closed: the interface specification, the specification with its derived budgets, the design review table, the
 reference model with its generated cases, the full-size RTL at eight engines, the self-checking testbench with
