@@ -14,7 +14,8 @@ SIGNOFF = signoff run signoff/scc.toml
 .DELETE_ON_ERROR:
 
 .PHONY: all synth floorplan pdn scan_swap global_place scan_stitch place cts global_route route eco final equiv early check check-outline check-bad picture \
-  check-route views views-update views-check views-check-bad ir-bumps clock-check clock-check-bad bus-plan bus-plan-bad bus-plan-check bus-plan-check-bad signoff xcheck latency latency-bad scan-sim scan-sim-bad ci clean FORCE
+  check-route views views-update views-check views-check-bad ir-bumps hold-classes hold-classes-record hold-classes-bad \
+  clock-check clock-check-bad bus-plan bus-plan-bad bus-plan-check bus-plan-check-bad signoff xcheck latency latency-bad scan-sim scan-sim-bad ci clean FORCE
 
 all: place
 
@@ -270,6 +271,47 @@ views-check-bad: views $(VIEWS_CHECK)/floorplan.tcl $(VIEWS_CHECK)/flat_func_SS.
 	  > $(VIEWS_BAD)/no_opensta.log 2>&1; \
 	$(call views_refused,no_opensta,opensta func SS: no figures); \
 	exit $$result
+
+# hold buffers of the clock tree and global route stages by the class of path they pad, on the ECO database with
+# its parasitics. A buffer whose loads, through buffers, are all inputs of one memory group or all scan inputs takes
+# that class; any other is judged by its worst hold path in func, shift and capture (input port, between clock gate
+# groups, or other). hold-classes-record writes the table that the clock check compares with.
+HOLDS := $(B)/holds
+HOLD_LISTS = cts $(B)/cts/hold_buffers.txt global_route $(B)/global_route/hold_buffers.txt
+HOLD_CLASSES = HOLD_DATABASE=$(B)/eco/scc.odb HOLD_SPEF=$(B)/eco/scc.spef $(LAYOUT) scripts/hold_classes.tcl
+HOLD_RECORD ?= runs/hold_buffers_run12.tsv
+HOLD_RUN ?= run 12
+HOLD_COMMIT ?= $(shell git rev-parse --short HEAD)
+
+$(HOLDS)/buffers.tsv: $(B)/eco/scc.odb $(B)/cts/hold_buffers.txt $(B)/global_route/hold_buffers.txt scripts/hold_classes.tcl
+	@mkdir -p $(HOLDS)
+	HOLD_LISTS="$(HOLD_LISTS)" HOLD_OUTPUT=$@ $(HOLD_CLASSES) > $(HOLDS)/classes.log 2>&1 || (tail -5 $(HOLDS)/classes.log; false)
+
+hold-classes: $(HOLDS)/buffers.tsv scripts/hold_classes.py
+	@python3 scripts/hold_classes.py table $<
+
+hold-classes-record: $(HOLDS)/buffers.tsv scripts/hold_classes.py
+	python3 scripts/hold_classes.py table $< --record $(HOLD_RECORD) --run "$(HOLD_RUN)" --commit "$(HOLD_COMMIT)"
+
+# the classes must refuse a list that names an instance the database does not hold, and a missing list
+hold-classes-bad: $(B)/eco/scc.odb scripts/hold_classes.tcl tests/cases/hold_buffers_unknown.txt
+	@mkdir -p $(HOLDS)/bad
+	@if HOLD_LISTS="cts $(B)/cts/hold_buffers.txt global_route tests/cases/hold_buffers_unknown.txt" \
+	  HOLD_OUTPUT=$(HOLDS)/bad/unknown.tsv $(HOLD_CLASSES) > $(HOLDS)/bad/unknown.log 2>&1; then \
+	  echo "hold_classes passed a list with an instance that does not exist"; false; \
+	elif grep -q "listed hold buffers not in .*hold99999 (global_route)" $(HOLDS)/bad/unknown.log; then \
+	  echo "hold_classes refused the unknown instance: $$(grep -m1 -o 'listed hold buffers not in.*' $(HOLDS)/bad/unknown.log)"; \
+	else \
+	  echo "hold_classes failed on the unknown instance without naming it, see $(HOLDS)/bad/unknown.log"; false; \
+	fi
+	@if HOLD_LISTS="cts $(B)/cts/hold_buffers.txt global_route $(HOLDS)/bad/no_such_list.txt" \
+	  HOLD_OUTPUT=$(HOLDS)/bad/missing.tsv $(HOLD_CLASSES) > $(HOLDS)/bad/missing.log 2>&1; then \
+	  echo "hold_classes passed a missing list"; false; \
+	elif grep -q "hold buffers of global_route: no list" $(HOLDS)/bad/missing.log; then \
+	  echo "hold_classes refused the missing list"; \
+	else \
+	  echo "hold_classes failed on the missing list without naming it, see $(HOLDS)/bad/missing.log"; false; \
+	fi
 
 # insertion delay, skew and port-register offsets from the mean arrival, a session for each mode and corner
 CLOCK_CHECK = CLOCK_DATABASE=$(B)/eco/scc.odb CLOCK_SPEF=$(B)/eco/scc.spef $(LAYOUT) scripts/clock_check.tcl
