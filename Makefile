@@ -313,28 +313,47 @@ hold-classes-bad: $(B)/eco/scc.odb scripts/hold_classes.tcl tests/cases/hold_buf
 	  echo "hold_classes failed on the missing list without naming it, see $(HOLDS)/bad/missing.log"; false; \
 	fi
 
-# insertion delay, skew and port-register offsets from the mean arrival, a session for each mode and corner
-CLOCK_CHECK = CLOCK_DATABASE=$(B)/eco/scc.odb CLOCK_SPEF=$(B)/eco/scc.spef $(LAYOUT) scripts/clock_check.tcl
+# insertion delay, skew and port-register offsets from the mean arrival, a session for each mode and corner, then
+# the hold buffers by class against the recorded run. The clk targets hold at SS: the latest register at most
+# CLOCK_INSERTION_LIMIT after the pin and a skew of at most CLOCK_SKEW_LIMIT (ps), and the hold buffers of the
+# clock tree and global route stages at most HOLD_BUFFER_SHARE of the recorded run's.
+CLOCK_INSERTION_LIMIT = 430
+CLOCK_SKEW_LIMIT = 40
+HOLD_BUFFER_SHARE = 0.5
+CLOCK_CHECK = CLOCK_INSERTION_LIMIT=$(CLOCK_INSERTION_LIMIT) CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) \
+  CLOCK_DATABASE=$(B)/eco/scc.odb CLOCK_SPEF=$(B)/eco/scc.spef $(LAYOUT) scripts/clock_check.tcl
 
-clock-check: $(B)/eco/scc.odb scripts/clock_check.tcl
+clock-check: $(B)/eco/scc.odb scripts/clock_check.tcl $(HOLDS)/buffers.tsv scripts/hold_classes.py $(HOLD_RECORD)
 	@mkdir -p $(B)/clock
 	@result=0; for mode in func shift; do for corner in ss ff; do \
 	  CLOCK_MODE=$$mode CLOCK_CORNER=$$corner CLOCK_REPORT=$(B)/clock/$${mode}_$$corner.rpt $(CLOCK_CHECK) \
 	    > $(B)/clock/$${mode}_$$corner.log 2>&1 || result=1; \
 	  cat $(B)/clock/$${mode}_$$corner.rpt 2>/dev/null || echo "FAIL $$mode $$corner: no report, see $(B)/clock/$${mode}_$$corner.log"; \
 	done; done; \
-	echo "hold buffers: $$(grep -c . $(B)/cts/hold_buffers.txt)"; exit $$result
+	python3 scripts/hold_classes.py compare $(HOLD_RECORD) $(HOLDS)/buffers.tsv --share $(HOLD_BUFFER_SHARE) || result=1; \
+	exit $$result
 
-# the clock check must refuse a port register clocked 150 ps late
-clock-check-bad: $(B)/eco/scc.odb scripts/clock_check.tcl
+# the clock check must refuse a port register clocked 150 ps late, and a register clocked 300 ps late, which the
+# insertion target's FAIL line must name
+clock-check-bad: $(B)/eco/scc.odb scripts/clock_check.tcl tests/cases/clock_late_port_register.tcl \
+  tests/cases/clock_late_register.tcl
 	@mkdir -p $(B)/clock
 	@if CLOCK_FAULT=tests/cases/clock_late_port_register.tcl CLOCK_MODE=func CLOCK_CORNER=ss \
 	  CLOCK_REPORT=$(B)/clock/bad.rpt $(CLOCK_CHECK) > $(B)/clock/bad.log 2>&1; then \
 	  echo "clock_check passed a port register clocked 150 ps late"; false; \
 	elif grep -q "^FAIL func ss clk: port register u_input.port_data" $(B)/clock/bad.rpt; then \
-	  echo "clock_check refused the late port register: $$(grep '^FAIL' $(B)/clock/bad.rpt)"; \
+	  echo "clock_check refused the late port register: $$(grep '^FAIL.*port register' $(B)/clock/bad.rpt)"; \
 	else \
 	  echo "clock_check failed on the bad input without judging it, see $(B)/clock/bad.log"; false; \
+	fi
+	@if CLOCK_FAULT=tests/cases/clock_late_register.tcl CLOCK_MODE=func CLOCK_CORNER=ss \
+	  CLOCK_REPORT=$(B)/clock/bad_late.rpt $(CLOCK_CHECK) > $(B)/clock/bad_late.log 2>&1; then \
+	  echo "clock_check passed a register clocked 300 ps late"; false; \
+	elif expected=$$(sed -n 's/^# refused with: //p' tests/cases/clock_late_register.tcl) && [ -n "$$expected" ] \
+	  && grep -qF "FAIL $$expected" $(B)/clock/bad_late.rpt; then \
+	  echo "clock_check refused the late register: $$(grep '^FAIL.*latest register' $(B)/clock/bad_late.rpt)"; \
+	else \
+	  echo "clock_check did not name the late register in an insertion FAIL line, see $(B)/clock/bad_late.rpt"; false; \
 	fi
 
 # bus plan: the tables in doc/bus_plan, the routed figures of each segment between two stations, and the

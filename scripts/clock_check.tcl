@@ -3,6 +3,8 @@ set mode $::env(CLOCK_MODE)
 set corner $::env(CLOCK_CORNER)
 set database $::env(CLOCK_DATABASE)
 set report_file $::env(CLOCK_REPORT)
+set insertion_limit $::env(CLOCK_INSERTION_LIMIT)
+set skew_limit $::env(CLOCK_SKEW_LIMIT)
 
 # one mode at one corner, so that every arrival is that corner's
 read_layouts
@@ -310,6 +312,21 @@ foreach clock $clocks {
   lassign [summary [dict values $arrivals]] first mean last
   puts $report [format "%s %s %s: %d registers, insertion %.1f to %.1f ps, mean %.1f ps, skew %.1f ps" \
     $mode $corner $clock [dict size $arrivals] $first $last $mean [expr {$last - $first}]]
+
+  # core clock targets, judged at the slow corner only
+  if {$mode eq "func" && $corner eq "ss" && $clock eq "clk"} {
+    set latest [lindex [lsort -real -stride 2 -index 1 $arrivals] end-1]
+    set skew [expr {$last - $first}]
+    puts $report [format "%s %s %s: latest register %s at %.1f ps after the pin, limit %.1f ps; skew %.1f ps, limit %.1f ps" \
+      $mode $corner $clock $latest $last $insertion_limit $skew $skew_limit]
+    if {$last > $insertion_limit} {
+      lappend failures [format "%s %s %s: latest register %s at %.1f ps after the pin (limit %.1f ps)" \
+        $mode $corner $clock $latest $last $insertion_limit]
+    }
+    if {$skew > $skew_limit} {
+      lappend failures [format "%s %s %s: skew %.1f ps (limit %.1f ps)" $mode $corner $clock $skew $skew_limit]
+    }
+  }
   if {[llength $memory_arrivals] > 0} {
     lassign [summary $memory_arrivals] memory_first memory_mean memory_last
     puts $report [format "%s %s %s: %d memory clock pins, insertion %.1f to %.1f ps" \
