@@ -370,42 +370,103 @@ lower right         (430.488, 0)         (428.328, 2.160)
 =================== ==================== ====================
 
 The die covers 109,004 um2 and the core 105,918 um2. Hold buffers, repair and the clock trees come on top of the
-synthesized cells, so the placed utilization is higher than 62%. The regions below are the plan's, on the 410 x 273 um
-box of the estimate. The floorplan stage places every macro from the box it computes, so the regions scale with it.
+synthesized cells, so the placed utilization is higher than 62%.
 
 Regions
 ~~~~~~~
 
-=================== ====================================== ==================================================================
-Region              Place (um, planned)                    Contents
-=================== ====================================== ==================================================================
-Input               tall leg top strip, y 262 to 273       input port registers, credit register, trunk station
-Engines             tall leg, x 0 to 158, y 60 to 262      two columns of four tiles of about 79 x 50 um, block memories on
-                                                           the outer sides with pins facing the engine logic, broadcast
-                                                           trunk down the middle
-Labeler memories    bottom band, x 160 to 392, y 0 to 167  region table at the inner-corner end, label map in three pairs
-Labeler core        band channels, and x 160 to 205 above  find, union, resolve and output pass. The previous-row buffer and
-                    the band                               the resolved-class table stand side by side at x 165 to 200,
-                                                           y 170 to 254.
-Output              x 392 to 410, lower leg right edge     skid buffer and output port registers
-Control             x 0 to 150, y 0 to 60                  ring node, register bank, clock multiplexers, reset synchronizers
-=================== ====================================== ==================================================================
+Every region is derived from the frozen outline (flow/outline.json), the floorplan quantities of flow/settings.tcl and
+the macro edges that flow/floorplan.tcl computes from them. Coordinates are in um from the die's lower-left corner.
+The table below is the regions' record. ``doc/bus_plan/regions.tsv`` is written from it by ``make bus-regions``, and the
+bus plan's tools refuse a copy that differs.
 
-The input link takes the tall leg's top edge and the output stream the lower leg's right edge. Clocks, resets, ring and
-scan pins sit on the bottom edge at left, and the notch edges carry no pins. The nine 166.6 um tall memories fit beside the
-engines in neither leg, so they form the bottom band, flush with the core edge.
+The floorplan quantities are the core inset (2.16 um), ``top_strip`` (11 um), ``control_height`` (60 um),
+``engine_width`` (79 um), ``engine_columns`` (2), ``engines_per_column`` (4), ``channel`` (10 um), ``back_to_back_gap``
+(0.432 um), ``output_strip`` (18 um) and ``upper_memories_x`` and ``upper_memories_y`` (160 and 170 um from the core's
+lower-left corner). An engine tile is (284.04 - 11 - 60) / 4 = 53.26 um tall, counted down from the input strip. The
+band's macros stand on the core's bottom edge and are 166.6 um tall, so the band top is at y 168.76. The band is laid
+from its left end, which is the core's right edge less the output strip and the band's width (nine macros of 20.33
+um, five channels and four gaps), and each macro is moved right onto the site grid. A label-map pair faces its channel
+with the pin edges of its two macros, the even macro mirrored so that its pins are on its right edge.
+
+=================== ======== ======== ======== ======== ===============================================================
+Region              x0       y0       x1       y1       Edges
+=================== ======== ======== ======== ======== ===============================================================
+link_edge           0.000    286.200  217.404  288.360  Die's left edge to the notch, core's top edge to the die's top
+                                                        edge. Only the input link's pins lie here.
+input_strip         2.160    275.200  215.244  286.200  Core's left edge to the notch, ``top_strip`` below the core's
+                                                        top edge up to that edge.
+engines             2.160    62.160   160.160  275.200  Core's left edge to ``engine_columns`` x ``engine_width``
+                                                        right of it, ``control_height`` above the core's bottom edge
+                                                        up to the input strip.
+engine_column_0     2.160    62.160   81.160   275.200  The first ``engine_width`` of the engines, full height.
+engine_column_1     81.160   62.160   160.160  275.200  The second ``engine_width`` of the engines, full height.
+engine_tile_0       2.160    221.940  81.160   275.200  Column 0, the first tile height below the input strip.
+engine_tile_1       2.160    168.680  81.160   221.940  Column 0, the second tile height.
+engine_tile_2       2.160    115.420  81.160   168.680  Column 0, the third tile height.
+engine_tile_3       2.160    62.160   81.160   115.420  Column 0, the fourth tile height, down to ``control_height``.
+engine_tile_4       81.160   221.940  160.160  275.200  Column 1, the first tile height below the input strip.
+engine_tile_5       81.160   168.680  160.160  221.940  Column 1, the second tile height.
+engine_tile_6       81.160   115.420  160.160  168.680  Column 1, the third tile height.
+engine_tile_7       81.160   62.160   160.160  115.420  Column 1, the fourth tile height, down to ``control_height``.
+control             2.160    2.160    160.160  62.160   Core's left edge to the engines' right edge, core's bottom
+                                                        edge up to ``control_height``.
+inner_corner        160.160  168.760  215.244  275.200  Engines' right edge to the notch, band top up to the input
+                                                        strip. The two upper memories stand at ``upper_memories_x``
+                                                        and ``upper_memories_y``, ``channel`` apart.
+band                160.160  2.160    410.534  168.760  Engines' right edge to the right edge of label_map 5, core's
+                                                        bottom edge up to the band top. It reaches 0.206 um into the
+                                                        output strip, because the macros stand on the site grid.
+label_map_channel_0 277.910  2.160    287.928  168.760  Pin edges of label_map 0 and 1, core's bottom edge up to the
+                                                        band top.
+label_map_channel_1 329.048  2.160    339.066  168.760  Pin edges of label_map 2 and 3, as above.
+label_map_channel_2 380.186  2.160    390.204  168.760  Pin edges of label_map 4 and 5, as above.
+labeler_core        215.244  168.760  410.328  215.190  Inner corner (the notch's left edge) to the output strip, band
+                                                        top up to the notch's lower edge.
+output_strip        410.328  2.160    428.328  215.190  ``output_strip`` left of the core's right edge, core's bottom
+                                                        edge up to the notch's lower edge.
+stream_edge         428.328  0.000    430.488  217.350  Core's right edge to the die's right edge, die's bottom edge up
+                                                        to the notch. Only the output stream's pins lie here.
+=================== ======== ======== ======== ======== ===============================================================
+
+The units take the regions as follows.
+
+======================= ===================================================================================================
+Region                  Contents
+======================= ===================================================================================================
+input_strip             input port registers, trunk station, credit control (pending count, credit register) and the
+                        second slot-state station
+engine tiles            each engine's block memory, histogram banks, write register, record register and slot flags, in
+                        the tile of its own index
+engine columns          the column stations of the broadcast, one in each column
+engines                 the first slot-state station, with the broadcast trunk down the middle
+inner_corner            previous-row buffer and resolved-class table
+band                    region-table macros at the inner-corner end, the label map in three pairs
+label-map channels      the label map's write and address stations, each beside its pair
+labeler_core            collector, record queue, find, union and resolve, the label map's request and return
+                        registers, and the output pass
+output_strip            skid buffer and output port registers
+control                 ring node, register bank, clock multiplexers, reset synchronizers
+======================= ===================================================================================================
+
+The layout fixes every station register of the bus plan (doc/bus_plan.rst) in its region from global placement on,
+so the plan directs the placement and is not fitted to it. The input link takes the tall leg's top edge and the output
+stream the lower leg's right edge. Clocks, resets, ring and scan pins sit on the bottom edge at left, and the notch
+edges carry no pins. The nine 166.6 um tall memories fit beside the engines in neither leg, so they form the bottom
+band, flush with the core edge.
 
 Channels in the labeler band
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-From left to right the band holds two region-table macros with their pin edges facing the first channel, where the find
-logic sits, then the third region-table macro facing the second channel, then three label-map pairs whose pin edges face
-a common channel each. The other macro edges abut back to back. The band is 232 um wide and the nine macros take
-9 x 20.33 = 183 um, so each of the five channels is (232 - 183) / 5 = 9.8 um wide.
+From left to right the band holds the third region-table macro with its pin edge facing the first channel, then the
+first and second region-table macros, whose pin edges face the second channel, where the find logic sits, then three
+label-map pairs whose pin edges face a common channel each. The other macro edges stand back to back, 0.432 um apart,
+because their M4 edge shapes break the spacing rule when they abut. The band is 234.7 um wide, nine macros of 20.33 um,
+five channels of 10 um and four gaps.
 
-A 9.8 um channel offers about 270 vertical tracks on M3, 200 on M5 and 150 on M7. A label-map pair brings 2 x 92 signal
+A 10 um channel offers about 270 vertical tracks on M3, 200 on M5 and 150 on M7. A label-map pair brings 2 x 92 signal
 pins (address, write data, read data, enables and clock), so the pins take about a third of the vertical tracks and the
-rest carry the channel's stations and repeaters. The find loop stays within the first channel, and its address reaches
+rest carry the channel's stations and repeaters. The find loop stays within the second channel, and its address reaches
 the third macro across two macro widths (about 40 um).
 
 Timing budget
