@@ -275,6 +275,11 @@ set place_density 0.45
 set scan_chains 16
 set scan_flop_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 
+# station regions: the bus plan's station registers stay in their regions from global placement on
+set station_table doc/bus_plan/stations.tsv
+set station_region_table doc/bus_plan/regions.tsv
+set station_register_masters {^(DFF|SDF)}
+
 # power grid
 set rail_width 0.018
 set strap_pitch 10.8
