@@ -14,7 +14,7 @@ SIGNOFF = signoff run signoff/scc.toml
 .DELETE_ON_ERROR:
 
 .PHONY: all synth floorplan pdn scan_swap global_place scan_stitch place cts global_route route eco final equiv early check check-outline check-bad picture \
-  check-route views views-update views-check views-check-bad ir-bumps clock-check clock-check-bad bus-plan bus-plan-bad bus-plan-check bus-plan-check-bad signoff xcheck latency latency-bad scan-sim scan-sim-bad ci clean FORCE
+  check-route views views-update views-check views-check-bad ir-bumps clock-check clock-check-bad bus-plan bus-plan-bad bus-plan-check bus-plan-check-bad bus-regions bus-regions-check bus-regions-check-bad station-regions station-regions-bad signoff xcheck latency latency-bad scan-sim scan-sim-bad ci clean FORCE
 
 all: place
 
@@ -57,7 +57,8 @@ $(B)/pdn/inputs.sha: $(B)/floorplan/scc.odb flow/pdn.tcl $(SETTINGS) FORCE
 	$(stamp)
 $(B)/scan_swap/inputs.sha: $(B)/pdn/scc.odb flow/scan_swap.tcl $(SETTINGS) FORCE
 	$(stamp)
-$(B)/global_place/inputs.sha: $(B)/scan_swap/scc.odb flow/place.tcl $(SETTINGS) FORCE
+$(B)/global_place/inputs.sha: $(B)/scan_swap/scc.odb flow/place.tcl flow/station_regions.tcl doc/bus_plan/stations.tsv \
+  doc/bus_plan/regions.tsv $(SETTINGS) FORCE
 	$(stamp)
 $(B)/scan_stitch/inputs.sha: $(B)/global_place/scc.odb flow/scan_stitch.tcl $(SETTINGS) FORCE
 	$(stamp)
@@ -306,6 +307,8 @@ BUS_FIGURES = BUS_DATABASE=$(B)/eco/scc.odb BUS_SPEF=$(B)/eco/scc.spef $(LAYOUT)
 BUS_LIBERTY := $(foreach vt,RVT LVT,$(foreach lib,SEQ_$(vt)_SS_nldm_220123.lib AO_$(vt)_SS_nldm_211120.lib.gz \
   INVBUF_$(vt)_SS_nldm_220122.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz SIMPLE_$(vt)_SS_nldm_211120.lib.gz,\
   $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(lib))) $(MACROS:%=$(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib)
+BUS_LEF := $(foreach lef,asap7sc7p5t_28_R_1x_220121a asap7sc7p5t_28_L_1x_220121a $(MACROS),\
+  --lef $(FLOW_HOME)/platforms/asap7/lef/$(lef).lef)
 BUS_CHECK = python3 scripts/bus_plan_check.py --slow $(B)/bus/ss.tsv --fast $(B)/bus/ff.tsv --geometry $(B)/bus/geometry.tsv \
   --sdc constraints/scc_func.sdc
 
@@ -327,6 +330,43 @@ $(B)/bus/ff.tsv: $(B)/eco/scc.odb $(BUS_SCRIPTS) $(BUS_PLAN)
 bus-plan: $(B)/bus/ss.tsv $(B)/bus/ff.tsv $(B)/bus/geometry.tsv scripts/bus_plan_table.py
 	python3 scripts/bus_plan_table.py $(B)/bus/ss.tsv $(B)/bus/ff.tsv $(B)/bus/geometry.tsv "$(BUS_RUN)" $(BUS_COMMIT) \
 	  doc/bus_plan_figures.rst
+
+# the regions table of doc/bus_plan is written from the specification's, and the check refuses a copy that differs
+bus-regions:
+	python3 scripts/bus_regions.py --write doc/bus_plan/regions.tsv
+
+bus-regions-check:
+	python3 scripts/bus_regions.py doc/bus_plan/regions.tsv
+
+bus-regions-check-bad:
+	@mkdir -p build
+	@if python3 scripts/bus_regions.py tests/cases/bus_regions_stale.tsv > build/bus_regions_bad.log; then \
+	  echo "bus_regions passed a regions table that differs from the specification"; false; \
+	elif grep -q "^FAIL region labeler_core is 160.160, " build/bus_regions_bad.log; then \
+	  echo "bus_regions refused the stale table: $$(grep '^FAIL' build/bus_regions_bad.log)"; \
+	else \
+	  echo "bus_regions failed on the stale table for another reason, see build/bus_regions_bad.log"; false; \
+	fi
+
+# station registers outside their regions in the DEF of each stage, and how far each station moved from run 12's
+# places when STATIONS_BEFORE names its DEF
+STAGE_DEFS = $(wildcard $(foreach stage,global_place scan_stitch place cts global_route route eco,$(B)/$(stage)/scc.def))
+
+station-regions:
+	python3 scripts/station_regions.py $(if $(STATIONS_BEFORE),--before $(STATIONS_BEFORE)) $(STAGE_DEFS)
+
+# the count must refuse the ECO stage's DEF with one record register moved out of its tile
+station-regions-bad: $(B)/eco/scc.odb scripts/station_regions.py tests/cases/bus_station_free.py
+	@mkdir -p $(B)/bus/bad
+	@python3 tests/cases/bus_station_free.py $(B)/eco/scc.def $(B)/bus/bad/station_free.def \
+	  'engine\[5\]\.u_engine\.rec_data\[' 300 190
+	@if python3 scripts/station_regions.py $(B)/bus/bad/station_free.def > $(B)/bus/bad/station_regions.log; then \
+	  echo "station_regions passed a record register out of its tile"; false; \
+	elif grep -q "^  feature_records record: 1 of 320 outside .*engine\[5\]\.u_engine\.rec_data" $(B)/bus/bad/station_regions.log; then \
+	  echo "station_regions refused the register out of its tile: $$(grep 'feature_records record' $(B)/bus/bad/station_regions.log)"; \
+	else \
+	  echo "station_regions failed on the bad DEF for another reason, see $(B)/bus/bad/station_regions.log"; false; \
+	fi
 
 # the bus figures must stop on a station that the netlist does not hold
 bus-plan-bad: $(B)/eco/scc.odb $(BUS_SCRIPTS) $(BUS_PLAN) tests/cases/bus_missing_stage.tsv
@@ -350,7 +390,7 @@ bus-plan-check: $(B)/bus/ss.tsv $(B)/bus/ff.tsv $(B)/bus/geometry.tsv $(B)/eco/s
 # the check must refuse a plan with one station moved and a netlist with one register more on a path, each with
 # a FAIL line that the routed design and its own plan do not give
 bus-plan-check-bad: $(B)/bus/ss.tsv $(B)/bus/ff.tsv $(B)/bus/geometry.tsv $(B)/eco/scc.odb scripts/bus_plan_check.py \
-  tests/cases/bus_plan_station_moved.tsv tests/cases/bus_extra_stage.py
+  tests/cases/bus_plan_station_moved.tsv tests/cases/bus_extra_stage.py tests/cases/bus_station_free.py
 	@mkdir -p $(B)/bus/bad
 	@$(BUS_CHECK) --netlist $(B)/eco/scc.v $(BUS_LIBERTY) > $(B)/bus/bad/plan.log; \
 	if ! grep -q "^bus plan check" $(B)/bus/bad/plan.log; then \
@@ -364,6 +404,17 @@ bus-plan-check-bad: $(B)/bus/ss.tsv $(B)/bus/ff.tsv $(B)/bus/geometry.tsv $(B)/e
 	  echo "bus_plan_check did not refuse the moved station, see $(B)/bus/bad/station_moved.log"; false; \
 	else \
 	  echo "bus_plan_check refused the moved station: $$refused"; \
+	fi
+	@python3 tests/cases/bus_station_free.py $(B)/eco/scc.def $(B)/bus/bad/station_free.def \
+	  'engine\[5\]\.u_engine\.rec_data\[' 300 190
+	@$(BUS_CHECK) --placement $(B)/bus/bad/station_free.def $(BUS_LEF) --netlist $(B)/eco/scc.v $(BUS_LIBERTY) \
+	  > $(B)/bus/bad/station_free.log; \
+	refused=$$(grep "^FAIL station feature_records record: 1 of 320 .*engine\[5\]\.u_engine\.rec_data.*outside engine_tile_5" \
+	  $(B)/bus/bad/station_free.log); \
+	if [ $$? -ne 0 ] || grep -q "^FAIL station feature_records record:" $(B)/bus/bad/plan.log; then \
+	  echo "bus_plan_check did not refuse the register out of its tile, see $(B)/bus/bad/station_free.log"; false; \
+	else \
+	  echo "bus_plan_check refused the register out of its tile: $$refused"; \
 	fi
 	@python3 tests/cases/bus_extra_stage.py $(B)/eco/scc.v $(B)/bus/bad/extra_stage.v
 	@$(BUS_CHECK) --netlist $(B)/bus/bad/extra_stage.v $(BUS_LIBERTY) > $(B)/bus/bad/extra_stage.log; \
@@ -561,9 +612,13 @@ ci:
 	$(MAKE) latency-bad
 	$(MAKE) clock-check
 	$(MAKE) clock-check-bad
+	$(MAKE) bus-regions-check
+	$(MAKE) bus-regions-check-bad
 	$(MAKE) bus-plan-bad
 	$(MAKE) bus-plan-check
 	$(MAKE) bus-plan-check-bad
+	$(MAKE) station-regions
+	$(MAKE) station-regions-bad
 
 clean:
 	rm -rf $(B)

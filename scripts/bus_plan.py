@@ -5,6 +5,8 @@ import csv
 import os
 import re
 
+import bus_regions
+
 TITLES = {
     "input_broadcast": "Input broadcast",
     "credit_return": "Credit return",
@@ -47,15 +49,28 @@ def layer_range(text):
     return layers
 
 
+def member_index(member):
+    match = re.search(r"\\?\[(\d+)\\?\]", member)
+    return match.group(1) if match else None
+
+
 class Plan:
-    def __init__(self, folder, stations_file=None):
+    def __init__(self, folder, stations_file=None, specification=bus_regions.SPECIFICATION):
         self.folder = folder
         self.regions = {}
-        for row in read_tsv(os.path.join(folder, "regions.tsv")):
+        regions_file = os.path.join(folder, "regions.tsv")
+        for row in read_tsv(regions_file):
             box = tuple(float(row[key]) for key in ("x0", "y0", "x1", "y1"))
             if box[0] >= box[2] or box[1] >= box[3]:
                 raise PlanError(f"region {row['region']} is empty")
             self.regions[row["region"]] = box
+        try:
+            stale = bus_regions.differences(self.regions, bus_regions.specification_regions(specification), regions_file,
+                                            specification)
+        except bus_regions.RegionsError as error:
+            raise PlanError(str(error))
+        if stale:
+            raise PlanError(f"{stale[0]}; make bus-regions writes the table from the specification")
 
         self.stations = {}
         self.paths = collections.OrderedDict()
@@ -64,13 +79,14 @@ class Plan:
             if row["kind"] not in KINDS:
                 raise PlanError(f"station {key} has kind {row['kind']}, not one of {', '.join(KINDS)}")
             for region in row["region"].split():
-                if region not in self.regions:
+                family = region.endswith("#") and any(name.startswith(region[:-1]) for name in self.regions)
+                if region not in self.regions and not family:
                     raise PlanError(f"station {key} names region {region}, which regions.tsv does not hold")
             station = dict(row)
             station["stage"] = int(row["stage"])
             station["count"] = int(row["count"])
             station["patterns"] = row["pattern"].split()
-            station["boxes"] = [self.regions[name] for name in row["region"].split()]
+            station["region_names"] = row["region"].split()
             self.stations[key] = station
             self.paths.setdefault(row["path"], []).append(station)
 
@@ -92,6 +108,17 @@ class Plan:
             segment["layer_set"] = layer_range(row["layers"])
             segment["repeaters"] = int(row["repeaters"])
             self.segments.append(segment)
+
+    def member_regions(self, station, member):
+        """The regions of a station member. A region name ending in # stands for a family, of which the member takes
+        the one numbered by the first index in its name (engine[5] takes engine_tile_5)."""
+        names = []
+        for region in station["region_names"]:
+            if region.endswith("#"):
+                index = member_index(member)
+                region = region[:-1] + (index if index is not None else "?")
+            names.append(region)
+        return names, [self.regions[name] for name in names if name in self.regions]
 
     def latency(self, path):
         stages = [station["stage"] for station in self.paths[path]]
@@ -213,3 +240,46 @@ def layer_lengths(nets):
         for layer, x0, y0, x1, y1 in pieces:
             lengths[layer] += abs(x1 - x0) + abs(y1 - y0)
     return lengths
+
+
+def lef_sizes(files):
+    """Width and height (um) of each cell of the LEF files."""
+    sizes = {}
+    for path in files:
+        macro = None
+        for line in open(path):
+            match = re.match(r"\s*MACRO\s+(\S+)", line)
+            if match:
+                macro = match.group(1)
+            match = re.match(r"\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", line)
+            if match and macro:
+                sizes[macro] = (float(match.group(1)), float(match.group(2)))
+    return sizes
+
+
+def read_def_cells(path, sizes):
+    """Placed cells of a DEF as name -> (master, box in um), names without escapes."""
+    if not os.path.exists(path):
+        raise PlanError(f"missing DEF {path}")
+    text = open(path).read()
+    units = re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text)
+    start = text.find("\nCOMPONENTS ")
+    end = text.find("\nEND COMPONENTS", start)
+    if not units or start < 0 or end < 0:
+        raise PlanError(f"{path} has no units or no COMPONENTS section")
+    scale = float(units.group(1))
+    cells = {}
+    for entry in text[start:end].split(";")[1:]:
+        match = re.search(r"-\s+(\S+)\s+(\S+).*?\+\s+(?:PLACED|FIXED|FIRM|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)",
+                          entry, re.S)
+        if not match:
+            continue
+        name, master, x, y, orientation = match.groups()
+        if master not in sizes:
+            raise PlanError(f"{path}: cell {master} of {name} is in none of the LEF files")
+        width, height = sizes[master]
+        if orientation in ("E", "W", "FE", "FW"):
+            width, height = height, width
+        x0, y0 = int(x) / scale, int(y) / scale
+        cells[name.replace("\\", "")] = (master, (x0, y0, x0 + width, y0 + height))
+    return cells

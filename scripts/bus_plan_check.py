@@ -306,6 +306,8 @@ def main():
     parser.add_argument("--geometry", required=True, help="bus_figures.tcl geometry at SS")
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--sdc", required=True)
+    parser.add_argument("--placement", help="a DEF whose places of the station registers replace those of the geometry")
+    parser.add_argument("--lef", action="append", default=[], help="LEF files with the sizes of the DEF's cells")
     parser.add_argument("liberty", nargs="+")
     options = parser.parse_args()
 
@@ -322,6 +324,9 @@ def main():
         patterns, members, wires, terminals = bus_plan.read_geometry(options.geometry)
         cells = read_liberty(options.liberty)
         netlist = Netlist(options.netlist, cells)
+        placed = None
+        if options.placement:
+            placed = bus_plan.read_def_cells(options.placement, bus_plan.lef_sizes(options.lef))
     except (bus_plan.PlanError, OSError) as error:
         print(f"FAIL bus plan check cannot run: {error}")
         return 1
@@ -352,13 +357,22 @@ def main():
                 continue
         outside = []
         for member, box in found:
-            gap = distance(center(box), station["boxes"])
+            if placed is not None and station["kind"] == "register":
+                if member not in placed:
+                    fail(f"station {name}: {member} is not placed in {options.placement}")
+                    continue
+                box = placed[member][1]
+            region_names, boxes = plan.member_regions(station, member)
+            if len(boxes) < len(region_names):
+                fail(f"station {name}: {member} takes region {' '.join(region_names)}, which regions.tsv does not hold")
+                continue
+            gap = distance(center(box), boxes)
             if gap > ROW:
-                outside.append((gap, member, center(box)))
+                outside.append((gap, member, center(box), " ".join(region_names)))
         if outside:
-            gap, member, point = max(outside)
+            gap, member, point, member_regions = max(outside)
             fail(f"station {name}: {len(outside)} of {len(found)} {unit} outside {regions}, up to {gap:.1f} um "
-                 f"({member} at {point[0]:.1f}, {point[1]:.1f})")
+                 f"({member} at {point[0]:.1f}, {point[1]:.1f}, outside {member_regions})")
         elif len(found) == station["count"]:
             print(f"ok station {name}: {len(found)} {unit} in {regions}")
 
