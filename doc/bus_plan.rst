@@ -9,10 +9,10 @@ each station-to-station segment within one cycle at 709 ps. The floorplan is des
 (doc/specification.rst, section Floorplan) and shown in doc/images/scc_routed.png.
 
 The plan of record is the set of three tables in ``doc/bus_plan/``: the regions of the outline, the stations of each
-path, and the segments between them. The tables describe the floorplan as implemented in run 12, the design of record.
-Where run 12 places a station outside the region that the specification gives it, the table follows the layout, and the
-departure is listed in the section Departures from the specification. ``make bus-plan-check`` checks the routed database
-against the tables, and ``make bus-plan`` writes the routed figures of every segment from the same tables.
+path, and the segments between them. The regions are the specification's, and every station takes the region that
+the specification gives its unit. The layout holds each register station in its region, so the plan directs the
+placement. ``make bus-plan-check`` checks the routed database against the tables, and ``make bus-plan`` writes the
+routed figures of every segment from the same tables.
 
 Paths
 -----
@@ -52,45 +52,31 @@ path's first stage lies inside the output pass and is counted on the netlist by 
 Regions
 -------
 
-Stations and segments are placed in regions of the outline. Each region is a box in um from the die's lower-left
-corner. Boxes may overlap, and a station or corridor that names several regions takes their union.
+The regions are the specification's (doc/specification.rst, section Floorplan, Regions), where each is derived from
+the outline, the floorplan quantities and the macro edges. ``doc/bus_plan/regions.tsv`` is written from that table by
+``make bus-regions``. The bus plan's scripts refuse a copy that differs from it, and ``make bus-regions-check-bad``
+shows the refusal of a copy with the labeler core's left edge at x 160.16. A station or corridor that names several
+regions takes their union. A region name ending in ``#`` stands for a family of regions, and each member takes the one
+numbered by the first index in its name, so ``engine[5].u_engine.rec_data[3]`` takes ``engine_tile_5`` and
+``u_input.column[1].station_data[0]`` takes ``engine_column_1``.
 
-Seven regions follow from ``flow/floorplan.tcl`` and ``flow/settings.tcl``: the core inset of 2.16 um, the input strip
-of 11 um below the core top, the two engine columns of 79 um above the control height of 60 um, the output strip of
-18 um at the right edge, and the band of 166.6 um macros from the engines to the output strip. A region that meets the
-die edge reaches it. The band ends at the edge of the last label-map macro, 0.206 um into the output strip, because
-the macros stand on the site grid. These are the specification's regions. A station keeps the specification's region
-where its members lie in it, and names a fitted region in addition or instead where some or all of them lie elsewhere.
+The layout holds every register station in its region from global placement on (``flow/station_regions.tcl``, sourced
+by ``flow/place.tcl``). A first timing-driven global placement shows where each station register wants to be. Each
+register then takes the free site inside its region nearest to that place and is fixed there, and a second global
+placement places the other cells around the fixed stations. Detailed placement, repair, scan stitching, the clock tree
+and the ECO stage do not move fixed cells.
 
-The region ``labeler_core_above_band`` is the lower leg above the band right of the inner corner, which the
-specification assigns to no unit. It holds the collector and most of the labeler core in runs 10 and 12, and reaches
-10 um down into the band so that registers in the top of the band's channels are also inside.
+Placement regions and groups (``odb::dbRegion_create`` with ``dbGroup_create``) are not used. The placer and the
+legalizer of the layout tool both keep every cell outside a group out of its region, also when the region is typed
+inclusive or suggested. With the station regions as groups, global placement counted the rest of the design at 85% of
+the free area left outside them and raised its target density from 0.45 to 0.85. Legalizing run 12's global placement
+with the regions as groups (the column and slot-state stations put into regions that do not overlap, for the trial)
+moved the cells by 92 um on average and nearly tripled their wire length, from 994,119 to 2,863,027 um. The legalizer
+also gives each site to one region only, so it fails (DPL-0036) where regions overlap, as the engine tiles, columns and
+the engines do.
 
-The other seven regions are fitted to the placement. Each is the box of its stations' member centres, and of their
-segments' wire outside the specification's regions, widened by 10 um on every side and cut at the core's top and right
-edges. The region ``trunk_crossing`` holds no station and is the box of one segment's wire only. The regions
-``trunk_station``, ``engine_record_stage`` and ``output_pass`` were fitted to run 10 and still hold run 12. The others
-were fitted to run 12:
-
-==================== ================================ ================================
-Region               Run 10 (x0, y0, x1, y1 in um)    Run 12 (x0, y0, x1, y1 in um)
-==================== ================================ ================================
-credit_control       79.8, 112.9, 145.9, 230.2        70.1, 130.2, 163.7, 228.1
-band_left_edge       160.16, 87.8, 176.8, 159.0       160.16, 112.3, 181.1, 173.8
-inner_corner_flags   not used                         171.4, 159.9, 231.3, 222.4
-trunk_crossing       not used                         150.2, 155.4, 217.7, 178.8
-==================== ================================ ================================
-
-The regions follow the placement of the design of record. They must be fitted again when a floorplan or clock tree
-change moves it, because the flow does not hold the stations in their regions. Runs 10 and 12 differ in the memories'
-clock gating and in the core's M5 straps, and the 10 um margin did not hold between them. The median register of a
-station moved by 2 to 44 um along x plus along y, depending on the station, and the slot-state registers of engine 4 by
-up to 149 um.
-
-.. csv-table::
-   :file: bus_plan/regions.tsv
-   :delim: tab
-   :header-rows: 1
+``make station-regions`` counts the station registers outside their regions in the DEF of every stage that has one,
+and with ``STATIONS_BEFORE`` set to another DEF, how far each station's registers moved from it.
 
 Stations
 --------
@@ -116,96 +102,95 @@ Segments
 
 A segment runs from the outputs of one station to the inputs of the next, and holds every pin that lies both in the
 fan-out of the first and in the fan-in of the second. Scan branches and side loads are therefore left out. Its corridor
-is the regions of its two stations, and in addition the regions that the box between the two stations crosses. Only the
-two credit segments that reach the top edge cross other regions, the input strip and the engine columns. The
-``in_credit`` pin stands above the inner corner, so the segment to it also crosses the inner corner. The trunk register
-of bit 182 sits in the inner corner, and its wire to the two column stations runs along the top of the band, so that
-segment also takes ``trunk_crossing``. The wire must stay within the corridor and on the listed layers, which are the
-flow's signal layers. The specification's bus plan named M6 and M7 for the broadcast and the records. The flow does not
-steer these nets to those layers, and the table does not require them.
+is the regions of its two stations, and in addition the regions that the box between the two stations crosses. A family
+of engine tiles or columns counts as the engines there. Only the record segment crosses other regions: from the engine
+tiles to the labeler core it passes the inner corner and the band. Four corridors take one region more, because the
+layout routes part of their wire there: the trunk's repeaters and the beat-acceptance logic between the port and trunk
+valid bits lie just below the input strip (the engines), the slot flags' wire runs along the right edge of the engines
+(the band), and the label map's address wire between channels runs along the foot of the labeler core. The wire must
+stay within the corridor and on the listed layers, which are the flow's signal layers. The specification's bus plan
+named M6 and M7 for the broadcast and the records. The flow does not steer these nets to those layers, and the table
+does not require them.
 
 A segment may carry up to four repeaters (buffers, inverters and hold buffers) for each capture pin. This allows the
 inverter that the flops' inverted output calls for, two buffers over the stage's span of at most 150 um, and one hold
-buffer. The budget is a rule of this plan, and timing does not derive it.
+buffer. The record segment spans up to 300 um, from the tile of engine 0 to the collector, and takes eight a pin. At
+about 50 ps per 100 um of buffered wire at SS the span costs some 150 ps of the cycle, and the segment met setup by
+72.6 ps. The budget is a rule of this plan, and timing does not derive it.
 
 .. csv-table::
    :file: bus_plan/segments.tsv
    :delim: tab
    :header-rows: 1
 
-Departures from the specification
----------------------------------
+Stations against run 12
+-----------------------
 
-Run 12 places 18 stations outside the regions that the specification gives them. The table lists them with the
-spread of their member centres and the largest distance of a centre from the specification's region, measured along
-x plus along y. The wire of 17 segments leaves the corridors that those regions would give. Stage counts, latencies,
-layers, repeaters, slack and transition are as planned.
+Every station keeps the specification's region, and none departs from it. The first layout with the stations fixed in
+their regions (the flow of commit 9f9fd8c on branch ``regions``, run from global placement on) has no station register
+outside its region at any stage from global placement to the ECO stage (``make station-regions``), and no station
+register moved between the global placement and the ECO stage. The same plan on run 12's database finds 840 of the 4,256
+registers outside their regions, in 19 stations.
 
-================================= =================== ============================ ================ ==========
-Station                           Specification       Run 12 (um)                  Outside          Distance
-================================= =================== ============================ ================ ==========
-input broadcast ``trunk_data``    input strip         x 43 to 208, y 193 to 285    45 of 192        82.6 um
-credit return ``port_valid``      input strip         x 80, y 218                  1 of 1           57.2 um
-credit return ``trunk_valid``     input strip         x 92, y 165                  1 of 1           110.6 um
-credit return ``pending``         input strip         x 93 to 94, y 158 to 160     5 of 5           117.1 um
-credit return ``credit``          input strip         x 154, y 168                 1 of 1           106.9 um
-slot state ``slot_busy``          engines             x 69 to 221, y 101 to 214    8 of 16          60.4 um
-slot state ``busy_station``       engines             x 89 to 220, y 118 to 210    8 of 16          59.4 um
-slot state ``busy_seen``          input strip         x 93 to 186, y 140 to 187    16 of 16         134.9 um
-feature records ``record``        engines             x 183 to 337, y 171 to 203   320 of 320       177.0 um
-feature records ``collect``       inner corner        x 224 to 342, y 173 to 200   40 of 40         124.1 um
-feature records ``queue``         inner corner, band  x 342 to 380, y 184 to 215   640 of 640       45.8 um
-label map write ``word``          inner corner, band  x 335 to 353, y 148 to 175   30 of 39         6.6 um
-label map write ``request``       inner corner, band  x 335 to 357, y 138 to 176   30 of 39         6.9 um
-label map read ``pass_word``      inner corner, band  x 365 to 371, y 172 to 180   14 of 14         11.7 um
-label map read ``request``        inner corner, band  x 334 to 370, y 164 to 175   11 of 14         6.1 um
-label map read ``station``        band                x 282 to 387, y 141 to 172   1 of 66          2.8 um
-output ``record``                 inner corner, band  x 208 to 402, y 121 to 199   43 of 189        10.4 um
-output ``pass``                   band                x 215 to 423, y 158 to 191   64 of 65         28.1 um
-================================= =================== ============================ ================ ==========
+The table gives, for each group of stations, how many registers run 12 places outside the regions and how far the
+registers moved between the two global-routed databases, measured between cell centres along x plus along y.
 
-The reports of run 12 show the following about each group. Where they show no cause, none is given.
+=================================== ========= ============== ============ ==========
+Stations                            Registers Run 12 outside Median move  Most
+=================================== ========= ============== ============ ==========
+Input port and credit registers     200       8              0.1 um       118.4 um
+Trunk                               192       45             0.1 um       83.3 um
+Column stations                     386       182            1.4 um       45.1 um
+Engine write registers              1,536     43             0.1 um       11.8 um
+Engine record registers             320       320            198.2 um     288.1 um
+Slot flags and slot-state stations  48        36             48.6 um      136.9 um
+Collector and record queue          680       0              0.1 um       1.4 um
+Label-map word, request and return  145       60             0.4 um       166.5 um
+Label-map stations                  300       1              0.0 um       43.7 um
+Output record and pass register     254       145            3.4 um       55.0 um
+Skid buffer and port registers      195       0              0.1 um       1.0 um
+=================================== ========= ============== ============ ==========
 
-Credit control
-  The valid bits, the pending count and the credit register sit in the right engine column by the tiles of engines 5
-  and 6, 57 to 117 um below the input strip, with nine of the ``busy_seen`` registers. The worst path into the pending
-  count and into the credit register starts at ``u_input.target_slot`` beside them. Every segment of the credit return
-  meets setup at SS by 47.5 ps or more, the least from the column valid bits to the pending count. The credit
-  register's 177 um of wire to ``in_credit`` meets setup by 80.4 ps.
+The record registers moved most, from beside the collector back into the tiles of their engines, and the return
+registers from the foot of the band up into the labeler core. The credit control and the second slot-state station
+moved from the right engine column up into the input strip.
 
-Trunk
-  44 trunk registers sit up to 6.7 um below the input strip. The register of bit 182 sits in the inner corner at
-  (208.4, 192.6), between its port register on the top edge and its two column stations at y 165. The segment from the
-  port registers meets setup by 376.1 ps, and the segment to the column stations by 306.4 ps.
+The timing of both layouts, as the global route and ECO stages report it:
 
-Slot flags
-  The slot flags of engines 6 and 7, ``busy_station`` 12 to 15 and ``busy_seen`` 12 to 14 sit up to 11 um right of the
-  engine columns at the left edge of the band. The slot flags of engines 4 and 5 and ``busy_station`` and ``busy_seen``
-  8 to 11 sit at the foot of the inner corner and in the lower leg beside it, up to 60 um right of the engine columns.
-  Run 10 placed those inside the engine columns. The worst path into every ``busy_station`` and ``busy_seen`` register
-  starts at the core reset register ``u_clock_reset.rst``, which run 12 places in the inner corner at (209.1, 172.4) and
-  run 10 in the band at (280.9, 41.7). Both slot-state segments meet setup by 221.2 ps or more.
+======================================= ==================== ====================
+Figure                                  Run 12               9f9fd8c
+======================================= ==================== ====================
+Global route, first route, setup func   -27.3 ps             +0.7 ps
+Global route, first route, hold         +4.5 ps              -8.5 ps
+Global route, setup func SS             +5.2 ps              +7.6 ps
+Global route, hold FF, every mode       +15.8 ps             +6.6 ps
+ECO, setup func SS                      +10.4 ps             +0.6 ps
+ECO, hold FF, func                      +3.4 ps              +8.0 ps
+ECO, hold FF, shift and capture         +5.7 ps              +8.0 ps
+Hold buffers, clock tree stage          4,194                3,022
+Hold buffers, global route stage        350                  5,949
+======================================= ==================== ====================
 
-Records
-  The engines' logic is spread well beyond the tiles, and only 2,904 of its 7,862 um2 of standard cells lie in the
-  engine columns. The stage registers that feed each record lie above the band (for example 229 of the 232
-  ``stage_pos`` registers and all eight ``stage_ready``), and the record registers sit beside them, near the
-  collector. The path into a record register from the engine's own registers spans at most 123 um from start to end
-  and meets setup by 185.9 ps. The worst path into every record register starts at the collector's handshake
-  (``u_collect.station_valid`` and ``u_collect.turn``), with 81.6 ps. The record-to-collect segment runs from the inner
-  corner into the lower leg and meets setup by 124.7 ps.
+The segments whose stations moved most, routed (``make bus-plan`` figures of the ECO database, setup at SS):
 
-Labeler core
-  The labeler core lies mostly above the band right of the inner corner: 1,303 of the 1,603 cells of
-  ``u_region_find``, all 653 of ``u_queue`` and all 49 of the collector. The record queue, the pass word and most of
-  the label map's request registers sit with it. Eight ``word_data`` and eight ``request_data`` registers sit in the
-  band below it, at x 335 and y 138 to 156. The segments of the labeler core meet setup by 75.7 ps or more, the least
-  from the pass word to the read request.
+================================================ =============== =============== ================= ==================
+Segment                                          Setup, run 12   Setup, 9f9fd8c  Repeaters, run 12 Repeaters, 9f9fd8c
+================================================ =============== =============== ================= ==================
+feature records ``record`` -> ``collect``        +124.7 ps       +72.6 ps        0                 296
+credit return ``column_valid`` -> ``pending``    +47.5 ps        +70.8 ps        1                 4
+slot state ``busy_station`` -> ``busy_seen``     +231.6 ps       +200.9 ps       6                 29
+label map read ``map_read`` -> ``return``        +129.0 ps       +113.4 ps       0                 39
+output ``record`` -> ``pass``                    +71.1 ps        +100.6 ps       75                77
+input broadcast ``link_data`` -> ``port_data``   +23.4 ps        -0.3 ps         595               668
+================================================ =============== =============== ================= ==================
 
-Output pass
-  The output record spreads from the inner corner to the output strip. 58 of the 65 pass registers sit above the band,
-  and 20 sit in the output strip beside the skid buffer. Record to pass meets setup by 71.1 ps and pass to skid by
-  160.3 ps.
+Holding the records in their tiles costs the record segment 52 ps of its slack, and the segment still meets setup by
+72.6 ps, so no region was changed for timing. The clock tree stage's hold repair ran out of setup slack (RSZ-0064, with
+the worst setup slack taken from 13.8 to 0.2 ps by the cells that it moved) and ended at +0.04 ps against its margin of
+5 ps, so the global route stage padded the many endpoints that met hold narrowly. Those hold buffers lie in every tile,
+the input strip and the labeler core, not at one station, and the worst hold endpoints are the block buffers' write data
+pins. The ECO stage's worst setup path is an input pin (``in_data[186]``) through four hold buffers to its port
+register.
 
 The check
 ---------
@@ -232,21 +217,33 @@ wire of a net shared with a scan branch is cut back to the tree that joins the s
 ``constraints/scc_func.sdc`` sets no maximum transition, so the limit is the Liberty default: 320 ps on the standard
 cells and ports, and 227 ps on the pins of the memories.
 
-On run 12 the check passes::
+The plan refuses a regions table that differs from the specification's. On run 12's database the check fails
+with 19 lines on stations, the 840 registers counted above, and 15 on corridors. On the first layout with the stations
+fixed (branch ``regions``) every station and corridor passes, and the check fails with three lines::
 
-    bus plan check passed: 34 stations and 26 segments
+    FAIL setup input_broadcast link_data -> port_data: -0.3 ps at SS
+    FAIL repeaters label_map_write station -> map_write: 1024 (234 inverters, 8 buffers, 782 hold buffers), the plan allows 936
+    FAIL repeaters label_map_read station -> map_address: 321 (66 inverters, 5 buffers, 250 hold buffers), the plan allows 264
 
-The same check with the regions fitted to run 10 failed on run 12 with 15 lines, eight on stations and seven on
-corridors, and on nothing else. A layout whose floorplan or clock tree changes can fail in the same way. Its regions are
-then fitted again, and each new departure is stated here.
+The port registers and the label map's stations stand where run 12 placed them (median move 0.1 and 0.0 um), so these
+come from the hold repair described above and not from the regions. The input paths carry up to four hold buffers in
+series, which take the setup slack of the worst input pin from +23.4 to -0.3 ps.
 
-``make bus-plan-check-bad`` shows that the check refuses two bad inputs, each with FAIL lines that the plan and the
+``make bus-plan-check-bad`` shows that the check refuses three bad inputs, each with FAIL lines that the plan and the
 routed design do not give. The first is the plan with the output port registers moved into the engine columns
 (``tests/cases/bus_plan_station_moved.tsv``)::
 
-    FAIL station output port_data: 65 of 65 registers outside engines, up to 266.5 um (u_output.port_data[63]$_DFFE_PP_ at 426.6, 186.7)
+    FAIL station output port_data: 65 of 65 registers outside engines, up to 266.4 um (u_output.port_data[63]$_DFFE_PP_ at 426.6, 186.7, outside engines)
 
-The second is the routed netlist with one register added in front of the D pin of
+The second is the routed design with one station register left free: ``tests/cases/bus_station_free.py`` copies the
+ECO stage's DEF into the build folder with the first record register of engine 5 moved to (300, 190), in the labeler
+core, and the check reads the station registers' places from that copy (``--placement``)::
+
+    FAIL station feature_records record: 1 of 320 registers outside engine_tile_#, up to 140.5 um (engine[5].u_engine.rec_data[0]$_DFFE_PP_ at 300.7, 190.1, outside engine_tile_5)
+
+``make station-regions-bad`` shows that the count of registers outside their regions refuses the same DEF.
+
+The third is the routed netlist with one register added in front of the D pin of
 ``u_input.column[0].station_data[5]``, written by ``tests/cases/bus_extra_stage.py`` into the build folder::
 
     FAIL stages input_broadcast trunk_data -> column_data: u_input.column[0].station_data[5]$_DFF_P_ is 2 register stages after trunk_data, the plan gives 1
