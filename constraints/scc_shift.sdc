@@ -10,10 +10,13 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # test controls
-# scan_mode selects scan_clk at both clock multiplexers and holds the reset synchronizers released, and
-# scan_en selects the scan inputs and opens every clock gate. Both are held high for the whole shift.
+# scan_mode selects scan_clk at both clock multiplexers and holds the reset synchronizers released for the
+# whole test.
 set_case_analysis 1 [get_ports scan_mode]
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free, so this mode times the chains, the capture paths and the scan_en net itself at every
+# scan flop's SE pin and every clock gate's SE pin. The chip changes scan_en between shift and capture, and
+# the net is timed nowhere else. Each gate's enable is then ENA or SE, checked at its clock pin, and the gated
+# clocks pass both edges.
 # clk and ring_clk are held low for the whole shift. The clock multiplexers are mapped with a consensus term,
 # so a free functional clock would be timed as a clock gating check against scan_clk.
 set_case_analysis 0 [get_ports {clk ring_clk}]

@@ -275,7 +275,7 @@ when ``scan_mode`` is 1, so all registers shift on one clock and chains may cros
 Mode     scan_mode scan_en Clocks                           Timed for
 ======== ========= ======= ================================ =====================================================
 func     0         0       clk, ring_clk                    every functional path, the domains asynchronous
-shift    1         1       scan_clk on both trees           the scan chains
+shift    1         free    scan_clk on both trees           the scan chains, the scan_en net and the capture paths
 capture  1         0       scan_clk on both trees           hold between the core and ring trees
 ======== ========= ======= ================================ =====================================================
 
@@ -283,6 +283,13 @@ In capture the core and ring registers are clocked by one clock through two tree
 the paths between the domains, which are asynchronous in func, become timed paths. Setup at 10 ns is easy, but hold
 between the large core tree and the small ring tree needs its own timing run at every corner. Capture is therefore a
 sign-off mode of its own, with the shift mode's clock and port limits.
+
+The shift mode leaves scan_en free, because the chip changes it between shift and capture and its net is timed in no
+other mode. The mode therefore times every scan flop's SE pin and every clock gate's test enable against scan_clk, with
+the same 40% port budget and a minimum input delay of 0, so the chip may change scan_en at the reference arrival of
+scan_clk. The layout repairs the net's hold at FF with the other paths of the mode. A clock gate's enable is then ENA
+or SE, checked at the gate's clock pin, and the gated clock passes both edges. The capture paths are timed in shift as
+well, since every scan flop may take its D input.
 
 Resets
 ------

@@ -13,9 +13,10 @@ set macro_masters {fakeram7_64x256 fakeregfile_64x64 fakeram7_2048x39 fakeram_25
 
 # OpenSTA turns off a clock gate's CLK to GCLK arc without a condition, the only arc with a rising edge, wherever
 # it finds the condition of another arc between the same pins to be 1. The open-gate arc (ENA + !ENA * SE) carries
-# only the falling edge, and its condition is 1 once SE or ENA is held at 1, as scan_en holds SE in shift, so the
-# registers behind every gate would get no rising edge. The sessions read a copy of the library without that one
-# condition, and an open gate then passes both edges as the cell does. The closed-gate arc keeps its condition.
+# only the falling edge, and its condition is 1 once SE or ENA is held at 1, so the registers behind such a gate
+# would get no rising edge. No mode holds SE at 1 since shift leaves scan_en free, but a gate whose enable is held
+# at 1 would still lose its edge. The sessions read a copy of the library without that one condition, and an open
+# gate then passes both edges as the cell does. The closed-gate arc keeps its condition.
 set gate_libraries {}
 
 proc timing_liberty {file} {
@@ -215,8 +216,9 @@ proc report_scenes {reports} {
   set_mode func
 }
 
-# design rules on the scan_en tree: case analysis holds the net constant in every mode, and a constant net carries
-# no transition, so repair would not see the slew of its long wires unless the case is lifted for the repair
+# design rules on the scan_en tree: the func constraints hold the net constant, and a constant net carries no
+# transition, so repair would not see the slew of its long wires unless the case is lifted for the repair. Placement
+# reads only the func constraints; shift leaves the net free.
 proc repair_design_rules {} {
   global repair_design_options scan_enable_port
   unset_case_analysis [get_ports $scan_enable_port]
