@@ -164,7 +164,6 @@ views-update: views
 VIEWS_CHECK := $(B)/views_check
 VIEWS_TOLERANCE ?= 5
 VIEWS_OUTLINE = $(wildcard flow/outline.json)
-VIEWS_REQUIREMENTS = doc/integration.rst
 VIEWS_TIMING = $(LAYOUT) scripts/views_timing.tcl
 VIEWS_STA = openroad -no_init -exit scripts/views_timing.tcl
 VIEWS_GEOMETRY = python3 scripts/views_geometry.py
@@ -200,14 +199,15 @@ views-check: views clock-check
 	@$(MAKE) --no-print-directory -k $(VIEWS_TABLES); tables=$$?; \
 	$(VIEWS_GEOMETRY) $(VIEWS)/scc.lef $(VIEWS)/pins.csv $(B)/final/scc.def --gds $(VIEWS)/scc.gds \
 	  $(if $(VIEWS_OUTLINE),--outline $(VIEWS_OUTLINE)); geometry=$$?; \
-	$(VIEWS_COMPARE) $(VIEWS) $(VIEWS_CHECK) $(B)/clock --requirements $(VIEWS_REQUIREMENTS); timing=$$?; \
+	$(VIEWS_COMPARE) $(VIEWS) $(VIEWS_CHECK) $(B)/clock; timing=$$?; \
 	test $$tables -eq 0 -a $$geometry -eq 0 -a $$timing -eq 0
 
-# each comparison must refuse a bad input: a fault planted in a copy of the small views, a reduced outline or DEF,
-# a floorplan that the block does not fit, a requirement on the chip that no longer covers scan_en, or a missing
-# OpenSTA timing for the correlation
+# each comparison must refuse a bad input: a fault planted in a copy of the small views, timed in func at SS or,
+# for tests/cases/views_shift_*.fault, in shift at FF, a reduced outline or DEF, a floorplan that the block does
+# not fit, or a missing OpenSTA timing for the correlation
 VIEWS_BAD := $(B)/views_bad
-VIEWS_FAULTS := $(wildcard tests/cases/views_*.fault)
+VIEWS_SHIFT_FAULTS := $(wildcard tests/cases/views_shift_*.fault)
+VIEWS_FAULTS := $(filter-out $(VIEWS_SHIFT_FAULTS),$(wildcard tests/cases/views_*.fault))
 
 define views_refused
 if grep -q "^FAIL $(2)" $(VIEWS_BAD)/$(1).log; then \
@@ -217,10 +217,24 @@ else \
 fi
 endef
 
+# every refusal that a fault file names, in the log of its comparison
+define views_expected
+sed -n 's/^# refused with: //p' $$fault > $$folder/expected; \
+if [ ! -s $$folder/expected ]; then echo "$$fault names no refusal"; result=1; fi; \
+while IFS= read -r expected; do \
+  if grep -qF "FAIL $$expected" $(VIEWS_BAD)/$$name.log; then \
+    echo "views check refused $$name: $$(grep -m1 -F "FAIL $$expected" $(VIEWS_BAD)/$$name.log)"; \
+  else \
+    echo "views check did not refuse $$name with FAIL $$expected, see $(VIEWS_BAD)/$$name.log"; result=1; \
+  fi; \
+done < $$folder/expected
+endef
+
 views-check-bad: views $(VIEWS_CHECK)/floorplan.tcl $(VIEWS_CHECK)/flat_func_SS.tsv $(VIEWS_CHECK)/flat_func_FF.tsv \
   $(VIEWS_CHECK)/opensta_func_SS.tsv $(VIEWS_CHECK)/opensta_func_FF.tsv $(VIEWS_CHECK)/model_func_SS.tsv \
-  $(VIEWS_CHECK)/model_func_FF.tsv $(VIEWS_CHECK)/flat_shift_FF.tsv $(VIEWS_CHECK)/model_shift_FF.tsv
+  $(VIEWS_CHECK)/model_func_FF.tsv $(VIEWS_CHECK)/flat_shift_FF.tsv
 	@if [ -z "$(VIEWS_FAULTS)" ]; then echo "no bad input tests/cases/views_*.fault for the views check"; false; fi
+	@if [ -z "$(VIEWS_SHIFT_FAULTS)" ]; then echo "no bad input tests/cases/views_shift_*.fault for the views check"; false; fi
 	@rm -rf $(VIEWS_BAD) && mkdir -p $(VIEWS_BAD)
 	@result=0; for fault in $(VIEWS_FAULTS); do \
 	  name=$$(basename $$fault .fault); folder=$(VIEWS_BAD)/$$name; \
@@ -234,15 +248,7 @@ views-check-bad: views $(VIEWS_CHECK)/floorplan.tcl $(VIEWS_CHECK)/flat_func_SS.
 	    VIEWS_CHECK_TRIAL=$$folder VIEWS_CHECK_OUTPUT=$$folder/trial_func_SS.tsv $(VIEWS_STA) > $$folder/trial.log 2>&1; \
 	  $(VIEWS_COMPARE) $$folder $$folder $(B)/clock --modes func --flat-corners SS FF --trial-corners SS \
 	    >> $(VIEWS_BAD)/$$name.log 2>&1; \
-	  sed -n 's/^# refused with: //p' $$fault > $$folder/expected; \
-	  if [ ! -s $$folder/expected ]; then echo "$$fault names no refusal"; result=1; fi; \
-	  while IFS= read -r expected; do \
-	    if grep -qF "FAIL $$expected" $(VIEWS_BAD)/$$name.log; then \
-	      echo "views check refused $$name: $$(grep -m1 -F "FAIL $$expected" $(VIEWS_BAD)/$$name.log)"; \
-	    else \
-	      echo "views check did not refuse $$name with FAIL $$expected, see $(VIEWS_BAD)/$$name.log"; result=1; \
-	    fi; \
-	  done < $$folder/expected; \
+	  $(views_expected); \
 	done; \
 	$(VIEWS_GEOMETRY) $(VIEWS)/scc.lef $(VIEWS)/pins.csv $(B)/final/scc.def \
 	  --outline tests/cases/views_outline_moved.json > $(VIEWS_BAD)/outline_moved.log 2>&1; \
@@ -258,12 +264,16 @@ views-check-bad: views $(VIEWS_CHECK)/floorplan.tcl $(VIEWS_CHECK)/flat_func_SS.
 	$(VIEWS_COMPARE) $(VIEWS) $(VIEWS_BAD)/small_die $(B)/clock --modes func --flat-corners --trial-corners SS \
 	  > $(VIEWS_BAD)/small_die.log 2>&1; \
 	$(call views_refused,small_die,trial func SS: the block was not placed); \
-	$(VIEWS_COMPARE) $(VIEWS) $(VIEWS_CHECK) $(B)/clock --modes shift --flat-corners FF --trial-corners \
-	  --correlation-corners --requirements tests/cases/views_scan_en_short.rst > $(VIEWS_BAD)/scan_en_short.log 2>&1; \
-	$(call views_refused,scan_en_short,shift FF scan_en: hold slack); \
-	$(VIEWS_COMPARE) $(VIEWS) $(VIEWS_CHECK) $(B)/clock --modes shift --flat-corners FF --trial-corners \
-	  --correlation-corners > $(VIEWS_BAD)/scan_en_unstated.log 2>&1; \
-	$(call views_refused,scan_en_unstated,shift FF scan_en: hold slack); \
+	for fault in $(VIEWS_SHIFT_FAULTS); do \
+	  name=$$(basename $$fault .fault); folder=$(VIEWS_BAD)/$$name; \
+	  python3 scripts/views_fault.py $$fault $(VIEWS) $$folder > $(VIEWS_BAD)/$$name.log 2>&1 || result=1; \
+	  cp $(VIEWS_CHECK)/flat_shift_FF.tsv $(VIEWS_CHECK)/floorplan.tcl $(VIEWS_CHECK)/scc_alone.v $$folder/; \
+	  VIEWS_CHECK_SIDE=model VIEWS_CHECK_MODE=shift VIEWS_CHECK_CORNER=FF VIEWS_CHECK_VIEWS=$$folder \
+	    VIEWS_CHECK_TRIAL=$$folder VIEWS_CHECK_OUTPUT=$$folder/model_shift_FF.tsv $(VIEWS_TIMING) > $$folder/model.log 2>&1; \
+	  $(VIEWS_COMPARE) $$folder $$folder $(B)/clock --modes shift --flat-corners FF --trial-corners \
+	    --correlation-corners >> $(VIEWS_BAD)/$$name.log 2>&1; \
+	  $(views_expected); \
+	done; \
 	mkdir -p $(VIEWS_BAD)/no_opensta && cp $(VIEWS_CHECK)/floorplan.tcl $(VIEWS_CHECK)/flat_func_SS.tsv \
 	  $(VIEWS_CHECK)/model_func_SS.tsv $(VIEWS_BAD)/no_opensta/; \
 	$(VIEWS_COMPARE) $(VIEWS) $(VIEWS_BAD)/no_opensta $(B)/clock --modes func --flat-corners SS --trial-corners \

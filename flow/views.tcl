@@ -34,7 +34,7 @@ proc handoff::verbatim {command} {
   emit text $command
 }
 
-proc handoff::read {file mode} {
+proc handoff::read {file} {
   set channel [open $file]
   set text [::read $channel]
   close $channel
@@ -47,13 +47,13 @@ proc handoff::read {file mode} {
     }
     append command $line "\n"
     if {[info complete $command]} {
-      handle [string trim $command] $mode
+      handle [string trim $command]
       set command ""
     }
   }
 }
 
-proc handoff::handle {command mode} {
+proc handoff::handle {command} {
   variable drivers
   variable clocks
   variable memory_derates
@@ -82,15 +82,6 @@ proc handoff::handle {command mode} {
     }
     set_driving_cell {
       lappend drivers $command
-      verbatim $command
-    }
-    set_case_analysis {
-      if {$mode eq "shift" && [string match {*get_ports scan_en\]*} $command]} {
-        emit text "# scan_en is left free here, so that its paths to the scan flops and the clock gates are timed."
-        emit text "# It stays high through the whole shift."
-        return
-      }
-      uplevel #0 $command
       verbatim $command
     }
     set_timing_derate {
@@ -270,7 +261,7 @@ if {[info exists ::env(VIEWS_CORNER)]} {
   # The model is written without the input drivers, because the chip drives the pins with its own cells
   # and a clock port's driver would be counted into every arc. The drivers come back for the SDC.
   set ::clock_tree_built 1
-  handoff::read $sdc $mode
+  handoff::read $sdc
   # a load set after the parasitics is timed right only once they are read again
   read_spef $views/scc.spef
   set raw_channel [file tempfile raw_name /tmp/scc_model.lib]

@@ -9,6 +9,7 @@ import re
 import sys
 
 CLOCK_PORTS = {"clk", "ring_clk", "scan_clk"}
+TIMED = {"shift": ("scan_en",)}
 
 
 def model_name(mode, corner):
@@ -130,34 +131,6 @@ def port_class(name):
     return re.sub(r"\[\d+\]$", "", name)
 
 
-def read_requirements(path):
-    """Rows of the table of requirements on the chip in the integration notes: {(pin, mode): {clock, figure}}.
-    A requirement of the earliest change after a clock's reference arrival is a minimum input budget, so it
-    stands in for the zero budget of that pin's hold check."""
-    found = {}
-    if path is None:
-        return found
-    with open(path) as handle:
-        lines = handle.read().splitlines()
-    for index, line in enumerate(lines):
-        columns = line.split()
-        if columns[:2] != ["Pin", "Mode"] or columns[-1] != "Figure" or index + 2 >= len(lines):
-            continue
-        rule = lines[index - 1] if index else ""
-        if not re.fullmatch(r"=+( +=+)+", rule.strip()):
-            continue
-        for row in lines[index + 2:]:
-            if not row.strip() or re.fullmatch(r"=+( +=+)+", row.strip()):
-                break
-            match = re.fullmatch(r"(\S+)\s+(\S+)\s+(.*?)\s+(\d+(?:\.\d+)?) ps", row.strip())
-            wording = re.fullmatch(r"earliest change after the reference arrival of (\S+)", match.group(3)) if match else None
-            if not wording:
-                raise SystemExit(f"views_compare: no reading of the requirement '{row.strip()}' in {path}")
-            found[(match.group(1), match.group(2))] = {"clock": wording.group(1), "figure": float(match.group(4)),
-                                                       "used": False}
-    return found
-
-
 def references(table):
     """{clock: {min, max, pin}} of the reference registers in a flat timing table."""
     found = {}
@@ -221,7 +194,7 @@ class Judge:
             self.fail(f"{what}: {first:.1f} against {second:.1f} ps{side}")
 
 
-def compare_ports(judge, mode, corner, sdc, flat, model, requirements, source):
+def compare_ports(judge, mode, corner, sdc, flat, model):
     """Accepted input arrivals and input slack, and clock-to-output, model against flat. The flat timing reads an
     output delay's reference register as a capture clock, so output slack is left to the clock-to-output."""
     own = references(flat)
@@ -281,28 +254,21 @@ def compare_ports(judge, mode, corner, sdc, flat, model, requirements, source):
         print(f"  {name:16} {entry['direction']:6} {entry['ports']:5} {spread(entry['max'])} {spread(entry['min'])}"
               f" {delta} {worst_max} {worst_min}")
 
-    # budgets: zero unless the integration notes state a requirement on the chip for the pin
+    # every budget of the constraints, scan_en's zero minimum included
     for name, entry in classes.items():
-        for label, side, values in (("setup", "max", entry["slack_max"]), ("hold", "min", entry["slack_min"])):
+        for label, values in (("setup", entry["slack_max"]), ("hold", entry["slack_min"])):
+            if values and min(values) < 0:
+                judge.fail(f"{mode} {corner} {name}: {label} slack {min(values):.1f} ps against the SDC's budget")
+
+    # the chip may change scan_en at the reference arrival of scan_clk, so its checks must be in the scan models
+    for name in TIMED.get(mode, ()):
+        entry = classes.get(name)
+        for label, side in (("setup", "max"), ("hold", "min")):
+            values = entry[f"slack_{side}"] if entry else []
             if not values:
-                continue
-            worst = min(values)
-            requirement = requirements.get((name, mode)) if side == "min" and entry["direction"] == "input" else None
-            if requirement is None:
-                if worst < 0:
-                    judge.fail(f"{mode} {corner} {name}: {label} slack {worst:.1f} ps against the SDC's budget")
-                continue
-            requirement["used"] = True
-            if requirement["clock"] != entry["clock"]:
-                judge.fail(f"{mode} {corner} {name}: the requirement in {source} counts from {requirement['clock']}, "
-                           f"the budget from another clock")
-            elif worst + requirement["figure"] < 0:
-                judge.fail(f"{mode} {corner} {name}: {label} slack {worst:.1f} ps against the SDC's zero budget, past "
-                           f"the {requirement['figure']:g} ps that {source} requires of the chip")
-            else:
-                print(f"{mode} {corner} {name}: {label} slack {worst:.1f} ps against the SDC's zero budget, "
-                      f"{worst + requirement['figure']:.1f} ps inside the {requirement['figure']:g} ps that {source} "
-                      f"requires of the chip")
+                judge.fail(f"{mode} {corner} {name}: no {label} check in the model")
+            elif min(values) >= 0:
+                print(f"{mode} {corner} {name}: {label} slack {min(values):.1f} ps against the SDC's budget")
 
 
 def correlate(mode, corner, sdc, flat, other):
@@ -448,12 +414,9 @@ def main():
     parser.add_argument("--flat-corners", nargs="*", default=["SS", "FF"])
     parser.add_argument("--trial-corners", nargs="*", default=["SS", "TT", "FF"])
     parser.add_argument("--correlation-corners", nargs="*", help="corners of OpenSTA's flat timing (default: the flat ones)")
-    parser.add_argument("--requirements", help="integration notes with the table of requirements on the chip")
     parser.add_argument("--tolerance", type=float, default=5.0, help="ps")
     arguments = parser.parse_args()
     judge = Judge(arguments.tolerance)
-    requirements = read_requirements(arguments.requirements)
-    source = arguments.requirements
     correlation_corners = arguments.flat_corners if arguments.correlation_corners is None else arguments.correlation_corners
 
     floorplan = {}
@@ -498,13 +461,9 @@ def main():
                 continue
             model = load("model", mode, corner)
             if model:
-                compare_ports(judge, mode, corner, sdc, flat, model, requirements, source)
+                compare_ports(judge, mode, corner, sdc, flat, model)
             report = os.path.join(arguments.clock, f"{mode}_{corner.lower()}.rpt")
             compare_insertion(judge, mode, corner, sdc, flat, os.path.join(arguments.views, f"{name}.lib"), report)
-
-    for (pin, mode), requirement in requirements.items():
-        if mode in arguments.modes and arguments.flat_corners and not requirement["used"]:
-            judge.fail(f"{mode} {pin}: the requirement in {source} meets no timed hold check of the models")
 
     # figures for the chip, not judged
     for correlation in correlations:

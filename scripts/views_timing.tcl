@@ -69,21 +69,7 @@ if {$side eq "flat"} {
   link_design scc
   read_spef $views/scc.spef
 
-  # shift is timed with scan_en free, as the shift models are written
   set sdc [dict get [list func $func_sdc shift $shift_sdc] $mode]
-  if {$mode eq "shift"} {
-    set channel [open $sdc]
-    set text [read $channel]
-    close $channel
-    set held "set_case_analysis 1 \[get_ports scan_en\]\n"
-    if {[string first $held $text] < 0} {
-      error "views check: $sdc holds no case analysis on scan_en to lift"
-    }
-    set sdc [file rootname $output].sdc
-    set channel [open $sdc w]
-    puts -nonewline $channel [string map [list $held ""] $text]
-    close $channel
-  }
   set ::clock_tree_built 1
   read_sdc $sdc
   # a load set after the parasitics is timed right only once they are read again
