@@ -96,7 +96,7 @@ Port budgets
 The block's constraints assume that every input is driven by a BUFx2_ASAP7_75t_R and every output drives 5 fF. The
 outside budgets below are maximum delays, counted from the mean clock arrival at the block's registers. The chip's tree
 must therefore clock the registers at the other end of each port at about that mean insertion delay. Every minimum
-delay is 0.
+delay is 0, so every input may change at the reference arrival of its clock.
 
 ============================================== ========= ========= =====================================
 Ports                                          Dir       Clock     Outside budget
@@ -113,8 +113,9 @@ scan_out                                       out       clk       283.6 ps in f
 
 Every data port is registered at the edge where it enters, so the block keeps about 340 ps from pin to port register and
 about 360 ps from port register to pin. The 285 ps budget of the output stream assumes that mode decision abuts the lower
-leg's right edge. In shift and capture every port has 4 ns (40% of the scan_clk period) outside. The resets have no budget
-outside, and the wire from each reset pin to its synchronizer is bounded at one period of its clock (709 ps and 5 ns).
+leg's right edge. In shift and capture every port has 4 ns (40% of the scan_clk period) outside, scan_en included. The
+resets have no budget outside, and the wire from each reset pin to its synchronizer is bounded at one period of its
+clock (709 ps and 5 ns).
 
 Resets
 ------
@@ -163,6 +164,11 @@ capture      1         0       scan_clk                    clk, ring_clk
 The clock multiplexers are mapped with a consensus term, so a running clock on the unused input would be timed as a
 clock gating check against the selected one. The constraints therefore hold the unused clocks at 0, and the chip must
 keep scan_clk low in functional use and clk and ring_clk low in test.
+
+scan_en is a timed input of the shift mode against scan_clk, like scan_in, and the chip changes it between shift and
+capture as a register clocked by scan_clk would. Its net reaches every scan flop's SE pin and every clock gate's test
+enable. The layout repairs its hold at FF against the zero minimum budget, so the chip may change scan_en at the
+reference arrival of scan_clk.
 
 The 16 chains run from scan_in[i] to scan_out[i]. The ASAP7 scan flops have only a QN output, so every stage inverts, and
 the buffers and inverters between the flops add an even number of inversions on every chain. In run 12, chains 5, 10 and
@@ -278,8 +284,8 @@ scan shift and capture                scc_shift_CORNER.lib,    every data port, 
 ===================================== ======================== ==================================================
 
 The functional models hold scan_mode, scan_en and scan_clk at 0, as the block's func constraints do, so these three
-pins have no arcs there. The scan models are written from the shift constraints with scan_en left free, so scan_en has
-setup and hold checks against scan_clk at every scan flop and clock gate, and each data input is checked at its
+pins have no arcs there. The scan models are written from the shift constraints, which leave scan_en free, so scan_en
+has setup and hold checks against scan_clk at every scan flop and clock gate, and each data input is checked at its
 capture register as in capture. clk and ring_clk are held at 0 and scan_mode at 1. scan_mode has no arcs in any model,
 because it selects the clock at the multiplexers and holds both reset synchronizers released. It must be set while
 every clock is stopped and held through the whole test, and the chip holds it by case analysis. rst_n and ring_rst_n
@@ -316,7 +322,7 @@ the crossings. The memories' derates are left out, because they are inside the m
 from the mean clock arrival at the block's registers, and the file resolves them to plain numbers at its corner: an
 input delay is the budget plus the clock arrival at the register nearest that mean, late for -max and early for -min,
 and an output delay is the budget less that arrival. The register and its arrival are stated in a comment above the
-delays. The scan constraints leave scan_en free like their models, with the same 4 ns budget as the other inputs.
+delays. The scan constraints leave scan_en free, with the same 4 ns budget as the other inputs.
 
 =========== ====================================== =================== =================== ===================
 Clock       Register nearest the mean at SS        SS, early to late   TT, early to late   FF, early to late
@@ -339,15 +345,15 @@ Chip-level trial
   centre and size, its obstructions on M1 to M7 must cover the L and leave the notch open, and the GDS must have one
   top cell of the DEF's name, the DEF's die outline and the routing layers that the DEF uses.
 * Each model is timed alone with its constraints at SS and FF, and so is the flat block (the routed netlist, the
-  views' parasitics and constraints/scc_func.sdc or constraints/scc_shift.sdc with scan_en free). Both run in the
+  views' parasitics and constraints/scc_func.sdc or constraints/scc_shift.sdc). Both run in the
   timer of the layout tool, which writes the models, so that their difference is what the abstraction loses. Each
   input is compared on its setup and hold slack and on the latest and earliest arrival that it accepts from the clock
   edge at its source, and each output on its latest and earliest clock-to-output.
 * The clock tree paths of each model are set against the flat timing's earliest and latest clock pin, the reference
   arrivals stated in the constraints against the flat timing's, and the flat register insertion against the clock
   check (``make clock-check``).
-* No model slack may be negative against the budgets of its constraints, unless a requirement on the chip below
-  gives the pin another budget.
+* No model slack may be negative against the budgets of its constraints, and every scan model must carry setup and
+  hold checks on scan_en.
 * A small top places the block in a die 30 um larger on every side, keeps the notch free with a placement blockage,
   and connects every port but the clocks to a register outside it. The outside registers are clocked at the
   reference arrival of the constraints, and the top is timed in OpenSTA with the LEF and the models at SS, TT and FF,
@@ -357,14 +363,15 @@ Chip-level trial
 
 A difference over 5 ps (``VIEWS_TOLERANCE``) in either direction prints a line starting FAIL, and so do a failing
 path, a missed budget and a missing table. ``make views-check-bad`` plants a fault in a copy of the small views for
-each file tests/cases/views_*.fault, and runs the comparisons on a reduced outline, the DEF of another design, a die
-too small for the block, a requirement on scan_en smaller than its miss, no stated requirement and no OpenSTA timing.
+each file tests/cases/views_*.fault, among them a scan model whose hold checks on scan_en are 40 ps longer, and runs
+the comparisons on a reduced outline, the DEF of another design, a die too small for the block and no OpenSTA timing.
 Each of them must be refused.
 
-On run 12 every comparison passed, and ``make views-check-bad`` refused each of its bad
-inputs. The models differ from the layout tool's flat timing as below, the model less the flat timing. A negative
-slack, a negative latest input arrival and a positive latest clock-to-output are on the safe side for the chip, and so
-are a positive earliest input arrival and a negative earliest clock-to-output.
+On run 12 every comparison passed but scan_en's hold in the scan models, -7.1 ps at SS and -15.6 ps at FF against the
+zero budget (scan_en, below), which fails the check. ``make views-check-bad`` refused its planted scan model, with
+scan_en's hold 40 ps longer, at -55.6 ps. The models differ from the layout tool's flat timing as below, the model
+less the flat timing. A negative slack, a negative latest input arrival and a positive latest clock-to-output are on
+the safe side for the chip, and so are a positive earliest input arrival and a negative earliest clock-to-output.
 
 ================================ ================ ================ ================ ================
 Pins, figure                     func SS          func FF          shift SS         shift FF
@@ -467,24 +474,32 @@ at SS (ring_out_data[2] in shift) and 2.6 ps at FF, the register insertion 1.8 t
 at FF, and the inputs keep 1.3 to 4.2 ps less slack. The earliest arrival of out_tready differs most among the inputs,
 8.1 ps at SS, with its hold slack 8.5 ps tighter in the layout tool.
 
-Requirement on the chip
-~~~~~~~~~~~~~~~~~~~~~~~
+scan_en
+~~~~~~~
 
-scan_en misses its zero minimum budget in the scan models and in the flat timing alike. Its hold slack in the scan
-models of run 12 is -7.1 ps at SS and -15.6 ps at FF (-4.8 and -15.6 ps in run 10), and the layout tool's flat
-timing agrees within 0.5 ps. Sign-off never times this path, because every mode holds scan_en by case analysis. The
-chip must meet the requirement below, for example by driving scan_en from a register on the falling edge of
-scan_clk.
+The shift constraints leave scan_en free, so its setup and hold at every scan flop and clock gate are timed in
+sign-off, and the layout repairs its hold at FF against the zero minimum budget with the other paths of the mode. The
+chip may therefore change scan_en at the reference arrival of scan_clk, as it may change scan_in. ``make views-check``
+holds scan_en's setup and hold slack in every scan model to zero or more, and fails on a scan model without those
+checks.
 
-========= ===== =========================================================== ======
-Pin       Mode  Requirement on the chip                                     Figure
-========= ===== =========================================================== ======
-scan_en   shift earliest change after the reference arrival of scan_clk     20 ps
-========= ===== =========================================================== ======
+Run 12 was closed while every mode held scan_en constant, and scan_en misses its zero hold budget there. Its scan
+models give -7.1 ps at SS and -15.6 ps at FF, and the layout tool's flat timing agrees within 0.5 ps. Sign-off's
+timing checks with the present shift constraints on the database of run 12 (run scanen_timing, ``signoff run
+signoff/scc.toml --only timing`` at commit d2ff11d) give the same miss in OpenSTA. It is the hold of five SE pins
+of engine[3].u_engine.u_reader.entries (278, 434, 458, 674 and 927), driven by a buffer straight behind the scan_en
+pin, and the other 86,109 hold checks of the mode are met.
 
-``make views-check`` reads this table and holds the hold slack of scan_en in every scan model to the figure, in place
-of the zero budget of the constraints. It fails once the miss outgrows the figure, and also when a row matches no
-timed hold check.
+====== ================ ===================================================
+Corner Worst hold slack Endpoint
+====== ================ ===================================================
+SS     -8.3 ps          SE of engine[3].u_engine.u_reader.entries[674]
+TT     -12.2 ps         SE of engine[3].u_engine.u_reader.entries[927]
+FF     -16.4 ps         SE of engine[3].u_engine.u_reader.entries[927]
+====== ================ ===================================================
+
+The views in views/ are those of run 12 and keep this miss until the views of a database built with the present
+constraints replace them.
 
 Sign-off and open items
 -----------------------
@@ -500,7 +515,8 @@ These items stay open or rest on assumptions that the chip must share:
   the limits, so the memory paths' slack, the power and the drop are estimates.
 * The drop holds only with a bump of the right supply at every feed point above; the second row of the drop table
   shows the drop with bumps at twice the pitch.
-* scan_en must change at least 20 ps after the reference arrival of scan_clk (Requirement on the chip, above).
+* The scan models of run 12 miss scan_en's zero hold budget by up to 15.6 ps at FF (scan_en, above), so the chip may
+  change scan_en at the reference arrival of scan_clk only with the views of a later database.
 * The layout tool and OpenSTA differ by up to 41 ps on the block's output slack (Correlation, above); the models agree
   with the layout tool's flat timing, in which the block was closed.
 * The SPEF and the models rest on the platform's one RC corner.

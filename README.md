@@ -76,8 +76,10 @@ Open, with their figures:
 * clk reaches the registers 469 to 510 ps after the pin at SS. A trial that keeps the pin nets free of buffers cut
   about 100 ps but added 5,700 hold buffers and lost 10 ps of setup, and it is not in the signed-off design
   (runs/08_clock_tree_trial.rst).
-* scan_en must change at least 20 ps after scan_clk's reference arrival: its hold in the scan models misses the zero
-  budget by 15.6 ps at FF, a path that sign-off does not time because every mode holds scan_en constant.
+* scan_en's hold misses its zero budget by 15.6 ps at FF in the scan models of run 12, whose sign-off held scan_en
+  constant in every mode. The shift mode now leaves scan_en free, so sign-off times the net at every SE pin and the
+  flow repairs its hold, and the chip may change scan_en at scan_clk's reference arrival. The next database must
+  show that hold met in sign-off and in `make views-check`.
 * The layout tool and OpenSTA differ by up to 41 ps on output slack (tools/README.rst); the models agree with the
   layout tool's flat timing.
 * The bus plan's regions follow the placement of run 12 and must be fitted again when the floorplan or the clock tree
