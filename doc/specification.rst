@@ -291,6 +291,61 @@ scan_clk. The layout repairs the net's hold at FF with the other paths of the mo
 or SE, checked at the gate's clock pin, and the gated clock passes both edges. The capture paths are timed in shift as
 well, since every scan flop may take its D input.
 
+Clock distribution
+~~~~~~~~~~~~~~~~~~
+
+clk enters on the bottom edge at x 7.45 um. Its multiplexer is placed at the pin in low Vt, so the pin net is a few
+microns long and carries no buffer. ring_clk's multiplexer stands at the ring_clk pin (x 102.2 um) the same way. The
+tree builder grows the tree below each multiplexer, balanced with a skew limit of 25 ps. Three things are set by the
+flow before it does:
+
+* Every clock gate of registers is copied once for each region of the floorplan in which it has registers, and a
+  region's share of more than 250 registers is cut at the median of its longer side. Each copy is placed at the centre
+  of its registers and drives only them. The regions of the copies are those of the Regions table, with the input strip
+  and the labeler core each cut in two halves and the band cut into one section around each channel. The copies of a
+  gate share its enable and test enable, so they are equivalent to the one gate, and the equivalence proof of the
+  routed netlist covers them. In run 12 an engine's single gate drove 2,675 registers spread over 200 to 300 um.
+* The 51 memory clock gates are held off the tree while it is built, as before.
+* Gates and multiplexers are sized for the clock path (ICGx4 for register gates, low Vt for the multiplexers).
+
+Each memory is then clocked ahead of the registers by an amount planned for its memory group. Its clock gate is placed
+at its clock pin and takes its clock from the tree of its unit's gate, on the leaf nearest to it or on a level above
+it. Where the level lies above the unit's gate, a copy of that gate is placed beside the memory gate. The flow moves each
+memory gate one level at a time until its clock arrives within 5 ps of the planned amount ahead of the registers'
+mean at the fast corner, with placement estimates. The three region-table macros take one clock, that of the first,
+because the find loop runs between them.
+
+================ ========================================== ======================= =========================
+Memory group     Slack of paths from registers into it,     Planned ahead at FF     Cost at SS (about twice)
+                 run 12, SS
+================ ========================================== ======================= =========================
+block buffer     +125.8 ps                                  50 ps                   100 ps
+histogram bank   +64.0 ps                                   25 ps                   50 ps
+region table     +87.7 ps                                   35 ps                   70 ps
+label map        +260.8 ps                                  65 ps                   130 ps
+previous row     +141.7 ps                                  55 ps                   110 ps
+resolved class   +87.2 ps                                   35 ps                   70 ps
+================ ========================================== ======================= =========================
+
+An SRAM input needs 55 ps of hold after its 10% derate and the 10 ps hold margin, and a register at FF gives about 30
+ps of clock-to-output and wire, so about 35 ps ahead at FF removes the hold buffers on most memory inputs. The memory
+clock pins arrive at about 265 ps at FF and 530 ps at SS in run 12, so an amount at FF costs about twice as much at SS.
+The early clock takes that from every path from a register into the memory, the enable of its clock gate included,
+and gives it to every path out of the memory into a register. The planned amounts keep the SS cost below run 12's slack
+into each group, and the histogram bank, whose counter writes back into the bank it read, gets the smallest.
+scripts/memory_paths.tcl reports the slack of each class of memory path and the memory clock arrivals of a layout.
+
+The plan of the re-spin set a tree of two arms: a north arm up the channel between the engine columns to the input
+strip and an east arm low across the band to the output strip, each tapped once a region, on M6 and M7. Three layouts
+of that tree at the clock tree stage (runs/10_clock_distribution.rst) came out later and with more hold buffers than
+the builder's tree, and it is not used. The floor of its insertion follows from the distances along the arms. The
+furthest registers are at the top of the output strip and at the right end of the labeler core, about 615 um from the
+pin along the arms (410 um east and 205 um up), not the 450 to 470 um that the plan assumed, and the input strip's right
+end is about 485 um away. On the arms of BUFx24 repeaters 150 to 200 um apart on M6 and M7 at double width, the
+placement estimate at SS gave 41 to 51 ps per 100 um. With about 90 ps for the multiplexer and the first buffer, 35 ps
+for a gate and 55 ps for two leaf levels, the floor is about 430 to 495 ps by the same estimate, against the target of
+430 ps for the latest register.
+
 Resets
 ------
 
@@ -490,6 +545,11 @@ SRAM to flop           709 ps     240 ps      30 ps      21.3 ps       about 400
 flop to SRAM           709 ps     90 ps       55 ps      21.3 ps       about 520 ps
 SRAM to SRAM           709 ps     240 ps      55 ps      21.3 ps       393 ps, about 375 ps
 ====================== ========== =========== ========== ============= =====================
+
+The memories are clocked ahead of the registers by the amounts of the Clock distribution section, so an SRAM-to-flop
+path gains and a flop-to-SRAM path loses about twice the planned amount at SS: 50 to 130 ps by memory group. The
+SRAM-to-SRAM paths stay within one memory group (the find loop between the region-table macros, which share one clock,
+and the histogram counter's read and write of one bank), so their budget does not move.
 
 The flop-to-flop figure includes about 10 ps of OCV on the clock branches not common to launch and capture. At 35 to 40
 ps for a loaded gate at SS it allows about 13 gate levels, roughly a 16-bit adder and a multiplexer. SLVT cells are
