@@ -211,22 +211,15 @@ foreach gate $gates {
     }
     $copy swapMaster [[ord::get_db] findMaster $register_gate_cell]
     [$copy findITerm CLK] disconnect
-    lappend groups [dict create region $region root [$copy findITerm CLK] name [$copy getName] x $x y $y]
-    lappend tree_nets $net
+    lappend groups [dict create region $region roots [list [$copy findITerm CLK]] name [$copy getName] x $x y $y]
   }
 }
 dict for {region pins} $free {
   lassign [centroid $pins] x y
-  set driver [new_cell $delay_buffer clock_free_$region $x $y]
-  set net [new_net clock_free_$region]
-  [$driver findITerm Y] connect $net
   foreach iterm $pins {
     $iterm disconnect
-    $iterm connect $net
   }
-  lappend groups [dict create region $region root [$driver findITerm A] name clock_free_$region x $x y $y]
-  lappend tree_nets $net
-  lappend hand_cells $driver
+  lappend groups [dict create region $region roots $pins name clock_free_$region x $x y $y]
 }
 foreach iterm [$root_net getITerms] {
   if {[$iterm isInputSignal]} {
@@ -269,8 +262,11 @@ dict for {region members} $members_of {
     lappend hand_cells $hub
   }
   foreach group $members {
-    [dict get $group root] connect $local
+    foreach root [dict get $group roots] {
+      $root connect $local
+    }
   }
+  lappend tree_nets $local
   dict set taps $region $local
   dict set chains $region [dict create net $local nets [list $local] x $x y $y cells 0]
 }
@@ -287,12 +283,22 @@ set ring_multiplexer [lindex $ring_multiplexers 0]
 set ring_box [$ring_port getBBox]
 low_vt $ring_multiplexer
 place_cell $ring_multiplexer [to_um [expr {([$ring_box xMin] + [$ring_box xMax]) / 2}]] $y0
+set ring_net ""
 foreach iterm [$ring_multiplexer getITerms] {
   if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-    lappend tree_nets [$iterm getNet]
+    set ring_net [$iterm getNet]
   }
 }
 lappend hand_cells $ring_multiplexer
+lappend tree_nets $ring_net
+
+# the ring tree is balanced with the regions, since capture clocks both trees from scan_clk and times hold between
+# them
+lassign [inst_center $ring_multiplexer] ring_x ring_y
+dict set regions ring [dict get $regions control]
+dict set chains ring [dict create net $ring_net nets [list $ring_net] x $ring_x y [expr {$ring_y + $control_height / 2}] cells 0]
+lappend groups [dict create region ring roots [lmap iterm [$ring_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] \
+  name ring x $ring_x y $ring_y]
 
 # leaf trees below each group
 set_wire_rc -clock -layer $clock_wire_layer
@@ -334,26 +340,6 @@ proc mean {values} {
   expr {[tcl::mathop::+ {*}$values] / [llength $values]}
 }
 
-# each group balanced on its mean register arrival at the slow corner by delay cells ahead of its root, long ones
-# while the group is far behind and short ones for the rest
-proc lengthen {index master} {
-  global groups hand_cells
-  set group [lindex $groups $index]
-  set root [dict get $group root]
-  set feed [$root getNet]
-  set count [expr {[dict exists $group delays] ? [dict get $group delays] : 0}]
-  set name "clock_delay_[string map {\\ {} [ _ ] _ . _} [dict get $group name]]_$count"
-  set delay [new_cell $master $name [dict get $group x] [dict get $group y]]
-  set net [new_net $name]
-  $root disconnect
-  [$delay findITerm A] connect $feed
-  [$delay findITerm Y] connect $net
-  $root connect $net
-  dict set group delays [expr {$count + 1}]
-  lset groups $index $group
-  lappend hand_cells $delay
-}
-
 # a delay cell more ahead of all groups of a region. The region gets a driver of its own first, and the cells go
 # in front of it, each placed a detour from the last, so that the chain's wire grows with its cells as the arms'
 # wire does and the region keeps its place at the fast corner too.
@@ -367,11 +353,10 @@ proc lengthen_region {region master} {
     set local [dict get $chain net]
     set driver [new_cell $hub_buffer clock_region_$region $x $y]
     set net [new_net clock_region_$region]
-    foreach group $groups {
-      set root [dict get $group root]
-      if {[dict get $group region] eq $region && [$root getNet] eq $local} {
-        $root disconnect
-        $root connect $net
+    foreach iterm [$local getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm disconnect
+        $iterm connect $net
       }
     }
     [$driver findITerm A] connect $local
@@ -404,14 +389,20 @@ proc lengthen_region {region master} {
 
 set group_sinks {}
 foreach group $groups {
-  set root [dict get $group root]
-  set inst [$root getInst]
-  set out [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]
-  lappend group_sinks [clock_sinks [[$inst findITerm $out] getNet]]
+  set sinks {}
+  foreach root [dict get $group roots] {
+    set inst [$root getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      lappend sinks {*}[clock_sinks [[$inst findITerm GCLK] getNet]]
+    } else {
+      lappend sinks $root
+    }
+  }
+  lappend group_sinks $sinks
 }
 
-# regions first, on the mean of all their registers, then the groups within them. A round adds the cells that the
-# last round's delay per cell says are missing, less a share, so that no region or group passes the latest.
+# regions balanced on the mean of their registers at the slow corner. A round adds the cells that the last round's
+# delay per cell says are missing, less a share, so that no region passes the latest.
 proc balance {kind keys means added command masters steps} {
   set latest [tcl::mathfunc::max {*}[dict values $means]]
   set counts [lmap master $masters {expr 0}]
@@ -467,17 +458,6 @@ proc region_means {} {
   return $means
 }
 
-proc group_means {} {
-  global group_sinks
-  set means {}
-  set index 0
-  foreach sinks $group_sinks {
-    dict set means $index [mean [arrivals $sinks max]]
-    incr index
-  }
-  return $means
-}
-
 set_mode func
 estimate_parasitics -placement
 set means [region_means]
@@ -498,26 +478,14 @@ for {set round 0} {$round < $balance_rounds} {incr round} {
   set steps [next_steps $masters $steps $means $after $added]
   set means $after
 }
-set means [group_means]
-set masters [list $fine_delay_cell]
-set steps [list [lindex $steps 1]]
-for {set round 0} {$round < $balance_rounds} {incr round} {
-  set added [balance groups [dict keys $means] $means {} lengthen $masters $steps]
-  estimate_parasitics -placement
-  set after [group_means]
-  set steps [next_steps $masters $steps $means $after $added]
-  set means $after
-}
-set index 0
-foreach group $groups sinks $group_sinks {
-  set values [arrivals $sinks max]
-  puts [format "clock group %s in %s: %d registers, %.1f to %.1f ps at the slow corner, %d delay buffers" \
-    [dict get $group name] [dict get $group region] [llength $sinks] [tcl::mathfunc::min {*}$values] \
-    [tcl::mathfunc::max {*}$values] [expr {[dict exists $group delays] ? [dict get $group delays] : 0}]]
+dict for {region region_mean} $means {
+  puts [format "clock region %s: mean register arrival %.1f ps at the slow corner, %d delay cells" $region $region_mean \
+    [dict get $chains $region cells]]
 }
 
-# memories clocked ahead of their registers: a copy of the unit's gate on its region's delay chain, at the cell
-# of the chain that brings it closest to the amount planned for its memory group at the fast corner
+# memories clocked ahead of the registers: a copy of the unit's gate on its region's delay chain, at the cell of the
+# chain that brings it closest to the amount planned for its memory group at the fast corner. The regions are
+# balanced, so the registers' mean stands for those that launch into the memory.
 set memory_copies {}
 foreach item $memory_gates {
   lassign $item iterm gate unit
@@ -532,7 +500,7 @@ foreach item $memory_gates {
     set key [list [$unit getName] $group]
   }
   if {![dict exists $memory_copies $key]} {
-    set copy [new_cell [[$unit getMaster] getName] "[$unit getName]_${group}_$region" $x $y]
+    set copy [new_cell $memory_copy_cell "[$unit getName]_${group}_$region" $x $y]
     foreach pin {ENA SE} {
       [$copy findITerm $pin] connect [[$unit findITerm $pin] getNet]
     }
@@ -554,16 +522,13 @@ foreach item $memory_gates {
 connect_supplies
 detailed_placement
 
-set region_sinks {}
-foreach group $groups sinks $group_sinks {
-  dict lappend region_sinks [dict get $group region] {*}$sinks
-}
+set all_sinks [concat {*}$group_sinks]
 proc ahead {entry} {
-  global region_sinks
+  global all_sinks
   set memory [mean [lmap iterm [dict get $entry pins] {
     get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_min_rise
   }]]
-  expr {[mean [arrivals [dict get $region_sinks [dict get $entry region]] min]] - $memory}
+  expr {[mean [arrivals $all_sinks min]] - $memory}
 }
 for {set round 0} {$round < $memory_rounds} {incr round} {
   estimate_parasitics -placement
@@ -599,7 +564,7 @@ for {set round 0} {$round < $memory_rounds} {incr round} {
 }
 estimate_parasitics -placement
 dict for {key entry} $memory_copies {
-  puts [format "memory clock: %s in %s, %d memories, %.1f ps ahead of the region's registers at the fast corner, %.1f planned" \
+  puts [format "memory clock: %s in %s, %d memories, %.1f ps ahead of the registers' mean at the fast corner, %.1f planned" \
     [[dict get $entry copy] getName] [dict get $entry region] [llength [dict get $entry pins]] [ahead $entry] [dict get $entry planned]]
 }
 

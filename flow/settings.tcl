@@ -318,6 +318,7 @@ set tap_buffer BUFx16f_ASAP7_75t_L
 set hub_buffer BUFx24_ASAP7_75t_L
 set hub_distance 60.0
 set register_gate_cell ICGx4_ASAP7_75t_L
+set memory_copy_cell ICGx8DC_ASAP7_75t_L
 set gate_group_most 250
 set delay_buffer BUFx6f_ASAP7_75t_L
 set coarse_delay_cell BUFx4_ASAP7_75t_L
