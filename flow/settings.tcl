@@ -232,11 +232,6 @@ proc connect_supplies {} {
   global_connect
 }
 
-# the trunk's layers, where the layout tool can hold nets to them
-proc trunk_layers {nets} {
-  puts "clock arms: [llength $nets] nets, layers left to the router"
-}
-
 # options that only the layout tool in use knows, from the tool layer
 set repair_design_options {}
 if {[info exists ::env(LAYOUT_OPTIONS)]} {
@@ -310,38 +305,19 @@ set dense_grid_macro fakeregfile_64x64
 # clock tree
 set clock_port_name clk
 set ring_clock_port_name ring_clk
-set trunk_buffer BUFx24_ASAP7_75t_L
-set trunk_ndr {clock_trunk -width *2 -spacing *2}
-set arm_spacing 200.0
-set arm_height 4.0
-set tap_buffer BUFx16f_ASAP7_75t_L
-set hub_buffer BUFx24_ASAP7_75t_L
-set hub_distance 60.0
+# register gates copied by region at the centre of their registers, at most this many registers a copy
 set register_gate_cell ICGx4_ASAP7_75t_L
-set memory_copy_cell ICGx8DC_ASAP7_75t_L
 set gate_group_most 250
-set delay_buffer BUFx6f_ASAP7_75t_L
-set coarse_delay_cell BUFx4_ASAP7_75t_L
-set coarse_delay 30.0
-set fine_delay_cell BUFx2_ASAP7_75t_L
-set fine_delay 18.0
-set balance_rounds 4
-set balance_margin 2.0
-set balance_share 0.9
-set region_detour 30.0
-set region_driver_least 40.0
 set clock_wire_layer M5
-set clock_root_buffer BUFx24_ASAP7_75t_L
-set clock_tree_root_buffer BUFx12f_ASAP7_75t_L
+set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_max_skew 25
-set leaf_sinks 40
 set memory_clock_pins {clk wclk rclk}
 set memory_gate_cell ICGx8DC_ASAP7_75t_L
 # how far each memory group is clocked ahead of its registers at the fast corner (ps), from run 12's slack into it
 set memory_ahead {block_buffer 50 histogram_bank 25 region_table 35 label_map 65 previous_row 55 resolved_class 35}
 set memory_ahead_tolerance 5.0
-# the find loop runs between the region-table macros, so they share one copy and one amount
+# the find loop runs between the region-table macros, so they share one clock
 set memory_shared_groups {region_table}
 set memory_rounds 12
 set hold_margin 5
