@@ -2,9 +2,3 @@
 
 # repair_design leaves nets under case analysis (scan_en) alone unless told
 set repair_design_options {-case_ports}
-
-# the clock arms stay on the upper signal layers
-proc trunk_layers {nets} {
-  set_net_routing -layers M6-M7 $nets
-  puts "clock arms: [llength $nets] nets held to M6-M7"
-}
