@@ -25,6 +25,12 @@ foreach inst [$block getInsts] {
     if {$unit eq "NULL" || ![string match ICG* [[[$unit getInst] getMaster] getName]]} {
       error "memory clock gate [$gate getName] is not behind a unit clock gate"
     }
+    # the gate is clocked ahead of the registers, so it must clock the memory alone
+    foreach load [[$iterm getNet] getITerms] {
+      if {[$load isInputSignal] && $load ne $iterm} {
+        error "memory clock gate [$gate getName] also clocks [[$load getInst] getName]"
+      }
+    }
     lappend memory_gates [list $iterm $gate [$unit getInst]]
     [$gate findITerm CLK] disconnect
   }
