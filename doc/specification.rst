@@ -299,18 +299,20 @@ microns long and carries no buffer. ring_clk's multiplexer stands at the ring_cl
 tree builder grows the tree below each multiplexer, balanced with a skew limit of 25 ps. Three things are set by the
 flow before it does:
 
-* Every clock gate of registers is copied once for each region of the floorplan in which it has registers, and a
-  region's share of more than 250 registers is cut at the median of its longer side. Each copy is placed at the centre
-  of its registers and drives only them. The regions of the copies are those of the Regions table, with the input strip
-  and the labeler core each cut in two halves and the band cut into one section around each channel. The copies of a
+* Every clock gate of registers is copied once for each clock region in which it has registers, and a region's share of
+  more than 250 registers is cut at the median of its longer side, again and again until no part holds more. Each copy
+  is placed at the centre of its registers and drives only them. The clock regions tile the core without overlap: the
+  two halves of the input strip, the control region, the eight engine tiles, the inner corner, the two halves of the
+  labeler core, the output strip, and the band from the engines' right edge to the output strip cut into one section
+  around each of its five channels. A register belongs to the region that contains it, or else to the nearest one. The copies of a
   gate share its enable and test enable, so they are equivalent to the one gate, and the equivalence proof of the
   routed netlist covers them. In run 12 an engine's single gate drove 2,675 registers spread over 200 to 300 um.
 * The 51 memory clock gates are held off the tree while it is built, as before.
 * Gates and multiplexers are sized for the clock path (ICGx4 for register gates, low Vt for the multiplexers).
 
 Each memory is then clocked ahead of the registers by an amount planned for its memory group. Its clock gate is placed
-at its clock pin and takes its clock from the tree of its unit's gate, on the leaf nearest to it or on a level above
-it. Where the level lies above the unit's gate, a copy of that gate is placed beside the memory gate. The flow moves each
+at its clock pin, clocks that pin alone, and takes its clock from the tree of its unit's gate, starting on the leaf
+nearest to it. Where the level lies above the unit's gate, a copy of that gate is placed beside the memory gate. The flow moves each
 memory gate one level at a time until its clock arrives within 5 ps of the planned amount ahead of the registers'
 mean at the fast corner, with placement estimates. The three region-table macros take one clock, that of the first,
 because the find loop runs between them.
@@ -331,8 +333,11 @@ An SRAM input needs 55 ps of hold after its 10% derate and the 10 ps hold margin
 ps of clock-to-output and wire, so about 35 ps ahead at FF removes the hold buffers on most memory inputs. The memory
 clock pins arrive at about 265 ps at FF and 530 ps at SS in run 12, so an amount at FF costs about twice as much at SS.
 The early clock takes that from every path from a register into the memory, the enable of its clock gate included,
-and gives it to every path out of the memory into a register. The planned amounts keep the SS cost below run 12's slack
-into each group, and the histogram bank, whose counter writes back into the bank it read, gets the smallest.
+and gives it to every path out of the memory into a register. In run 12 the memory clock pins arrived 5 to 12 ps after the registers around
+them, so the SS cost is about twice the amount plus that much. The planned amounts keep it below run 12's slack into
+each group, and the histogram bank, whose counter writes back into the bank it read, gets the smallest. Where the
+level that meets an amount lies above the unit's gate, the copy of the gate checks the unit's enable earlier by the
+same amount, which the layout's slack check covers with the other gating checks.
 scripts/memory_paths.tcl reports the slack of each class of memory path and the memory clock arrivals of a layout.
 
 The plan of the re-spin set a tree of two arms: a north arm up the channel between the engine columns to the input
@@ -521,15 +526,16 @@ Channels in the labeler band
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 From left to right the band holds the third region-table macro with its pin edge facing the first channel, then the
-first and second region-table macros, whose pin edges face the second channel, where the find logic sits, then three
+first and second region-table macros, whose pin edges face the second channel, then three
 label-map pairs whose pin edges face a common channel each. The other macro edges stand back to back, 0.432 um apart,
 because their M4 edge shapes break the spacing rule when they abut. The band is 234.7 um wide, nine macros of 20.33 um,
 five channels of 10 um and four gaps.
 
 A 10 um channel offers about 270 vertical tracks on M3, 200 on M5 and 150 on M7. A label-map pair brings 2 x 92 signal
 pins (address, write data, read data, enables and clock), so the pins take about a third of the vertical tracks and the
-rest carry the channel's stations and repeaters. The find loop stays within the second channel, and its address reaches
-the third macro across two macro widths (about 40 um).
+rest carry the channel's stations and repeaters. The find logic holds no station of the bus plan, so it has no
+region of its own: placement puts it between the region-table pins and the labeler core, and the find loop's slack in
+each run shows where it went. Its address reaches the third macro across two macro widths (about 40 um).
 
 Timing budget
 -------------
@@ -548,8 +554,10 @@ SRAM to SRAM           709 ps     240 ps      55 ps      21.3 ps       393 ps, a
 
 The memories are clocked ahead of the registers by the amounts of the Clock distribution section, so an SRAM-to-flop
 path gains and a flop-to-SRAM path loses about twice the planned amount at SS: 50 to 130 ps by memory group. The
-SRAM-to-SRAM paths stay within one memory group (the find loop between the region-table macros, which share one clock,
-and the histogram counter's read and write of one bank), so their budget does not move.
+only SRAM-to-SRAM path is the find loop between the region-table macros, which share one clock, so its budget does not
+move. The histogram counter's read and write of one bank pass through the increment register. A direct path from one
+memory group into another would lose twice the difference of their amounts, and ``scripts/memory_paths.tcl`` reports
+every path between memories of a layout.
 
 The flop-to-flop figure includes about 10 ps of OCV on the clock branches not common to launch and capture. At 35 to 40
 ps for a loaded gate at SS it allows about 13 gate levels, roughly a 16-bit adder and a multiplexer. SLVT cells are
@@ -562,7 +570,10 @@ Find loop
 One find step is an SRAM-to-SRAM path through the region table. The parent leaves ``rd_out`` at 240 ps, is compared with
 the label just read (an 11-bit equality, four levels), and selects through a two-level multiplexer either itself or the
 next request as the address for the next edge. Six levels and the wire to the three macros take about 280 ps of the
-375 ps, leaving about 95 ps.
+375 ps, leaving about 95 ps. The same compare decides each region-table macro's access, which enables its clock gate,
+and that gate's enable is checked at the gate's clock pin, one gate delay (about 35 ps at SS) ahead of the macro's clock.
+The enable therefore has about 60 ps to spare. The three macros share one clock, so the early memory clock moves
+neither check.
 
 Histogram read-modify-write
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -570,7 +581,8 @@ Histogram read-modify-write
 The count's longest step runs from the bank's ``rdata_out`` through the lane select (three levels), the bypass select
 (two levels, its controls registered a cycle earlier from the address compares) and the saturating 8-bit increment (about
 four levels) into the increment register. Nine levels take about 340 ps of the 400 ps SRAM-to-flop budget. The write
-then leaves a register, so the write port sees a flop-to-SRAM path.
+then leaves a register, so the write port sees a flop-to-SRAM path, which the bank's early clock shortens by about
+twice its planned amount at SS.
 
 Ports
 ~~~~~
@@ -583,8 +595,11 @@ port register to pin     285 ps     about 360 ps, including the register's clock
 ring pins                2.5 ns     more than 2 ns
 ======================== ========== =========================================================================
 
-The inside figures are 709 ps less the outside budget and the 21.3 ps uncertainty, after the 5% derate on the inside
-path and on the clock branch to the port register. Every data port is registered at the edge where it enters, so only
+The outside budgets count from the mean clock arrival at the block's registers, in every mode, and the hand-off
+views carry that arrival as the clock's latency (doc/integration.rst). The inside figures are 709 ps less the outside
+budget and the 21.3 ps uncertainty, after the 5% derate on the inside path and on the clock branch to the port
+register, which assumes the port register within a few ps of the mean; the clock check holds it within 5% of the
+period or 30 ps. Every data port is registered at the edge where it enters, so only
 the pin wire and its buffers use this time.
 
 Bus plan
