@@ -285,9 +285,10 @@ views-check-bad: views $(VIEWS_CHECK)/floorplan.tcl $(VIEWS_CHECK)/flat_func_SS.
 	exit $$result
 
 # hold buffers of the clock tree and global route stages by the class of path they pad, on the ECO database with
-# its parasitics. A buffer whose loads, through buffers, are all inputs of one memory group or all scan inputs takes
-# that class; any other is judged by its worst hold path in func, shift and capture (input port, between clock gate
-# groups, or other). hold-classes-record writes the table that the clock check compares with.
+# its parasitics. A buffer that a later stage removed still counts, found in the DEF of its own stage. A buffer whose
+# loads, through buffers, are all inputs of one memory group or all scan inputs takes that class; any other is judged
+# by its worst hold path in func, shift and capture (input port, between clock gate groups, or other).
+# hold-classes-record writes the table that the clock check compares with.
 HOLDS := $(B)/holds
 HOLD_LISTS = cts $(B)/cts/hold_buffers.txt global_route $(B)/global_route/hold_buffers.txt
 HOLD_CLASSES = HOLD_DATABASE=$(B)/eco/scc.odb HOLD_SPEF=$(B)/eco/scc.spef $(LAYOUT) scripts/hold_classes.tcl
@@ -295,7 +296,8 @@ HOLD_RECORD ?= runs/hold_buffers_run12.tsv
 HOLD_RUN ?= run 12
 HOLD_COMMIT ?= $(shell git rev-parse --short HEAD)
 
-$(HOLDS)/buffers.tsv: $(B)/eco/scc.odb $(B)/cts/hold_buffers.txt $(B)/global_route/hold_buffers.txt scripts/hold_classes.tcl
+$(HOLDS)/buffers.tsv: $(B)/eco/scc.odb $(B)/cts/hold_buffers.txt $(B)/global_route/hold_buffers.txt $(B)/cts/scc.def \
+  $(B)/global_route/scc.def scripts/hold_classes.tcl
 	@mkdir -p $(HOLDS)
 	HOLD_LISTS="$(HOLD_LISTS)" HOLD_OUTPUT=$@ $(HOLD_CLASSES) > $(HOLDS)/classes.log 2>&1 || (tail -5 $(HOLDS)/classes.log; false)
 
@@ -311,8 +313,8 @@ hold-classes-bad: $(B)/eco/scc.odb scripts/hold_classes.tcl tests/cases/hold_buf
 	@if HOLD_LISTS="cts $(B)/cts/hold_buffers.txt global_route tests/cases/hold_buffers_unknown.txt" \
 	  HOLD_OUTPUT=$(HOLDS)/bad/unknown.tsv $(HOLD_CLASSES) > $(HOLDS)/bad/unknown.log 2>&1; then \
 	  echo "hold_classes passed a list with an instance that does not exist"; false; \
-	elif grep -q "listed hold buffers not in .*hold99999 (global_route)" $(HOLDS)/bad/unknown.log; then \
-	  echo "hold_classes refused the unknown instance: $$(grep -m1 -o 'listed hold buffers not in.*' $(HOLDS)/bad/unknown.log)"; \
+	elif grep -q "listed hold buffers neither in .*hold99999 (global_route)" $(HOLDS)/bad/unknown.log; then \
+	  echo "hold_classes refused the unknown instance: $$(grep -m1 -o 'listed hold buffers neither in.*' $(HOLDS)/bad/unknown.log)"; \
 	else \
 	  echo "hold_classes failed on the unknown instance without naming it, see $(HOLDS)/bad/unknown.log"; false; \
 	fi

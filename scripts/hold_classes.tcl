@@ -35,15 +35,48 @@ if {[info exists ::env(HOLD_SPEF)] && $::env(HOLD_SPEF) ne ""} {
 }
 set block [ord::get_db_block]
 
+# a later stage's repair may remove a buffer, which then still counts, found in the DEF of the stage that listed it
+proc stage_components {stage} {
+  global build stage_names
+  if {![dict exists $stage_names $stage]} {
+    set file $build/$stage/scc.def
+    if {![file readable $file]} {
+      error "hold buffers of $stage: no $file to look up removed buffers in"
+    }
+    set input [open $file]
+    set names {}
+    set inside 0
+    while {[gets $input line] >= 0} {
+      if {[string match "COMPONENTS *" $line]} {
+        set inside 1
+      } elseif {[string match "END COMPONENTS*" $line]} {
+        break
+      } elseif {$inside && [regexp {^\s*-\s+(\S+)} $line -> name]} {
+        dict set names [string map {\\ {}} $name] 1
+      }
+    }
+    close $input
+    dict set stage_names $stage $names
+  }
+  dict get $stage_names $stage
+}
+
+set stage_names {}
 set missing {}
+set removed {}
 foreach item $listed {
   lassign $item stage name master
-  if {[$block findInst $name] eq "NULL"} {
+  if {[$block findInst $name] ne "NULL"} {
+    continue
+  }
+  if {[dict exists [stage_components $stage] [string map {\\ {}} $name]]} {
+    dict set removed $name 1
+  } else {
     lappend missing "$name ($stage)"
   }
 }
 if {[llength $missing] > 0} {
-  error "listed hold buffers not in $::env(HOLD_DATABASE) ([llength $missing]): [join [lrange $missing 0 9] {, }]"
+  error "listed hold buffers neither in $::env(HOLD_DATABASE) nor in their stage's DEF ([llength $missing]): [join [lrange $missing 0 9] {, }]"
 }
 
 proc is_buffer {master} {
@@ -198,6 +231,10 @@ set rows {}
 set timed {}
 foreach item $listed {
   lassign $item stage name master
+  if {[dict exists $removed $name]} {
+    dict set rows [list $stage $name] [list $master {removed by a later stage} - - - {}]
+    continue
+  }
   set inst [$block findInst $name]
   set ends {}
   set classes {}
