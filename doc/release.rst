@@ -75,3 +75,18 @@ simulation (runs/09_clean_checkout_signoff.rst).
 The release run release2, ``signoff run signoff/scc.toml --release`` in that clone at commit de9d238, the commit that
 records full5, ended SIGNOFF PASS with 30 checks passed, the record among them, in 2 h 1 min. The later commits add
 the latency bench of the record and output paths (``make latency``, outside the sign-off run) and documents.
+
+Building release 1.0 again
+--------------------------
+
+Release 1.0 stays buildable from its own commits. ``git checkout 4d62402`` gives the flow, constraints and scripts that
+built run 12 and ran release2, and ``make signoff`` there rebuilds the database, the views and the whole sign-off
+from the checkout, as run full5 did at 1eb48bd. Later commits change the flow for release 1.1 (stations held in
+their regions, scan_en timed in shift, a new clock tree and an ECO stage that mends hold), so they no longer build run
+12.
+
+Release 1.1
+-----------
+
+Release 1.1 is not released. Its flow is on the main line and its first full layout is run 13
+(runs/11_release_1_1_layout.rst); the open items are listed in the README.

@@ -41,12 +41,91 @@ set swap_file [open $reports/swapped.txt w]
 puts $swap_file [join $swapped "\n"]
 close $swap_file
 
+# hold misses left after routing, in any mode: a small buffer at each missing endpoint's pin, placed beside it with
+# every other cell held, and only the touched nets routed again. A delay cell would break the setup of the
+# endpoints seen so far, scan inputs timed against the link budget in func.
+set ends {}
+foreach mode $modes {
+  set_mode $mode
+  foreach path [find_timing_paths -path_delay min -scenes [mode_scenes $mode] -group_path_count 1000 \
+    -endpoint_path_count 1 -slack_max 0] {
+    dict set ends [get_full_name [get_property $path endpoint]] 1
+  }
+}
+set_mode func
+set hold_cell BUFx2_ASAP7_75t_R
+set hold_file [open $reports/hold_cells.txt w]
+if {[dict size $ends] > 0} {
+  remove_fillers
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  global_route -start_incremental
+  set touched {}
+  set index 0
+  foreach name [dict keys $ends] {
+    set pin [get_pins $name]
+    set net [get_full_name [get_nets -of_objects $pin]]
+    set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+    lassign [$inst getLocation] x y
+    insert_buffer -buffer_cell $hold_cell -load_pins $pin -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+      -buffer_name eco_hold_$index -net_name eco_hold_net_$index
+    lappend touched $net eco_hold_net_$index
+    puts $hold_file "$name eco_hold_$index"
+    incr index
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  foreach name [lsort -unique $touched] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  set_thread_count $route_threads
+  detailed_route -output_drc $reports/drc.rpt -verbose 1
+  set_thread_count $threads
+  filler_placement $fill_masters
+  connect_supplies
+  check_placement
+}
+close $hold_file
+puts "eco: [dict size $ends] hold misses, a buffer on each"
+
 write_db $build/eco/scc.odb
 write_def $build/eco/scc.def
 write_verilog -remove_cells [concat $fill_masters $tap_master] $build/eco/scc.v
-file copy -force $build/route/scc.spef $reports/scc.spef
-file copy -force $build/route/unrouted.txt $reports/unrouted.txt
-file copy -force $build/route/drc.rpt $reports/drc.rpt
+
+# parasitics of the new wires, after the checkpoint because the extraction drops the router's patches
+if {[dict size $ends] > 0} {
+  set unrouted [open $reports/unrouted.txt w]
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2 && [$net getWire] eq "NULL"} {
+      puts $unrouted [$net getName]
+    }
+  }
+  close $unrouted
+
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $reports/scc.spef
+  read_spef $reports/scc.spef
+  read_constraints
+}
+if {[dict size $ends] == 0} {
+  file copy -force $build/route/scc.spef $reports/scc.spef
+  file copy -force $build/route/unrouted.txt $reports/unrouted.txt
+  file copy -force $build/route/drc.rpt $reports/drc.rpt
+}
 
 report_scenes $reports
 report_modes $reports
