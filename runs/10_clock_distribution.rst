@@ -47,7 +47,7 @@ Trial (commit of the stage script)               WNS (ps)  TNS (ps)   Hold buffe
 run 12's tree (0b891d7)                          -39.95    -6,785     4,194         567.5 to 605.4       37.9
 arms, taps, a delay chain a gate copy (not kept) -77.4     -4,317     5,412         517.5 to 556.2       38.7
 arms, regions balanced by chains (ab40bb9)       -87.6     -13,770    2,539         not read             not read
-one tree a region below the arms (b6278c7)       stopped before repair                                      
+one tree a region below the arms (b6278c7)       stopped   n/a        n/a           n/a                  n/a
 builder's tree, gate copies, no memory change    -29.3     -4,100     3,406         558.6 to 632.6       74.0
 builder's tree, copies, memories ahead (55f9533) -2.4      -37        1,141         562.7 to 627.1       64.4
 the same with a BUFx24 root and tree repair      -37.1     -184       1,773         597.4 to 655.3       58.0

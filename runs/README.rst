@@ -21,13 +21,23 @@ Run   Commit  Stage        WNS (ps) TNS (ps)   Hold    Overflow  DRC   Area (um2
 11    1c94bd0 eco          +15.2    0          5,229   0         0     14,080     n/a     0%    `memory clock gates`_
 12    0b891d7 eco          +10.4    0          4,194   0         0     14,080     107,244 0%    `sign-off of run 12`_
 clock  none    eco          +8.8     0          11,314  0         0     14,116     n/a     0%    `clock tree trial`_
+arms1 none    cts          -77.4    -4,317     5,412   n/a       n/a   n/a        n/a     0%    `clock distribution`_
+arms2 ab40bb9 cts          -87.6    -13,770    2,539   n/a       n/a   n/a        n/a     0%    `clock distribution`_
+arms3 b6278c7 cts          stopped  n/a        n/a     n/a       n/a   n/a        n/a     0%    `clock distribution`_
+copy  55f9533 cts          -2.4     -37        1,141   n/a       n/a   n/a        n/a     0%    `clock distribution`_
+hold  none    eco          +0.6     0          8,971   0         0     n/a        n/a     0%    `release 1.1 layout`_
+13    55f9533 eco          0        0          7,474   0         0     n/a        n/a     0%    `release 1.1 layout`_
 ===== ======= ============ ======== ========== ======= ========= ===== ========== ======= ===== ===========================
 
 Run 1 used a working copy of the labeler before its first commit, run 3 a working copy of the flow between c2cd77d
 and cbe89f9, run 5 the RTL of 0bb5ce5 with the outline of 3e3b78b, and run 7 the flow of 0adef01 with the grid of 3e3b78b. The clock tree trial used run 10's RTL and a working
 copy of the clock tree stage, and its hold column counts the buffers of the tree and global route stages. Cells and area are the synthesized netlist's at placement, and the routed netlist's instances at routing (run 6: area
 of the synthesized cells, instances without fill and taps).
-WNS at routing is the flow's own, from its extracted parasitics. Hold is the number of hold buffers inserted, and
+The arms and copy rows are trials of the clock tree stage alone on run 12's placement, with the stage's own
+figures. The hold row is the station regions with run 12's clock tree, in a build of its own from a working copy of
+the flow between a1cda48 and 8199081. Run 13's ECO stage is that of 6fdf8b8, and from run 13 on the hold column
+counts the buffers of the clock tree, global route and ECO stages. WNS at routing is the flow's own, from its extracted
+parasitics. Hold is the number of hold buffers inserted, and
 overflow and DRC are counted from global and detailed routing on. From run 11 on, area is the synthesized standard-cell
 area without the scan flops' growth, as the floorplan log gives it, and cells are counted without fill, taps and decaps.
 
@@ -39,6 +49,8 @@ area without the scan flops' growth, as the floorplan log gives it, and cells ar
 .. _memory clock gates: 06_memory_clock_gates.rst
 .. _sign-off of run 12: 07_signoff_of_run_12.rst
 .. _clock tree trial: 08_clock_tree_trial.rst
+.. _clock distribution: 10_clock_distribution.rst
+.. _release 1.1 layout: 11_release_1_1_layout.rst
 
 Run full5 (09_clean_checkout_signoff.rst) is ``make signoff`` from a clean checkout of 1eb48bd: it rebuilt run 12
 with every figure of sign-off but the wall time of its RTL simulation equal, so it has no row of its own.

@@ -28,9 +28,9 @@ at bottom left.
 | Record and output latencies (bus plan) | 2 cycles; 3 cycles | 2 edges on every record without back-pressure; 2 edges from the output pass register to the port (the first of the 3 stages not simulated) | latency bench, seed 1 |
 | Output pass cost | 344 + 2b cycles a touched row of b blocks, 344R + 2B + (144 - R) a frame | worst row 850 of 856, worst frame 16 cycles under its bound | bench, run sparse |
 | Die area (bounding box of the L) | at most 124,136 um2 | 124,135.5 um2 (430.488 x 288.360 um), outline and pins frozen in flow/outline.json | full4 on run 12 |
-| Utilization of the L-shaped core | 62% at the outline | 61.6% of the frozen L | run 12 |
+| Utilization of the L-shaped core | 62% at the outline | 61.6% of the frozen L at the floorplan (synthesized cells with the flops at their scan twins' size, taps and memories); 62.1% at placement (placement check, every placed cell) | run 12 |
 | Engines | 4 to 8, planned 8 | 8 | |
-| Cells | estimate 78,000, ceiling 156,000 | 92,534 synthesized, 107,244 routed without fill and taps | run 12 |
+| Cells | estimate 78,000, ceiling 156,000 | 92,499 synthesized cells and 92,316 logic cells in sign-off's design check (synthesis's own count, 92,534, takes in the 35 memories); 107,244 routed instances without fill and taps | run 12, full4 |
 | SLVT share of cells | at most 25% | 0% | run 12 |
 | Scan chains | 16 | 16 of 1,699 to 1,700 flops, each shifted in simulation | run 12 |
 | Port registers from the mean clock arrival | 5% of the period or 30 ps | at most 11.6 ps (clk, SS); sign-off clocks check passed | run 12, full4 |
@@ -50,40 +50,56 @@ with excerpts of the sign-off reports, and runs/signoff.csv the figures of the r
 
 ## Status
 
-Run 12 is signed off. The whole sign-off run full4, `signoff run signoff/scc.toml --record` on commit 0b891d7, ended
-SIGNOFF PASS, and runs/signoff.csv holds its figures. The RTL was frozen at c515de7 and changed once since, to gate
-each memory's clock by its own access (commit 6b16683), because run 10's power report charged the memories 211 of the
-block's 254 mW; the IR drop then met its limit (runs/06_memory_clock_gates.rst). The outline and pins are frozen as
-data and did not move. The pending list is empty. This is release 1.0 (doc/release.rst): the release run release1,
-`signoff run signoff/scc.toml --release` on the same database, ended SIGNOFF PASS with 30 checks passed, the record
-among them. `make signoff` from a clean checkout of 1eb48bd (run full5) rebuilt the database and the views, ended
-SIGNOFF PASS with 30 checks passed, the record among them, and every own check passed; 116 of its 117 figures equal
-full4's, the wall time of the RTL simulation being the other (runs/09_clean_checkout_signoff.rst). The release run
-release2, `--release` on that rebuilt database at de9d238, ended SIGNOFF PASS with 30 checks passed.
+Run 12 is signed off and is the design of record: release 1.0 (doc/release.rst). The whole sign-off run full4,
+`signoff run signoff/scc.toml --record` on commit 0b891d7, ended SIGNOFF PASS, and runs/signoff.csv holds its figures.
+The release runs release1 and release2 and `make signoff` from a clean checkout of 1eb48bd (run full5) ended SIGNOFF
+PASS too (runs/09_clean_checkout_signoff.rst). The RTL was frozen at c515de7 and changed once since, at 6b16683, to
+gate each memory's clock by its own access. Commit 4d62402 is the last whose flow builds run 12, and
+doc/release.rst says how to build release 1.0 again.
+
+Release 1.1 re-spins the layout so that the plan directs it, without a change to the RTL, the outline, the pins, the
+memories' places or the grid. Its flow is on the main line, and run 13 is its first full layout (commit 55f9533 with
+the ECO stage of 6fdf8b8, runs/11_release_1_1_layout.rst). It is not signed off, and no whole sign-off run has judged
+it. What it changed:
+
+* Every station of the bus plan is fixed in its region from global placement on. The regions come from the outline and
+  the floorplan's quantities and are stated once, in the specification's Regions table, which doc/bus_plan/regions.tsv
+  copies; the bus plan check compares the routed design with them and refuses a layout with one station moved out.
+* scan_en is free in the shift mode, so sign-off times its net at every SE pin and clock gate, and the chip no longer
+  needs to change it 20 ps after scan_clk. On run 12's database the new constraints show the miss that 1.0 carried:
+  hold at FF -16.4 ps on five SE pins (`signoff run --only timing`, 54 of 57 items passed).
+* The clock tree stage places the clk and ring_clk multiplexers at their pins, copies every register gate by region
+  and places each copy at the centre of its registers, and clocks each memory ahead of the registers by an amount
+  planned for its memory group. The hold buffers of run 12 were sorted by the class of path they pad first: 2,428 of
+  4,544 padded memory inputs. The planned two-arm tree was tried three times and is not used
+  (runs/10_clock_distribution.rst).
+* The ECO stage mends the hold misses left after routing with a buffer at each endpoint and an incremental route.
+* The specification's changed sections were reviewed by a reader with no part in them; the findings and their fixes
+  are rows 1.1-1 to 1.1-17 of doc/design_review.rst.
 
 Closed: the interface specification, the specification with its derived budgets, the design review table, the
 reference model with its generated cases, the full-size RTL at eight engines, the self-checking testbench with
 coverage and mutants and the output pass cost, the four-state check after reset, the latency bench of the record and
-output paths, the constraints of the modes func, shift and capture, the flow from synthesis through scan stitching,
-clock trees, detailed routing, the ECO stage and GDS, with its own timing of all three modes, the frozen outline and
-pins, the scan shift simulation of every chain, the clock check with its breakdown of the insertion by stage, the
-equivalence proof of the final netlist, the bus plan as a table checked against the routed database
-(doc/bus_plan.rst), and the hand-off views with their chip-level trial and the integration notes
-(doc/integration.rst).
+output paths, the constraints of the modes func, shift (scan_en free) and capture, the flow from synthesis through
+scan stitching, clock trees, detailed routing, the ECO stage and GDS, with its own timing of all three modes, the
+frozen outline and pins, the scan shift simulation of every chain, the clock check with its breakdown of the insertion
+by stage and its hold buffers by class, the equivalence proof of the final netlist, the bus plan with its regions
+stated in the specification and its stations held in them, and the hand-off views of release 1.0 with their chip-level
+trial and the integration notes (doc/integration.rst).
 
-Open, with their figures:
+Open, with their figures (signoff/pending lists the project's own misses):
 
-* clk reaches the registers 469 to 510 ps after the pin at SS. A trial that keeps the pin nets free of buffers cut
-  about 100 ps but added 5,700 hold buffers and lost 10 ps of setup, and it is not in the signed-off design
-  (runs/08_clock_tree_trial.rst).
-* scan_en's hold misses its zero budget by 15.6 ps at FF in the scan models of run 12, whose sign-off held scan_en
-  constant in every mode. The shift mode now leaves scan_en free, so sign-off times the net at every SE pin and the
-  flow repairs its hold, and the chip may change scan_en at scan_clk's reference arrival. The next database must
-  show that hold met in sign-off and in `make views-check`.
+* Clock targets of release 1.1, from the clock check on run 13: the latest clk register arrives 544.5 ps after the pin
+  at SS (target 430), the skew is 73.8 ps (target 40), and the clock tree and global route stages inserted 7,469 hold
+  buffers (target 2,272, half of run 12's 4,544). The memory inputs took 858 where run 12's took 2,428, but scan
+  shift took 4,139 and paths between gated groups 1,231, most of them at the global route stage. An input port
+  register, u_input.port_data[111], is clocked 38.0 ps before the mean, over the 35.5 ps limit that sign-off's clocks
+  check holds too, so run 13 cannot pass sign-off as it is. The insertion floor of the planned arms is 430 to 495 ps by
+  placement estimates, since the furthest registers are about 615 um from the pin along them.
+* Release 1.1 has no whole sign-off run, no `make signoff` from a clean checkout and no release run; its views are not
+  built, and views/ holds release 1.0's, so sign-off's rebuilt check fails on the main line until they are.
 * The layout tool and OpenSTA differ by up to 41 ps on output slack (tools/README.rst); the models agree with the
   layout tool's flat timing.
-* The bus plan's regions follow the placement of run 12 and must be fitted again when the floorplan or the clock tree
-  moves it, since the flow does not hold the stations in them.
 * The bench of the top cannot see the record and output latencies from the ports. The latency bench measures them on
   the modules of the two paths (`make latency`): 2 edges from an engine's record register to the record queue, and
   2 edges from the output pass register to the port register. The output path's first stage, inside the output
@@ -91,8 +107,8 @@ Open, with their figures:
 * The memories' views are typical-only and their power is estimated, so the SRAM path slack, the power and the drop
   are estimates.
 
-The figures of this README come from run 12 (commit 0b891d7) and its sign-off run full4, and from the bench at the
-same commit, as each row names; run full5, `make signoff` from a clean checkout of 1eb48bd, gave the same figures.
+The targets table and the picture come from run 12 (commit 0b891d7) and its sign-off run full4, and from the bench at
+the same commit, as each row names; run 13's figures are in its run record and in the list above.
 
 ## Use
 
@@ -105,8 +121,9 @@ detailed routing and the ECO stage with the route checks (`make check-route`), t
 (`make check-outline`), the equivalence proof of the ECO's netlist against the RTL (`make equiv`), the early sign-off
 of the placed design, the placement check, and the project's own checks, each with its bad input: the scan shift
 simulation (`make scan-sim`), the four-state check after reset (`make xcheck`), the latency bench of the record and
-output paths (`make latency`), the clock check (`make clock-check`)
-and the bus plan check (`make bus-plan-check`). A clean run takes about 30 minutes.
+output paths (`make latency`), the clock check (`make clock-check`, whose miss passes only while signoff/pending
+lists it), the hold buffers by class (`make hold-classes`), the station regions (`make station-regions`) and the bus
+plan check (`make bus-plan-check`). A clean run takes about 40 minutes.
 
 `make place` builds the layout through detailed placement into `build/`, `make route` through detailed routing,
 `make eco` through the ECO stage and `make final` writes the GDS and the routed picture. `make views` writes the
