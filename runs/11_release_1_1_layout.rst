@@ -50,6 +50,48 @@ clock-check               failed: latest register 544.5 ps after the pin at SS (
                           (target 2,272)
 ========================= ========================================================================================
 
+Bus segments
+------------
+
+Each segment of the bus plan on run 12 and run 13, from ``make bus-plan`` on each routed database (the wire is summed
+over the segment's nets, the layers are in doc/bus_plan_figures.rst of each run's commit):
+
+=========================== =============== ============== ============ ============= ===============
+Segment (run 12 / run 13)   Setup SS (ps)   Hold FF (ps)   Slew SS (ps) Repeaters     Wire (um)
+=========================== =============== ============== ============ ============= ===============
+link_data to port_data      +23.4 / +20.8   +25.0 / +22.2  40 / 39      595 / 609     1,229 / 1,233
+port_data to trunk_data     +376.1 / +385.6 +20.6 / +22.3  126 / 110    286 / 192     1,586 / 1,345
+trunk_data to column_data   +306.4 / +292.6 +22.1 / +31.9  159 / 176    218 / 241     9,154 / 13,973
+column_data to write_data   +93.9 / +35.9   +25.0 / +17.0  183 / 199    1,058 / 999   80,003 / 76,985
+write_data to buffer_write  +274.3 / +131.4 +24.7 / +18.1  169 / 199    3,241 / 2,282 21,251 / 21,075
+link_valid to port_valid    +96.6 / +112.8  +17.7 / +7.4   63 / 77      2 / 1         144 / 87
+port_valid to trunk_valid   +311.4 / +185.5 +65.2 / +110.3 80 / 118     1 / 1         68 / 72
+trunk_valid to column_valid +275.8 / +81.8  +26.0 / +39.6  142 / 112    1 / 5         20 / 166
+column_valid to pending     +47.5 / +59.7   +46.6 / +47.3  85 / 82      1 / 3         32 / 162
+pending to credit           +137.1 / +114.5 +93.6 / +73.5  95 / 95      1 / 1         77 / 91
+credit to link_credit       +80.4 / +37.2   +81.4 / +75.8  98 / 103     2 / 5         177 / 59
+slot_busy to busy_station   +221.2 / +124.8 +33.7 / +43.0  109 / 158    7 / 30        354 / 867
+busy_station to busy_seen   +231.6 / +156.3 +35.5 / +83.8  178 / 186    6 / 28        411 / 2,175
+record to collect           +124.7 / +63.7  +37.5 / +36.3  163 / 186    0 / 288       5,879 / 32,099
+collect to queue            +103.9 / +84.8  +35.1 / +34.1  148 / 146    59 / 53       3,499 / 3,425
+word to request             +124.8 / +131.8 +25.5 / +26.4  88 / 79      2 / 2         167 / 96
+request to station          +122.6 / +120.8 +43.1 / +40.4  156 / 135    122 / 113     8,758 / 8,892
+station to map_write        +260.8 / +185.5 +18.3 / +41.3  133 / 158    536 / 240     4,086 / 3,989
+pass_word to request        +75.7 / +103.7  +39.8 / +23.8  106 / 103    16 / 15       310 / 285
+request to station          +145.1 / +143.3 +44.0 / +35.7  119 / 135    42 / 53       2,343 / 2,447
+station to map_address      +338.5 / +257.5 +28.3 / +42.9  133 / 159    132 / 66      419 / 443
+map_read to return          +129.0 / +126.7 +58.1 / +97.1  158 / 137    0 / 39        14,372 / 20,188
+record to pass              +71.1 / +73.1   +31.7 / +27.4  143 / 152    75 / 82       3,239 / 2,888
+pass to skid                +160.3 / +186.5 +22.8 / +32.1  134 / 161    47 / 39       3,799 / 4,097
+skid to port_data           +67.3 / +38.4   +22.1 / +36.1  142 / 154    14 / 24       809 / 823
+port_data to stream_data    +104.3 / +19.9  +36.1 / +37.1  166 / 124    131 / 267     3,686 / 3,733
+=========================== =============== ============== ============ ============= ===============
+
+Holding the records in their tiles lengthened the record segment's wire from 5,879 to 32,099 um and cost it 61 ps of
+setup, which it still meets. The write data of the block buffers lost 143 ps to the buffers' early clock, the price
+planned for it. The output ports' segment took 199 hold buffers, which break the plan's repeater budget (bus plan
+check above).
+
 Clock
 -----
 
