@@ -716,7 +716,10 @@ Full scan runs in 16 chains of about equal length, stitched by placement after t
 only QN flops (DFFHQNx*), and each is swapped one for one with a scan flop (SDFHx*) after the floorplan. Both have only a
 QN output, so every flop inverts the shifted data. A chain of n flops delivers scan_in inverted n times at scan_out, and
 the scan shift simulation must expect the parity of each chain. The reset synchronizer flops are not scan flops and are
-held released by ``scan_mode``. Shift runs at 100 MHz with the scan ports budgeted at 40% of the period outside.
+held released by ``scan_mode``. Shift runs at 100 MHz with the scan ports budgeted at 40% of the period outside. Once
+the clock tree is built, each chain is reordered by clock leaf, keeping its flops and its two ends, with the leaves in
+order of falling clock arrival, so that a step from one leaf to the next never captures on a later clock than it
+launches on.
 
 Clock gates are ICG cells behind ``scc_clock_gate``. They gate each engine while it has no block, the broadcast and record
 stations by their valid bits, and the labeler while it is idle. Every gate is forced open by ``test_enable`` (``scan_en``)
@@ -729,5 +732,5 @@ two ports. The macros' views charge about 1.3 pJ on each edge of a clock pin whe
 ungated memory costs about 3.8 mW a clock pin at 1.41 GHz. The label map and region table macros are accessed in a small
 share of cycles, and an engine's resting histogram bank and its block buffer between writes need no clock at all. A
 memory holds its read data while it is not enabled, so the gate changes nothing at the ports. The gate's enable is timed
-against the gate's clock pin, which the layout places beside the memory's clock pin and drives from the clock tree level
-above the nearest leaf.
+against the gate's clock pin, which the layout places beside the memory's clock pin and drives from the level of its
+unit's tree that clocks the memory ahead by its group's amount (Clock distribution).

@@ -276,7 +276,7 @@ proc attach {index level} {
       foreach pin {ENA SE} {
         [$copy findITerm $pin] connect [[$unit findITerm $pin] getNet]
       }
-      set output [new_net [$copy getName]]
+      set output [new_net "[$copy getName]_gclk"]
       [$copy findITerm GCLK] connect $output
       $clock disconnect
       $clock connect $output
@@ -408,6 +408,13 @@ proc remove_unread_buffer {net} {
   remove_unread_buffer $input
 }
 
+# the leaves of a chain go from the latest clock to the earliest, so that each step from one leaf to the next has the
+# capturing flop clocked no later than the launching one and needs no hold buffer for the skew between them
+proc leaf_arrival {inst} {
+  get_property [get_pins "[$inst getName]/CLK"] arrival_max_rise
+}
+
+estimate_parasitics -placement
 set reordered 0
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set members {}
@@ -424,7 +431,15 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   foreach inst [lrange $members 1 end-1] {
     dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
   }
-  set order [concat [lindex $members 0] {*}[dict values $groups] [lindex $members end]]
+  set leaves {}
+  dict for {leaf flops} $groups {
+    lappend leaves [list $leaf [leaf_arrival [lindex $flops 0]]]
+  }
+  set order [list [lindex $members 0]]
+  foreach leaf [lsort -real -decreasing -index 1 $leaves] {
+    lappend order {*}[dict get $groups [lindex $leaf 0]]
+  }
+  lappend order [lindex $members end]
 
   set previous [[[lindex $order 0] findITerm QN] getNet]
   foreach inst [lrange $order 1 end] {
