@@ -41,14 +41,16 @@ set swap_file [open $reports/swapped.txt w]
 puts $swap_file [join $swapped "\n"]
 close $swap_file
 
-# hold misses left after routing, in any mode: a small buffer at each missing endpoint's pin, placed beside it with
-# every other cell held, and only the touched nets routed again. A delay cell would break the setup of the
-# endpoints seen so far, scan inputs timed against the link budget in func.
+# hold misses left after routing in any mode, and endpoints within 1 ps of one, which sign-off's own extraction
+# read as a miss on run 13: a small buffer at each endpoint's pin, placed beside it with every other cell held, and
+# only the touched nets routed again. A delay cell would break the setup of the endpoints seen so far, scan inputs
+# timed against the link budget in func.
+set eco_hold_margin 1.0
 set ends {}
 foreach mode $modes {
   set_mode $mode
   foreach path [find_timing_paths -path_delay min -scenes [mode_scenes $mode] -group_path_count 1000 \
-    -endpoint_path_count 1 -slack_max 0] {
+    -endpoint_path_count 1 -slack_max $eco_hold_margin] {
     dict set ends [get_full_name [get_property $path endpoint]] 1
   }
 }
