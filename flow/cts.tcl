@@ -272,7 +272,7 @@ proc attach {index level} {
       set unit [dict get $attachment unit]
       lassign [inst_center [dict get $attachment gate]] x y
       set name "[$unit getName]_[[[dict get $attachment iterm] getInst] getName]_[[[dict get $attachment iterm] getMTerm] getName]"
-      set copy [new_cell $register_gate_cell [string map {\\ {} [ _ ] _ . _} $name] $x $y]
+      set copy [new_cell $::register_gate_cell [string map {\\ {} [ _ ] _ . _} $name] $x $y]
       foreach pin {ENA SE} {
         [$copy findITerm $pin] connect [[$unit findITerm $pin] getNet]
       }
