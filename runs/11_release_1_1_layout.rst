@@ -146,5 +146,92 @@ showed the same: 3,022 at the clock tree stage and 5,949 at global route. So the
 off the global route stage's padding. Its cause is not found; the next step is the scan chains, which are stitched
 by location after the first global placement, while the stations then move up to 288 um.
 
-Not run: a whole sign-off run, the views, the views check, ``make signoff`` from a clean checkout. The sign-off
-command's timing checks ran on run 13 (``--only timing``), and their result is in the README.
+Sign-off's timing checks on run 13
+----------------------------------
+
+``signoff run --only timing`` on run 13's final database was stopped after four of its checks had reported, since its
+faults were already mended in run 14:
+
+.. code-block:: text
+
+   FAIL  electrical   10 of 19 items passed, 2646 s
+           fail slew/func/SS: 9 pins over; worst engine_6__u_engine_u_clock_gate_u_icg_tile_1_2_engine_6__u_engine_
+           bank_0__u_bank_u_macro_rclk/CLK 0.3519 ns (at most 0.32)
+   FAIL  parasitics   0 of 3 items passed, 2652 s
+           fail SS: 41 of 114651 loaded nets have no or partial parasitics (unrouted or open?): engine_0__u_engine_
+           u_clock_gate_u_icg_tile_0_0_2_engine_0__u_engine_u_reader_u_buffer_u_macro_clk, ...
+   FAIL  slack        56 of 57 items passed, 2661 s
+           fail hold/func/FF: -0.000144 ns (at least 0), scan_in[13] to engine[3].u_engine.u_reader.entries[497]$_DFFE_PP_/SI
+   PASS  corners      14 of 14 items passed, 2661 s
+
+The clock tree stage had given each copy of a unit's gate that feeds a memory gate a net of the copy's own name, which
+the netlist reader of sign-off's equiv check refused ("a signal with the same name was already created") and which left
+the 41 nets without parasitics. The copies also kept the unit's ICGx1, too weak for the wire to the memory gate at the
+macro's pin (9 clock pins over the 320 ps slew limit). The hold miss of 0.14 ps is one the flow read as met. The flow's
+own equivalence proof of run 13 ended without an answer when its 600 s ran out.
+
+Runs 14 and 15
+--------------
+
+Run 14 (d01c885) names those nets apart and orders each scan chain's clock leaves from the latest clock to the earliest,
+so that a step between leaves never captures on a later clock than it launches on. It starts from run 13's placement.
+Run 15 (b79dd3b) sizes the memories' unit copies as register gates (ICGx4) and lets the ECO stage mend hold within 1 ps
+of a miss as well.
+
+========================================= ================= ================= =================
+Figure                                    Run 13            Run 14            Run 15
+========================================= ================= ================= =================
+hold buffers, clock tree stage            2,425             2,058             1,065
+hold buffers, global route stage          5,044             5,060             2,178
+first route hold, func / shift (ps)       -3.31 / -6.76     -8.96 / -11.92    -15.92 / -20.29
+global route setup after repair (ps)      -38.77            -46.81            0
+ECO: swaps, hold buffers                  3, 5              17, 1             1, 0
+ECO setup, every mode                     met               met               met
+ECO hold, func / shift and capture (ps)   +0.20 / +3.62     +0.29 / +3.80     +6.69 / +2.35
+clk insertion at SS (ps)                  470.7 to 544.5    469.0 to 545.3    469.1 to 524.6
+skew at SS (ps)                           73.8              76.4              55.5
+port register furthest from the mean (ps) -38.0             -40.0             -31.2
+hold buffers by the clock check           7,469             7,118             3,243
+of which scan shift                       4,139             3,540             1,649
+bus plan check                            2 segments over   passed            1 segment over
+scan shift simulation                     passed            passed            passed
+flow's equivalence proof                  no answer, 600 s  no answer, 600 s  no answer, 600 s
+sign-off equiv check                      netlist refused   passed, 6 of 6    passed, 6 of 6
+========================================= ================= ================= =================
+
+The order of the leaves took 600 buffers off scan shift, and the bus plan check passed on run 14, its repeater
+budgets met. Run 15's stronger unit copies halved the hold buffers again: the clock tree stage now repaired every
+hold check within its margin, which it had failed to do since the stations were held, and the global route stage
+padded 2,178 endpoints where it had padded about 5,000. Its tree is also the most even of the three (55.5 ps), and its
+port registers are within their limit. Its credit segment took one hold buffer past the plan's budget of four
+repeaters. Sign-off's equiv check proves the final netlists of runs 14 and 15 in 234 and 221 s (``signoff run --only equiv``), while the
+flow's own proof of the ECO netlist has no answer after 600 s, against 36 s on run 12. A proof of run 14 with 2,400 s
+also ended without one ("no relation between the registers was found"), so its cause is not found, and it is a listed
+miss in CI.
+
+Run 15's hold buffers by class, from the clock check:
+
+====================================== ======== ======== ========
+Class                                  Run 12   Run 15   of which
+                                       total    total    global
+                                                         route
+====================================== ======== ======== ========
+SRAM block buffer                      1,709    310      4
+SRAM histogram bank                    198      24       19
+other SRAM groups                      521      0        0
+scan shift                             1,472    1,649    1,572
+input ports                            423      515      72
+between gated groups                   114      394      285
+between the clk and ring_clk trees     63       176      51
+between ungated registers              2        136      136
+within one gated group                 42       24       24
+output ports                           0        15       15
+total                                  4,544    3,243    2,178
+====================================== ======== ======== ========
+
+.. image:: ../doc/images/scc_run15_routed.png
+   :width: 480
+
+The picture is run 15's routed design, drawn by flow/picture.tcl from its final DEF.
+
+Not run on runs 13 to 15: a whole sign-off run, the views and the views check, ``make signoff`` from a clean checkout.

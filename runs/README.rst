@@ -27,6 +27,8 @@ arms3 b6278c7 cts          stopped  n/a        n/a     n/a       n/a   n/a      
 copy  55f9533 cts          -2.4     -37        1,141   n/a       n/a   n/a        n/a     0%    `clock distribution`_
 hold  none    eco          +0.6     0          8,971   0         0     n/a        n/a     0%    `release 1.1 layout`_
 13    55f9533 eco          0        0          7,474   0         0     n/a        n/a     0%    `release 1.1 layout`_
+14    d01c885 eco          0        0          7,119   0         0     n/a        n/a     0%    `release 1.1 layout`_
+15    b79dd3b eco          0        0          3,243   0         0     n/a        n/a     0%    `release 1.1 layout`_
 ===== ======= ============ ======== ========== ======= ========= ===== ========== ======= ===== ===========================
 
 Run 1 used a working copy of the labeler before its first commit, run 3 a working copy of the flow between c2cd77d
@@ -35,7 +37,7 @@ copy of the clock tree stage, and its hold column counts the buffers of the tree
 of the synthesized cells, instances without fill and taps).
 The arms and copy rows are trials of the clock tree stage alone on run 12's placement, with the stage's own
 figures. The hold row is the station regions with run 12's clock tree, in a build of its own from a working copy of
-the flow between a1cda48 and 8199081. Run 13's ECO stage is that of 6fdf8b8, and from run 13 on the hold column
+the flow between a1cda48 and 8199081. Run 13's ECO stage is that of 6fdf8b8, runs 14 and 15 start from run 13's placement, and from run 13 on the hold column
 counts the buffers of the clock tree, global route and ECO stages. WNS at routing is the flow's own, from its extracted
 parasitics. Hold is the number of hold buffers inserted, and
 overflow and DRC are counted from global and detailed routing on. From run 11 on, area is the synthesized standard-cell

@@ -58,9 +58,9 @@ gate each memory's clock by its own access. Commit 4d62402 is the last whose flo
 doc/release.rst says how to build release 1.0 again.
 
 Release 1.1 re-spins the layout so that the plan directs it, without a change to the RTL, the outline, the pins, the
-memories' places or the grid. Its flow is on the main line, and run 13 is its first full layout (commit 55f9533 with
-the ECO stage of 6fdf8b8, runs/11_release_1_1_layout.rst). It is not signed off, and no whole sign-off run has judged
-it. What it changed:
+memories' places or the grid. Its flow is on the main line. Run 13 was its first full layout, and run 15 (commit
+b79dd3b, from run 13's placement) is its best (runs/11_release_1_1_layout.rst). It is not signed off, and no whole
+sign-off run has judged it. What it changed:
 
 * Every station of the bus plan is fixed in its region from global placement on. The regions come from the outline and
   the floorplan's quantities and are stated once, in the specification's Regions table, which doc/bus_plan/regions.tsv
@@ -69,13 +69,18 @@ it. What it changed:
   needs to change it 20 ps after scan_clk. On run 12's database the new constraints show the miss that 1.0 carried:
   hold at FF -16.4 ps on five SE pins (`signoff run --only timing`, 54 of 57 items passed).
 * The clock tree stage places the clk and ring_clk multiplexers at their pins, copies every register gate by region
-  and places each copy at the centre of its registers, and clocks each memory ahead of the registers by an amount
-  planned for its memory group. The hold buffers of run 12 were sorted by the class of path they pad first: 2,428 of
-  4,544 padded memory inputs. The planned two-arm tree was tried three times and is not used
-  (runs/10_clock_distribution.rst).
-* The ECO stage mends the hold misses left after routing with a buffer at each endpoint and an incremental route.
+  and places each copy at the centre of its registers, clocks each memory ahead of the registers by an amount planned
+  for its memory group, and orders each scan chain's clock leaves from the latest to the earliest. The hold buffers of
+  run 12 were sorted by the class of path they pad first: 2,428 of 4,544 padded memory inputs, and 334 do in run 15.
+  The planned two-arm tree was tried three times and is not used (runs/10_clock_distribution.rst).
+* The ECO stage mends the hold misses left after routing, and any endpoint within 1 ps of one, with a buffer at the
+  endpoint and an incremental route.
 * The specification's changed sections were reviewed by a reader with no part in them; the findings and their fixes
   are rows 1.1-1 to 1.1-17 of doc/design_review.rst.
+
+Run 15 routed with no DRC and no unrouted net, met setup in every mode and hold by +6.69 ps (func) and +2.35 ps (shift
+and capture) in the flow's own extraction, passed the placement, outline, route, station-region and scan shift checks,
+and passed sign-off's equiv check (6 of 6, `signoff run --only equiv,...`).
 
 Closed: the interface specification, the specification with its derived budgets, the design review table, the
 reference model with its generated cases, the full-size RTL at eight engines, the self-checking testbench with
@@ -89,15 +94,18 @@ trial and the integration notes (doc/integration.rst).
 
 Open, with their figures (signoff/pending lists the project's own misses):
 
-* Clock targets of release 1.1, from the clock check on run 13: the latest clk register arrives 544.5 ps after the pin
-  at SS (target 430), the skew is 73.8 ps (target 40), and the clock tree and global route stages inserted 7,469 hold
-  buffers (target 2,272, half of run 12's 4,544). The memory inputs took 858 where run 12's took 2,428, but scan
-  shift took 4,139 and paths between gated groups 1,231, most of them at the global route stage. An input port
-  register, u_input.port_data[111], is clocked 38.0 ps before the mean, over the 35.5 ps limit that sign-off's clocks
-  check holds too, so run 13 cannot pass sign-off as it is. The insertion floor of the planned arms is 430 to 495 ps by
-  placement estimates, since the furthest registers are about 615 um from the pin along them.
+* Clock targets of release 1.1, from the clock check on run 15: the latest clk register arrives 524.6 ps after the pin
+  at SS (target 430; run 12 510.1), the skew is 55.5 ps (target 40; run 12 40.7), and the clock tree and global route
+  stages inserted 3,243 hold buffers (target 2,272, half of run 12's 4,544). The memory inputs took 334 where run
+  12's took 2,428, but scan shift took 1,649, nearly all at the global route stage. The insertion floor of the planned
+  arms is 430 to 495 ps by placement estimates, since the furthest registers are about 615 um from the pin along them.
+* Bus plan check on run 15: the credit segment took 5 repeaters, 3 of them hold buffers, where the plan allows 4.
+* The flow's own equivalence proof of the ECO netlist ends without an answer after 600 s (36 s on run 12), and after
+  2,400 s on run 14; sign-off's equiv check proves runs 14 and 15. It is a listed miss in CI.
 * Release 1.1 has no whole sign-off run, no `make signoff` from a clean checkout and no release run; its views are not
   built, and views/ holds release 1.0's, so sign-off's rebuilt check fails on the main line until they are.
+  doc/integration.rst already describes scan_en as 1.1 times it, while the scan models in views/ are 1.0's, whose
+  scan_en hold misses by 15.6 ps at FF.
 * The layout tool and OpenSTA differ by up to 41 ps on output slack (tools/README.rst); the models agree with the
   layout tool's flat timing.
 * The bench of the top cannot see the record and output latencies from the ports. The latency bench measures them on
@@ -108,7 +116,8 @@ Open, with their figures (signoff/pending lists the project's own misses):
   are estimates.
 
 The targets table and the picture come from run 12 (commit 0b891d7) and its sign-off run full4, and from the bench at
-the same commit, as each row names; run 13's figures are in its run record and in the list above.
+the same commit, as each row names; the figures of release 1.1 come from run 15 (b79dd3b) and are in its run record
+and in the list above.
 
 ## Use
 
