@@ -231,6 +231,11 @@ flow's own proof of the ECO netlist has no answer after 600 s, against 36 s on r
 also ended without one ("no relation between the registers was found"), so its cause is not found, and it is a listed
 miss in CI.
 
+The CI rehearsal, ``.ci/run`` in a clean clone of b79dd3b with an empty HOME, built the layout from synthesis and
+gave run 15's figures to the last digit (insertion 469.1 to 524.6 ps, skew 55.5 ps, 3,243 hold buffers), although run
+15 had started from run 13's placement. It ended with exit 0 in 57 minutes, the clock check, the bus plan check and the
+equivalence proof passing as listed misses.
+
 Run 15's hold buffers by class, from the clock check:
 
 ====================================== ======== ======== ========

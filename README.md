@@ -132,7 +132,7 @@ of the placed design, the placement check, and the project's own checks, each wi
 simulation (`make scan-sim`), the four-state check after reset (`make xcheck`), the latency bench of the record and
 output paths (`make latency`), the clock check (`make clock-check`, whose miss passes only while signoff/pending
 lists it), the hold buffers by class (`make hold-classes`), the station regions (`make station-regions`) and the bus
-plan check (`make bus-plan-check`). A clean run takes about 40 minutes.
+plan check (`make bus-plan-check`). A clean run took 57 minutes at b79dd3b.
 
 `make place` builds the layout through detailed placement into `build/`, `make route` through detailed routing,
 `make eco` through the ECO stage and `make final` writes the GDS and the routed picture. `make views` writes the
