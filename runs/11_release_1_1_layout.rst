@@ -92,6 +92,22 @@ setup, which it still meets. The write data of the block buffers lost 143 ps to 
 planned for it. The output ports' segment took 199 hold buffers, which break the plan's repeater budget (bus plan
 check above).
 
+Sign-off's checks on run 15
+---------------------------
+
+``signoff run --only equiv,slack,clocks,electrical,parasitics`` on run 15's final database (out folder r15_timing):
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 221 s
+   PASS  electrical   19 of 19 items passed, 3226 s
+   PASS  parasitics   3 of 3 items passed, 3229 s
+   PASS  slack        57 of 57 items passed, 3240 s
+
+The worst slacks in its reports are +8.9 ps of setup (func, SS) and +7.4 ps of hold (func, FF), +6.9 ps of hold in
+shift and capture at FF, with scan_en timed at every SE pin. The clocks check had not reported when this record was
+written. No other check of the sign-off command has run on release 1.1.
+
 Memory paths
 ------------
 
@@ -261,4 +277,5 @@ total                                  4,544    3,243    2,178
 
 The picture is run 15's routed design, drawn by flow/picture.tcl from its final DEF.
 
-Not run on runs 13 to 15: a whole sign-off run, the views and the views check, ``make signoff`` from a clean checkout.
+Not run on runs 13 to 15: a whole sign-off run, the views and the views check, ``make signoff`` from a clean checkout;
+on run 15 only the sign-off checks above.

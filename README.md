@@ -80,7 +80,9 @@ sign-off run has judged it. What it changed:
 
 Run 15 routed with no DRC and no unrouted net, met setup in every mode and hold by +6.69 ps (func) and +2.35 ps (shift
 and capture) in the flow's own extraction, passed the placement, outline, route, station-region and scan shift checks,
-and passed sign-off's equiv check (6 of 6, `signoff run --only equiv,...`).
+and passed sign-off's equiv, slack (57 of 57 items, +8.9 ps of setup at SS and +7.4 ps of hold at FF in func, +6.9 ps
+of hold in shift and capture, scan_en timed), electrical and parasitics checks (`signoff run --only
+equiv,slack,clocks,electrical,parasitics`; its clocks check had not reported when this was written).
 
 Closed: the interface specification, the specification with its derived budgets, the design review table, the
 reference model with its generated cases, the full-size RTL at eight engines, the self-checking testbench with
