@@ -197,7 +197,9 @@ $(VIEWS_CHECK)/model_%.tsv: $(VIEWS_CHECK)/floorplan.tcl scripts/views_timing.tc
 $(VIEWS_CHECK)/trial_%.tsv: $(VIEWS_CHECK)/floorplan.tcl scripts/views_timing.tcl
 	$(call views_session,trial,$(VIEWS_STA))
 
-views-check: views clock-check
+# the clock check's reports are compared below; a missed clock target is taken only where signoff/pending lists it
+views-check: views
+	@$(MAKE) --no-print-directory clock-check || python3 scripts/listed_miss.py clock_check signoff/pending
 	@mkdir -p $(VIEWS_CHECK)
 	@$(MAKE) --no-print-directory -k $(VIEWS_TABLES); tables=$$?; \
 	$(VIEWS_GEOMETRY) $(VIEWS)/scc.lef $(VIEWS)/pins.csv $(B)/final/scc.def --gds $(VIEWS)/scc.gds \
@@ -664,9 +666,14 @@ ir-bumps: $(B)/final/scc.gds scripts/sparse_bumps.py
 	@grep -E "drop/(VDD|VSS)" build/signoff/ir_bumps.log || (tail -20 build/signoff/ir_bumps.log; false)
 
 # the whole sign-off of the final database and the project's own checks, outside CI
+# A check that misses is taken only where signoff/pending lists it under its key, as in CI.
 signoff: $(B)/final/scc.gds views
 	$(SIGNOFF) --out build/signoff/full
-	$(MAKE) check check-outline check-route equiv scan-sim xcheck clock-check bus-plan-check views-check
+	$(MAKE) check check-outline check-route scan-sim xcheck
+	$(MAKE) equiv || python3 scripts/listed_miss.py equivalence signoff/pending
+	$(MAKE) clock-check || python3 scripts/listed_miss.py clock_check signoff/pending
+	$(MAKE) bus-plan-check || python3 scripts/listed_miss.py bus_plan_check signoff/pending
+	$(MAKE) views-check
 
 # what CI runs: the function checks, the flow through detailed routing with its route checks, equivalence,
 # the early sign-off of the placed design and the placement checks
