@@ -9,11 +9,13 @@ set_clock_uncertainty -hold 10 [get_clocks scan_clk]
 set_propagated_clock [all_clocks]
 
 # test controls
-# scan_mode selects scan_clk at both clock multiplexers and holds the reset synchronizers released, and
-# scan_en selects the scan inputs and opens every clock gate. Both are held high for the whole shift.
+# scan_mode selects scan_clk at both clock multiplexers and holds the reset synchronizers released for the
+# whole test.
 set_case_analysis 1 [get_ports scan_mode]
-# scan_en is left free here, so that its paths to the scan flops and the clock gates are timed.
-# It stays high through the whole shift.
+# scan_en is left free, so this mode times the chains, the capture paths and the scan_en net itself at every
+# scan flop's SE pin and every clock gate's SE pin. The chip changes scan_en between shift and capture, and
+# the net is timed nowhere else. Each gate's enable is then ENA or SE, checked at its clock pin, and the gated
+# clocks pass both edges.
 # clk and ring_clk are held low for the whole shift. The clock multiplexers are mapped with a consensus term,
 # so a free functional clock would be timed as a clock gating check against scan_clk.
 set_case_analysis 0 [get_ports {clk ring_clk}]
@@ -27,11 +29,11 @@ set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
 # port budgets count from the mean clock arrival at the registers
-# scan_clk reaches engine[2].u_engine.stage_pos[21]$_DFFE_PP_/CLK, the register nearest its mean arrival, at 262.9 ps early and 306.9 ps late at FF
+# scan_clk reaches engine[4].u_engine.u_sobel.row_second[112]$_DFFE_PP_/CLK, the register nearest its mean arrival, at 282.3 ps early and 329.4 ps late at FF
 # input delays below add that arrival to their budget, and output delays take it off
 
 # every port but the shift clock; clk and ring_clk end at the clock multiplexers here
-set_input_delay -clock scan_clk -max 4306.9 [get_ports {clk ring_clk rst_n ring_rst_n scan_mode scan_en scan_in[*] in_valid in_data[*] in_pos[*] out_tready ring_in_valid ring_in_data[*]}]
-set_input_delay -clock scan_clk -min 262.9 [get_ports {clk ring_clk rst_n ring_rst_n scan_mode scan_en scan_in[*] in_valid in_data[*] in_pos[*] out_tready ring_in_valid ring_in_data[*]}] -add_delay
-set_output_delay -clock scan_clk -max 3693.1 [get_ports {in_credit out_tdata[*] out_tlast out_tvalid ring_out_data[*] ring_out_valid scan_out[*]}]
-set_output_delay -clock scan_clk -min -262.9 [get_ports {in_credit out_tdata[*] out_tlast out_tvalid ring_out_data[*] ring_out_valid scan_out[*]}] -add_delay
+set_input_delay -clock scan_clk -max 4329.4 [get_ports {clk ring_clk rst_n ring_rst_n scan_mode scan_en scan_in[*] in_valid in_data[*] in_pos[*] out_tready ring_in_valid ring_in_data[*]}]
+set_input_delay -clock scan_clk -min 282.3 [get_ports {clk ring_clk rst_n ring_rst_n scan_mode scan_en scan_in[*] in_valid in_data[*] in_pos[*] out_tready ring_in_valid ring_in_data[*]}] -add_delay
+set_output_delay -clock scan_clk -max 3670.6 [get_ports {in_credit out_tdata[*] out_tlast out_tvalid ring_out_data[*] ring_out_valid scan_out[*]}]
+set_output_delay -clock scan_clk -min -282.3 [get_ports {in_credit out_tdata[*] out_tlast out_tvalid ring_out_data[*] ring_out_valid scan_out[*]}] -add_delay
