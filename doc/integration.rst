@@ -6,8 +6,11 @@ block with 35 SRAM macros, closed at 1.41 GHz (709 ps) at the slow corner. Block
 edge, records leave for mode decision at its right edge, and thresholds and counters are reached over the chip's
 register ring. The ports and their protocols are defined in doc/interface.rst.
 
-The figures here are those of run 12 (commit 0b891d7), the design of record, on the outline and pins fixed at RTL
-freeze.
+These notes describe release 1.1. Its figures are those of run 15 (flow of commit b79dd3b,
+runs/11_release_1_1_layout.rst) and of the views built from it at commit 89e64ad, which views/ holds. The outline and
+pins are those fixed at RTL freeze and are the same as in release 1.0. Run 15 has not yet had a whole sign-off run, so
+the power, IR drop and sign-off verdict figures are still those of run 12 (commit 0b891d7, release 1.0), and each of
+them names run 12.
 
 Outline
 -------
@@ -73,22 +76,27 @@ Clocks
 ------
 
 The three clocks are asynchronous to each other. Each domain root has a clock multiplexer that selects scan_clk when
-scan_mode is 1, so in shift and capture every register runs on scan_clk.
+scan_mode is 1, so in shift and capture every register runs on scan_clk. The multiplexers of clk and ring_clk stand
+at their pins (2.3 um away), and scan_clk reaches both.
 
-============ ========= ========================== ================================ ================================
-Clock        Period    Registers                  Insertion at SS (skew)           Insertion at FF (skew)
-============ ========= ========================== ================================ ================================
-clk          709 ps    core                       469.4 to 510.1 ps (40.7 ps)      278.1 to 305.3 ps (27.1 ps)
-ring_clk     5 ns      register ring and bank     281.1 to 295.9 ps (14.9 ps)      167.9 to 182.2 ps (14.4 ps)
-scan_clk     10 ns     all, in shift and capture  460.3 to 517.1 ps (56.9 ps)      272.8 to 309.0 ps (36.2 ps)
-============ ========= ========================== ================================ ================================
+============ ====== ========================= =========================== ======== =========================== ========
+Clock        Period Registers                 Insertion at SS (skew)      Mean     Insertion at FF (skew)      Mean
+============ ====== ========================= =========================== ======== =========================== ========
+clk          709 ps core                      469.1 to 524.6 ps (55.5 ps) 502.0 ps 284.0 to 327.5 ps (43.4 ps) 308.2 ps
+ring_clk     5 ns   register ring and bank    305.3 to 311.1 ps (5.8 ps)  307.0 ps 185.3 to 192.4 ps (7.1 ps)  190.7 ps
+scan_clk     10 ns  all, in shift and capture 466.9 to 522.4 ps (55.5 ps) 499.7 ps 281.8 to 325.3 ps (43.4 ps) 305.9 ps
+============ ====== ========================= =========================== ======== =========================== ========
 
 Insertion delays are the rising-edge arrivals from the pin at every register clock pin, midway between the early and
 late derated arrival, as the clock check (``make clock-check``, build/scc/clock/) measures them on the routed database
-with its parasitics. The 35 memories are clocked through their own clock gates at 482.7 to 514.2 ps (SS) and 287.2 to
-312.1 ps (FF) on clk. Every port register lies within 11.6 ps of its clock's mean arrival (limit 35.5 ps on clk). The
-chip balances the registers at the other end of each port to the mean arrival, 481.5 ps at SS and 290.1 ps at FF for
-clk, and each timing model carries its own corner's clock tree paths.
+of run 15 with its parasitics. The clock check runs at SS and FF only, and TT was not measured. The TT models and
+constraints carry their own corner's arrivals (Timing models and Constraints, below).
+
+The 35 memories are clocked ahead of the registers, each through its own clock gate, by an amount planned for its memory
+group. Their clock pins see clk at 367.5 to 483.1 ps at SS and 229.0 to 293.1 ps at FF. Every clk port register lies
+within 31.2 ps of the mean arrival at SS (u_input.port_data[111], clocked early) and within 21.7 ps at FF, against a
+limit of 35.5 ps, and every ring_clk port register lies within 5.4 ps of its mean. The chip balances the registers at
+the other end of each port to the mean arrival, and each timing model carries its own corner's clock tree paths.
 
 Port budgets
 ------------
@@ -168,22 +176,23 @@ keep scan_clk low in functional use and clk and ring_clk low in test.
 scan_en is a timed input of the shift mode against scan_clk, like scan_in, and the chip changes it between shift and
 capture as a register clocked by scan_clk would. Its net reaches every scan flop's SE pin and every clock gate's test
 enable. The layout repairs its hold at FF against the zero minimum budget, so the chip may change scan_en at the
-reference arrival of scan_clk.
+reference arrival of scan_clk. In run 15 its worst hold slack against that budget is 38.7 ps at SS and 10.6 ps at FF
+in the scan models (scan_en, below).
 
 The 16 chains run from scan_in[i] to scan_out[i]. The ASAP7 scan flops have only a QN output, so every stage inverts, and
-the buffers and inverters between the flops add an even number of inversions on every chain. In run 12, chains 5, 10 and
-15 hold 1,700 flops and deliver scan_in true at scan_out, and the other 13 hold 1,699 flops and deliver it inverted.
-``make scan-sim`` traces the chains of the routed netlist into build/scc/scan/chains.rpt (length, inversion, first and
-last flop of each) and shifts patterns through all of them. The layout flow stitches and reorders the chains in every
-run, so the report of the delivered run is the one that counts.
+the buffers and inverters between the flops add an even number of inversions on every chain. In run 15, as in run 12,
+chains 5, 10 and 15 hold 1,700 flops and deliver scan_in true at scan_out, and the other 13 hold 1,699 flops and deliver
+it inverted. ``make scan-sim`` traces the chains of the routed netlist into build/scc/scan/chains.rpt (length,
+inversion, first and last flop of each) and shifts patterns through all of them. The layout flow stitches and reorders
+the chains in every run, so the report of the delivered run is the one that counts.
 
 Power
 -----
 
 The block has one supply pair, VDD and VSS, at 0.63 V at SS, 0.70 V at TT and 0.77 V at FF. The grid has rails on M1 and
 M2 under every row edge and straps on M5 to M9. The top straps are 1.6 um wide, horizontal on M8 and vertical on M9, at
-a 10.8 um pitch for each net, with VDD and VSS alternating 5.4 um apart. The abstract gives the 39 M9 straps of each
-net as its supply pins, and the pad layer above the block stays free for the chip's bumps.
+a 10.8 um pitch for each net, with VDD and VSS alternating 5.4 um apart. The abstract gives the M9 straps as the supply
+pins (39 of VDD and 40 of VSS), and the pad layer above the block stays free for the chip's bumps.
 
 =========== =========== ==================== ========== ===========================================================
 Layer       Width (um)  Pitch per net (um)   Tracks     Why it is there
@@ -223,18 +232,19 @@ clock pin is gated by its own access. The drop of the chip's grid down to the fe
 adds to the block's own.
 
 ======================================= ================================ ================================
-Feed points                             VDD                              VSS
+Feed points, run 12                     VDD                              VSS
 ======================================= ================================ ================================
-pads as above (sign-off, run full4)     1.33% (8.4 mV) at a cell at      1.65% (10.4 mV) at histogram bank
+pads as above (sign-off run full4)      1.33% (8.4 mV) at a cell at      1.65% (10.4 mV) at histogram bank
                                         (93.2, 126.1)                    engine[2].bank[1]
-every other pad column and row          5.70% (35.9 mV) at bank          4.46% (28.1 mV) at bank
-(``make ir-bumps``)                     engine[0].bank[1]                engine[4].bank[1]
+pads at twice the pitch                 5.70% (35.9 mV) at bank          4.46% (28.1 mV) at bank
+                                        engine[0].bank[1]                engine[4].bank[1]
 ======================================= ================================ ================================
 
-The second row keeps every other pad column and every other pad row, so the bumps stand 86.4 um apart, twice the pitch
-above, and tells the chip's bump plan how much margin the pitch of the feed points leaves: none, since the drop then
-exceeds the 2% limit on both rails, so the chip must keep the pitch of the pads above. These figures rest on the
-memories' typical-only views and on the estimates, so they are estimates.
+The second row, from ``make ir-bumps``, keeps every other pad column and every other pad row, so the bumps stand 86.4 um
+apart, twice the pitch above, and tells the chip's bump plan how much margin the pitch of the feed points leaves: none,
+since the drop then exceeds the 2% limit on both rails, so the chip must keep the pitch of the pads above. These figures
+rest on the memories' typical-only views and on the estimates, so they are estimates. The power and drop figures here
+are run 12's, and the figures of release 1.1's whole sign-off run replace them.
 
 Views
 -----
@@ -246,28 +256,29 @@ model written with several corners loaded can take the slow corner's clock-to-ou
 are listed in tools/README.rst.
 
 ================ ======================================================================= ===========
-File             Contents                                                                Run 12 size
+File             Contents                                                                Run 15 size
 ================ ======================================================================= ===========
 scc.lef          abstract: bounding box, 350 signal pins, VDD and VSS on the M9 straps,  60 kB
                  M1 to M8 obstructed over the L, notch and pad layer free
-scc.v            routed netlist without fill and tap cells                               15.1 MB
-scc_power.v      the same netlist with VDD and VSS as ports and on every cell            18.4 MB
-scc.spef         parasitics of every net at the platform's one RC corner                 150 MB
-scc_SS.lib       functional timing model at SS (0.63 V, 100 C), library scc_SS, cell scc 0.91 MB
-scc_TT.lib       the same at TT (0.70 V, 25 C)                                           0.91 MB
-scc_FF.lib       the same at FF (0.77 V, 0 C)                                            0.91 MB
-scc_shift_SS.lib scan model at SS, library scc_shift_SS, cell scc                        0.91 MB
-scc_shift_TT.lib the same at TT                                                          0.92 MB
-scc_shift_FF.lib the same at FF                                                          0.91 MB
+scc.v            routed netlist without fill and tap cells                               15.5 MB
+scc_power.v      the same netlist with VDD and VSS as ports and on every cell            18.7 MB
+scc.spef         parasitics of every net at the platform's one RC corner                 160 MB
+scc_SS.lib       functional timing model at SS (0.63 V, 100 C), library scc_SS, cell scc 0.93 MB
+scc_TT.lib       the same at TT (0.70 V, 25 C)                                           0.93 MB
+scc_FF.lib       the same at FF (0.77 V, 0 C)                                            0.93 MB
+scc_shift_SS.lib scan model at SS, library scc_shift_SS, cell scc                        0.93 MB
+scc_shift_TT.lib the same at TT                                                          0.93 MB
+scc_shift_FF.lib the same at FF                                                          0.93 MB
 scc_SS.sdc       self-contained functional constraints of scc_SS.lib, and so on          5 kB
 scc_shift_SS.sdc self-contained shift constraints of scc_shift_SS.lib, and so on         2 kB
-scc.gds          copy of the final GDS, with the memories merged                         220 MB
+scc.gds          copy of the final GDS, with the memories merged                         224 MB
 pins.csv         pin order, one row a pin                                                17 kB
 ================ ======================================================================= ===========
 
 The abstract, the models, their constraints and the pin order are also committed in ``views/`` (views/README.rst).
 ``make views-update`` copies them there from the build, and sign-off's rebuilt check compares the committed copies
 with the views built from the signed-off database. The GDS, the netlists and the parasitics stay build products.
+The committed views are run 15's, built at commit 89e64ad, and release 1.0's views (run 12) stand in commit 4d62402.
 
 Timing models
 ~~~~~~~~~~~~~
@@ -302,14 +313,14 @@ timer that reads both takes the later for setup and the earlier for hold. The me
 every model times their paths from that view and the figures there are estimates.
 
 The clock tree paths of each clock pin give the earliest and the latest register or memory clock pin, without derates
-and without an input driver. The values below are those at a clock slew of 0.
+and without an input driver. The values below are those of run 15's models at a clock slew of 0.
 
 ========== ==================== ==================== ====================
 Clock      SS                   TT                   FF
 ========== ==================== ==================== ====================
-clk        425.6 to 504.0 ps    320.5 to 379.3 ps    258.4 to 311.3 ps
-ring_clk   258.8 to 289.7 ps    193.7 to 219.4 ps    156.9 to 180.0 ps
-scan_clk   421.8 to 502.4 ps    317.1 to 376.6 ps    255.4 to 305.9 ps
+clk        338.0 to 528.1 ps    258.6 to 399.9 ps    213.6 to 330.7 ps
+ring_clk   278.0 to 307.3 ps    210.9 to 232.9 ps    172.1 to 192.3 ps
+scan_clk   336.1 to 520.6 ps    257.0 to 394.1 ps    212.1 to 325.9 ps
 ========== ==================== ==================== ====================
 
 Constraints
@@ -327,14 +338,15 @@ delays. The scan constraints leave scan_en free, with the same 4 ns budget as th
 =========== ====================================== =================== =================== ===================
 Clock       Register nearest the mean at SS        SS, early to late   TT, early to late   FF, early to late
 =========== ====================================== =================== =================== ===================
-clk         engine[1].u_engine.u_reader.           439.5 to 523.4 ps   328.9 to 388.7 ps   266.2 to 314.0 ps
-            entries[141]
-ring_clk    u_regs.bank_hold[54]                   266.7 to 315.7 ps   200.5 to 236.0 ps   163.2 to 191.0 ps
-scan_clk    u_labeler.u_resolve.closing_word[20]   434.6 to 510.9 ps   324.1 to 380.6 ps   262.9 to 306.9 ps
+clk         engine[0].u_engine.u_reader.           457.2 to 546.6 ps   345.6 to 409.6 ps   282.6 to 333.8 ps
+            entries[752]
+ring_clk    u_regs.bank[24]                        277.6 to 336.3 ps   211.1 to 254.2 ps   173.6 to 207.8 ps
+scan_clk    engine[2].u_engine.stage_ready         458.7 to 540.5 ps   345.1 to 405.6 ps   282.3 to 329.4 ps
 =========== ====================================== =================== =================== ===================
 
-The register is chosen again at each corner, so the TT and FF files may name another one. A constraint file fits only
-the model of its own corner, and at chip level its port budgets give way to the real paths.
+The figures are those stated in run 15's constraint files. The register is chosen again at each corner, so the TT
+and FF files may name another one. A constraint file fits only the model of its own corner, and at chip level its port
+budgets give way to the real paths.
 
 Chip-level trial
 ~~~~~~~~~~~~~~~~
@@ -367,71 +379,75 @@ each file tests/cases/views_*.fault, among them a scan model whose hold checks o
 the comparisons on a reduced outline, the DEF of another design, a die too small for the block and no OpenSTA timing.
 Each of them must be refused.
 
-On run 12 every comparison passed but scan_en's hold in the scan models, -7.1 ps at SS and -15.6 ps at FF against the
-zero budget (scan_en, below), which fails the check. ``make views-check-bad`` refused its planted scan model, with
-scan_en's hold 40 ps longer, at -55.6 ps. The models differ from the layout tool's flat timing as below, the model
-less the flat timing. A negative slack, a negative latest input arrival and a positive latest clock-to-output are on
-the safe side for the chip, and so are a positive earliest input arrival and a negative earliest clock-to-output.
+``make views-check`` passed on run 15's views. Every comparison was within 5 ps, no model slack was negative, and
+both scan models carry scan_en's checks with slack of zero or more (scan_en, below). The clock check that it runs first
+missed its targets and passed as a listed miss of signoff/pending (Sign-off and open items). ``make views-check-bad``
+was not run on these views. The models differ from the layout tool's flat timing as below, the model less the flat
+timing. A negative slack, a negative latest input arrival and a positive latest clock-to-output are on the safe side
+for the chip, and so are a positive earliest input arrival and a negative earliest clock-to-output.
 
 ================================ ================ ================ ================ ================
-Pins, figure                     func SS          func FF          shift SS         shift FF
+Pins, figure (run 15)            func SS          func FF          shift SS         shift FF
 ================================ ================ ================ ================ ================
-inputs, setup slack              -1.3 to +0.3 ps  -1.3 to +0.5 ps  -1.3 to +0.1 ps  -1.2 to +0.3 ps
-inputs, hold slack               -0.4 to +1.4 ps  -0.5 to +1.5 ps  -0.2 to +1.2 ps  -0.4 to +1.2 ps
-inputs, latest arrival           -1.3 to +0.2 ps  -1.3 to +0.5 ps  -1.3 to +0.0 ps  -1.2 to +0.3 ps
-inputs, earliest arrival         -1.4 to +0.4 ps  -1.4 to +0.5 ps  -1.2 to +0.2 ps  -1.2 to +0.3 ps
-outputs, latest clock-to-output  +0.2 to +1.2 ps  +0.1 to +1.2 ps  +0.5 to +1.7 ps  +0.6 to +1.0 ps
-outputs, earliest                -0.3 to +0.3 ps  -0.1 to +0.4 ps  -0.5 to +0.0 ps  -0.1 to +0.1 ps
-clock tree paths                 +0.3 to +2.1 ps  +0.3 to +1.9 ps  +1.4 to +1.9 ps  +1.5 ps
+inputs, setup slack              -2.6 to +0.1 ps  -3.2 to +0.1 ps  -2.5 to +0.1 ps  -3.2 to +0.1 ps
+inputs, hold slack               -0.1 to +2.8 ps  -0.1 to +3.3 ps  -0.1 to +2.7 ps  -0.2 to +3.2 ps
+inputs, latest arrival           -2.6 to +0.0 ps  -3.2 to +0.1 ps  -2.6 to +0.1 ps  -3.2 to +0.1 ps
+inputs, earliest arrival         -2.8 to +0.1 ps  -3.3 to +0.1 ps  -2.7 to +0.1 ps  -3.2 to +0.2 ps
+outputs, latest clock-to-output  +0.2 to +0.8 ps  +0.2 to +0.6 ps  +0.2 to +1.3 ps  +0.3 to +0.9 ps
+outputs, earliest                -0.5 to +0.0 ps  -0.4 to -0.1 ps  -0.8 to +0.1 ps  -0.3 to -0.1 ps
+clock tree paths                 +0.3 to +1.1 ps  +0.4 to +0.6 ps  +0.6 to +1.3 ps  +0.6 to +0.8 ps
 ================================ ================ ================ ================ ================
+
+The hold of the inputs with the largest pin capacitance is the least safe figure. in_pos[1] keeps up to 3.3 ps (FF)
+more hold slack in its model than in the flat timing, and in_pos[7], in_pos[4], in_pos[2] and in_valid about 2 ps.
 
 The reference arrivals stated in the constraints agree with the flat timing within 0.1 ps, and so does the flat register
 insertion with the clock check. Output slack is not compared, because the layout tool reads an output delay's reference
 register differently from the constraints (see below), and the clock-to-output carries the model's part of it.
 
-The trial top timed every pin with an arc (342 in func, 341 in shift), placed nothing in the notch and met every
-path. Its smallest margins were these.
+On run 15's views the trial top timed every pin with an arc (342 in func, 341 in shift), placed nothing in the notch
+and met every path. Its smallest margins were these.
 
 =========== ========================== ==========================
 Trial       Worst setup slack          Worst hold slack
 =========== ========================== ==========================
-func SS     249.0 ps at out_tready     39.9 ps at out_tdata[54]
-func TT     384.9 ps at out_tready     17.5 ps at out_tdata[54]
-func FF     459.7 ps at out_tready     0.9 ps at out_tdata[54]
-shift SS    6716.7 ps at scan_en       46.2 ps at out_tdata[54]
-shift TT    7740.9 ps at scan_en       20.9 ps at out_tdata[54]
-shift FF    8296.3 ps at scan_en       4.1 ps at out_tdata[54]
+func SS     241.5 ps at out_tready     36.2 ps at out_tdata[54]
+func TT     376.6 ps at out_tready     17.5 ps at out_tdata[54]
+func FF     446.4 ps at out_tready     2.3 ps at out_tdata[54]
+shift SS    8215.3 ps at scan_en       43.4 ps at out_tdata[54]
+shift TT    8696.0 ps at scan_en       21.7 ps at out_tdata[54]
+shift FF    8965.4 ps at scan_en       6.5 ps at out_tdata[54]
 =========== ========================== ==========================
 
 The outside registers of the trial are clocked at the reference arrival of the constraints, so the hold margin of the
-output stream at FF (0.9 ps) holds only while the chip clocks the register that takes out_tdata no later than that.
+output stream at FF (2.3 ps) holds only while the chip clocks the register that takes out_tdata no later than that.
 
 Correlation with OpenSTA
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 The layout tool and OpenSTA time the same flat block differently, and a chip timed in either should expect the
-same. The tables give the layout tool's flat timing less OpenSTA's on the layout of run 12, as the largest
+same. The tables give the layout tool's flat timing less OpenSTA's on the layout of run 15, as the largest
 difference in each port class. A negative slack difference means that the layout tool is the more pessimistic.
 
 =============== ================ ================ ================ ================
 Slack, ps       func SS          func FF          shift SS         shift FF
 (setup / hold)
 =============== ================ ================ ================ ================
-in_valid        -4.1 / -3.8      -2.7 / -2.6      -1.7 / -1.4      -1.6 / -1.5
-in_data         -4.1 / -4.0      -2.7 / -2.6      -1.7 / -1.6      -1.6 / -1.6
-in_pos          -4.0 / -4.2      -2.7 / -2.7      -1.5 / -1.7      -1.6 / -1.6
-in_credit       -34.5 / -34.8    -16.5 / -16.6    -40.1 / -40.4    -16.4 / -16.5
-out_tready      -3.9 / -8.5      -2.6 / -4.9      -1.5 / -6.0      -1.5 / -3.8
-out_tvalid      -41.0 / -41.0    -22.7 / -22.5    -34.9 / -34.8    -22.6 / -22.4
-out_tdata       -41.1 / -41.0    -22.8 / -22.5    -35.0 / -34.9    -22.6 / -22.4
-out_tlast       -41.1 / -41.0    -22.8 / -22.5    -35.0 / -34.8    -22.6 / -22.3
-ring_in_valid   -2.6 / -2.8      -1.5 / -1.5      -1.6 / -2.6      -1.6 / -2.2
-ring_in_data    -2.8 / -2.7      -1.6 / -1.5      -1.8 / -2.5      -1.7 / -2.3
-ring_out_valid  -18.9 / -18.8    -11.3 / -11.2    -72.0 / -71.1    -41.7 / -41.0
-ring_out_data   -18.9 / -18.9    -11.4 / -11.3    -72.0 / -71.2    -41.7 / -41.0
-scan_in         -4.0 / -4.1      -2.8 / -2.6      -1.6 / -1.7      -1.7 / -1.5
-scan_en         held             held             -1.8 / -1.5      -1.9 / -1.5
-scan_out        -34.8 / -34.7    -19.1 / -19.2    -40.4 / -40.3    -18.9 / -19.1
+in_valid        -2.4 / -2.5      -1.9 / -2.0      -2.4 / -2.5      +0.2 / +0.2
+in_data         -2.4 / -2.5      -1.9 / -2.0      -2.5 / -2.6      +0.3 / +0.2
+in_pos          -2.5 / -2.4      -1.9 / -2.0      -2.6 / -2.5      +0.2 / +0.2
+in_credit       -36.2 / -36.2    -25.1 / -25.0    -43.7 / -43.7    -26.6 / -26.5
+out_tready      -2.4 / -6.9      -2.0 / -4.2      -2.4 / -7.0      +0.1 / -2.0
+out_tvalid      -45.5 / -45.6    -10.5 / -10.3    -36.7 / -36.8    -12.0 / -11.8
+out_tdata       -45.6 / -45.7    -10.6 / -10.4    -36.8 / -36.9    -12.0 / -11.9
+out_tlast       -45.6 / -45.6    -10.6 / -10.3    -36.8 / -36.8    -12.0 / -11.8
+ring_in_valid   -2.4 / -2.6      -1.7 / -1.7      -2.3 / -3.5      +0.2 / -0.4
+ring_in_data    -2.6 / -2.6      -1.8 / -1.7      -2.6 / -3.5      +0.2 / -0.5
+ring_out_valid  -19.8 / -19.8    -12.0 / -11.8    -76.8 / -75.9    -46.8 / -46.1
+ring_out_data   -19.9 / -19.9    -12.0 / -11.9    -77.0 / -76.0    -46.9 / -46.1
+scan_in         -2.4 / -2.8      -1.9 / -2.2      -2.5 / -2.9      +0.3 / +0.2
+scan_en         held             held             -5.4 / -2.8      -2.2 / +0.2
+scan_out        -45.9 / -45.6    -25.1 / -25.0    -44.0 / -43.7    -26.6 / -26.5
 =============== ================ ================ ================ ================
 
 For the figures below, an input's is the latest and the earliest arrival that it accepts from the clock edge at its
@@ -442,37 +458,39 @@ Figures, ps     func SS          func FF          shift SS         shift FF
 (latest /
 earliest)
 =============== ================ ================ ================ ================
-in_valid        +0.4 / +3.5      +0.1 / +1.9      +0.4 / +3.3      +0.1 / +1.8
-in_data         +0.6 / +3.7      +0.2 / +2.0      +0.6 / +3.5      +0.2 / +1.8
-in_pos          +0.7 / +3.8      +0.2 / +2.0      +0.7 / +3.6      +0.2 / +1.8
-in_credit       +3.4 / +0.4      +1.9 / +0.1      +3.2 / +0.4      +1.8 / +0.1
-out_tready      +0.6 / +8.1      +0.2 / +4.2      +0.5 / +7.9      +0.2 / +4.1
-out_tvalid      +3.6 / +0.6      +2.1 / +0.2      +3.4 / +0.5      +1.9 / +0.2
-out_tdata       +3.8 / +0.7      +2.1 / +0.3      +3.5 / +0.6      +2.0 / +0.3
-out_tlast       +3.7 / +0.6      +2.1 / +0.3      +3.5 / +0.5      +2.0 / +0.3
-ring_in_valid   +0.4 / +3.2      +0.1 / +1.6      +0.4 / +4.5      +0.1 / +2.5
-ring_in_data    +0.6 / +3.1      +0.2 / +1.7      +0.5 / +4.4      +0.1 / +2.5
-ring_out_valid  +3.1 / +0.4      +1.7 / +0.2      +4.4 / +0.4      +2.5 / +0.1
-ring_out_data   +3.1 / +0.5      +1.7 / +0.2      +4.4 / +0.4      +2.6 / +0.2
-scan_in         +0.6 / +3.8      +0.1 / +1.9      +0.6 / +3.6      +0.1 / +1.8
-scan_en         held             held             +0.2 / +3.4      -0.2 / +1.8
-scan_out        +3.7 / +0.6      +1.9 / +0.1      +3.5 / +0.6      +1.8 / +0.1
+in_valid        +0.4 / +3.1      +0.1 / +1.8      +0.3 / +2.9      +0.1 / +1.7
+in_data         +0.5 / +3.1      +0.2 / +1.8      +0.4 / +3.0      +0.2 / +1.7
+in_pos          +0.4 / +3.1      +0.2 / +1.8      +0.4 / +2.9      +0.1 / +1.7
+in_credit       +3.0 / +0.3      +1.9 / +0.1      +2.9 / +0.3      +1.8 / +0.1
+out_tready      +0.4 / +7.5      +0.0 / +4.0      +0.3 / +7.4      +0.0 / +3.9
+out_tvalid      +3.0 / +0.3      +1.8 / +0.2      +2.8 / +0.2      +1.7 / +0.2
+out_tdata       +3.1 / +0.4      +1.9 / +0.2      +2.9 / +0.3      +1.8 / +0.2
+out_tlast       +3.1 / +0.3      +1.9 / +0.2      +2.9 / +0.2      +1.8 / +0.2
+ring_in_valid   +0.5 / +3.1      +0.1 / +1.8      +0.4 / +3.8      +0.1 / +2.3
+ring_in_data    +0.5 / +3.1      +0.1 / +1.9      +0.4 / +3.9      +0.1 / +2.4
+ring_out_valid  +3.0 / +0.4      +1.9 / +0.2      +3.8 / +0.3      +2.4 / +0.1
+ring_out_data   +3.1 / +0.5      +1.9 / +0.2      +3.9 / +0.5      +2.5 / +0.2
+scan_in         +0.4 / +3.5      +0.2 / +2.0      +0.4 / +3.3      +0.2 / +1.9
+scan_en         held             held             -2.7 / +3.2      -2.3 / +1.7
+scan_out        +3.4 / +0.5      +1.9 / +0.2      +3.2 / +0.4      +1.8 / +0.2
 =============== ================ ================ ================ ================
 
-The largest differences are in output slack, up to 72.0 ps at ring_out_data[2] in shift at SS and 41.1 ps at
-out_tdata[35] in func at SS. The layout tool reads the reference register of an output delay as the capturing clock,
+The largest differences are in output slack, up to 77.0 ps at ring_out_data[3] in shift at SS and 45.9 ps at
+scan_out[13] in func at SS. The layout tool reads the reference register of an output delay as the capturing clock,
 with its early arrival for setup and its late arrival for hold, and removes the pessimism of the clock path that this
 register shares with the launching one. OpenSTA adds the register's late arrival for setup and its early arrival for
 hold, and the hand-off constraints follow that reading, which is also sign-off's. An output's slack therefore differs
-by about the spread between the early and late arrival of the reference register (76 ps for scan_clk and 84 ps for
+by about the spread between the early and late arrival of the reference register (82 ps for scan_clk and 89 ps for
 clk at SS) less the credit on the shared clock path, which is small for the ring outputs in shift. At chip level the
 outside register's own clock takes the place of the reference register, so the difference does not carry over to a
 chip timed with the models.
 
-Apart from that, the layout tool reads delays up to about 0.5% later than OpenSTA. Clock-to-output is up to 4.4 ps later
-at SS (ring_out_data[2] in shift) and 2.6 ps at FF, the register insertion 1.8 to 2.4 ps later at SS and 0.9 to 1.3 ps
-at FF, and the inputs keep 1.3 to 4.2 ps less slack. The earliest arrival of out_tready differs most among the inputs,
-8.1 ps at SS, with its hold slack 8.5 ps tighter in the layout tool.
+Apart from that, the layout tool reads delays slightly later than OpenSTA. Clock-to-output is up to 3.9 ps later at
+SS (ring_out_data[3] in shift) and 2.5 ps at FF (ring_out_data[1] in shift), and the register insertion 1.5 to 1.9 ps
+later at SS and 0.9 to 1.0 ps at FF. The inputs keep 1.6 to 3.5 ps less slack in the layout tool, except in shift at
+FF, where they keep between 0.5 ps less and 0.3 ps more. scan_en keeps 5.4 ps less setup slack at SS. The earliest
+arrival of out_tready differs most among the inputs, 7.5 ps at SS, with its hold slack 7.0 ps tighter in the layout
+tool.
 
 scan_en
 ~~~~~~~
@@ -483,47 +501,106 @@ chip may therefore change scan_en at the reference arrival of scan_clk, as it ma
 holds scan_en's setup and hold slack in every scan model to zero or more, and fails on a scan model without those
 checks.
 
-Run 12 was closed while every mode held scan_en constant, and scan_en misses its zero hold budget there. Its scan
-models give -7.1 ps at SS and -15.6 ps at FF, and the layout tool's flat timing agrees within 0.5 ps. Sign-off's
-timing checks with the present shift constraints on the database of run 12 (run scanen_timing, ``signoff run
-signoff/scc.toml --only timing`` at commit d2ff11d) give the same miss in OpenSTA. It is the hold of five SE pins
-of engine[3].u_engine.u_reader.entries (278, 434, 458, 674 and 927), driven by a buffer straight behind the scan_en
-pin, and the other 86,109 hold checks of the mode are met.
+On run 15 the scan models give scan_en the slack below against its budgets (4 ns maximum, zero minimum), and the
+layout tool's flat timing agrees within 0.5 ps. Sign-off's slack check on run 15 times the same net at every SE pin and
+clock gate and passed, with +6.9 ps of hold at FF as the worst of shift and capture. The TT models are checked only
+in the trial top.
 
-====== ================ ===================================================
-Corner Worst hold slack Endpoint
-====== ================ ===================================================
-SS     -8.3 ps          SE of engine[3].u_engine.u_reader.entries[674]
-TT     -12.2 ps         SE of engine[3].u_engine.u_reader.entries[927]
-FF     -16.4 ps         SE of engine[3].u_engine.u_reader.entries[927]
-====== ================ ===================================================
+====== =========== ==========
+Corner Setup slack Hold slack
+====== =========== ==========
+SS     4293.8 ps   38.7 ps
+FF     5000.7 ps   10.6 ps
+====== =========== ==========
 
-The views in views/ are those of run 12 and keep this miss until the views of a database built with the present
-constraints replace them.
+Run 12 was closed while every mode held scan_en constant, and it misses this hold budget by up to 16.4 ps at FF.
+
+Changes from release 1.0
+------------------------
+
+Release 1.1 changes only the layout. The RTL, the outline, the pins, the memories' places and the power grid are
+those of release 1.0, and scc.lef and pins.csv in views/ are the same as at commit 4d62402, which holds release 1.0's
+views. The chip's floorplan, pin plan and bump plan therefore stay as they are.
+
+The clock trees are new, and every clock reaches its registers later on average. The table gives the mean arrival at
+the registers from the clock check on the databases of run 12 and run 15. The clock check has no TT corner, so the TT
+row of each clock is the midway arrival of the register that the TT constraints name as nearest the mean, a figure
+that lies within 0.1 ps of the mean at SS and FF.
+
+========= ====== ================ ================ ========
+Clock     Corner Run 12 (1.0)     Run 15 (1.1)     Change
+========= ====== ================ ================ ========
+clk       SS     481.5 ps         502.0 ps         +20.5 ps
+clk       TT     358.8 ps         377.6 ps         +18.8 ps
+clk       FF     290.1 ps         308.2 ps         +18.1 ps
+ring_clk  SS     291.2 ps         307.0 ps         +15.8 ps
+ring_clk  TT     218.3 ps         232.7 ps         +14.4 ps
+ring_clk  FF     177.1 ps         190.7 ps         +13.6 ps
+scan_clk  SS     472.7 ps         499.7 ps         +27.0 ps
+scan_clk  TT     352.4 ps         375.4 ps         +23.0 ps
+scan_clk  FF     284.9 ps         305.9 ps         +21.0 ps
+========= ====== ================ ================ ========
+
+The skew of clk at SS grew from 40.7 to 55.5 ps, and the port register furthest from its mean moved from 11.6 to
+31.2 ps away. The memories, which release 1.0 clocked at 482.7 to 514.2 ps at SS, are now clocked ahead of the
+registers, at 367.5 to 483.1 ps. The chip balances the registers at the other end of each port to the new mean.
+
+Release 1.0 asked the chip to change scan_en at least 20 ps after the reference arrival of scan_clk. In release 1.1 the
+chip may change scan_en at that edge (scan_en, above).
+
+The constraint files name other reference registers, at the arrivals given under Constraints, and every input and
+output delay in them moves with those arrivals. In scc_SS.sdc, for example, the clk input delays grow by 17.7 ps on
+the minimum and 23.2 ps on the maximum, and the output delays fall by the same amounts. The shift files describe
+scan_en in new comments as free and timed at every SE pin and clock gate. Their clocks, uncertainty, case analysis,
+drivers, loads, derates and exceptions are unchanged.
+
+The timing models have the same pins with the same kinds of arcs and checks, and their delays, checks and clock tree
+paths follow the new trees. Some input pin capacitances changed. At SS, clk fell from 5.6 to 2.5 fF with its multiplexer
+now at the pin, and scan_clk from 4.8 to 3.1 fF. in_pos[0], [1], [2], [4] and [6] to [9] rose from between 0.7 and 3.1
+fF to between 7.8 and 11.6 fF, and in_valid from 7.5 to 9.5 fF. The lowest input transition limit at SS is now 296.8 ps
+at in_pos[1], where it was 311.9 ps at in_valid. The area that the models state rose from 65,243.3 to 65,312.1 um2, and
+the outputs' capacitance limit is still 23.04 fF.
 
 Sign-off and open items
 -----------------------
 
-Run 12 is signed off: the whole sign-off run full4, ``signoff run signoff/scc.toml --record`` on commit 0b891d7, ended
-SIGNOFF PASS with 29 checks passed (runs/07_signoff_of_run_12.rst). Its worst slack is +11.2 ps for setup at SS and
-+6.9 ps for hold at FF, and the drop is 1.33% on VDD and 1.65% on VSS. The release run release1 (``--release``) on the same
-database also passed, with its figures within 2% of runs/signoff.csv (doc/release.rst).
+Run 15 passed the checks below in ``signoff run --only equiv,slack,clocks,electrical,parasitics``. No result of that
+run's clocks check is recorded, and no whole sign-off run has judged run 15.
 
-These items stay open or rest on assumptions that the chip must share:
+============ ======== ==========================================================================
+Check        Items    Worst figure
+============ ======== ==========================================================================
+equiv        6 of 6   final netlist proved equal to the RTL
+slack        57 of 57 setup +8.9 ps at SS, hold +7.4 ps at FF (func) and +6.9 ps at FF (shift and
+                      capture), scan_en timed
+electrical   19 of 19
+parasitics   3 of 3
+============ ======== ==========================================================================
 
+The sign-off verdict is still run 12's. The whole sign-off run full4, ``signoff run signoff/scc.toml --record`` on
+commit 0b891d7, ended SIGNOFF PASS with 29 checks passed (runs/07_signoff_of_run_12.rst). Its worst slack is +11.2 ps
+for setup at SS and +6.9 ps for hold at FF, and the drop is 1.33% on VDD and 1.65% on VSS. The release run release1
+(``--release``) on the same database also passed, with its figures within 2% of runs/signoff.csv (doc/release.rst).
+The figures of release 1.1's whole sign-off run replace these.
+
+These items of run 15 stay open:
+
+* The clock targets of release 1.1 are missed. The latest clk register arrives 524.6 ps after the pin at SS against a
+  target of 430 ps, and the skew is 55.5 ps against 40 ps. The planned arms of repeaters were tried three times and
+  are not in the block (runs/10_clock_distribution.rst). For the chip this shows as the later mean arrival and the
+  port register offsets above.
+* The bus plan's credit segment (credit to link_credit) takes 5 repeaters, 3 of them hold buffers, where the plan
+  allows 4.
+* The flow's own equivalence proof of the final netlist ends without an answer when its 600 s run out (2,400 s on run
+  14 ended the same way), while sign-off's equiv check proves it.
 * The memories have typical-only views, derated by 10% in timing, and their power is the views' plus the estimates of
   the limits, so the memory paths' slack, the power and the drop are estimates.
-* The drop holds only with a bump of the right supply at every feed point above; the second row of the drop table
-  shows the drop with bumps at twice the pitch.
-* The scan models of run 12 miss scan_en's zero hold budget by up to 15.6 ps at FF (scan_en, above), so the chip may
-  change scan_en at the reference arrival of scan_clk only with the views of a later database.
-* The layout tool and OpenSTA differ by up to 41 ps on the block's output slack (Correlation, above); the models agree
-  with the layout tool's flat timing, in which the block was closed.
 * The SPEF and the models rest on the platform's one RC corner.
-* clk reaches the registers 469 to 510 ps after the pin at SS. A trial that moved the clock multiplexers to the pins
-  cut that by about 100 ps but doubled the hold buffers, and is not in the delivered block
-  (runs/08_clock_tree_trial.rst).
-* The bus plan's regions follow the placement of run 12 (doc/bus_plan.rst), since the flow does not hold the stations
-  in them.
 
-Every figure in these notes comes from run 12 (commit 0b891d7) unless a line names another run.
+The chip must also share two assumptions. The drop holds only with a bump of the right supply at every feed point
+above, and the drop table's second row shows it at twice the pitch. The layout tool and OpenSTA differ by up to 77 ps on
+the block's output slack (Correlation, above), and the models agree with the layout tool's flat timing, in which the
+block was closed.
+
+Every figure in these notes comes from run 15 (flow of commit b79dd3b, views of commit 89e64ad) unless a line names
+another run.
