@@ -508,9 +508,11 @@ check-route: $(B)/eco/scc.odb
 # equivalence of the last netlist with the RTL
 equiv: $(B)/equiv/passed
 
-$(B)/equiv/passed: $(B)/eco/scc.odb $(RTL) tools/equiv.yaml
+$(B)/equiv/passed: $(B)/eco/scc.odb $(RTL) tools/equiv.yaml scripts/fold_gate_copies.py
 	@rm -rf $(B)/equiv && mkdir -p $(B)/equiv/inputs
 	python3 scripts/remove_ports.py $(B)/eco/scc.v $(B)/equiv/inputs/scc.v scan_out
+	python3 scripts/fold_gate_copies.py $(B)/equiv/inputs/scc.v $(B)/equiv/inputs/scc_rejoined.v \
+	  $(B)/equiv/inputs/scc_folded.v
 	$(call EQUIV,$(B)/equiv)
 
 # constraints and taps in every mode and corner, on the placed design
