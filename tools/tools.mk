@@ -22,14 +22,27 @@ EQUIV_STAGES = $(B)/synth/stages
 # the proof of run 4 took 35 s, and a netlist with one gate changed spent the whole budget and ended with exit 2
 EQUIV_WALL = 600
 
+EQUIV_SED = s|@LIBS@|$(foreach lib,$(EQUIV_LIBS) $(EQUIV_MACRO_LIBS),"$(lib)",)|; s|,\]|]|; s|@WALL@|$(EQUIV_WALL)|
+
+# eqcheck takes a copy of a clock gate for a clone only where it reads the same nets as its gate, which repair has
+# buffered apart, and assumes that clones power up alike, as they do from the clock's first low phase, before any
+# rising edge. Two paired jobs therefore lead from the routed netlist (inputs/scc.v) through one whose copies read
+# their gate's nets to one with the copies folded into buffers, which the main job proves against the reference.
 define EQUIV
 	gatesyn ref --top scc $(addprefix --lib ,$(EQUIV_LIBS)) $(addprefix --blackbox ,$(MACROS)) --remove-port scan_out \
 	  -o $(1)/inputs/reference.v --findings $(1)/findings.txt $(RTL) $(MACROS:%=tb/macros/%.v) > $(1)/reference.log 2>&1 \
 	  || (tail -20 $(1)/reference.log; false)
 	@test -f $(EQUIV_STAGES)/ladder.txt || (echo "equiv: synthesis wrote no stages into $(EQUIV_STAGES)"; false)
 	cp -r $(EQUIV_STAGES) $(1)/inputs/stages
-	sed -e 's|@LIBS@|$(foreach lib,$(EQUIV_LIBS) $(EQUIV_MACRO_LIBS),"$(lib)",)|; s|,\]|]|; s|@WALL@|$(EQUIV_WALL)|' \
-	  tools/equiv.yaml > $(1)/job.yaml
+	sed -e '$(EQUIV_SED)' tools/equiv.yaml > $(1)/job.yaml
+	sed -e '$(EQUIV_SED); s|@GOLDEN@|scc_rejoined.v|; s|@CANDIDATE@|scc.v|; s|@CLONED@|refuse|; s|@NAME@|rejoined|' \
+	  tools/equiv_paired.yaml > $(1)/job_rejoined.yaml
+	sed -e '$(EQUIV_SED); s|@GOLDEN@|scc_folded.v|; s|@CANDIDATE@|scc_rejoined.v|; s|@CLONED@|allow|; s|@NAME@|folded|' \
+	  tools/equiv_paired.yaml > $(1)/job_folded.yaml
+	cd "$$(realpath $(1))" && for job in rejoined folded; do \
+	  eqcheck --config job_$$job.yaml > eqcheck_$$job.log 2>&1 || { status=$$?; tail -5 eqcheck_$$job.log; exit $$status; }; \
+	  grep -h "Verdict:" eqcheck_$$job.log; \
+	done
 	cd "$$(realpath $(1))" && eqcheck --config job.yaml > eqcheck.log 2>&1; status=$$?; tail -5 eqcheck.log; exit $$status
 	touch $(1)/passed
 endef
