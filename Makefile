@@ -508,7 +508,7 @@ check-route: $(B)/eco/scc.odb
 # equivalence of the last netlist with the RTL
 equiv: $(B)/equiv/passed
 
-$(B)/equiv/passed: $(B)/eco/scc.odb $(RTL) tools/equiv.yaml scripts/fold_gate_copies.py
+$(B)/equiv/passed: $(B)/eco/scc.odb $(RTL) tools/equiv.yaml tools/equiv_paired.yaml scripts/fold_gate_copies.py
 	@rm -rf $(B)/equiv && mkdir -p $(B)/equiv/inputs
 	python3 scripts/remove_ports.py $(B)/eco/scc.v $(B)/equiv/inputs/scc.v scan_out
 	python3 scripts/fold_gate_copies.py $(B)/equiv/inputs/scc.v $(B)/equiv/inputs/scc_rejoined.v \
