@@ -24,6 +24,9 @@ EQUIV_WALL = 600
 
 EQUIV_SED = s|@LIBS@|$(foreach lib,$(EQUIV_LIBS) $(EQUIV_MACRO_LIBS),"$(lib)",)|; s|,\]|]|; s|@WALL@|$(EQUIV_WALL)|
 
+EQUIV_REJOINED = s|@GOLDEN@|scc_rejoined.v|; s|@CANDIDATE@|scc.v|; s|@CLONED@|refuse|; s|@NAME@|rejoined|
+EQUIV_FOLDED = s|@GOLDEN@|scc_folded.v|; s|@CANDIDATE@|scc_rejoined.v|; s|@CLONED@|allow|; s|@NAME@|folded|
+
 # eqcheck takes a copy of a clock gate for a clone only where it reads the same nets as its gate, which repair has
 # buffered apart, and assumes that clones power up alike, as they do from the clock's first low phase, before any
 # rising edge. Two paired jobs therefore lead from the routed netlist (inputs/scc.v) through one whose copies read
@@ -35,16 +38,28 @@ define EQUIV
 	@test -f $(EQUIV_STAGES)/ladder.txt || (echo "equiv: synthesis wrote no stages into $(EQUIV_STAGES)"; false)
 	cp -r $(EQUIV_STAGES) $(1)/inputs/stages
 	sed -e '$(EQUIV_SED)' tools/equiv.yaml > $(1)/job.yaml
-	sed -e '$(EQUIV_SED); s|@GOLDEN@|scc_rejoined.v|; s|@CANDIDATE@|scc.v|; s|@CLONED@|refuse|; s|@NAME@|rejoined|' \
-	  tools/equiv_paired.yaml > $(1)/job_rejoined.yaml
-	sed -e '$(EQUIV_SED); s|@GOLDEN@|scc_folded.v|; s|@CANDIDATE@|scc_rejoined.v|; s|@CLONED@|allow|; s|@NAME@|folded|' \
-	  tools/equiv_paired.yaml > $(1)/job_folded.yaml
+	sed -e '$(EQUIV_SED); $(EQUIV_REJOINED)' tools/equiv_paired.yaml > $(1)/job_rejoined.yaml
+	sed -e '$(EQUIV_SED); $(EQUIV_FOLDED)' tools/equiv_paired.yaml > $(1)/job_folded.yaml
 	cd "$$(realpath $(1))" && for job in rejoined folded; do \
 	  eqcheck --config job_$$job.yaml > eqcheck_$$job.log 2>&1 || { status=$$?; tail -5 eqcheck_$$job.log; exit $$status; }; \
 	  grep -h "Verdict:" eqcheck_$$job.log; \
 	done
 	cd "$$(realpath $(1))" && eqcheck --config job.yaml > eqcheck.log 2>&1; status=$$?; tail -5 eqcheck.log; exit $$status
 	touch $(1)/passed
+endef
+
+# bad input: the first paired job on FOLDER/inputs, which hold a planted fault, must end with exit 1 and name GATE
+# among the points that differ; NAME is the case
+define EQUIV_BAD
+	sed -e '$(EQUIV_SED); $(EQUIV_REJOINED)' tools/equiv_paired.yaml > $(1)/job_rejoined.yaml
+	@cd "$$(realpath $(1))" && { eqcheck --config job_rejoined.yaml > eqcheck_rejoined.log 2>&1; status=$$?; \
+	if [ $$status -eq 1 ] && grep -q "Verdict: NOT-EQUIVALENT (exit 1)" eqcheck_rejoined.log \
+	  && grep "diagnosis: points that differ" eqcheck_rejoined.log | grep -qF " $(2):"; then \
+	  echo "equivalence refused $(3): $(2) differs"; \
+	else \
+	  tail -5 eqcheck_rejoined.log; \
+	  echo "equivalence did not refuse $(3) at $(2), exit $$status, see $(1)/eqcheck_rejoined.log"; exit 1; \
+	fi; }
 endef
 
 # four-state simulation: poppy compiles and runs TOP from FILES in one step, with every register and memory starting
