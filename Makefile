@@ -13,7 +13,7 @@ SIGNOFF = signoff run signoff/scc.toml
 
 .DELETE_ON_ERROR:
 
-.PHONY: all synth floorplan pdn scan_swap global_place scan_stitch place cts global_route route eco final equiv early check check-outline check-bad picture \
+.PHONY: all synth floorplan pdn scan_swap global_place scan_stitch place cts global_route route eco final equiv equiv-bad early check check-outline check-bad picture \
   check-route views views-update views-check views-check-bad ir-bumps hold-classes hold-classes-record hold-classes-bad \
   clock-check clock-check-bad bus-plan bus-plan-bad bus-plan-check bus-plan-check-bad bus-regions bus-regions-check \
   bus-regions-check-bad station-regions station-regions-bad signoff xcheck latency latency-bad scan-sim scan-sim-bad ci clean FORCE
@@ -515,6 +515,23 @@ $(B)/equiv/passed: $(B)/eco/scc.odb $(RTL) tools/equiv.yaml tools/equiv_paired.y
 	  $(B)/equiv/inputs/scc_folded.v
 	$(call EQUIV,$(B)/equiv)
 
+# the first paired job must refuse a clock gate copy on another gate's enable, planted by a sed script into a copy of
+# the proved inputs and folded again
+EQUIV_BAD_CASE := tests/cases/equiv_copy_enable.sed
+EQUIV_BAD_GATE = $(shell sed -n 's/^# refused at: //p' $(EQUIV_BAD_CASE))
+
+equiv-bad: $(B)/equiv/passed
+	@rm -rf $(B)/equiv_bad && mkdir -p $(B)/equiv_bad/inputs
+	@date +%s > $(B)/equiv_bad/start
+	@if [ -z "$(EQUIV_BAD_GATE)" ]; then echo "$(EQUIV_BAD_CASE) names no gate to be refused at"; false; fi
+	sed -f $(EQUIV_BAD_CASE) $(B)/equiv/inputs/scc.v > $(B)/equiv_bad/inputs/scc.v
+	@changed=$$(diff $(B)/equiv/inputs/scc.v $(B)/equiv_bad/inputs/scc.v | grep -c "^>"); \
+	if [ "$$changed" != 1 ]; then echo "$(EQUIV_BAD_CASE) changed $$changed lines of the netlist, not one"; false; fi
+	python3 scripts/fold_gate_copies.py $(B)/equiv_bad/inputs/scc.v $(B)/equiv_bad/inputs/scc_rejoined.v \
+	  $(B)/equiv_bad/inputs/scc_folded.v
+	$(call EQUIV_BAD,$(B)/equiv_bad,$(EQUIV_BAD_GATE),$(notdir $(EQUIV_BAD_CASE)))
+	@echo "equiv-bad: $$(( $$(date +%s) - $$(cat $(B)/equiv_bad/start) )) s"
+
 # constraints and taps in every mode and corner, on the placed design
 early: $(B)/place/scc.odb
 	$(SIGNOFF) --early $(B)/place/scc.$(LAYOUT_DATABASE) --out build/signoff/scc.early
@@ -685,6 +702,7 @@ ci:
 	$(MAKE) check-route
 	$(MAKE) check-outline
 	$(MAKE) equiv || python3 scripts/listed_miss.py equivalence signoff/pending
+	$(MAKE) equiv-bad
 	$(SIGNOFF) --early $(B)/place/scc.$(LAYOUT_DATABASE) --out build/signoff/ci_early
 	$(MAKE) check
 	$(MAKE) check-bad
