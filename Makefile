@@ -689,7 +689,7 @@ ir-bumps: $(B)/final/scc.gds scripts/sparse_bumps.py
 signoff: $(B)/final/scc.gds views
 	$(SIGNOFF) --out build/signoff/full
 	$(MAKE) check check-outline check-route scan-sim xcheck
-	$(MAKE) equiv || python3 scripts/listed_miss.py equivalence signoff/pending
+	$(MAKE) equiv
 	$(MAKE) clock-check || python3 scripts/listed_miss.py clock_check signoff/pending
 	$(MAKE) bus-plan-check || python3 scripts/listed_miss.py bus_plan_check signoff/pending
 	$(MAKE) views-check
@@ -701,7 +701,7 @@ ci:
 	$(MAKE) eco
 	$(MAKE) check-route
 	$(MAKE) check-outline
-	$(MAKE) equiv || python3 scripts/listed_miss.py equivalence signoff/pending
+	$(MAKE) equiv
 	$(MAKE) equiv-bad
 	$(SIGNOFF) --early $(B)/place/scc.$(LAYOUT_DATABASE) --out build/signoff/ci_early
 	$(MAKE) check
