@@ -53,6 +53,9 @@ area without the scan flops' growth, as the floorplan log gives it, and cells ar
 .. _clock tree trial: 08_clock_tree_trial.rst
 .. _clock distribution: 10_clock_distribution.rst
 .. _release 1.1 layout: 11_release_1_1_layout.rst
+.. _sign-off of run 15: 12_signoff_of_run_15.rst
+
+Run record15, the whole sign-off of run 15 with ``--record``, is in `sign-off of run 15`_.
 
 Run full5 (09_clean_checkout_signoff.rst) is ``make signoff`` from a clean checkout of 1eb48bd: it rebuilt run 12
 with every figure of sign-off but the wall time of its RTL simulation equal, so it has no row of its own.
