@@ -8,9 +8,8 @@ register ring. The ports and their protocols are defined in doc/interface.rst.
 
 These notes describe release 1.1. Its figures are those of run 15 (flow of commit b79dd3b,
 runs/11_release_1_1_layout.rst) and of the views built from it at commit 89e64ad, which views/ holds. The outline and
-pins are those fixed at RTL freeze and are the same as in release 1.0. Run 15 has not yet had a whole sign-off run, so
-the power, IR drop and sign-off verdict figures are still those of run 12 (commit 0b891d7, release 1.0), and each of
-them names run 12.
+pins are those fixed at RTL freeze and are the same as in release 1.0. The power, IR drop and sign-off figures come from
+the whole sign-off run record15 of run 15 (runs/12_signoff_of_run_15.rst).
 
 Outline
 -------
@@ -226,25 +225,25 @@ feed the block more densely, or the block's drop figure does not hold.
 Static IR drop is budgeted at 2% of 0.63 V (12.6 mV) on each rail at SS, measured from the M9 feed points, with the
 logic at the activity of the sustained workload and each memory at its Liberty view's power plus the estimate that the
 limits give it (3.0 mW for a 2048x39, 2.5 mW for a 64x256 or 256x128, 1.5 mW for the 256x64 and 1.2 mW for a 64x64, 70.2
-mW for the 35). In run 12 (sign-off run full4) the block draws 178.5 mW: 65.6 mW from the memories' views, 70.2 mW of
-estimates and 42.6 mW in the standard cells. The memories' views charge each edge of a clock pin, and every memory
+mW for the 35). In run 15 (sign-off run record15) the block draws 180.9 mW: 65.7 mW from the memories' views, 70.2 mW
+of estimates and 45.0 mW in the standard cells (run 12: 178.5 mW, 42.6 mW in the standard cells). The memories' views charge each edge of a clock pin, and every memory
 clock pin is gated by its own access. The drop of the chip's grid down to the feed points is budgeted at chip level and
 adds to the block's own.
 
 ======================================= ================================ ================================
-Feed points, run 12                     VDD                              VSS
+Feed points                             VDD                              VSS
 ======================================= ================================ ================================
-pads as above (sign-off run full4)      1.33% (8.4 mV) at a cell at      1.65% (10.4 mV) at histogram bank
-                                        (93.2, 126.1)                    engine[2].bank[1]
-pads at twice the pitch                 5.70% (35.9 mV) at bank          4.46% (28.1 mV) at bank
+pads as above (run 15, sign-off run     1.67% (10.5 mV) at a cell at     1.69% (10.7 mV) at a clk tree
+record15)                               (69.2, 206.6)                    buffer at (64.4, 72.9)
+pads at twice the pitch (run 12)        5.70% (35.9 mV) at bank          4.46% (28.1 mV) at bank
                                         engine[0].bank[1]                engine[4].bank[1]
 ======================================= ================================ ================================
 
 The second row, from ``make ir-bumps``, keeps every other pad column and every other pad row, so the bumps stand 86.4 um
 apart, twice the pitch above, and tells the chip's bump plan how much margin the pitch of the feed points leaves: none,
 since the drop then exceeds the 2% limit on both rails, so the chip must keep the pitch of the pads above. These figures
-rest on the memories' typical-only views and on the estimates, so they are estimates. The power and drop figures here
-are run 12's, and the figures of release 1.1's whole sign-off run replace them.
+rest on the memories' typical-only views and on the estimates, so they are estimates. The second row was measured on
+run 12 only; run 15 draws 2.4 mW more, so its drop at twice the pitch is no better.
 
 Views
 -----
@@ -564,24 +563,10 @@ the outputs' capacitance limit is still 23.04 fF.
 Sign-off and open items
 -----------------------
 
-Run 15 passed the checks below in ``signoff run --only equiv,slack,clocks,electrical,parasitics``. No result of that
-run's clocks check is recorded, and no whole sign-off run has judged run 15.
-
-============ ======== ==========================================================================
-Check        Items    Worst figure
-============ ======== ==========================================================================
-equiv        6 of 6   final netlist proved equal to the RTL
-slack        57 of 57 setup +8.9 ps at SS, hold +7.4 ps at FF (func) and +6.9 ps at FF (shift and
-                      capture), scan_en timed
-electrical   19 of 19
-parasitics   3 of 3
-============ ======== ==========================================================================
-
-The sign-off verdict is still run 12's. The whole sign-off run full4, ``signoff run signoff/scc.toml --record`` on
-commit 0b891d7, ended SIGNOFF PASS with 29 checks passed (runs/07_signoff_of_run_12.rst). Its worst slack is +11.2 ps
-for setup at SS and +6.9 ps for hold at FF, and the drop is 1.33% on VDD and 1.65% on VSS. The release run release1
-(``--release``) on the same database also passed, with its figures within 2% of runs/signoff.csv (doc/release.rst).
-The figures of release 1.1's whole sign-off run replace these.
+The whole sign-off run record15, ``signoff run signoff/scc.toml --record`` at commit 89e64ad, ended SIGNOFF PASS with
+29 checks passed (runs/12_signoff_of_run_15.rst). Its worst slack is +8.9 ps for setup at SS and +6.9 ps for hold at
+FF, the port registers of clk lie within 31.0 ps of the mean arrival (limit 35.5 ps), and the drop is 1.67% on VDD and
+1.69% on VSS. doc/release.rst gives the state of the release run of release 1.1.
 
 These items of run 15 stay open:
 
@@ -591,8 +576,6 @@ These items of run 15 stay open:
   port register offsets above.
 * The bus plan's credit segment (credit to link_credit) takes 5 repeaters, 3 of them hold buffers, where the plan
   allows 4.
-* The flow's own equivalence proof of the final netlist ends without an answer when its 600 s run out (2,400 s on run
-  14 ended the same way), while sign-off's equiv check proves it.
 * The memories have typical-only views, derated by 10% in timing, and their power is the views' plus the estimates of
   the limits, so the memory paths' slack, the power and the drop are estimates.
 * The SPEF and the models rest on the platform's one RC corner.
