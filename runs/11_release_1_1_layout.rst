@@ -277,5 +277,5 @@ total                                  4,544    3,243    2,178
 
 The picture is run 15's routed design, drawn by flow/picture.tcl from its final DEF.
 
-Not run on runs 13 to 15: a whole sign-off run, the views and the views check, ``make signoff`` from a clean checkout;
-on run 15 only the sign-off checks above.
+Not run on runs 13 and 14: a whole sign-off run, the views and the views check. Run 15's whole sign-off run record15,
+its views and their check followed (runs/12_signoff_of_run_15.rst).
