@@ -1,12 +1,17 @@
-Modra-SCC release 1.0
-=====================
+Modra-SCC releases
+==================
+
+Release 1.1 is the current release of ``scc``. Release 1.0 stays buildable from its own commits.
+
+Release 1.0
+-----------
 
 Release 1.0 hands the screen-content region classifier ``scc`` to chip integration as one flat ASAP7 block with 35
 SRAM macros, closed at 1.41 GHz (709 ps) at SS. It is run 12 of the flow, built from commit 0b891d7, and signed off by
 the whole sign-off run full4 (SIGNOFF PASS, runs/07_signoff_of_run_12.rst).
 
 Delivered views
----------------
+~~~~~~~~~~~~~~~
 
 ================================ ====================================================== ==============================
 View                             File                                                   Where
@@ -25,7 +30,7 @@ signed-off database builds. doc/integration.rst describes the outline, pins, clo
 chains, power grid and feed points, and which model serves which analysis.
 
 Targets
--------
+~~~~~~~
 
 ================================ ==================================== ============================================
 Target                           Limit                                Run 12 (sign-off run full4 unless named)
@@ -46,7 +51,7 @@ bus plan                         matches the routed database          34 station
 ================================ ==================================== ============================================
 
 Known limits
-------------
+~~~~~~~~~~~~
 
 * The memories have typical-only views. Their paths are derated by 10% in every corner, and their slack is an
   estimate.
@@ -61,7 +66,7 @@ Known limits
 * The SPEF and the models rest on the platform's one RC corner.
 
 Release run
------------
+~~~~~~~~~~~
 
 The release run release1, ``signoff run signoff/scc.toml --release`` on the same database, started at commit 6fb0d48, ended
 SIGNOFF PASS with 30 checks passed, its record check among them (every main figure within 2% of runs/signoff.csv),
@@ -77,7 +82,7 @@ records full5, ended SIGNOFF PASS with 30 checks passed, the record among them, 
 the latency bench of the record and output paths (``make latency``, outside the sign-off run) and documents.
 
 Building release 1.0 again
---------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Release 1.0 stays buildable from its own commits. ``git checkout 4d62402`` gives the flow, constraints and scripts that
 built run 12 and ran release2, and ``make signoff`` there rebuilds the database, the views and the whole sign-off
@@ -88,5 +93,48 @@ their regions, scan_en timed in shift, a new clock tree and an ECO stage that me
 Release 1.1
 -----------
 
-Release 1.1 is not released. Its flow is on the main line and its first full layout is run 13
-(runs/11_release_1_1_layout.rst); the open items are listed in the README.
+Release 1.1 re-spins the layout of the same RTL, outline, pins, memory places and grid so that the plan directs it. It
+is run 15 of the flow (commit b79dd3b), with its views built at commit 89e64ad, and is signed off by the whole sign-off
+run record15 (SIGNOFF PASS, 29 checks, runs/12_signoff_of_run_15.rst), whose figures runs/signoff.csv holds from
+commit c4a3109.
+
+============================ ====================================================================================
+Change                       For the chip
+============================ ====================================================================================
+stations held in regions     none at the pins; every bus station of doc/bus_plan/stations.tsv stands in the
+                             specification's region
+clock tree                   clk arrives later: mean 502.0 ps at SS and 308.2 ps at FF (release 1.0: 481.5 and
+                             290.1 ps); the chip balances its port registers to the new means in the views
+scan_en                      timed in the shift mode, so the chip may change it at scan_clk's reference arrival
+                             (release 1.0 asked for 20 ps after it)
+ECO stage                    none; hold mended after routing
+views                        scc.lef and pins.csv unchanged; models and SDC carry the new arrivals
+============================ ====================================================================================
+
+================================ ==================================== ============================================
+Target                           Limit                                Run 15 (sign-off run record15 unless named)
+================================ ==================================== ============================================
+core clock at SS                 709 ps                               setup +8.9 ps
+hold, every mode, FF             met                                  +7.4 ps (func), +6.9 ps (shift, capture)
+static IR drop per rail          2%                                   VDD 1.67%, VSS 1.69% (estimates)
+port registers, clk at SS        35.5 ps from the mean                31.0 ps
+throughput                       one block per 32 cycles              32 cycles, no credit stall (bench)
+die area                         at most 124,136 um2                  124,135.5 um2, outline and pins frozen
+clock distribution               430 ps latest register, 40 ps skew,  524.6 ps, 55.5 ps, 3,243 (clock check;
+                                 2,272 hold buffers                   listed in signoff/pending)
+bus plan                         matches the routed database          every station in its region; the credit
+                                                                      segment takes 5 repeaters against 4 (listed)
+DRC, LVS, equivalence            clean, proved                        passed; the flow's own proof in 52 s
+================================ ==================================== ============================================
+
+The two misses stay in signoff/pending with their figures. The clock targets were missed after three attempts at the
+planned arms (runs/10_clock_distribution.rst) and three full layouts (runs 13 to 15); the bus plan's credit segment
+carries three hold buffers beside its repeaters. The memories' typical-only views make the SRAM paths' slack, the
+power and the drop estimates, as in release 1.0.
+
+Release runs of 1.1
+~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` from a clean checkout of commit c4a3109 and the release run release11, ``signoff run
+signoff/scc.toml --release`` on run 15's database at the same commit, were started after record15 and had not
+ended when this was written.
