@@ -341,7 +341,7 @@ CLOCK_CHECK = CLOCK_INSERTION_LIMIT=$(CLOCK_INSERTION_LIMIT) CLOCK_SKEW_LIMIT=$(
 
 clock-check: $(B)/eco/scc.odb scripts/clock_check.tcl $(HOLDS)/buffers.tsv scripts/hold_classes.py $(HOLD_RECORD)
 	@mkdir -p $(B)/clock
-	@result=0; for mode in func shift; do for corner in ss ff; do \
+	@result=0; for mode in func shift; do for corner in ss tt ff; do \
 	  CLOCK_MODE=$$mode CLOCK_CORNER=$$corner CLOCK_REPORT=$(B)/clock/$${mode}_$$corner.rpt $(CLOCK_CHECK) \
 	    > $(B)/clock/$${mode}_$$corner.log 2>&1 || result=1; \
 	  cat $(B)/clock/$${mode}_$$corner.rpt 2>/dev/null || echo "FAIL $$mode $$corner: no report, see $(B)/clock/$${mode}_$$corner.log"; \

@@ -1,4 +1,5 @@
 source flow/settings.tcl
+dict set corner_tags tt TT
 set mode $::env(CLOCK_MODE)
 set corner $::env(CLOCK_CORNER)
 set database $::env(CLOCK_DATABASE)
