@@ -78,23 +78,28 @@ The three clocks are asynchronous to each other. Each domain root has a clock mu
 scan_mode is 1, so in shift and capture every register runs on scan_clk. The multiplexers of clk and ring_clk stand
 at their pins (2.3 um away), and scan_clk reaches both.
 
-============ ====== ========================= =========================== ======== =========================== ========
-Clock        Period Registers                 Insertion at SS (skew)      Mean     Insertion at FF (skew)      Mean
-============ ====== ========================= =========================== ======== =========================== ========
-clk          709 ps core                      469.1 to 524.6 ps (55.5 ps) 502.0 ps 284.0 to 327.5 ps (43.4 ps) 308.2 ps
-ring_clk     5 ns   register ring and bank    305.3 to 311.1 ps (5.8 ps)  307.0 ps 185.3 to 192.4 ps (7.1 ps)  190.7 ps
-scan_clk     10 ns  all, in shift and capture 466.9 to 522.4 ps (55.5 ps) 499.7 ps 281.8 to 325.3 ps (43.4 ps) 305.9 ps
-============ ====== ========================= =========================== ======== =========================== ========
+============ ====== ========================= ====== =========================== ========
+Clock        Period Registers                 Corner Insertion (skew)            Mean
+============ ====== ========================= ====== =========================== ========
+clk          709 ps core                      SS     469.1 to 524.6 ps (55.5 ps) 502.0 ps
+\                                             TT     352.0 to 397.5 ps (45.5 ps) 377.7 ps
+\                                             FF     284.0 to 327.5 ps (43.4 ps) 308.2 ps
+ring_clk     5 ns   register ring and bank    SS     305.3 to 311.1 ps (5.8 ps)  307.0 ps
+\                                             TT     228.8 to 234.3 ps (5.5 ps)  232.7 ps
+\                                             FF     185.3 to 192.4 ps (7.1 ps)  190.7 ps
+scan_clk     10 ns  all, in shift and capture SS     466.9 to 522.4 ps (55.5 ps) 499.7 ps
+\                                             TT     349.8 to 395.3 ps (45.5 ps) 375.4 ps
+\                                             FF     281.8 to 325.3 ps (43.4 ps) 305.9 ps
+============ ====== ========================= ====== =========================== ========
 
 Insertion delays are the rising-edge arrivals from the pin at every register clock pin, midway between the early and
 late derated arrival, as the clock check (``make clock-check``, build/scc/clock/) measures them on the routed database
-of run 15 with its parasitics. The clock check runs at SS and FF only, and TT was not measured. The TT models and
-constraints carry their own corner's arrivals (Timing models and Constraints, below).
+of run 15 with its parasitics, one session a mode and corner.
 
 The 35 memories are clocked ahead of the registers, each through its own clock gate, by an amount planned for its memory
-group. Their clock pins see clk at 367.5 to 483.1 ps at SS and 229.0 to 293.1 ps at FF. Every clk port register lies
-within 31.2 ps of the mean arrival at SS (u_input.port_data[111], clocked early) and within 21.7 ps at FF, against a
-limit of 35.5 ps, and every ring_clk port register lies within 5.4 ps of its mean. The chip balances the registers at
+group. Their clock pins see clk at 367.5 to 483.1 ps at SS, 279.1 to 361.3 ps at TT and 229.0 to 293.1 ps at FF.
+Every clk port register lies within 31.2 ps of the mean arrival at SS (u_input.port_data[111], clocked early), 24.6 ps
+at TT and 21.7 ps at FF, against a limit of 35.5 ps, and every ring_clk port register lies within 5.4 ps of its mean. The chip balances the registers at
 the other end of each port to the mean arrival, and each timing model carries its own corner's clock tree paths.
 
 Port budgets
@@ -522,15 +527,15 @@ those of release 1.0, and scc.lef and pins.csv in views/ are the same as at comm
 views. The chip's floorplan, pin plan and bump plan therefore stay as they are.
 
 The clock trees are new, and every clock reaches its registers later on average. The table gives the mean arrival at
-the registers from the clock check on the databases of run 12 and run 15. The clock check has no TT corner, so the TT
-row of each clock is the midway arrival of the register that the TT constraints name as nearest the mean, a figure
-that lies within 0.1 ps of the mean at SS and FF.
+the registers from the clock check on the databases of run 12 and run 15. The clock check of run 12 had no TT corner,
+so run 12's TT row of each clock is the midway arrival of the register that its TT constraints name as nearest the
+mean, a figure that lies within 0.1 ps of the mean at SS and FF.
 
 ========= ====== ================ ================ ========
 Clock     Corner Run 12 (1.0)     Run 15 (1.1)     Change
 ========= ====== ================ ================ ========
 clk       SS     481.5 ps         502.0 ps         +20.5 ps
-clk       TT     358.8 ps         377.6 ps         +18.8 ps
+clk       TT     358.8 ps         377.7 ps         +18.9 ps
 clk       FF     290.1 ps         308.2 ps         +18.1 ps
 ring_clk  SS     291.2 ps         307.0 ps         +15.8 ps
 ring_clk  TT     218.3 ps         232.7 ps         +14.4 ps

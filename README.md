@@ -103,8 +103,6 @@ Open, with their figures (signoff/pending lists the project's own misses):
 * Bus plan check on run 15: the credit segment took 5 repeaters, 3 of them hold buffers, where the plan allows 4.
 * The wire length of run 15 is 9.8% above run 12's (1,084,321 um against 987,678 um), with the stations held and the
   gate copies; no run has traced it further.
-* The clock check measures SS and FF only; the TT arrivals in doc/integration.rst come from the TT views' reference
-  registers.
 * The layout tool and OpenSTA differ by up to 77 ps on output slack (doc/integration.rst); the models agree with the
   layout tool's flat timing.
 * The bench of the top cannot see the record and output latencies from the ports. The latency bench measures them on
