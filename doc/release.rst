@@ -135,6 +135,7 @@ power and the drop estimates, as in release 1.0.
 Release runs of 1.1
 ~~~~~~~~~~~~~~~~~~~
 
-``make signoff`` from a clean checkout of commit c4a3109 and the release run release11, ``signoff run
-signoff/scc.toml --release`` on run 15's database at the same commit, were started after record15 and had not
-ended when this was written.
+``make signoff`` from a clean checkout of commit c4a3109 was started after record15 and had not ended when this was
+written. The release run release11, ``signoff run signoff/scc.toml --release`` on run 15's database at the same
+commit, was started beside it and stopped after 55 minutes, with every check that had reported passed, because the two
+runs together overloaded the machine; release 1.1 has no release run yet.

@@ -55,7 +55,7 @@ Release 1.1 re-spins the layout so that the plan directs it, without a change to
 memories' places or the grid. Run 15 (flow of commit b79dd3b) is its layout and the design of record. The whole
 sign-off run record15, `signoff run signoff/scc.toml --record` at commit 89e64ad, ended SIGNOFF PASS with 29 checks
 passed, and runs/signoff.csv holds its figures (runs/12_signoff_of_run_15.rst). `make signoff` from a clean checkout
-and the release run of release 1.1 had not ended when this was written; doc/release.rst gives their state. Release 1.0
+had not ended when this was written, and release 1.1 has no release run yet; doc/release.rst gives their state. Release 1.0
 (run 12) stays buildable from commit 4d62402, as doc/release.rst says.
 
 What release 1.1 changed:
