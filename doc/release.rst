@@ -135,7 +135,13 @@ power and the drop estimates, as in release 1.0.
 Release runs of 1.1
 ~~~~~~~~~~~~~~~~~~~
 
-``make signoff`` from a clean checkout of commit c4a3109 was started after record15 and had not ended when this was
-written. The release run release11, ``signoff run signoff/scc.toml --release`` on run 15's database at the same
-commit, was started beside it and stopped after 55 minutes, with every check that had reported passed, because the two
-runs together overloaded the machine; release 1.1 has no release run yet.
+The release run release11 is ``signoff run signoff/scc.toml --release`` on run 15, in a clean clone of commit
+dd9a66e (the first commit whose files are those of this release's design and views) that had run CI's steps
+(``.ci/run``, exit 0 in 22 min), ``make final`` and ``make views``. It ended SIGNOFF PASS in 61 min with 30 checks passed (record
+among them, 23 of 23 items against runs/signoff.csv; it was not applicable in record15) and frozen, antenna, levels
+and faults not applicable. Its figures equal record15's to the last digit (setup +8.926 ps at SS, hold +6.937 ps at FF,
+180.91 mW, drop 1.69%, 1,084,321 um of wire, 204,942 timed endpoints). The project's own misses (clock_check, bus_plan_check in signoff/pending) are not sign-off's checks
+and stay open; the release is signed off with them listed.
+
+An earlier release run at c4a3109 was stopped after 55 minutes beside another whole run, and a ``make signoff`` from
+a clean checkout at that time was lost with its machine before it ended; neither has figures.

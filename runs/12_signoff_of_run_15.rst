@@ -94,3 +94,53 @@ Recording
 record15 wrote its 21 figures to runs/signoff.csv (commit c4a3109). Eight of them differ from run 12's: setup and
 hold slack, cell area (+0.4%), power (+1.4%), wire length (+9.8%), exceptions, excepted endpoints and timed endpoints.
 The other 13 (bench figures, cells, areas, period and the maximum delays) are unchanged.
+
+Release run
+-----------
+
+Run release11 is ``signoff run signoff/scc.toml --release`` on run 15, in a clean clone of commit dd9a66e after CI's
+steps (``.ci/run``, exit 0 in 22 min, which rebuilt run 15 from synthesis with the clock check's figures to the last
+digit), ``make final`` and ``make views``. It took 61 min with the machine to itself. Lines from its report:
+
+.. code-block:: text
+
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         3 of 3 items passed, 1 s
+   PASS  rebuilt      14 of 14 items passed, 3 s
+   PASS  size         2 of 2 items passed, 41 s
+   PASS  structure    7 of 7 items passed, 66 s
+   PASS  bench        16 of 16 items passed, 72 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  design       14 of 14 items passed, 129 s
+   PASS  placement    4 of 4 items passed, 220 s
+   PASS  coverage     3 of 3 items passed, 228 s
+   PASS  crossings    12 of 12 items passed, 313 s
+   PASS  mutants      2 of 2 items passed, 357 s
+   PASS  equiv        6 of 6 items passed, 586 s
+   PASS  rtl          7 of 7 items passed, 818 s
+   PASS  lvs          7 of 7 items passed, 1064 s
+   PASS  grid         7 of 7 items passed, 1143 s
+   PASS  gatesim      22 of 22 items passed, 1165 s
+   PASS  drc          3 of 3 items passed, 1265 s
+   PASS  power        5 of 5 items passed, 1619 s
+   PASS  parasitics   3 of 3 items passed, 1843 s
+   PASS  electrical   19 of 19 items passed, 1844 s
+   PASS  corners      14 of 14 items passed, 1849 s
+   PASS  slack        57 of 57 items passed, 1849 s
+   PASS  ir           2 of 2 items passed, 1877 s
+   PASS  macros       23 of 23 items passed, 2508 s
+   PASS  exceptions   3 of 3 items passed, 3228 s
+   PASS  constrained  26 of 26 items passed, 3228 s
+   PASS  clocks       18 of 18 items passed, 3228 s
+   PASS  sdc          31 of 31 items passed, 3229 s
+   PASS  routing      6 of 6 items passed, 3686 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        4 of 4 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS scc: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Its figures equal record15's (setup +0.008926 ns at SS, hold +0.006937 ns at FF, 180.91 mW, drop 1.692%,
+1,084,321 um of wire, 106,755 placed cells, 204,942 timed endpoints), and its record check compared them with
+runs/signoff.csv and passed. The release run passes with the project's own misses (clock_check, bus_plan_check)
+listed in signoff/pending, since neither is a check of sign-off.

@@ -55,7 +55,7 @@ area without the scan flops' growth, as the floorplan log gives it, and cells ar
 .. _release 1.1 layout: 11_release_1_1_layout.rst
 .. _sign-off of run 15: 12_signoff_of_run_15.rst
 
-Run record15, the whole sign-off of run 15 with ``--record``, is in `sign-off of run 15`_.
+Run record15, the whole sign-off of run 15 with ``--record``, and the release run release11 are in `sign-off of run 15`_.
 
 Run full5 (09_clean_checkout_signoff.rst) is ``make signoff`` from a clean checkout of 1eb48bd: it rebuilt run 12
 with every figure of sign-off but the wall time of its RTL simulation equal, so it has no row of its own.

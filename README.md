@@ -17,7 +17,7 @@ leg's right edge, and the ring, clocks, resets and scan at bottom left.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Flat sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed (frozen, antenna, levels, faults and record not applicable) | record15 on run 15, 89e64ad |
+| Flat sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed (frozen, antenna, levels, faults and record not applicable); release run SIGNOFF PASS, 30 checks passed (record against runs/signoff.csv) | record15 on run 15, 89e64ad; release11 on run 15, dd9a66e |
 | Core clock at SS, 0.63 V, 100 C, 5% OCV, routed | 709 ps | setup +8.9 ps in sign-off (input link, in_data[40] to its port register); met in the flow's extraction | record15 on run 15 |
 | Setup and hold, every mode and corner | met | slack check passed in all 57 items, scan_en timed in shift; hold +7.4 ps (func, FF, ring input), +6.9 ps (shift and capture, FF) | record15 on run 15 |
 | Static IR drop per rail, at SS with the memories' estimated powers | 2% | VDD 1.67% (10.5 mV), VSS 1.69% (10.7 mV) at the feed points of doc/integration.rst; 180.9 mW (estimates) | record15 on run 15 |
@@ -54,8 +54,9 @@ with excerpts of the sign-off reports, and runs/signoff.csv the figures of the r
 Release 1.1 re-spins the layout so that the plan directs it, without a change to the RTL, the outline, the pins, the
 memories' places or the grid. Run 15 (flow of commit b79dd3b) is its layout and the design of record. The whole
 sign-off run record15, `signoff run signoff/scc.toml --record` at commit 89e64ad, ended SIGNOFF PASS with 29 checks
-passed, and runs/signoff.csv holds its figures (runs/12_signoff_of_run_15.rst). `make signoff` from a clean checkout
-had not ended when this was written, and release 1.1 has no release run yet; doc/release.rst gives their state. Release 1.0
+passed, and runs/signoff.csv holds its figures (runs/12_signoff_of_run_15.rst). The release run release11,
+`signoff run signoff/scc.toml --release` in a clean clone of dd9a66e after CI's steps had rebuilt run 15 from
+synthesis, ended SIGNOFF PASS with 30 checks passed and the same figures (doc/release.rst). `make signoff` in the same clone had not ended when this was written. Release 1.0
 (run 12) stays buildable from commit 4d62402, as doc/release.rst says.
 
 What release 1.1 changed:
@@ -112,8 +113,8 @@ Open, with their figures (signoff/pending lists the project's own misses):
 * The memories' views are typical-only and their power is estimated, so the SRAM path slack, the power and the drop
   are estimates.
 
-The targets table and the picture come from run 15 (flow of b79dd3b, views of 89e64ad) and its sign-off run record15,
-and from the bench at the same commit, as each row names.
+The targets table and the picture come from run 15 (flow of b79dd3b, views of 89e64ad), its sign-off run record15
+and its release run release11 (dd9a66e), and from the bench at the same commits, as each row names.
 
 ## Use
 
@@ -128,8 +129,8 @@ of the placed design, the placement check, and the project's own checks, each wi
 simulation (`make scan-sim`), the four-state check after reset (`make xcheck`), the latency bench of the record and
 output paths (`make latency`), the clock check (`make clock-check`, whose miss passes only while signoff/pending
 lists it), the hold buffers by class (`make hold-classes`), the station regions (`make station-regions`) and the bus
-plan check (`make bus-plan-check`). A clean run took 69 minutes at 89e64ad, beside a whole sign-off run, and the
-changed equivalence proof of 6e303d0 passed in CI's steps on that build.
+plan check (`make bus-plan-check`). `.ci/run` in a clean clone of dd9a66e with an empty HOME ended with exit 0 in
+22 minutes, with the machine to itself.
 
 `make place` builds the layout through detailed placement into `build/`, `make route` through detailed routing,
 `make eco` through the ECO stage and `make final` writes the GDS and the routed picture. `make views` writes the
