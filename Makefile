@@ -16,7 +16,7 @@ SIGNOFF = signoff run signoff/scc.toml
 .PHONY: all synth floorplan pdn scan_swap global_place scan_stitch place cts global_route route eco final equiv equiv-bad early check check-outline check-bad picture \
   check-route views views-update views-check views-check-bad ir-bumps hold-classes hold-classes-record hold-classes-bad \
   clock-check clock-check-bad bus-plan bus-plan-bad bus-plan-check bus-plan-check-bad bus-regions bus-regions-check \
-  bus-regions-check-bad station-regions station-regions-bad signoff xcheck latency latency-bad scan-sim scan-sim-bad ci clean FORCE
+  bus-regions-check-bad station-regions station-regions-bad route-hold-trace signoff xcheck latency latency-bad scan-sim scan-sim-bad ci clean FORCE
 
 all: place
 
@@ -302,6 +302,14 @@ $(HOLDS)/buffers.tsv: $(B)/eco/scc.odb $(B)/cts/hold_buffers.txt $(B)/global_rou
   $(B)/global_route/scc.def scripts/hold_classes.tcl
 	@mkdir -p $(HOLDS)
 	HOLD_LISTS="$(HOLD_LISTS)" HOLD_OUTPUT=$@ $(HOLD_CLASSES) > $(HOLDS)/classes.log 2>&1 || (tail -5 $(HOLDS)/classes.log; false)
+
+# the ends within the route hold margin before the global route stage's hold repair, from the clock tree checkpoint
+# (runs/11_release_1_1_layout.rst); outside CI
+route-hold-trace: $(B)/cts/scc.odb scripts/route_hold_trace.tcl
+	@mkdir -p $(B)/route_hold_trace
+	TRACE_DATABASE=$(B)/cts/scc.odb TRACE_OUTPUT=$(B)/route_hold_trace $(LAYOUT) scripts/route_hold_trace.tcl \
+	  > $(B)/route_hold_trace/trace.log 2>&1 || (tail -5 $(B)/route_hold_trace/trace.log; false)
+	@grep "^trace:" $(B)/route_hold_trace/trace.log
 
 hold-classes: $(HOLDS)/buffers.tsv scripts/hold_classes.py
 	@python3 scripts/hold_classes.py table $<

@@ -272,6 +272,30 @@ output ports                           0        15       15
 total                                  4,544    3,243    2,178
 ====================================== ======== ======== ========
 
+Where the global route stage's hold buffers come from
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make route-hold-trace`` (scripts/route_hold_trace.tcl) runs the global route stage's steps again from run 15's
+clock tree checkpoint, rebuilt from synthesis in a clean clone of dd9a66e, and counts by scene the ends whose hold
+slack is under the stage's 2 ps margin, after each step that comes before its hold repair:
+
+=============================== ======== ======== ======== ======== ======== ========
+Ends under the 2 ps margin      func FF  shift FF capture  distinct of them  of them
+                                                  FF       ends     missing  at scan
+                                                                    hold     inputs
+=============================== ======== ======== ======== ======== ======== ========
+after the first global route    23       85       85       91       76       9
+after the design-rule repair    23       85       85       91       76       9
+after the setup repair          3        11       11       11       0        2
+=============================== ======== ======== ======== ======== ======== ========
+
+No SS scene has an end under the margin after the setup repair, which already pads the few misses of the first route
+(99 hold buffers in its own steps). The hold repair that follows starts from 11 ends under the margin, none missing,
+and inserts 2,178 buffers, nearly one an end and most at scan inputs, the shortest paths of the block: the layout
+tool's hold repair keeps slack in hand at ends that already meet its margin unless told not to (tools/README.rst). The
+scan shift class of the clock check (1,572 of its 1,649 at this stage) comes from that padding. A run that turns the padding off at the global route stage, and lets the ECO stage mend what detailed
+routing leaves, is the next step for the hold-buffer target of release 1.1; it has not been run.
+
 .. image:: ../doc/images/scc_run15_routed.png
    :width: 480
 

@@ -98,7 +98,9 @@ Open, with their figures (signoff/pending lists the project's own misses):
 * Clock targets of release 1.1, from the clock check on run 15: the latest clk register arrives 524.6 ps after the pin
   at SS (target 430; run 12 510.1), the skew is 55.5 ps (target 40; run 12 40.7), and the clock tree and global route
   stages inserted 3,243 hold buffers (target 2,272, half of run 12's 4,544). The memory inputs took 334 where run
-  12's took 2,428, but scan shift took 1,649, nearly all at the global route stage, for a cause not yet found. The
+  12's took 2,428, but scan shift took 1,649, nearly all at the global route stage. `make route-hold-trace` shows why: that stage's
+  hold repair starts from 11 ends under its 2 ps margin, none missing, and pads about 2,100 more that already meet it,
+  most at scan inputs (runs/11_release_1_1_layout.rst); a run without that padding has not been made. The
   insertion floor of the planned arms is 430 to 495 ps by placement estimates, since the furthest registers are about
   615 um from the pin along them. Three attempts are recorded in runs/10_clock_distribution.rst.
 * Bus plan check on run 15: the credit segment took 5 repeaters, 3 of them hold buffers, where the plan allows 4.
@@ -136,7 +138,8 @@ plan check (`make bus-plan-check`). `.ci/run` in a clean clone of dd9a66e with a
 `make eco` through the ECO stage and `make final` writes the GDS and the routed picture. `make views` writes the
 hand-off views for chip integration (doc/integration.rst) into `build/scc/views/`, `make views-update` copies the
 small ones into `views/`, and `make views-check` reads them in a trial top and compares them with the block's flat
-timing. `make bus-plan` writes the routed figures of the bus plan (doc/bus_plan.rst), `make ir-bumps` the IR drop with
+timing. `make route-hold-trace` counts the ends under the hold margin before the global route stage's hold repair.
+`make bus-plan` writes the routed figures of the bus plan (doc/bus_plan.rst), `make ir-bumps` the IR drop with
 bumps at twice the feed points' pitch, and `make signoff` the whole sign-off run of the final database with the
 project's own checks, which took 2 h 52 min from a clean checkout (full5) and runs outside CI.
 
