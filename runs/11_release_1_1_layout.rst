@@ -291,7 +291,8 @@ after the setup repair          3        11       11       11       0        2
 
 No SS scene has an end under the margin after the setup repair, which already pads the few misses of the first route
 (99 hold buffers in its own steps). The hold repair that follows starts from 11 ends under the margin, none missing,
-and inserts 2,178 buffers, nearly one an end and most at scan inputs, the shortest paths of the block: the layout
+and inserts 2,178 buffers on 788 ends (clock check's list of the stage's buffers), 526 of them scan inputs, the
+shortest paths of the block, which mostly take three buffers each: the layout
 tool's hold repair keeps slack in hand at ends that already meet its margin unless told not to (tools/README.rst). The
 scan shift class of the clock check (1,572 of its 1,649 at this stage) comes from that padding. A run that turns the padding off at the global route stage, and lets the ECO stage mend what detailed
 routing leaves, is the next step for the hold-buffer target of release 1.1; it has not been run.

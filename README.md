@@ -99,8 +99,8 @@ Open, with their figures (signoff/pending lists the project's own misses):
   at SS (target 430; run 12 510.1), the skew is 55.5 ps (target 40; run 12 40.7), and the clock tree and global route
   stages inserted 3,243 hold buffers (target 2,272, half of run 12's 4,544). The memory inputs took 334 where run
   12's took 2,428, but scan shift took 1,649, nearly all at the global route stage. `make route-hold-trace` shows why: that stage's
-  hold repair starts from 11 ends under its 2 ps margin, none missing, and pads about 2,100 more that already meet it,
-  most at scan inputs (runs/11_release_1_1_layout.rst); a run without that padding has not been made. The
+  hold repair starts from 11 ends under its 2 ps margin, none missing, and pads 788 ends that already meet it with
+  2,178 buffers, 526 of the ends scan inputs (runs/11_release_1_1_layout.rst); a run without that padding has not been made. The
   insertion floor of the planned arms is 430 to 495 ps by placement estimates, since the furthest registers are about
   615 um from the pin along them. Three attempts are recorded in runs/10_clock_distribution.rst.
 * Bus plan check on run 15: the credit segment took 5 repeaters, 3 of them hold buffers, where the plan allows 4.
