@@ -2,3 +2,6 @@
 
 # repair_design leaves nets under case analysis (scan_en) alone unless told
 set repair_design_options {-case_ports}
+
+# hold repair at the global route stage pads only the ends under the margin
+set route_hold_options {-hold_missed_only}
