@@ -22,7 +22,9 @@ set before_hold {}
 foreach inst [$block getInsts] {
   dict set before_hold [$inst getName] 1
 }
-repair_timing -hold -hold_margin $route_hold_margin
+# ends that already meet the margin get no padding (route_hold_options from the tool layer): in run 15 that padding
+# was 2,178 buffers on 788 ends, most at scan inputs, and the ECO stage mends what detailed routing leaves
+repair_timing -hold -hold_margin $route_hold_margin {*}$route_hold_options
 set hold_buffers [open $reports/hold_buffers.txt w]
 foreach inst [$block getInsts] {
   if {![dict exists $before_hold [$inst getName]]} {

@@ -234,6 +234,7 @@ proc connect_supplies {} {
 
 # options that only the layout tool in use knows, from the tool layer
 set repair_design_options {}
+set route_hold_options {}
 if {[info exists ::env(LAYOUT_OPTIONS)]} {
   source $::env(LAYOUT_OPTIONS)
 }
