@@ -143,5 +143,13 @@ and faults not applicable. Its figures equal record15's to the last digit (setup
 180.91 mW, drop 1.69%, 1,084,321 um of wire, 204,942 timed endpoints). The project's own misses (clock_check, bus_plan_check in signoff/pending) are not sign-off's checks
 and stay open; the release is signed off with them listed.
 
+``make signoff`` in the same clone, after the release run, passed: its whole run ended SIGNOFF PASS with 30 checks in
+70 min (the same figures), and then the placement, outline, route, scan shift, four-state, equivalence, clock, bus
+plan and views checks passed, the clock and bus plan checks as the misses that signoff/pending listed at dd9a66e.
+
 An earlier release run at c4a3109 was stopped after 55 minutes beside another whole run, and a ``make signoff`` from
 a clean checkout at that time was lost with its machine before it ended; neither has figures.
+
+Release 1.1 builds from commit 5902cc1, the last commit whose flow gives run 15: ``git checkout 5902cc1``, then
+``make final views``. The commits after it change the global route stage (run 16, runs/13_route_hold_padding.rst),
+which is not part of release 1.1.

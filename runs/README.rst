@@ -29,6 +29,7 @@ hold  none    eco          +0.6     0          8,971   0         0     n/a      
 13    55f9533 eco          0        0          7,474   0         0     n/a        n/a     0%    `release 1.1 layout`_
 14    d01c885 eco          0        0          7,119   0         0     n/a        n/a     0%    `release 1.1 layout`_
 15    b79dd3b eco          0        0          3,243   0         0     n/a        n/a     0%    `release 1.1 layout`_
+16    3cf0911 eco          0        0          1,082   0         0     n/a        n/a     0%    `route hold padding`_
 ===== ======= ============ ======== ========== ======= ========= ===== ========== ======= ===== ===========================
 
 Run 1 used a working copy of the labeler before its first commit, run 3 a working copy of the flow between c2cd77d
@@ -54,6 +55,7 @@ area without the scan flops' growth, as the floorplan log gives it, and cells ar
 .. _clock distribution: 10_clock_distribution.rst
 .. _release 1.1 layout: 11_release_1_1_layout.rst
 .. _sign-off of run 15: 12_signoff_of_run_15.rst
+.. _route hold padding: 13_route_hold_padding.rst
 
 Run record15, the whole sign-off of run 15 with ``--record``, and the release run release11 are in `sign-off of run 15`_.
 

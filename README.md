@@ -34,14 +34,14 @@ leg's right edge, and the ring, clocks, resets and scan at bottom left.
 | SLVT share of cells | at most 25% | 0% | run 15 |
 | Scan chains | 16 | 16 of 1,699 to 1,700 flops, each shifted in simulation | run 15 |
 | Port registers from the mean clock arrival | 5% of the period or 30 ps | at most 31.0 ps (clk, SS; limit 35.5 ps); sign-off clocks check passed | record15 on run 15 |
-| Clock distribution (release 1.1) | latest clk register 430 ps, skew 40 ps at SS; hold buffers at most 2,272 | missed: 524.6 ps, 55.5 ps, 3,243 (clock check, listed in signoff/pending) | run 15 |
+| Clock distribution (release 1.1) | latest clk register 430 ps, skew 40 ps at SS; hold buffers at most 2,272 | missed: 524.6 ps, 55.5 ps, 3,243 (clock check, listed in signoff/pending); run 16: 526.3 ps and 55.6 ps missed, 1,079 hold buffers met | run 15; run 16, 3cf0911 |
 | Routing layers | signals M1 to M7, power M8 and M9 | signals M2 to M7; supply straps M5 to M9; no overflow, no router DRC | run 15 |
 | Coverage of lines and branches | 90% | 98.4% and 98.1% | record15 |
 | Mutants caught | 85% of 30, 70% of 20 in control | 26 of 30, 19 of 20 | record15 |
 | DRC and LVS | clean | passed | record15 on run 15 |
 | Equivalence, final netlist to RTL | proved | sign-off equiv and rtl passed; the flow's own proof passed (52 s) | record15; run 15 |
 | No control output unknown after reset (four-state simulation) | none | none from the fourth edge after each reset | xcheck |
-| Bus plan against the routed database | matches | every station in its region; the credit segment takes 5 repeaters against 4 (listed in signoff/pending) | run 15 |
+| Bus plan against the routed database | matches | every station in its region; the credit segment takes 5 repeaters against 4 (run 15); passed on run 16, every segment in its budget | run 15; run 16, 3cf0911 |
 | Hand-off views | usable at chip level | views check passed: models, SDC and trial agree with the flat timing within 5 ps, scan_en's hold at zero or more | run 15, 89e64ad |
 
 Timing figures rest on the memories' typical-only views, derated by 10%, and are estimates for the SRAM paths, and so
@@ -56,8 +56,17 @@ memories' places or the grid. Run 15 (flow of commit b79dd3b) is its layout and 
 sign-off run record15, `signoff run signoff/scc.toml --record` at commit 89e64ad, ended SIGNOFF PASS with 29 checks
 passed, and runs/signoff.csv holds its figures (runs/12_signoff_of_run_15.rst). The release run release11,
 `signoff run signoff/scc.toml --release` in a clean clone of dd9a66e after CI's steps had rebuilt run 15 from
-synthesis, ended SIGNOFF PASS with 30 checks passed and the same figures (doc/release.rst). `make signoff` in the same clone had not ended when this was written. Release 1.0
-(run 12) stays buildable from commit 4d62402, as doc/release.rst says.
+synthesis, ended SIGNOFF PASS with 30 checks passed and the same figures, and `make signoff` in the same clone
+passed: its whole run SIGNOFF PASS with 30 checks in 70 minutes, then every own check (doc/release.rst). Release 1.1
+builds from commit 5902cc1, the last whose flow gives run 15, and release 1.0 (run 12) from commit 4d62402, as
+doc/release.rst says.
+
+After release 1.1, the global route stage's hold repair pads only the ends under its margin (commit 3cf0911), and
+the flow now builds run 16 (runs/13_route_hold_padding.rst): the clock tree and global route stages insert 1,079 hold
+buffers where run 15's inserted 3,243, which meets release 1.1's hold-buffer target, and the bus plan check passes.
+Run 16 has passed sign-off's slack and electrical checks only (setup +11.9 ps at SS, hold +2.0 ps at FF); its whole sign-off, its views and its
+record are still to run, so views/ and runs/signoff.csv hold release 1.1's, and `make signoff` at this commit would
+compare run 16 with them.
 
 What release 1.1 changed:
 
@@ -90,20 +99,24 @@ output paths, the constraints of the modes func, shift (scan_en free) and captur
 scan stitching, clock trees, detailed routing, the ECO stage and GDS, with its own timing of all three modes, the
 frozen outline and pins, the scan shift simulation of every chain, the clock check with its breakdown of the insertion
 by stage and its hold buffers by class, the equivalence proof of the final netlist, the bus plan with its regions
-stated in the specification and its stations held in them, the whole sign-off of run 15, and the hand-off views of
-release 1.1 with their chip-level trial and the integration notes (doc/integration.rst).
+stated in the specification and its stations held in them, the whole sign-off of run 15 with its release run and
+`make signoff` from a clean checkout, and the hand-off views of release 1.1 with their chip-level trial and the
+integration notes (doc/integration.rst).
 
 Open, with their figures (signoff/pending lists the project's own misses):
 
-* Clock targets of release 1.1, from the clock check on run 15: the latest clk register arrives 524.6 ps after the pin
-  at SS (target 430; run 12 510.1), the skew is 55.5 ps (target 40; run 12 40.7), and the clock tree and global route
-  stages inserted 3,243 hold buffers (target 2,272, half of run 12's 4,544). The memory inputs took 334 where run
-  12's took 2,428, but scan shift took 1,649, nearly all at the global route stage. `make route-hold-trace` shows why: that stage's
-  hold repair starts from 11 ends under its 2 ps margin, none missing, and pads 788 ends that already meet it with
-  2,178 buffers, 526 of the ends scan inputs (runs/11_release_1_1_layout.rst); a run without that padding has not been made. The
-  insertion floor of the planned arms is 430 to 495 ps by placement estimates, since the furthest registers are about
-  615 um from the pin along them. Three attempts are recorded in runs/10_clock_distribution.rst.
-* Bus plan check on run 15: the credit segment took 5 repeaters, 3 of them hold buffers, where the plan allows 4.
+* Clock targets of release 1.1: the latest clk register arrives 524.6 ps after the pin at SS in run 15 and 526.3 ps
+  in run 16 (target 430; run 12 510.1), and the skew is 55.5 and 55.6 ps (target 40; run 12 40.7). The insertion
+  floor of the planned arms is 430 to 495 ps by placement estimates, since the furthest registers are about 615 um
+  from the pin along them; three attempts are recorded in runs/10_clock_distribution.rst. The hold-buffer target
+  (2,272, half of run 12's 4,544) was missed by run 15 with 3,243: `make route-hold-trace` showed that the global
+  route stage's hold repair started from 11 ends under its 2 ps margin, none missing, and padded 788 ends that already
+  met it with 2,178 buffers, 526 of the ends scan inputs (runs/11_release_1_1_layout.rst). Run 16 turns that padding
+  off and meets the target with 1,079.
+* Run 16 has no whole sign-off yet (slack and electrical passed, runs/13_route_hold_padding.rst), and no views or
+  record of its own; its hold at FF keeps +2.0 ps at an input port register, where run 15 kept +7.4 ps.
+* Bus plan check: on run 15 the credit segment took 5 repeaters, 3 of them hold buffers, where the plan allows 4;
+  release 1.1 carries that miss. Run 16 passes the check.
 * The wire length of run 15 is 9.8% above run 12's (1,084,321 um against 987,678 um), with the stations held and the
   gate copies; no run has traced it further.
 * The layout tool and OpenSTA differ by up to 77 ps on output slack (doc/integration.rst); the models agree with the
@@ -115,7 +128,7 @@ Open, with their figures (signoff/pending lists the project's own misses):
 * The memories' views are typical-only and their power is estimated, so the SRAM path slack, the power and the drop
   are estimates.
 
-The targets table and the picture come from run 15 (flow of b79dd3b, views of 89e64ad), its sign-off run record15
+The targets table and the picture come from run 15 (flow of b79dd3b, views of 89e64ad), run 16 (3cf0911) where a row names it, its sign-off run record15
 and its release run release11 (dd9a66e), and from the bench at the same commits, as each row names.
 
 ## Use
@@ -131,8 +144,8 @@ of the placed design, the placement check, and the project's own checks, each wi
 simulation (`make scan-sim`), the four-state check after reset (`make xcheck`), the latency bench of the record and
 output paths (`make latency`), the clock check (`make clock-check`, whose miss passes only while signoff/pending
 lists it), the hold buffers by class (`make hold-classes`), the station regions (`make station-regions`) and the bus
-plan check (`make bus-plan-check`). `.ci/run` in a clean clone of dd9a66e with an empty HOME ended with exit 0 in
-22 minutes, with the machine to itself.
+plan check (`make bus-plan-check`). `.ci/run` in a clean clone with an empty HOME ended with exit 0 in 22 minutes
+at dd9a66e (run 15) and in 25 minutes at 98935d6 (run 16), beside other runs.
 
 `make place` builds the layout through detailed placement into `build/`, `make route` through detailed routing,
 `make eco` through the ECO stage and `make final` writes the GDS and the routed picture. `make views` writes the
