@@ -185,7 +185,7 @@ input broadcast ``link_data`` -> ``port_data``   +23.4 ps        -0.3 ps        
 ================================================ =============== =============== ================= ==================
 
 Holding the records in their tiles costs the record segment 52 ps of its slack, and the segment still meets setup by
-72.6 ps, so no region was changed for timing. The clock tree stage's hold repair ran out of setup slack (RSZ-0064, with
+72.6 ps, so no region was changed for timing. The clock tree stage's hold repair ran out of setup slack (with
 the worst setup slack taken from 13.8 to 0.2 ps by the cells that it moved) and ended at +0.04 ps against its margin of
 5 ps, so the global route stage padded the many endpoints that met hold narrowly. Those hold buffers lie in every tile,
 the input strip and the labeler core, not at one station, and the worst hold endpoints are the block buffers' write data

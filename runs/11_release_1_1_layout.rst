@@ -177,7 +177,7 @@ total                                  4,544    7,469    5,044
 The early memory clocks removed most memory-input buffers: none on the label map, the previous row and the resolved
 class, 858 in all against 2,428. The block buffers of engines 2 and 3 did not reach their planned 50 ps at the clock
 tree stage (-13.6 and 13.0 ps ahead): their level search had reached the top of the path. The rest grew. The clock tree stage
-stopped its hold repair short of its 5 ps margin (RSZ-0064), and the first route left hold at -3.31 ps (func) and
+stopped its hold repair short of its 5 ps margin, and the first route left hold at -3.31 ps (func) and
 -6.76 ps (shift and capture), where run 12 was positive. The global route stage then padded 5,044 endpoints, 3,668 of
 them scan inputs. A run with the stations held and run 12's clock tree (in a build of its own, before this record)
 showed the same: 3,022 at the clock tree stage and 5,949 at global route. So the held stations, not the new tree, set
