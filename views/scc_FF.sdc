@@ -32,34 +32,34 @@ set_timing_derate -late 1.05
 # port budgets count from the mean clock arrival at the registers
 
 # input link
-# clk reaches u_labeler.u_queue.storage[15][14]$_DFFE_PP_/CLK, the register nearest its mean arrival, at 282.6 ps early and 333.8 ps late at FF
+# clk reaches u_labeler.u_queue.storage[12][22]$_DFFE_PP_/CLK, the register nearest its mean arrival, at 283.7 ps early and 334.7 ps late at FF
 # input delays below add that arrival to their budget, and output delays take it off
-set_input_delay -clock clk -max 653.8 [get_ports {in_valid in_data[*] in_pos[*]}]
-set_input_delay -clock clk -min 282.6 [get_ports {in_valid in_data[*] in_pos[*]}] -add_delay
-set_output_delay -clock clk -max -13.8 [get_ports {in_credit}]
-set_output_delay -clock clk -min -282.6 [get_ports {in_credit}] -add_delay
+set_input_delay -clock clk -max 654.7 [get_ports {in_valid in_data[*] in_pos[*]}]
+set_input_delay -clock clk -min 283.7 [get_ports {in_valid in_data[*] in_pos[*]}] -add_delay
+set_output_delay -clock clk -max -14.7 [get_ports {in_credit}]
+set_output_delay -clock clk -min -283.7 [get_ports {in_credit}] -add_delay
 
 # output stream
-set_input_delay -clock clk -max 618.8 [get_ports {out_tready}]
-set_input_delay -clock clk -min 282.6 [get_ports {out_tready}] -add_delay
-set_output_delay -clock clk -max -48.8 [get_ports {out_tvalid out_tdata[*] out_tlast}]
-set_output_delay -clock clk -min -282.6 [get_ports {out_tvalid out_tdata[*] out_tlast}] -add_delay
+set_input_delay -clock clk -max 619.7 [get_ports {out_tready}]
+set_input_delay -clock clk -min 283.7 [get_ports {out_tready}] -add_delay
+set_output_delay -clock clk -max -49.7 [get_ports {out_tvalid out_tdata[*] out_tlast}]
+set_output_delay -clock clk -min -283.7 [get_ports {out_tvalid out_tdata[*] out_tlast}] -add_delay
 
 # scan ports
 # scan_clk, scan_in and scan_out have no function in this mode and the chains hold core flops at both ends,
 # so these ports get 40% of the clk period outside.
-set_input_delay -clock clk -max 617.4 [get_ports {scan_clk scan_in[*] scan_en scan_mode}]
-set_input_delay -clock clk -min 282.6 [get_ports {scan_clk scan_in[*] scan_en scan_mode}] -add_delay
-set_output_delay -clock clk -max -50.2 [get_ports {scan_out[*]}]
-set_output_delay -clock clk -min -282.6 [get_ports {scan_out[*]}] -add_delay
+set_input_delay -clock clk -max 618.3 [get_ports {scan_clk scan_in[*] scan_en scan_mode}]
+set_input_delay -clock clk -min 283.7 [get_ports {scan_clk scan_in[*] scan_en scan_mode}] -add_delay
+set_output_delay -clock clk -max -51.1 [get_ports {scan_out[*]}]
+set_output_delay -clock clk -min -283.7 [get_ports {scan_out[*]}] -add_delay
 
 # register ring
-# ring_clk reaches u_regs.bank[69]$_DFFE_PP_/CLK, the register nearest its mean arrival, at 173.6 ps early and 207.8 ps late at FF
+# ring_clk reaches u_ring.reg_write_data[0]$_DFFE_PP_/CLK, the register nearest its mean arrival, at 173.1 ps early and 207.1 ps late at FF
 # input delays below add that arrival to their budget, and output delays take it off
-set_input_delay -clock ring_clk -max 2707.8 [get_ports {ring_in_valid ring_in_data[*]}]
-set_input_delay -clock ring_clk -min 173.6 [get_ports {ring_in_valid ring_in_data[*]}] -add_delay
-set_output_delay -clock ring_clk -max 2292.2 [get_ports {ring_out_valid ring_out_data[*]}]
-set_output_delay -clock ring_clk -min -173.6 [get_ports {ring_out_valid ring_out_data[*]}] -add_delay
+set_input_delay -clock ring_clk -max 2707.1 [get_ports {ring_in_valid ring_in_data[*]}]
+set_input_delay -clock ring_clk -min 173.1 [get_ports {ring_in_valid ring_in_data[*]}] -add_delay
+set_output_delay -clock ring_clk -max 2292.9 [get_ports {ring_out_valid ring_out_data[*]}]
+set_output_delay -clock ring_clk -min -173.1 [get_ports {ring_out_valid ring_out_data[*]}] -add_delay
 
 # resets
 # rst_n is asserted asynchronously and released through the two-stage synchronizer in the clk domain,
