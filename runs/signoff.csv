@@ -7,16 +7,16 @@ scc,bench_pass_frame_margin,-16
 scc,bench_pass_row_cycles,850
 scc,bench_pass_row_margin,-6
 scc,block_interval_norm,256
-scc,cell_area_um2,17255
+scc,cell_area_um2,17125.4
 scc,core_area_um2,121049
 scc,die_area_um2,124136
 scc,excepted_endpoints,306
 scc,exceptions,16
-scc,hold_slack_ns,0.006937
+scc,hold_slack_ns,0.006783
 scc,max_delays_ns,5.709
 scc,period_ns,0.709
-scc,power_mw,180.908
-scc,setup_slack_ns,0.008926
+scc,power_mw,180.887
+scc,setup_slack_ns,0.011925
 scc,synth_cells,92499
 scc,timed_endpoints,204942
-scc,wire_length_um,1.08432e+06
+scc,wire_length_um,1.08301e+06
