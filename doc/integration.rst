@@ -6,10 +6,10 @@ block with 35 SRAM macros, closed at 1.41 GHz (709 ps) at the slow corner. Block
 edge, records leave for mode decision at its right edge, and thresholds and counters are reached over the chip's
 register ring. The ports and their protocols are defined in doc/interface.rst.
 
-These notes describe release 1.1. Its figures are those of run 15 (flow of commit b79dd3b,
-runs/11_release_1_1_layout.rst) and of the views built from it at commit 89e64ad, which views/ holds. The outline and
+These notes describe release 1.1. Its figures are those of run 17 (flow of commit 5afae3e,
+runs/14_signoff_of_run_17.rst) and of the views built from it at commit ad6bcb6, which views/ holds. The outline and
 pins are those fixed at RTL freeze and are the same as in release 1.0. The power, IR drop and sign-off figures come from
-the whole sign-off run record15 of run 15 (runs/12_signoff_of_run_15.rst).
+the whole sign-off run record17 of run 17 (runs/14_signoff_of_run_17.rst).
 
 Outline
 -------
@@ -81,25 +81,25 @@ at their pins (2.3 um away), and scan_clk reaches both.
 ============ ====== ========================= ====== =========================== ========
 Clock        Period Registers                 Corner Insertion (skew)            Mean
 ============ ====== ========================= ====== =========================== ========
-clk          709 ps core                      SS     469.1 to 524.6 ps (55.5 ps) 502.0 ps
-\                                             TT     352.0 to 397.5 ps (45.5 ps) 377.7 ps
-\                                             FF     284.0 to 327.5 ps (43.4 ps) 308.2 ps
-ring_clk     5 ns   register ring and bank    SS     305.3 to 311.1 ps (5.8 ps)  307.0 ps
-\                                             TT     228.8 to 234.3 ps (5.5 ps)  232.7 ps
-\                                             FF     185.3 to 192.4 ps (7.1 ps)  190.7 ps
-scan_clk     10 ns  all, in shift and capture SS     466.9 to 522.4 ps (55.5 ps) 499.7 ps
-\                                             TT     349.8 to 395.3 ps (45.5 ps) 375.4 ps
-\                                             FF     281.8 to 325.3 ps (43.4 ps) 305.9 ps
+clk          709 ps core                      SS     470.7 to 526.3 ps (55.6 ps) 503.4 ps
+\                                             TT     353.2 to 399.6 ps (46.4 ps) 378.8 ps
+\                                             FF     284.9 to 329.3 ps (44.4 ps) 309.3 ps
+ring_clk     5 ns   register ring and bank    SS     304.1 to 310.5 ps (6.4 ps)  305.9 ps
+\                                             TT     228.5 to 233.7 ps (5.2 ps)  231.9 ps
+\                                             FF     185.1 to 191.7 ps (6.7 ps)  190.1 ps
+scan_clk     10 ns  all, in shift and capture SS     468.5 to 524.0 ps (55.6 ps) 501.0 ps
+\                                             TT     351.0 to 397.4 ps (46.4 ps) 376.5 ps
+\                                             FF     282.6 to 327.0 ps (44.4 ps) 306.9 ps
 ============ ====== ========================= ====== =========================== ========
 
 Insertion delays are the rising-edge arrivals from the pin at every register clock pin, midway between the early and
 late derated arrival, as the clock check (``make clock-check``, build/scc/clock/) measures them on the routed database
-of run 15 with its parasitics, one session a mode and corner.
+of run 17 with its parasitics, one session a mode and corner.
 
 The 35 memories are clocked ahead of the registers, each through its own clock gate, by an amount planned for its memory
-group. Their clock pins see clk at 367.5 to 483.1 ps at SS, 279.1 to 361.3 ps at TT and 229.0 to 293.1 ps at FF.
-Every clk port register lies within 31.2 ps of the mean arrival at SS (u_input.port_data[111], clocked early), 24.6 ps
-at TT and 21.7 ps at FF, against a limit of 35.5 ps, and every ring_clk port register lies within 5.4 ps of its mean. The chip balances the registers at
+group. Their clock pins see clk at 369.2 to 484.2 ps at SS, 280.5 to 362.0 ps at TT and 230.2 to 293.6 ps at FF.
+Every clk port register lies within 30.9 ps of the mean arrival at SS (u_input.port_data[111], clocked early), 24.4 ps
+at TT and 21.6 ps at FF, against a limit of 35.5 ps, and every ring_clk port register lies within 5.0 ps of its mean. The chip balances the registers at
 the other end of each port to the mean arrival, and each timing model carries its own corner's clock tree paths.
 
 Port budgets
@@ -180,11 +180,11 @@ keep scan_clk low in functional use and clk and ring_clk low in test.
 scan_en is a timed input of the shift mode against scan_clk, like scan_in, and the chip changes it between shift and
 capture as a register clocked by scan_clk would. Its net reaches every scan flop's SE pin and every clock gate's test
 enable. The layout repairs its hold at FF against the zero minimum budget, so the chip may change scan_en at the
-reference arrival of scan_clk. In run 15 its worst hold slack against that budget is 38.7 ps at SS and 10.6 ps at FF
+reference arrival of scan_clk. In run 17 its worst hold slack against that budget is 67.7 ps at SS and 24.9 ps at FF
 in the scan models (scan_en, below).
 
 The 16 chains run from scan_in[i] to scan_out[i]. The ASAP7 scan flops have only a QN output, so every stage inverts, and
-the buffers and inverters between the flops add an even number of inversions on every chain. In run 15, as in run 12,
+the buffers and inverters between the flops add an even number of inversions on every chain. In run 17, as in run 12,
 chains 5, 10 and 15 hold 1,700 flops and deliver scan_in true at scan_out, and the other 13 hold 1,699 flops and deliver
 it inverted. ``make scan-sim`` traces the chains of the routed netlist into build/scc/scan/chains.rpt (length,
 inversion, first and last flop of each) and shifts patterns through all of them. The layout flow stitches and reorders
@@ -230,7 +230,7 @@ feed the block more densely, or the block's drop figure does not hold.
 Static IR drop is budgeted at 2% of 0.63 V (12.6 mV) on each rail at SS, measured from the M9 feed points, with the
 logic at the activity of the sustained workload and each memory at its Liberty view's power plus the estimate that the
 limits give it (3.0 mW for a 2048x39, 2.5 mW for a 64x256 or 256x128, 1.5 mW for the 256x64 and 1.2 mW for a 64x64, 70.2
-mW for the 35). In run 15 (sign-off run record15) the block draws 180.9 mW: 65.7 mW from the memories' views, 70.2 mW
+mW for the 35). In run 17 (sign-off run record17) the block draws 180.9 mW: 65.7 mW from the memories' views, 70.2 mW
 of estimates and 45.0 mW in the standard cells (run 12: 178.5 mW, 42.6 mW in the standard cells). The memories' views charge each edge of a clock pin, and every memory
 clock pin is gated by its own access. The drop of the chip's grid down to the feed points is budgeted at chip level and
 adds to the block's own.
@@ -238,8 +238,8 @@ adds to the block's own.
 ======================================= ================================ ================================
 Feed points                             VDD                              VSS
 ======================================= ================================ ================================
-pads as above (run 15, sign-off run     1.67% (10.5 mV) at a cell at     1.69% (10.7 mV) at a clk tree
-record15)                               (69.2, 206.6)                    buffer at (64.4, 72.9)
+pads as above (run 17, sign-off run     1.69% (10.6 mV) at a cell at     1.71% (10.7 mV) at a clk tree
+record17)                               (69.2, 206.6)                    buffer at (64.4, 72.9)
 pads at twice the pitch (run 12)        5.70% (35.9 mV) at bank          4.46% (28.1 mV) at bank
                                         engine[0].bank[1]                engine[4].bank[1]
 ======================================= ================================ ================================
@@ -248,7 +248,7 @@ The second row, from ``make ir-bumps``, keeps every other pad column and every o
 apart, twice the pitch above, and tells the chip's bump plan how much margin the pitch of the feed points leaves: none,
 since the drop then exceeds the 2% limit on both rails, so the chip must keep the pitch of the pads above. These figures
 rest on the memories' typical-only views and on the estimates, so they are estimates. The second row was measured on
-run 12 only; run 15 draws 2.4 mW more, so its drop at twice the pitch is no better.
+run 12 only; run 17 draws 2.4 mW more, so its drop at twice the pitch is no better.
 
 Views
 -----
@@ -260,7 +260,7 @@ model written with several corners loaded can take the slow corner's clock-to-ou
 are listed in tools/README.rst.
 
 ================ ======================================================================= ===========
-File             Contents                                                                Run 15 size
+File             Contents                                                                Run 17 size
 ================ ======================================================================= ===========
 scc.lef          abstract: bounding box, 350 signal pins, VDD and VSS on the M9 straps,  60 kB
                  M1 to M8 obstructed over the L, notch and pad layer free
@@ -282,7 +282,7 @@ pins.csv         pin order, one row a pin                                       
 The abstract, the models, their constraints and the pin order are also committed in ``views/`` (views/README.rst).
 ``make views-update`` copies them there from the build, and sign-off's rebuilt check compares the committed copies
 with the views built from the signed-off database. The GDS, the netlists and the parasitics stay build products.
-The committed views are run 15's, built at commit 89e64ad, and release 1.0's views (run 12) stand in commit 4d62402.
+The committed views are run 17's, built at commit ad6bcb6, and release 1.0's views (run 12) stand in commit 4d62402.
 
 Timing models
 ~~~~~~~~~~~~~
@@ -317,14 +317,14 @@ timer that reads both takes the later for setup and the earlier for hold. The me
 every model times their paths from that view and the figures there are estimates.
 
 The clock tree paths of each clock pin give the earliest and the latest register or memory clock pin, without derates
-and without an input driver. The values below are those of run 15's models at a clock slew of 0.
+and without an input driver. The values below are those of run 17's models at a clock slew of 0.
 
 ========== ==================== ==================== ====================
 Clock      SS                   TT                   FF
 ========== ==================== ==================== ====================
-clk        338.0 to 528.1 ps    258.6 to 399.9 ps    213.6 to 330.7 ps
-ring_clk   278.0 to 307.3 ps    210.9 to 232.9 ps    172.1 to 192.3 ps
-scan_clk   336.1 to 520.6 ps    257.0 to 394.1 ps    212.1 to 325.9 ps
+clk        339.6 to 530.2 ps    260.0 to 401.4 ps    214.8 to 331.7 ps
+ring_clk   276.9 to 306.6 ps    210.6 to 232.1 ps    171.9 to 191.6 ps
+scan_clk   337.8 to 522.6 ps    258.4 to 395.6 ps    213.3 to 326.9 ps
 ========== ==================== ==================== ====================
 
 Constraints
@@ -342,13 +342,13 @@ delays. The scan constraints leave scan_en free, with the same 4 ns budget as th
 =========== ====================================== =================== =================== ===================
 Clock       Register nearest the mean at SS        SS, early to late   TT, early to late   FF, early to late
 =========== ====================================== =================== =================== ===================
-clk         engine[0].u_engine.u_reader.           457.2 to 546.6 ps   345.6 to 409.6 ps   282.6 to 333.8 ps
-            entries[752]
-ring_clk    u_regs.bank[24]                        277.6 to 336.3 ps   211.1 to 254.2 ps   173.6 to 207.8 ps
-scan_clk    engine[2].u_engine.stage_ready         458.7 to 540.5 ps   345.1 to 405.6 ps   282.3 to 329.4 ps
+clk         engine[2].u_engine.stage_class[0]      459.4 to 547.2 ps   346.4 to 411.1 ps   283.7 to 334.7 ps
+ring_clk    u_regs.bank_hold[23]                   277.0 to 334.9 ps   210.4 to 253.4 ps   173.1 to 207.1 ps
+scan_clk    engine[5].u_engine.u_reader.           458.8 to 543.1 ps   346.4 to 406.5 ps   283.2 to 330.5 ps
+            write_data[65]
 =========== ====================================== =================== =================== ===================
 
-The figures are those stated in run 15's constraint files. The register is chosen again at each corner, so the TT
+The figures are those stated in run 17's constraint files. The register is chosen again at each corner, so the TT
 and FF files may name another one. A constraint file fits only the model of its own corner, and at chip level its port
 budgets give way to the real paths.
 
@@ -383,75 +383,78 @@ each file tests/cases/views_*.fault, among them a scan model whose hold checks o
 the comparisons on a reduced outline, the DEF of another design, a die too small for the block and no OpenSTA timing.
 Each of them must be refused.
 
-``make views-check`` passed on run 15's views. Every comparison was within 5 ps, no model slack was negative, and
+``make views-check`` passed on run 17's views. Every comparison was within 5 ps, no model slack was negative, and
 both scan models carry scan_en's checks with slack of zero or more (scan_en, below). The clock check that it runs first
 missed its targets and passed as a listed miss of signoff/pending (Sign-off and open items). ``make views-check-bad``
 was not run on these views. The models differ from the layout tool's flat timing as below, the model less the flat
-timing. A negative slack, a negative latest input arrival and a positive latest clock-to-output are on the safe side
-for the chip, and so are a positive earliest input arrival and a negative earliest clock-to-output.
+timing. For an input the figures are the latest and the earliest arrival that it accepts from the clock edge at its
+source, and its slack; for an output its latest and earliest clock-to-output. A negative latest input arrival and a
+positive latest clock-to-output are on the safe side for the chip, and so are a positive earliest input arrival and a
+negative earliest clock-to-output.
 
 ================================ ================ ================ ================ ================
-Pins, figure (run 15)            func SS          func FF          shift SS         shift FF
+Pins, figure (run 17)            func SS          func FF          shift SS         shift FF
 ================================ ================ ================ ================ ================
-inputs, setup slack              -2.6 to +0.1 ps  -3.2 to +0.1 ps  -2.5 to +0.1 ps  -3.2 to +0.1 ps
-inputs, hold slack               -0.1 to +2.8 ps  -0.1 to +3.3 ps  -0.1 to +2.7 ps  -0.2 to +3.2 ps
-inputs, latest arrival           -2.6 to +0.0 ps  -3.2 to +0.1 ps  -2.6 to +0.1 ps  -3.2 to +0.1 ps
-inputs, earliest arrival         -2.8 to +0.1 ps  -3.3 to +0.1 ps  -2.7 to +0.1 ps  -3.2 to +0.2 ps
+inputs, latest arrival           -0.1 to +0.1 ps  -0.1 to +0.1 ps  -0.1 to +0.1 ps  -0.1 to +0.1 ps
+inputs, earliest arrival         -0.1 to +0.1 ps  +0.0 to +0.1 ps  -0.0 to +0.1 ps  +0.0 to +0.2 ps
+inputs, largest slack difference 0.1 ps           0.2 ps           0.1 ps           0.2 ps
 outputs, latest clock-to-output  +0.2 to +0.8 ps  +0.2 to +0.6 ps  +0.2 to +1.3 ps  +0.3 to +0.9 ps
 outputs, earliest                -0.5 to +0.0 ps  -0.4 to -0.1 ps  -0.8 to +0.1 ps  -0.3 to -0.1 ps
-clock tree paths                 +0.3 to +1.1 ps  +0.4 to +0.6 ps  +0.6 to +1.3 ps  +0.6 to +0.8 ps
+clock tree paths                 +0.4 to +1.1 ps  +0.3 to +0.5 ps  +0.6 to +1.3 ps  +0.7 to +0.8 ps
 ================================ ================ ================ ================ ================
 
-The hold of the inputs with the largest pin capacitance is the least safe figure. in_pos[1] keeps up to 3.3 ps (FF)
-more hold slack in its model than in the flat timing, and in_pos[7], in_pos[4], in_pos[2] and in_valid about 2 ps.
+Every input pin drives one cell of the block near the pin, so the model's pin capacitance is that cell's and the
+model carries the wire behind it. Run 16, whose setup repair had left in_pos[0] to drive 93 um of wire from its pin,
+failed this check: its model read that input's hold 5.1 ps later than the flat timing (runs/13_route_hold_padding.rst).
+The ECO stage now puts a buffer at every input pin whose net runs more than 15 um from it (19 pins in run 17).
 
 The reference arrivals stated in the constraints agree with the flat timing within 0.1 ps, and so does the flat register
 insertion with the clock check. Output slack is not compared, because the layout tool reads an output delay's reference
 register differently from the constraints (see below), and the clock-to-output carries the model's part of it.
 
-On run 15's views the trial top timed every pin with an arc (342 in func, 341 in shift), placed nothing in the notch
+On run 17's views the trial top timed every pin with an arc (342 in func, 341 in shift), placed nothing in the notch
 and met every path. Its smallest margins were these.
 
 =========== ========================== ==========================
 Trial       Worst setup slack          Worst hold slack
 =========== ========================== ==========================
-func SS     241.5 ps at out_tready     36.2 ps at out_tdata[54]
-func TT     376.6 ps at out_tready     17.5 ps at out_tdata[54]
-func FF     446.4 ps at out_tready     2.3 ps at out_tdata[54]
-shift SS    8215.3 ps at scan_en       43.4 ps at out_tdata[54]
-shift TT    8696.0 ps at scan_en       21.7 ps at out_tdata[54]
-shift FF    8965.4 ps at scan_en       6.5 ps at out_tdata[54]
+func SS     236.5 ps at out_tready     37.4 ps at out_tdata[54]
+func TT     377.0 ps at out_tready     17.5 ps at out_tdata[54]
+func FF     447.6 ps at out_tready     2.8 ps at out_tdata[54]
+shift SS    8204.3 ps at scan_en       42.5 ps at out_tdata[54]
+shift TT    8688.5 ps at scan_en       22.3 ps at out_tdata[54]
+shift FF    8959.2 ps at scan_en       6.8 ps at out_tdata[54]
 =========== ========================== ==========================
 
 The outside registers of the trial are clocked at the reference arrival of the constraints, so the hold margin of the
-output stream at FF (2.3 ps) holds only while the chip clocks the register that takes out_tdata no later than that.
+output stream at FF (2.8 ps) holds only while the chip clocks the register that takes out_tdata no later than that.
 
 Correlation with OpenSTA
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 The layout tool and OpenSTA time the same flat block differently, and a chip timed in either should expect the
-same. The tables give the layout tool's flat timing less OpenSTA's on the layout of run 15, as the largest
+same. The tables give the layout tool's flat timing less OpenSTA's on the layout of run 17, as the largest
 difference in each port class. A negative slack difference means that the layout tool is the more pessimistic.
 
 =============== ================ ================ ================ ================
 Slack, ps       func SS          func FF          shift SS         shift FF
 (setup / hold)
 =============== ================ ================ ================ ================
-in_valid        -2.4 / -2.5      -1.9 / -2.0      -2.4 / -2.5      +0.2 / +0.2
-in_data         -2.4 / -2.5      -1.9 / -2.0      -2.5 / -2.6      +0.3 / +0.2
-in_pos          -2.5 / -2.4      -1.9 / -2.0      -2.6 / -2.5      +0.2 / +0.2
-in_credit       -36.2 / -36.2    -25.1 / -25.0    -43.7 / -43.7    -26.6 / -26.5
-out_tready      -2.4 / -6.9      -2.0 / -4.2      -2.4 / -7.0      +0.1 / -2.0
-out_tvalid      -45.5 / -45.6    -10.5 / -10.3    -36.7 / -36.8    -12.0 / -11.8
-out_tdata       -45.6 / -45.7    -10.6 / -10.4    -36.8 / -36.9    -12.0 / -11.9
-out_tlast       -45.6 / -45.6    -10.6 / -10.3    -36.8 / -36.8    -12.0 / -11.8
-ring_in_valid   -2.4 / -2.6      -1.7 / -1.7      -2.3 / -3.5      +0.2 / -0.4
-ring_in_data    -2.6 / -2.6      -1.8 / -1.7      -2.6 / -3.5      +0.2 / -0.5
-ring_out_valid  -19.8 / -19.8    -12.0 / -11.8    -76.8 / -75.9    -46.8 / -46.1
-ring_out_data   -19.9 / -19.9    -12.0 / -11.9    -77.0 / -76.0    -46.9 / -46.1
-scan_in         -2.4 / -2.8      -1.9 / -2.2      -2.5 / -2.9      +0.3 / +0.2
-scan_en         held             held             -5.4 / -2.8      -2.2 / +0.2
-scan_out        -45.9 / -45.6    -25.1 / -25.0    -44.0 / -43.7    -26.6 / -26.5
+in_valid        -1.2 / -1.1      -1.4 / -1.4      -3.0 / -2.9      -1.7 / -1.7
+in_data         -1.2 / -1.3      -1.4 / -1.5      -3.1 / -3.1      -1.7 / -1.8
+in_pos          -1.3 / -1.2      -1.4 / -1.5      -3.1 / -3.0      -1.7 / -1.8
+in_credit       -45.2 / -45.4    -25.2 / -25.1    -36.3 / -36.4    -24.8 / -24.7
+out_tready      -1.5 / -1.1      -1.5 / -1.8      -3.3 / -2.9      -1.8 / -2.1
+out_tvalid      -38.3 / -38.4    -10.6 / -10.4    -45.6 / -45.8    -10.1 / -10.0
+out_tdata       -38.4 / -38.5    -10.6 / -10.4    -45.8 / -45.8    -10.2 / -10.0
+out_tlast       -38.4 / -38.4    -10.6 / -10.4    -45.8 / -45.8    -10.2 / -10.0
+ring_in_valid   -2.8 / -2.9      -1.7 / -1.7      -3.0 / -4.0      -1.8 / -2.4
+ring_in_data    -2.9 / -2.9      -1.9 / -1.8      -3.1 / -4.0      -2.0 / -2.4
+ring_out_valid  -19.0 / -19.1    -11.8 / -11.7    -79.0 / -78.2    -45.1 / -44.4
+ring_out_data   -19.1 / -19.1    -12.0 / -11.8    -79.2 / -78.2    -45.2 / -44.5
+scan_in         -1.1 / -1.5      -1.4 / -1.5      -2.9 / -3.3      -1.7 / -1.8
+scan_en         held             held             -6.1 / -3.3      -4.2 / -1.7
+scan_out        -45.7 / -45.2    -25.2 / -25.1    -46.1 / -45.7    -24.8 / -24.7
 =============== ================ ================ ================ ================
 
 For the figures below, an input's is the latest and the earliest arrival that it accepts from the clock edge at its
@@ -462,39 +465,37 @@ Figures, ps     func SS          func FF          shift SS         shift FF
 (latest /
 earliest)
 =============== ================ ================ ================ ================
-in_valid        +0.4 / +3.1      +0.1 / +1.8      +0.3 / +2.9      +0.1 / +1.7
-in_data         +0.5 / +3.1      +0.2 / +1.8      +0.4 / +3.0      +0.2 / +1.7
-in_pos          +0.4 / +3.1      +0.2 / +1.8      +0.4 / +2.9      +0.1 / +1.7
-in_credit       +3.0 / +0.3      +1.9 / +0.1      +2.9 / +0.3      +1.8 / +0.1
-out_tready      +0.4 / +7.5      +0.0 / +4.0      +0.3 / +7.4      +0.0 / +3.9
-out_tvalid      +3.0 / +0.3      +1.8 / +0.2      +2.8 / +0.2      +1.7 / +0.2
-out_tdata       +3.1 / +0.4      +1.9 / +0.2      +2.9 / +0.3      +1.8 / +0.2
-out_tlast       +3.1 / +0.3      +1.9 / +0.2      +2.9 / +0.2      +1.8 / +0.2
-ring_in_valid   +0.5 / +3.1      +0.1 / +1.8      +0.4 / +3.8      +0.1 / +2.3
-ring_in_data    +0.5 / +3.1      +0.1 / +1.9      +0.4 / +3.9      +0.1 / +2.4
-ring_out_valid  +3.0 / +0.4      +1.9 / +0.2      +3.8 / +0.3      +2.4 / +0.1
-ring_out_data   +3.1 / +0.5      +1.9 / +0.2      +3.9 / +0.5      +2.5 / +0.2
-scan_in         +0.4 / +3.5      +0.2 / +2.0      +0.4 / +3.3      +0.2 / +1.9
-scan_en         held             held             -2.7 / +3.2      -2.3 / +1.7
-scan_out        +3.4 / +0.5      +1.9 / +0.2      +3.2 / +0.4      +1.8 / +0.2
+in_valid        +0.3 / +3.2      +0.1 / +1.8      +0.3 / +3.0      +0.1 / +1.7
+in_data         +0.5 / +3.3      +0.2 / +1.9      +0.4 / +3.1      +0.2 / +1.8
+in_pos          +0.4 / +3.2      +0.2 / +1.9      +0.4 / +3.1      +0.2 / +1.8
+in_credit       +3.2 / +0.3      +1.9 / +0.1      +3.0 / +0.2      +1.8 / +0.1
+out_tready      +0.1 / +3.2      +0.0 / +2.2      +0.0 / +3.0      +0.0 / +2.1
+out_tvalid      +3.1 / +0.3      +1.9 / +0.2      +2.9 / +0.3      +1.8 / +0.2
+out_tdata       +3.2 / +0.4      +1.9 / +0.2      +3.1 / +0.3      +1.9 / +0.2
+out_tlast       +3.2 / +0.4      +1.9 / +0.2      +3.1 / +0.3      +1.8 / +0.2
+ring_in_valid   +0.4 / +3.3      +0.1 / +1.8      +0.3 / +4.1      +0.0 / +2.4
+ring_in_data    +0.5 / +3.3      +0.1 / +1.9      +0.4 / +4.1      -0.2 / +2.4
+ring_out_valid  +3.2 / +0.3      +1.9 / +0.2      +4.0 / +0.2      +2.4 / +0.1
+ring_out_data   +3.3 / +0.6      +2.0 / +0.2      +4.1 / +0.5      +2.5 / +0.2
+scan_in         +0.6 / +3.6      +0.2 / +1.9      +0.5 / +3.4      +0.2 / +1.8
+scan_en         held             held             -2.8 / +3.4      -2.4 / +1.7
+scan_out        +3.6 / +0.6      +1.9 / +0.2      +3.4 / +0.5      +1.8 / +0.2
 =============== ================ ================ ================ ================
 
-The largest differences are in output slack, up to 77.0 ps at ring_out_data[3] in shift at SS and 45.9 ps at
-scan_out[13] in func at SS. The layout tool reads the reference register of an output delay as the capturing clock,
+The largest differences are in output slack, up to 79.2 ps at ring_out_data[3] in shift at SS and 45.7 ps at
+scan_out[7] in func at SS. The layout tool reads the reference register of an output delay as the capturing clock,
 with its early arrival for setup and its late arrival for hold, and removes the pessimism of the clock path that this
 register shares with the launching one. OpenSTA adds the register's late arrival for setup and its early arrival for
 hold, and the hand-off constraints follow that reading, which is also sign-off's. An output's slack therefore differs
-by about the spread between the early and late arrival of the reference register (82 ps for scan_clk and 89 ps for
+by about the spread between the early and late arrival of the reference register (84 ps for scan_clk and 88 ps for
 clk at SS) less the credit on the shared clock path, which is small for the ring outputs in shift. At chip level the
 outside register's own clock takes the place of the reference register, so the difference does not carry over to a
 chip timed with the models.
 
-Apart from that, the layout tool reads delays slightly later than OpenSTA. Clock-to-output is up to 3.9 ps later at
-SS (ring_out_data[3] in shift) and 2.5 ps at FF (ring_out_data[1] in shift), and the register insertion 1.5 to 1.9 ps
-later at SS and 0.9 to 1.0 ps at FF. The inputs keep 1.6 to 3.5 ps less slack in the layout tool, except in shift at
-FF, where they keep between 0.5 ps less and 0.3 ps more. scan_en keeps 5.4 ps less setup slack at SS. The earliest
-arrival of out_tready differs most among the inputs, 7.5 ps at SS, with its hold slack 7.0 ps tighter in the layout
-tool.
+Apart from that, the layout tool reads delays slightly later than OpenSTA. Clock-to-output is up to 4.1 ps later at
+SS (ring_out_data[3] in shift) and 2.5 ps at FF (ring_out_data[1] in shift), and the register insertion 1.6 to 2.0 ps
+later at SS and 0.9 to 1.0 ps at FF. The inputs keep 1.1 to 4.0 ps less slack in the layout tool. scan_en keeps 6.1 ps
+less setup slack at SS. The earliest arrival of scan_in[13] differs most among the inputs, 3.6 ps at SS.
 
 scan_en
 ~~~~~~~
@@ -505,16 +506,15 @@ chip may therefore change scan_en at the reference arrival of scan_clk, as it ma
 holds scan_en's setup and hold slack in every scan model to zero or more, and fails on a scan model without those
 checks.
 
-On run 15 the scan models give scan_en the slack below against its budgets (4 ns maximum, zero minimum), and the
-layout tool's flat timing agrees within 0.5 ps. Sign-off's slack check on run 15 times the same net at every SE pin and
-clock gate and passed, with +6.9 ps of hold at FF as the worst of shift and capture. The TT models are checked only
-in the trial top.
+On run 17 the scan models give scan_en the slack below against its budgets (4 ns maximum, zero minimum), and the
+layout tool's flat timing agrees within 0.1 ps. Sign-off's slack check on run 17 (record17) times the same net at every
+SE pin and clock gate and passed in shift and capture. The TT models are checked only in the trial top.
 
 ====== =========== ==========
 Corner Setup slack Hold slack
 ====== =========== ==========
-SS     4293.8 ps   38.7 ps
-FF     5000.7 ps   10.6 ps
+SS     4265.2 ps   67.7 ps
+FF     4987.4 ps   24.9 ps
 ====== =========== ==========
 
 Run 12 was closed while every mode held scan_en constant, and it misses this hold budget by up to 16.4 ps at FF.
@@ -527,68 +527,67 @@ those of release 1.0, and scc.lef and pins.csv in views/ are the same as at comm
 views. The chip's floorplan, pin plan and bump plan therefore stay as they are.
 
 The clock trees are new, and every clock reaches its registers later on average. The table gives the mean arrival at
-the registers from the clock check on the databases of run 12 and run 15. The clock check of run 12 had no TT corner,
+the registers from the clock check on the databases of run 12 and run 17. The clock check of run 12 had no TT corner,
 so run 12's TT row of each clock is the midway arrival of the register that its TT constraints name as nearest the
 mean, a figure that lies within 0.1 ps of the mean at SS and FF.
 
 ========= ====== ================ ================ ========
-Clock     Corner Run 12 (1.0)     Run 15 (1.1)     Change
+Clock     Corner Run 12 (1.0)     Run 17 (1.1)     Change
 ========= ====== ================ ================ ========
-clk       SS     481.5 ps         502.0 ps         +20.5 ps
-clk       TT     358.8 ps         377.7 ps         +18.9 ps
-clk       FF     290.1 ps         308.2 ps         +18.1 ps
-ring_clk  SS     291.2 ps         307.0 ps         +15.8 ps
-ring_clk  TT     218.3 ps         232.7 ps         +14.4 ps
-ring_clk  FF     177.1 ps         190.7 ps         +13.6 ps
-scan_clk  SS     472.7 ps         499.7 ps         +27.0 ps
-scan_clk  TT     352.4 ps         375.4 ps         +23.0 ps
-scan_clk  FF     284.9 ps         305.9 ps         +21.0 ps
+clk       SS     481.5 ps         503.4 ps         +21.9 ps
+clk       TT     358.8 ps         378.8 ps         +20.0 ps
+clk       FF     290.1 ps         309.3 ps         +19.2 ps
+ring_clk  SS     291.2 ps         305.9 ps         +14.7 ps
+ring_clk  TT     218.3 ps         231.9 ps         +13.6 ps
+ring_clk  FF     177.1 ps         190.1 ps         +13.0 ps
+scan_clk  SS     472.7 ps         501.0 ps         +28.3 ps
+scan_clk  TT     352.4 ps         376.5 ps         +24.1 ps
+scan_clk  FF     284.9 ps         306.9 ps         +22.0 ps
 ========= ====== ================ ================ ========
 
-The skew of clk at SS grew from 40.7 to 55.5 ps, and the port register furthest from its mean moved from 11.6 to
-31.2 ps away. The memories, which release 1.0 clocked at 482.7 to 514.2 ps at SS, are now clocked ahead of the
-registers, at 367.5 to 483.1 ps. The chip balances the registers at the other end of each port to the new mean.
+The skew of clk at SS grew from 40.7 to 55.6 ps, and the port register furthest from its mean moved from 11.6 to
+30.9 ps away. The memories, which release 1.0 clocked at 482.7 to 514.2 ps at SS, are now clocked ahead of the
+registers, at 369.2 to 484.2 ps. The chip balances the registers at the other end of each port to the new mean.
 
 Release 1.0 asked the chip to change scan_en at least 20 ps after the reference arrival of scan_clk. In release 1.1 the
 chip may change scan_en at that edge (scan_en, above).
 
 The constraint files name other reference registers, at the arrivals given under Constraints, and every input and
-output delay in them moves with those arrivals. In scc_SS.sdc, for example, the clk input delays grow by 17.7 ps on
-the minimum and 23.2 ps on the maximum, and the output delays fall by the same amounts. The shift files describe
+output delay in them moves with those arrivals. In scc_SS.sdc, for example, the clk input delays grow by 19.9 ps on
+the minimum and 23.8 ps on the maximum, and the output delays fall by the same amounts. The shift files describe
 scan_en in new comments as free and timed at every SE pin and clock gate. Their clocks, uncertainty, case analysis,
 drivers, loads, derates and exceptions are unchanged.
 
 The timing models have the same pins with the same kinds of arcs and checks, and their delays, checks and clock tree
 paths follow the new trees. Some input pin capacitances changed. At SS, clk fell from 5.6 to 2.5 fF with its multiplexer
-now at the pin, and scan_clk from 4.8 to 3.1 fF. in_pos[0], [1], [2], [4] and [6] to [9] rose from between 0.7 and 3.1
-fF to between 7.8 and 11.6 fF, and in_valid from 7.5 to 9.5 fF. The lowest input transition limit at SS is now 296.8 ps
-at in_pos[1], where it was 311.9 ps at in_valid. The area that the models state rose from 65,243.3 to 65,312.1 um2, and
-the outputs' capacitance limit is still 23.04 fF.
+now at the pin, and scan_clk from 4.8 to 3.1 fF. Every data input now drives one cell near its pin, so in_valid fell
+from 7.5 to 0.8 fF, scan_en from 5.0 to 0.8 fF and the ring inputs from between 2.0 and 6.1 fF to 0.8 fF; no data
+input is above 2.2 fF. The lowest input transition limit at SS is now 318.8 ps at scan_clk, where it was 311.9 ps at
+in_valid. The area that the models state fell from 65,243.3 to 65,182.6 um2, and the outputs' capacitance limit is
+still 23.04 fF.
 
 Sign-off and open items
 -----------------------
 
-The whole sign-off run record15, ``signoff run signoff/scc.toml --record`` at commit 89e64ad, ended SIGNOFF PASS with
-29 checks passed (runs/12_signoff_of_run_15.rst). Its worst slack is +8.9 ps for setup at SS and +6.9 ps for hold at
-FF, the port registers of clk lie within 31.0 ps of the mean arrival (limit 35.5 ps), and the drop is 1.67% on VDD and
-1.69% on VSS. doc/release.rst gives the state of the release run of release 1.1.
+The whole sign-off run record17, ``signoff run signoff/scc.toml --record`` at commit ad6bcb6, ended SIGNOFF PASS with
+29 checks passed (runs/14_signoff_of_run_17.rst). Its worst slack is +11.9 ps for setup at SS and +6.8 ps for hold at
+FF, the port registers of clk lie within 30.5 ps of the mean arrival (limit 35.5 ps), and the drop is 1.69% on VDD and
+1.71% on VSS. doc/release.rst gives the state of the release run of release 1.1.
 
-These items of run 15 stay open:
+These items of run 17 stay open:
 
-* The clock targets of release 1.1 are missed. The latest clk register arrives 524.6 ps after the pin at SS against a
-  target of 430 ps, and the skew is 55.5 ps against 40 ps. The planned arms of repeaters were tried three times and
+* The clock targets of release 1.1 are missed. The latest clk register arrives 526.3 ps after the pin at SS against a
+  target of 430 ps, and the skew is 55.6 ps against 40 ps. The planned arms of repeaters were tried three times and
   are not in the block (runs/10_clock_distribution.rst). For the chip this shows as the later mean arrival and the
   port register offsets above.
-* The bus plan's credit segment (credit to link_credit) takes 5 repeaters, 3 of them hold buffers, where the plan
-  allows 4.
 * The memories have typical-only views, derated by 10% in timing, and their power is the views' plus the estimates of
   the limits, so the memory paths' slack, the power and the drop are estimates.
 * The SPEF and the models rest on the platform's one RC corner.
 
 The chip must also share two assumptions. The drop holds only with a bump of the right supply at every feed point
-above, and the drop table's second row shows it at twice the pitch. The layout tool and OpenSTA differ by up to 77 ps on
+above, and the drop table's second row shows it at twice the pitch. The layout tool and OpenSTA differ by up to 79 ps on
 the block's output slack (Correlation, above), and the models agree with the layout tool's flat timing, in which the
 block was closed.
 
-Every figure in these notes comes from run 15 (flow of commit b79dd3b, views of commit 89e64ad) unless a line names
+Every figure in these notes comes from run 17 (flow of commit 5afae3e, views of commit ad6bcb6) unless a line names
 another run.

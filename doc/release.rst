@@ -94,62 +94,64 @@ Release 1.1
 -----------
 
 Release 1.1 re-spins the layout of the same RTL, outline, pins, memory places and grid so that the plan directs it. It
-is run 15 of the flow (commit b79dd3b), with its views built at commit 89e64ad, and is signed off by the whole sign-off
-run record15 (SIGNOFF PASS, 29 checks, runs/12_signoff_of_run_15.rst), whose figures runs/signoff.csv holds from
-commit c4a3109.
+is run 17 of the flow (commit 5afae3e), with its views built at commit ad6bcb6, and is signed off by the whole
+sign-off run record17 (SIGNOFF PASS, 29 checks, runs/14_signoff_of_run_17.rst), whose figures runs/signoff.csv holds
+from commit 628eeba.
 
 ============================ ====================================================================================
 Change                       For the chip
 ============================ ====================================================================================
 stations held in regions     none at the pins; every bus station of doc/bus_plan/stations.tsv stands in the
                              specification's region
-clock tree                   clk arrives later: mean 502.0 ps at SS and 308.2 ps at FF (release 1.0: 481.5 and
+clock tree                   clk arrives later: mean 503.4 ps at SS and 309.3 ps at FF (release 1.0: 481.5 and
                              290.1 ps); the chip balances its port registers to the new means in the views
 scan_en                      timed in the shift mode, so the chip may change it at scan_clk's reference arrival
                              (release 1.0 asked for 20 ps after it)
+input pins                   every data input drives one buffer at its pin: at most 2.2 fF of pin capacitance
+                             at SS (release 1.0: up to 7.5 fF at in_valid)
 ECO stage                    none; hold mended after routing
 views                        scc.lef and pins.csv unchanged; models and SDC carry the new arrivals
 ============================ ====================================================================================
 
 ================================ ==================================== ============================================
-Target                           Limit                                Run 15 (sign-off run record15 unless named)
+Target                           Limit                                Run 17 (sign-off run record17 unless named)
 ================================ ==================================== ============================================
-core clock at SS                 709 ps                               setup +8.9 ps
-hold, every mode, FF             met                                  +7.4 ps (func), +6.9 ps (shift, capture)
-static IR drop per rail          2%                                   VDD 1.67%, VSS 1.69% (estimates)
-port registers, clk at SS        35.5 ps from the mean                31.0 ps
+core clock at SS                 709 ps                               setup +11.9 ps
+hold, every mode, FF             met                                  +6.8 ps (func, shift, capture)
+static IR drop per rail          2%                                   VDD 1.69%, VSS 1.71% (estimates)
+port registers, clk at SS        35.5 ps from the mean                30.5 ps
 throughput                       one block per 32 cycles              32 cycles, no credit stall (bench)
 die area                         at most 124,136 um2                  124,135.5 um2, outline and pins frozen
-clock distribution               430 ps latest register, 40 ps skew,  524.6 ps, 55.5 ps, 3,243 (clock check;
-                                 2,272 hold buffers                   listed in signoff/pending)
-bus plan                         matches the routed database          every station in its region; the credit
-                                                                      segment takes 5 repeaters against 4 (listed)
-DRC, LVS, equivalence            clean, proved                        passed; the flow's own proof in 52 s
+clock distribution               430 ps latest register, 40 ps skew,  526.3 ps and 55.6 ps missed (listed in
+                                 2,272 hold buffers                   signoff/pending); 1,079 hold buffers met
+bus plan                         matches the routed database          passed: 34 stations, 26 segments
+hand-off views                   within 5 ps of the flat timing       passed; inputs within 0.2 ps
+DRC, LVS, equivalence            clean, proved                        passed
 ================================ ==================================== ============================================
 
-The two misses stay in signoff/pending with their figures. The clock targets were missed after three attempts at the
-planned arms (runs/10_clock_distribution.rst) and three full layouts (runs 13 to 15); the bus plan's credit segment
-carries three hold buffers beside its repeaters. The memories' typical-only views make the SRAM paths' slack, the
-power and the drop estimates, as in release 1.0.
+The clock insertion and skew targets were missed after three attempts at the planned arms (runs/10_clock_distribution.rst)
+and stay in signoff/pending with their figures. The memories' typical-only views make the SRAM paths' slack, the power
+and the drop estimates, as in release 1.0.
 
 Release runs of 1.1
 ~~~~~~~~~~~~~~~~~~~
 
-The release run release11 is ``signoff run signoff/scc.toml --release`` on run 15, in a clean clone of commit
-dd9a66e (the first commit whose files are those of this release's design and views) that had run CI's steps
-(``.ci/run``, exit 0 in 22 min), ``make final`` and ``make views``. It ended SIGNOFF PASS in 61 min with 30 checks passed (record
-among them, 23 of 23 items against runs/signoff.csv; it was not applicable in record15) and frozen, antenna, levels
-and faults not applicable. Its figures equal record15's to the last digit (setup +8.926 ps at SS, hold +6.937 ps at FF,
-180.91 mW, drop 1.69%, 1,084,321 um of wire, 204,942 timed endpoints). The project's own misses (clock_check, bus_plan_check in signoff/pending) are not sign-off's checks
-and stay open; the release is signed off with them listed.
+The release run release17, ``signoff run signoff/scc.toml --release`` on run 17 in a clean clone of ad6bcb6 that had
+run CI's steps (``.ci/run``, exit 0 in 32 min, the same final DEF as record17's), ``make final`` and ``make views``,
+fast-forwarded to 628eeba (runs/signoff.csv), and ``make signoff`` in a second clean clone of ad6bcb6 that had built
+``make final views`` and was fast-forwarded the same way, had not ended when this was written.
 
-``make signoff`` in the same clone, after the release run, passed: its whole run ended SIGNOFF PASS with 30 checks in
-70 min (the same figures), and then the placement, outline, route, scan shift, four-state, equivalence, clock, bus
-plan and views checks passed, the clock and bus plan checks as the misses that signoff/pending listed at dd9a66e.
+Earlier builds of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-An earlier release run at c4a3109 was stopped after 55 minutes beside another whole run, and a ``make signoff`` from
-a clean checkout at that time was lost with its machine before it ended; neither has figures.
+Run 15 (flow of b79dd3b) was the first layout of release 1.1. It was signed off by record15 (runs/12_signoff_of_run_15.rst)
+and by the release run release11, ``signoff run signoff/scc.toml --release`` in a clean clone of dd9a66e after CI's
+steps, ``make final`` and ``make views`` (SIGNOFF PASS, 30 checks, the record among them, in 61 min, figures equal to
+record15's), and ``make signoff`` in the same clone passed (whole run SIGNOFF PASS with 30 checks in 70 min, then every
+own check, the clock and bus plan checks as listed misses). It missed the clock check's hold-buffer target with 3,243
+and the bus plan's credit segment took one repeater more than the plan allows. It builds from commit 5902cc1 (``git
+checkout 5902cc1``, then ``make final views``).
 
-Release 1.1 builds from commit 5902cc1, the last commit whose flow gives run 15: ``git checkout 5902cc1``, then
-``make final views``. The commits after it change the global route stage (run 16, runs/13_route_hold_padding.rst),
-which is not part of release 1.1.
+Run 16 (commit 3cf0911) turned off the global route stage's padding of ends that met its margin and met both; its
+whole sign-off record16 ended SIGNOFF PASS, but ``make views-check`` refused its views, whose model read the hold of
+in_pos[0] 5.1 ps later than the flat timing (runs/13_route_hold_padding.rst). Run 17 mends that in the ECO stage.

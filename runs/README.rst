@@ -30,6 +30,7 @@ hold  none    eco          +0.6     0          8,971   0         0     n/a      
 14    d01c885 eco          0        0          7,119   0         0     n/a        n/a     0%    `release 1.1 layout`_
 15    b79dd3b eco          0        0          3,243   0         0     n/a        n/a     0%    `release 1.1 layout`_
 16    3cf0911 eco          0        0          1,082   0         0     n/a        n/a     0%    `route hold padding`_
+17    5afae3e eco          0        0          1,082   0         0     n/a        104,613 0%    `signoff of run 17`_
 ===== ======= ============ ======== ========== ======= ========= ===== ========== ======= ===== ===========================
 
 Run 1 used a working copy of the labeler before its first commit, run 3 a working copy of the flow between c2cd77d
@@ -56,8 +57,12 @@ area without the scan flops' growth, as the floorplan log gives it, and cells ar
 .. _release 1.1 layout: 11_release_1_1_layout.rst
 .. _sign-off of run 15: 12_signoff_of_run_15.rst
 .. _route hold padding: 13_route_hold_padding.rst
+.. _signoff of run 17: 14_signoff_of_run_17.rst
 
 Run record15, the whole sign-off of run 15 with ``--record``, and the release run release11 are in `sign-off of run 15`_.
+Run record16, the whole sign-off of run 16, is in `route hold padding`_, and run record17, the whole sign-off of run 17
+with ``--record``, with the release run release17 and ``make signoff`` from a clean clone, in `signoff of run 17`_.
+Run 17's cells are sign-off's count of placed cells in record17.
 
 Run full5 (09_clean_checkout_signoff.rst) is ``make signoff`` from a clean checkout of 1eb48bd: it rebuilt run 12
 with every figure of sign-off but the wall time of its RTL simulation equal, so it has no row of its own.
