@@ -136,10 +136,23 @@ and the drop estimates, as in release 1.0.
 Release runs of 1.1
 ~~~~~~~~~~~~~~~~~~~
 
-The release run release17, ``signoff run signoff/scc.toml --release`` on run 17 in a clean clone of ad6bcb6 that had
-run CI's steps (``.ci/run``, exit 0 in 32 min, the same final DEF as record17's), ``make final`` and ``make views``,
-fast-forwarded to 628eeba (runs/signoff.csv), and ``make signoff`` in a second clean clone of ad6bcb6 that had built
-``make final views`` and was fast-forwarded the same way, had not ended when this was written.
+The release run release17 is ``signoff run signoff/scc.toml --release`` on run 17, in a clean clone of commit ad6bcb6
+that had run CI's steps (``.ci/run``, exit 0 in 32 min, which rebuilt run 17 to the same final DEF as record17's),
+``make final`` and ``make views``, then was fast-forwarded to commit 628eeba, whose only new file is runs/signoff.csv.
+It ended SIGNOFF PASS with 30 checks passed, its record check among them (23 of 23 items against runs/signoff.csv), and
+frozen, antenna, levels and faults not applicable, in 102 min beside the run below. Its figures equal record17's
+(setup +0.011925 ns at SS, hold +0.006783 ns at FF, 180.89 mW, drop 1.706%, 1,083,011 um of wire, 104,613 placed
+cells, 204,942 timed endpoints).
+
+``make signoff`` ran at the same time in a second clean clone of ad6bcb6, which had built the database and views from
+the checkout (``make final views``, 15 min) and was fast-forwarded to 628eeba in the same way, so that the target found
+them up to date. Its whole run ended SIGNOFF PASS with 30 checks passed, the record among them, in 98 min, and then the
+placement, outline, route, scan shift, four-state, equivalence, bus plan and views checks passed, and the clock check
+failed on its insertion and skew targets and passed as the miss that signoff/pending lists; exit 0 after 114 min.
+The project's own miss (clock_check) is not a check of sign-off, and the release is signed off with it listed.
+
+Release 1.1 builds from commit 5afae3e or any later commit that leaves the flow as it is: ``make final views``, or
+``make signoff`` for the database, the views and the whole sign-off.
 
 Earlier builds of release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -106,6 +106,30 @@ record17 wrote its 21 figures to runs/signoff.csv (commit 628eeba). Against reco
 Release run and make signoff
 ----------------------------
 
-The release run release17 (``signoff run signoff/scc.toml --release``) and ``make signoff`` each run in a clean clone
-of ad6bcb6 whose database had been built from the checkout, fast-forwarded to 628eeba, whose only new file is
-runs/signoff.csv. Neither had ended when this record was written.
+The release run release17 (``signoff run signoff/scc.toml --release``) and ``make signoff`` each ran in a clean clone
+of ad6bcb6 whose database had been built from the checkout (the first by ``.ci/run``, ``make final`` and ``make
+views``, the second by ``make final views``), fast-forwarded to 628eeba, whose only new file is runs/signoff.csv. They
+ran side by side. Lines from their reports:
+
+.. code-block:: text
+
+   release17:
+   PASS  routing      6 of 6 items passed, 6092 s
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS scc: 30 passed; not applicable: frozen, antenna, levels, faults
+
+   make signoff, whole run:
+   PASS  routing      6 of 6 items passed, 5891 s
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS scc: 30 passed; not applicable: frozen, antenna, levels, faults
+   make signoff, own checks:
+   PASS route checks
+   scan shift passed: 16 chains, 8500 cycles
+   XCHECK PASS
+   bus plan check passed: 34 stations and 26 segments
+   views timing: models, SDC and trial agree with the flat timing within 5 ps
+
+release17's figures equal record17's to the last digit (setup +0.011925 ns, hold +0.006783 ns, 180.887 mW, 1,083,011
+um of wire, 104,613 placed cells). ``make signoff`` also ran the placement and outline checks and the flow's
+equivalence proof (all passed), and the clock check, which failed on its insertion and skew targets and passed as
+the miss that signoff/pending lists; the target ended with exit 0 after 114 min.

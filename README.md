@@ -17,7 +17,7 @@ leg's right edge, and the ring, clocks, resets and scan at bottom left.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Flat sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed (frozen, antenna, levels, faults and record not applicable) | record17 on run 17, ad6bcb6 |
+| Flat sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed (frozen, antenna, levels, faults and record not applicable); release run SIGNOFF PASS, 30 checks passed (record against runs/signoff.csv) | record17 on run 17, ad6bcb6; release17 on run 17, 628eeba |
 | Core clock at SS, 0.63 V, 100 C, 5% OCV, routed | 709 ps | setup +11.9 ps in sign-off (output stream, out_tready to the skid buffer's read register); met in the flow's extraction (+3.8 ps) | record17 on run 17 |
 | Setup and hold, every mode and corner | met | slack check passed in all 57 items, scan_en timed in shift; hold +6.8 ps at FF in every mode (a scan input in engine 5's block reader) | record17 on run 17 |
 | Static IR drop per rail, at SS with the memories' estimated powers | 2% | VDD 1.69% (10.6 mV), VSS 1.71% (10.7 mV) at the feed points of doc/integration.rst; 180.9 mW (estimates) | record17 on run 17 |
@@ -55,7 +55,10 @@ Release 1.1 re-spins the layout so that the plan directs it, without a change to
 memories' places or the grid. Run 17 (flow of commit 5afae3e) is its layout and the design of record. The whole
 sign-off run record17, `signoff run signoff/scc.toml --record` at commit ad6bcb6, ended SIGNOFF PASS with 29 checks
 passed, and runs/signoff.csv holds its figures (runs/14_signoff_of_run_17.rst). The release run
-of run 17 and `make signoff` in a clean clone had not ended when this commit was made (doc/release.rst).
+release17, `signoff run signoff/scc.toml --release` in a clean clone after CI's steps had rebuilt run 17 from
+synthesis, ended SIGNOFF PASS with 30 checks passed and record17's figures, and `make signoff` in another clean clone
+passed: its whole run SIGNOFF PASS with 30 checks, then every own check, the clock check as its listed miss
+(doc/release.rst).
 Release 1.0 (run 12) builds from commit 4d62402, and run 15, an earlier build of release 1.1 signed off by record15
 and release11, from commit 5902cc1, as doc/release.rst says.
 
@@ -93,8 +96,8 @@ output paths, the constraints of the modes func, shift (scan_en free) and captur
 scan stitching, clock trees, detailed routing, the ECO stage and GDS, with its own timing of all three modes, the
 frozen outline and pins, the scan shift simulation of every chain, the clock check with its breakdown of the insertion
 by stage and its hold buffers by class, the equivalence proof of the final netlist, the bus plan with its regions
-stated in the specification and its stations held in them, the whole sign-off of run 17 with its record, and the
-hand-off views of release 1.1 with their chip-level trial and the integration notes (doc/integration.rst).
+stated in the specification and its stations held in them, the whole sign-off of run 17 with its record, its
+release run and `make signoff` from a clean clone, and the hand-off views of release 1.1 with their chip-level trial and the integration notes (doc/integration.rst).
 
 Open, with their figures (signoff/pending lists the project's own misses):
 
@@ -140,7 +143,8 @@ small ones into `views/`, and `make views-check` reads them in a trial top and c
 timing. `make route-hold-trace` counts the ends under the hold margin before the global route stage's hold repair.
 `make bus-plan` writes the routed figures of the bus plan (doc/bus_plan.rst), `make ir-bumps` the IR drop with
 bumps at twice the feed points' pitch, and `make signoff` the whole sign-off run of the final database with the
-project's own checks, which took 2 h 52 min from a clean checkout (full5) and runs outside CI.
+project's own checks, which took 1 h 54 min from a clean clone of run 17 with its database built, beside another
+sign-off run, and runs outside CI.
 
 The project needs the sign-off command `signoff` (read `signoff help`), the ASAP7 platform of OpenROAD-flow-scripts in
 `$FLOW_HOME`, OpenROAD, Yosys, Verilator and Python 3. The tools that synthesize, place and route, simulate and prove
