@@ -262,11 +262,15 @@ the segment with the share of each metal layer. The slack at a capture pin is it
 segment's figure can come from a path that does not start at the station before. Figures of the segments into and out
 of the memories rest on their typical-only views, derated by 10%, and are estimates.
 
-The figures below come from the database of run 12 (commit 0b891d7).
+The figures below come from the database of run 17 (commit 5afae3e), the layout of release 1.1; runs/14_signoff_of_run_17.rst
+sets them beside run 12's, which the paragraph after the table describes.
 
 .. include:: bus_plan_figures.rst
 
-Every segment meets setup and hold in run 12. The tightest are the input pins to the port registers (+23.4 ps) and the
+In run 17 every segment meets setup and hold; the tightest setup is the output skid buffer to the port registers
+(+6.5 ps) and the tightest hold the write data into the block buffers (+18.0 ps).
+
+Every segment met setup and hold in run 12. The tightest were the input pins to the port registers (+23.4 ps) and the
 column valid bits to the pending count (+47.5 ps). The first budget outside the block, 320 ps, counts from the mean
 clock arrival at the registers. 593 of the 595 repeaters of that first segment are hold buffers, which the shift and
 capture modes call for on these inputs, whose outside budget there starts at 0 ps. The broadcast into the tiles is the

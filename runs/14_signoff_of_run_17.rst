@@ -133,3 +133,49 @@ release17's figures equal record17's to the last digit (setup +0.011925 ns, hold
 um of wire, 104,613 placed cells). ``make signoff`` also ran the placement and outline checks and the flow's
 equivalence proof (all passed), and the clock check, which failed on its insertion and skew targets and passed as
 the miss that signoff/pending lists; the target ended with exit 0 after 114 min.
+
+Bus segments, run 12 and run 17
+-------------------------------
+
+Each segment of the bus plan on run 12 and run 17, from ``make bus-plan`` on each routed database; each cell gives run
+12's figure, then run 17's; write and read are the label map's two buses. The repeater column ends with the number
+that release 1.1's plan allows (run 12's allowed 160 on the record segment), and doc/bus_plan_figures.rst
+(generated on run 17, commit 5afae3e) gives the layers. The bus plan check passed on run 17.
+
+================================== ================ =============== ============ ======================== =================
+Segment                            Setup SS (ps)    Hold FF (ps)    Slew SS (ps) Repeaters                Wire (um)
+================================== ================ =============== ============ ======================== =================
+link_data -> port_data             +23.4 / +12.4    +25.0 / +20.0   40 / 38      595 / 614 of 768         1,229 / 1,241
+port_data -> trunk_data            +376.1 / +387.8  +20.6 / +21.5   126 / 156    286 / 192 of 768         1,586 / 1,345
+trunk_data -> column_data          +306.4 / +261.7  +22.1 / +32.0   159 / 172    218 / 240 of 1,536       9,154 / 13,974
+column_data -> write_data          +93.9 / +106.2   +25.0 / +21.0   183 / 194    1,058 / 970 of 6,144     80,003 / 76,508
+write_data -> buffer_write         +274.3 / +248.7  +24.7 / +18.0   169 / 200    3,241 / 1,842 of 6,144   21,251 / 20,043
+link_valid -> port_valid           +96.6 / +58.2    +17.7 / +32.6   63 / 67      2 / 3 of 4               144 / 94
+port_valid -> trunk_valid          +311.4 / +306.5  +65.2 / +106.3  80 / 109     1 / 1 of 4               68 / 71
+trunk_valid -> column_valid        +275.8 / +161.3  +26.0 / +45.2   142 / 112    1 / 1 of 8               20 / 162
+column_valid -> pending            +47.5 / +59.7    +46.6 / +47.4   85 / 113     1 / 3 of 20              32 / 160
+pending -> credit                  +137.1 / +86.3   +93.6 / +83.0   95 / 95      1 / 1 of 4               77 / 91
+credit -> link_credit              +80.4 / +125.4   +81.4 / +39.3   98 / 98      2 / 2 of 4               177 / 58
+slot_busy -> busy_station          +221.2 / +223.4  +33.7 / +27.4   109 / 125    7 / 14 of 64             354 / 840
+busy_station -> busy_seen          +231.6 / +163.8  +35.5 / +83.4   178 / 168    6 / 30 of 64             411 / 2,169
+record -> collect                  +124.7 / +70.2   +37.5 / +36.5   163 / 192    0 / 307 of 320           5,879 / 32,145
+collect -> queue                   +103.9 / +140.2  +35.1 / +33.2   148 / 156    59 / 55 of 2,560         3,499 / 3,414
+write word -> request              +124.8 / +156.3  +25.5 / +28.2   88 / 108     2 / 2 of 156             167 / 95
+write request -> station           +122.6 / +116.6  +43.1 / +51.7   156 / 110    122 / 118 of 936         8,758 / 8,930
+write station -> map_write         +260.8 / +189.8  +18.3 / +42.4   133 / 162    536 / 238 of 936         4,086 / 3,988
+read pass_word -> request          +75.7 / +115.4   +39.8 / +27.8   106 / 130    16 / 17 of 56            310 / 287
+read request -> station            +145.1 / +136.7  +44.0 / +60.4   119 / 154    42 / 44 of 264           2,343 / 2,449
+read station -> map_address        +338.5 / +302.8  +28.3 / +43.1   133 / 158    132 / 66 of 264          419 / 443
+read map_read -> return            +129.0 / +147.5  +58.1 / +98.5   158 / 154    0 / 39 of 156            14,372 / 20,161
+record -> pass                     +71.1 / +62.6    +31.7 / +29.5   143 / 174    75 / 78 of 260           3,239 / 2,796
+pass -> skid                       +160.3 / +177.4  +22.8 / +31.7   134 / 166    47 / 40 of 520           3,799 / 4,099
+skid -> port_data                  +67.3 / +6.5     +22.1 / +25.7   142 / 147    14 / 15 of 260           809 / 821
+port_data -> stream_data           +104.3 / +110.5  +36.1 / +54.9   166 / 123    131 / 133 of 260         3,686 / 3,694
+================================== ================ =============== ============ ======================== =================
+
+The record segment (record -> collect) now runs from the records held in their engine tiles to the collector and
+carries 307 repeaters of the 320 allowed for 32,145 um of wire, where run 12's records stood beside the collector
+(runs/11_release_1_1_layout.rst). The slot-state and label-map return segments also grew with their stations held in
+the specification's regions. The tightest setup among the segments is the output stream's skid to port register at
++6.5 ps (run 12: +67.3 ps), inside the slack that sign-off gives the whole block; the tightest hold is the write data
+into the block buffers at +18.0 ps.
