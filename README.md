@@ -134,7 +134,8 @@ simulation (`make scan-sim`), the four-state check after reset (`make xcheck`), 
 output paths (`make latency`), the clock check (`make clock-check`, whose miss passes only while signoff/pending
 lists it), the hold buffers by class (`make hold-classes`), the station regions (`make station-regions`) and the bus
 plan check (`make bus-plan-check`). `.ci/run` in a clean clone with an empty HOME ended with exit 0 in 22 minutes
-at dd9a66e (run 15), in 25 minutes at 98935d6 (run 16) and in 32 minutes at ad6bcb6 (run 17), beside other runs.
+at dd9a66e (run 15), in 25 minutes at 98935d6 (run 16), in 32 minutes at ad6bcb6 (run 17) beside other runs, and
+in 24 minutes at b3cc87b (run 17, the same ECO database); later commits change documents and generated figures.
 
 `make place` builds the layout through detailed placement into `build/`, `make route` through detailed routing,
 `make eco` through the ECO stage and `make final` writes the GDS and the routed picture. `make views` writes the
