@@ -199,7 +199,7 @@ Registers
 Address Name           Access Reset   Meaning
 ======= ============== ====== ======= ===================================================================
 0x00    ENGINES        R      8       number of feature engines
-0x01    VERSION        R      0x01    design version
+0x01    VERSION        R      0x02    design version, 0x01 in release 1.1
 0x02    STATUS         R      0x00    bit 0 threshold transfer pending, bit 1 snapshot pending, bit 2
                                       snapshot valid, bit 3 snapshot abandoned by a core reset
 0x03    SNAPSHOT       W      0x00    writing with bit 0 set requests a counter snapshot; ignored while one
@@ -220,19 +220,56 @@ Address Name           Access Reset   Meaning
 0x1C    FRAMES_1       R      0x00    bits 15:8
 0x1D    UNLABELED_0    R      0x00    snapshot of unlabeled records sent, bits 7:0
 0x1E    UNLABELED_1    R      0x00    bits 15:8
+0x20    TEXT_0         R      0x00    snapshot of text records sent, bits 7:0 (release 1.2)
+0x21    TEXT_1         R      0x00    bits 15:8 (release 1.2)
+0x22    TEXT_2         R      0x00    bits 23:16 (release 1.2)
+0x23    GRAPHICS_0     R      0x00    snapshot of graphics records sent, bits 7:0 (release 1.2)
+0x24    GRAPHICS_1     R      0x00    bits 15:8 (release 1.2)
+0x25    GRAPHICS_2     R      0x00    bits 23:16 (release 1.2)
+0x26    VIDEO_0        R      0x00    snapshot of video records sent, bits 7:0 (release 1.2)
+0x27    VIDEO_1        R      0x00    bits 15:8 (release 1.2)
+0x28    VIDEO_2        R      0x00    bits 23:16 (release 1.2)
 ======= ============== ====== ======= ===================================================================
 
-Other addresses do not exist.
+Other addresses do not exist. A read of an address that does not exist returns 0x00 in byte 2 with status 0x02. A write
+to such an address or to a read-only register changes nothing and reports 0x02.
 
-The counters count transfers on the output stream since the last core reset, wrapping at their width. A snapshot copies all
-three at one clk edge. Once STATUS shows it valid and not pending, the snapshot registers hold that copy until the next
-snapshot completes.
+Release 1.2 adds the class registers 0x20 to 0x28 and reads 0x02 from VERSION. Release 1.1 reads 0x01 from VERSION and
+has no register at 0x20 to 0x28, so a read there returns 0x00 with status 0x02. A write to 0x20 to 0x28 reports 0x02 in
+both releases. The two releases answer every other access alike.
 
 Thresholds are held in the ring's register bank and copied to the core as a whole. A write to any threshold marks the bank
 for transfer. A transfer copies the bank to a holding register, which stays unchanged until the core has loaded it, so the
 core never sees a mixture of two banks. A write during a transfer is copied by a further transfer. STATUS bit 0 is 1 from
 the write until the core holds a bank containing it. Thresholds are written only with the core out of reset and the block
 idle if the new values must apply to exactly known blocks.
+
+Counters
+~~~~~~~~
+
+The core counts the records transferred on the output stream, each at the rising edge of clk where out_tvalid and
+out_tready are both high. The class counters are new in release 1.2.
+
+========= ===== =====================================================
+Counter   Width Counts a transferred record
+========= ===== =====================================================
+BLOCKS    24    always
+FRAMES    16    with out_tlast high
+UNLABELED 16    with out_tdata bit 43 set
+TEXT      24    with region class 0 (out_tdata bits 31:30)
+GRAPHICS  24    with region class 1
+VIDEO     24    with region class 2
+========= ===== =====================================================
+
+Every counter is 0 after a core reset and wraps to 0 after its largest value. An unlabeled record counts under its
+region class, which is its own class. No record carries region class 3, so every record counts under exactly one class.
+
+A snapshot copies every counter at one clk edge, which lies after the write to SNAPSHOT that requests it and before the
+first read of STATUS that shows bit 1 clear and bit 2 set. The snapshot therefore contains every record transferred
+before that write and none transferred after that read, and it is exact when no record is transferred in between. In
+every completed snapshot TEXT + GRAPHICS + VIDEO equals BLOCKS modulo 2^24. The snapshot registers hold the copy until
+the next snapshot completes. Each register is read on its own, so a snapshot that completes between the reads of two
+bytes mixes two copies.
 
 Resets
 ------
@@ -245,17 +282,21 @@ A core reset alone:
 
 * discards every block in flight, in the engines, the labeler and the output stage. The link partner must be reset with
   it, because the credits it holds are void.
-* returns the counters to 0 and the core's threshold copy to the reset values. After release the ring's current bank is
+* returns every counter to 0 and the core's threshold copy to the reset values. After release the ring's current bank is
   transferred again, so STATUS bit 0 is 1 until the core holds it.
 * abandons a snapshot that is pending: STATUS shows bit 1 clear, bit 2 clear and bit 3 set.
+* leaves the snapshot registers (0x18 to 0x1E and 0x20 to 0x28) unchanged. After an abandoned snapshot they still hold
+  the last completed snapshot, or 0x00 if none has completed since the last ring reset.
 * after release clears the label map, the histogram banks and the frame state, then gives the 12 initial credits at the
   cycle stated above. The first frame after a core reset starts with label 0.
 
 A ring reset alone:
 
-* returns every ring register to its reset value and aborts a packet in progress (its remaining bytes are dropped).
+* returns every ring register to its reset value and aborts a packet in progress (its remaining bytes are dropped). The
+  snapshot registers read 0x00.
 * transfers the reset bank to the core after release, so the core then holds the reset thresholds.
-* leaves the core's traffic running. A snapshot that was pending is dropped without being reported.
+* leaves the core's traffic and the counters running, so the next snapshot holds the counts since the last core reset. A
+  snapshot that was pending is dropped without being reported.
 
 scan_mode = 1 holds both synchronizers released, so the resets have no effect on the registers in scan mode.
 

@@ -116,6 +116,50 @@ core reset indication    core to ring   ``rst`` through ``scc_sync`` (reset valu
                                         snapshot and marks the bank for transfer.
 ======================== ============== =================================================================================
 
+Class counters of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 adds the TEXT, GRAPHICS and VIDEO counters of the interface and reads 0x02 from VERSION. The counters join
+the core counters in ``scc_output``. ``sent_class`` takes ``port_data[31:30]`` in the cycle of the port handshake, as
+``sent_unlabeled`` takes bit 43, and the counter of that class counts at the next edge together with ``cnt_blocks``.
+The new flops load only from the port registers and from ``sent``, so nothing is added to the path of ``out_tready`` or
+to the skid buffer's ready path.
+
+The sum rule rests on the region class of a record, which is never 3. A labeled block takes the class that the resolve
+decided for its root, and the resolve writes only 0, 1 or 2. An unlabeled block takes its own class from the vote, which
+is 0, 1 or 2 as well and is kept in the label field of its label-map entry. Class code 3 marks an empty or unlabeled
+entry in the label map and never reaches bits 31:30 of a record. Every counted record therefore advances exactly one
+class counter with ``cnt_blocks``, and TEXT + GRAPHICS + VIDEO equals BLOCKS modulo 2^24 at every clk edge.
+
+================================================ ============== ======== ====== ==========
+Register                                         Module         Clock    Bits   Reset
+================================================ ============== ======== ====== ==========
+``cnt_text``, ``cnt_graphics``, ``cnt_video``    ``scc_output`` clk      3 x 24 ``rst``
+``sent_class``                                   ``scc_output`` clk      2      ``rst``
+``snap_hold[127:56]``                            ``scc_regs``   clk      72     none
+``snap_text``, ``snap_graphics``, ``snap_video`` ``scc_regs``   ring_clk 3 x 24 ``ring_rst``
+================================================ ============== ======== ====== ==========
+
+The held copy ``snap_hold`` grows from 56 to 128 bits and is still loaded from every counter at the one clk edge of
+``snap_capture``. Release 1.1's fields keep their bits, and the new ones lie above them:
+
+============== ==================
+Bits           Counter
+============== ==================
+15:0           ``cnt_unlabeled``
+31:16          ``cnt_frames``
+55:32          ``cnt_blocks``
+79:56          ``cnt_text``
+103:80         ``cnt_graphics``
+127:104        ``cnt_video``
+============== ==================
+
+The ring loads all six snapshot registers from ``snap_hold`` at ``snap_done``, so the crossing is unchanged: the held
+bits are stable from the capture until the ring has read them, and the four-phase snapshot handshake qualifies them.
+The read multiplexer of ``scc_regs`` answers 0x20 to 0x28 with the bytes of the new snapshot registers and marks them
+as existing and read-only, so ``scc_ring`` needs no change. The change adds 218 flops: 74 in ``scc_output`` and 144 in
+``scc_regs``.
+
 Memories
 --------
 
