@@ -26,11 +26,11 @@ arms2 ab40bb9 cts          -87.6    -13,770    2,539   n/a       n/a   n/a      
 arms3 b6278c7 cts          stopped  n/a        n/a     n/a       n/a   n/a        n/a     0%    `clock distribution`_
 copy  55f9533 cts          -2.4     -37        1,141   n/a       n/a   n/a        n/a     0%    `clock distribution`_
 hold  none    eco          +0.6     0          8,971   0         0     n/a        n/a     0%    `release 1.1 layout`_
-13    55f9533 eco          0        0          7,474   0         0     n/a        n/a     0%    `release 1.1 layout`_
-14    d01c885 eco          0        0          7,119   0         0     n/a        n/a     0%    `release 1.1 layout`_
-15    b79dd3b eco          0        0          3,243   0         0     n/a        n/a     0%    `release 1.1 layout`_
-16    3cf0911 eco          0        0          1,082   0         0     n/a        n/a     0%    `route hold padding`_
-17    5afae3e eco          0        0          1,082   0         0     n/a        104,613 0%    `signoff of run 17`_
+13    55f9533 eco          +1.4     0          7,474   0         0     14,080     110,676 0%    `release 1.1 layout`_
+14    d01c885 eco          +1.2     0          7,119   0         0     14,080     110,559 0%    `release 1.1 layout`_
+15    b79dd3b eco          +3.2     0          3,243   0         0     14,080     106,755 0%    `release 1.1 layout`_
+16    3cf0911 eco          +3.8     0          1,082   0         0     14,080     104,594 0%    `route hold padding`_
+17    5afae3e eco          +3.8     0          1,082   0         0     14,080     104,613 0%    `signoff of run 17`_
 ===== ======= ============ ======== ========== ======= ========= ===== ========== ======= ===== ===========================
 
 Run 1 used a working copy of the labeler before its first commit, run 3 a working copy of the flow between c2cd77d
@@ -41,9 +41,12 @@ The arms and copy rows are trials of the clock tree stage alone on run 12's plac
 figures. The hold row is the station regions with run 12's clock tree, in a build of its own from a working copy of
 the flow between a1cda48 and 8199081. Run 13's ECO stage is that of 6fdf8b8, runs 14 and 15 start from run 13's placement, and from run 13 on the hold column
 counts the buffers of the clock tree, global route and ECO stages. WNS at routing is the flow's own, from its extracted
-parasitics. Hold is the number of hold buffers inserted, and
+parasitics. From run 12 on it is the worst slack of the clk group at SS in the ECO stage's slack report
+(slack_func_ss_max.rpt), since the stage's WNS report stops at zero. Hold is the number of hold buffers inserted, and
 overflow and DRC are counted from global and detailed routing on. From run 11 on, area is the synthesized standard-cell
-area without the scan flops' growth, as the floorplan log gives it, and cells are counted without fill, taps and decaps.
+area without the scan flops' growth, as the floorplan log gives it, and cells are the ECO stage's instances without
+fill, taps, decaps and the 35 memories. Runs 12 to 17 share one synthesis (the same RTL, synthesis script and
+constraints), so their area is the same.
 
 .. _first placement: 01_first_placement.rst
 .. _first route: 02_first_route.rst
@@ -58,11 +61,15 @@ area without the scan flops' growth, as the floorplan log gives it, and cells ar
 .. _sign-off of run 15: 12_signoff_of_run_15.rst
 .. _route hold padding: 13_route_hold_padding.rst
 .. _signoff of run 17: 14_signoff_of_run_17.rst
+.. _wire length by class: 15_wire_length_by_class.rst
 
 Run record15, the whole sign-off of run 15 with ``--record``, and the release run release11 are in `sign-off of run 15`_.
 Run record16, the whole sign-off of run 16, is in `route hold padding`_, and run record17, the whole sign-off of run 17
 with ``--record``, with the release run release17 and ``make signoff`` from a clean clone, in `signoff of run 17`_.
-Run 17's cells are sign-off's count of placed cells in record17.
+Runs 13 to 15 were rebuilt from their commits for their WNS and cells, run 16 takes its WNS from runs/14 and its cells
+from record16, and run 17 its figures from its own database. The cell count equals sign-off's count of placed cells
+wherever both were taken (runs 12, 15 and 17). The wire of run 17 against run 12 is traced by net class in
+`wire length by class`_.
 
 Run full5 (09_clean_checkout_signoff.rst) is ``make signoff`` from a clean checkout of 1eb48bd: it rebuilt run 12
 with every figure of sign-off but the wall time of its RTL simulation equal, so it has no row of its own.
