@@ -16,7 +16,10 @@ SIGNOFF = signoff run signoff/scc.toml
 .PHONY: all synth floorplan pdn scan_swap global_place scan_stitch place cts global_route route eco final equiv equiv-bad early check check-outline check-bad picture \
   check-route views views-update views-check views-check-bad ir-bumps hold-classes hold-classes-record hold-classes-bad \
   clock-check clock-check-bad bus-plan bus-plan-bad bus-plan-check bus-plan-check-bad bus-regions bus-regions-check \
-  bus-regions-check-bad station-regions station-regions-bad route-hold-trace signoff xcheck latency latency-bad scan-sim scan-sim-bad ci clean FORCE
+  bus-regions-check-bad station-regions station-regions-bad route-hold-trace signoff xcheck latency latency-bad scan-sim scan-sim-bad ci clean FORCE \
+  eco-source eco-synth eco-compare eco-start eco-change eco-route eco-repair eco-final eco-equiv \
+  eco-frozen eco-frozen-check eco-frozen-check-bad eco-check-route eco-check-outline eco-scan-sim eco-clock-check \
+  eco-bus-plan-check eco-xcheck eco-views eco-views-update eco-views-check eco-views-check-bad wire-classes wire-classes-bad
 
 all: place
 
@@ -39,6 +42,185 @@ $(B)/synth/scc.v: $(B)/synth/inputs.sha
 	$(SYNTHESIS) $(B)/synth constraints/scc_func.sdc $(RTL) > $(B)/synth/synth.log 2>&1 || (tail -20 $(B)/synth/synth.log; false)
 	@grep -E "^(cells|registers|area) " $(B)/synth/synth_results.txt
 	@echo "synth: $$(( $$(date +%s) - $$(cat $(B)/synth/start) )) s"
+
+# release 1.2: the patches in eco/ applied to a copy of the design, bench, model and cases, whose design.json then
+# names the copy
+E := build/scc_eco
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_COPIED := rtl tb model tests/cases design.json
+ECO_RTL = $(sort $(wildcard $(E)/src/rtl/*.v))
+
+eco-source: $(E)/src/design.json
+
+$(E)/src/inputs.sha: $(ECO_PATCHES) $(shell find $(ECO_COPIED) -type f) FORCE
+	$(stamp)
+
+$(E)/src/design.json: $(E)/src/inputs.sha
+	@rm -rf $(E)/src/rtl $(E)/src/tb $(E)/src/model $(E)/src/tests && mkdir -p $(E)/src/tests
+	cp -r rtl tb model design.json $(E)/src/ && cp -r tests/cases $(E)/src/tests/
+	for patch in $(ECO_PATCHES); do patch -p1 -s -N -d $(E)/src < $$patch || exit 1; done
+	python3 -c 'import json, sys; \
+	  root = sys.argv[1] + "/"; design = json.load(open(root + "design.json")); bench = design["bench"]; \
+	  design["files"] = [root + name for name in design["files"]]; design["model"] = root + design["model"]; \
+	  bench["files"] = [root + name for name in bench["files"]]; bench["inc"] = [root + name for name in bench["inc"]]; \
+	  bench["data"] = [root + name for name in bench["data"]]; \
+	  json.dump(design, open(root + "design.json", "w"), indent=2)' $(E)/src
+
+# release 1.2: synthesis of the patched copy with release 1.1's script, its registers against release 1.1's
+# netlist, and the ECO stages on release 1.1's routed database, each from the checkpoint before it
+ECO_SYNTHESIS = $(subst $(B)/synth,$(E)/synth,$(SYNTHESIS))
+ECO_ALLOWED := u_output. u_regs. u_ring.
+ECO_SETTINGS := flow/eco_settings.tcl $(SETTINGS)
+
+eco-synth: $(E)/synth/scc.v
+eco-compare: $(E)/compare/patch.txt
+eco-start: $(E)/start/scc.odb
+eco-change: $(E)/change/scc.odb
+eco-route: $(E)/route/scc.odb
+
+$(E)/synth/inputs.sha: $(E)/src/inputs.sha tools/synth.tcl tools/tools.mk constraints/scc_func.sdc FORCE
+	$(stamp)
+
+$(E)/synth/scc.v: $(E)/synth/inputs.sha
+	@date +%s > $(E)/synth/start
+	$(ECO_SYNTHESIS) $(E)/synth constraints/scc_func.sdc $(E)/src/rtl/*.v > $(E)/synth/synth.log 2>&1 \
+	  || (tail -20 $(E)/synth/synth.log; false)
+	@grep -E "^(cells|registers|area) " $(E)/synth/synth_results.txt
+	@echo "eco synth: $$(( $$(date +%s) - $$(cat $(E)/synth/start) )) s"
+
+$(E)/compare/patch.txt: $(B)/synth/scc.v $(E)/synth/scc.v scripts/eco_compare.py
+	@mkdir -p $(E)/compare
+	python3 scripts/eco_compare.py $(B)/synth/scc.v $(E)/synth/scc.v $(addprefix --allow ,$(ECO_ALLOWED)) \
+	  --report $(E)/compare/report.txt --patch $@.new > $(E)/compare/compare.log 2>&1 || (tail -20 $(E)/compare/compare.log; false)
+	@mv $@.new $@
+	@grep -E "^(registers|cells)" $(E)/compare/report.txt || true
+
+$(E)/start/inputs.sha: $(B)/eco/scc.odb flow/eco_start.tcl $(ECO_SETTINGS) FORCE
+	$(stamp)
+$(E)/change/inputs.sha: $(E)/start/scc.odb $(E)/compare/patch.txt flow/eco_change.tcl $(ECO_SETTINGS) FORCE
+	$(stamp)
+$(E)/route/inputs.sha: $(E)/change/scc.odb flow/eco_route.tcl $(ECO_SETTINGS) FORCE
+	$(stamp)
+
+$(E)/start/scc.odb: $(E)/start/inputs.sha
+	$(call stage,start,flow/eco_start.tcl)
+$(E)/change/scc.odb: $(E)/change/inputs.sha
+	$(call stage,change,flow/eco_change.tcl)
+	@grep "^eco change:" $(E)/change/change.log
+$(E)/route/scc.odb: $(E)/route/inputs.sha
+	$(call stage,route,flow/eco_route.tcl)
+	@grep "^eco route:" $(E)/route/route.log
+	@cat $(E)/route/wns_func.rpt $(E)/route/hold_func.rpt $(E)/route/hold_shift.rpt $(E)/route/hold_capture.rpt
+
+$(E)/repair/inputs.sha: $(E)/route/scc.odb flow/eco_repair.tcl $(ECO_SETTINGS) FORCE
+	$(stamp)
+$(E)/final/inputs.sha: $(E)/repair/scc.odb flow/eco_final.tcl scripts/merge_gds.py $(ECO_SETTINGS) FORCE
+	$(stamp)
+
+$(E)/repair/scc.odb: $(E)/repair/inputs.sha
+	$(call stage,repair,flow/eco_repair.tcl)
+	@grep "^eco repair:" $(E)/repair/repair.log
+	@cat $(E)/repair/wns_func.rpt $(E)/repair/hold_func.rpt $(E)/repair/hold_shift.rpt $(E)/repair/hold_capture.rpt
+$(E)/final/scc.gds: $(E)/final/inputs.sha
+	$(call stage,final,flow/eco_final.tcl)
+	python3 scripts/merge_gds.py $(E)/final/scc.def $@ $(addprefix --macro ,$(MACROS)) > $(E)/final/merge_gds.log 2>&1 \
+	  || (cat $(E)/final/merge_gds.log; false)
+	@cat $(E)/final/merge_gds.log
+	PICTURE_DEF=$(E)/final/scc.def PICTURE_PNG=doc/images/scc_eco_routed.png $(PICTURE) flow/picture.tcl \
+	  > $(E)/final/picture.log 2>&1
+	PICTURE_DEF=$(E)/final/scc.def PICTURE_PNG=doc/images/scc_eco_cells.png PICTURE_CELLS=$(E)/change/cells.txt \
+	  $(PICTURE) flow/picture.tcl > $(E)/final/picture_cells.log 2>&1
+
+eco-repair: $(E)/repair/scc.odb
+eco-final: $(E)/final/scc.gds
+
+# the [frozen] table of the ECO's sign-off lists the cells that the change stage removed; the check refuses a table
+# that differs from the build
+eco-frozen: $(E)/change/scc.odb scripts/eco_frozen.py
+	python3 scripts/eco_frozen.py $(E)/change/removed.txt signoff/scc_eco_frozen.toml --write
+
+eco-frozen-check: $(E)/change/scc.odb scripts/eco_frozen.py
+	python3 scripts/eco_frozen.py $(E)/change/removed.txt signoff/scc_eco_frozen.toml
+
+eco-frozen-check-bad: $(E)/change/scc.odb scripts/eco_frozen.py tests/cases/eco_frozen_stale.toml
+	@if python3 scripts/eco_frozen.py $(E)/change/removed.txt tests/cases/eco_frozen_stale.toml > $(E)/frozen_bad.log; then \
+	  echo "eco_frozen passed a table that differs from the removed cells"; false; \
+	else \
+	  echo "eco_frozen refused the stale table: $$(grep -m1 '^FAIL' $(E)/frozen_bad.log)"; \
+	fi
+
+# the project's own checks on the ECO's database, with the scripts of release 1.1's
+ECO_CLOCK_CHECK = CLOCK_INSERTION_LIMIT=$(CLOCK_INSERTION_LIMIT) CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) \
+  CLOCK_DATABASE=$(E)/repair/scc.odb CLOCK_SPEF=$(E)/repair/scc.spef $(LAYOUT) scripts/clock_check.tcl
+ECO_BUS_FIGURES = BUS_DATABASE=$(E)/repair/scc.odb BUS_SPEF=$(E)/repair/scc.spef $(LAYOUT) scripts/bus_figures.tcl
+ECO_BUS_CHECK = python3 scripts/bus_plan_check.py --slow $(E)/bus/ss.tsv --fast $(E)/bus/ff.tsv \
+  --geometry $(E)/bus/geometry.tsv --sdc constraints/scc_func.sdc
+
+eco-check-route: $(E)/repair/scc.odb
+	python3 scripts/check_route.py $(E)/repair signoff/pending
+
+eco-check-outline: $(E)/final/scc.gds
+	python3 scripts/check_placement.py --outline-only $(E)/final/scc.def
+
+eco-scan-sim: $(E)/final/scc.gds scripts/scan_shift.py $(MACROS:%=tb/macros/%.v) tools/tools.mk
+	@rm -rf $(E)/scan && mkdir -p $(E)/scan
+	python3 scripts/scan_shift.py $(E)/final/scc.v $(E)/scan > $(E)/scan/trace.log || (cat $(E)/scan/trace.log; false)
+	timeout 600 $(SCAN_SIM) $(E)/scan/bench.f > $(E)/scan/sim.log 2>&1 || (tail -30 $(E)/scan/sim.log; false)
+	@grep "^scan shift passed" $(E)/scan/sim.log || (tail -30 $(E)/scan/sim.log; false)
+	@sed -n '/^chain/,/^$$/p' $(E)/scan/chains.rpt
+
+# insertion, skew and port registers of the ECO's trees; the ECO adds no clock tree stage, so the hold buffers of
+# release 1.1's stages are judged by clock-check alone
+eco-clock-check: $(E)/repair/scc.odb scripts/clock_check.tcl
+	@mkdir -p $(E)/clock
+	@result=0; for mode in func shift; do for corner in ss tt ff; do \
+	  CLOCK_MODE=$$mode CLOCK_CORNER=$$corner CLOCK_REPORT=$(E)/clock/$${mode}_$$corner.rpt $(ECO_CLOCK_CHECK) \
+	    > $(E)/clock/$${mode}_$$corner.log 2>&1 || result=1; \
+	  cat $(E)/clock/$${mode}_$$corner.rpt 2>/dev/null || echo "FAIL $$mode $$corner: no report, see $(E)/clock/$${mode}_$$corner.log"; \
+	done; done; exit $$result
+
+$(E)/bus/ss.tsv $(E)/bus/geometry.tsv &: $(E)/repair/scc.odb $(BUS_SCRIPTS) $(BUS_PLAN)
+	@mkdir -p $(E)/bus
+	BUS_CORNER=ss BUS_OUTPUT=$(E)/bus/ss.tsv BUS_GEOMETRY=$(E)/bus/geometry.tsv $(ECO_BUS_FIGURES) > $(E)/bus/ss.log 2>&1 \
+	  || (tail -5 $(E)/bus/ss.log; false)
+
+$(E)/bus/ff.tsv: $(E)/repair/scc.odb $(BUS_SCRIPTS) $(BUS_PLAN)
+	@mkdir -p $(E)/bus
+	BUS_CORNER=ff BUS_OUTPUT=$@ $(ECO_BUS_FIGURES) > $(E)/bus/ff.log 2>&1 || (tail -5 $(E)/bus/ff.log; false)
+
+eco-bus-plan-check: $(E)/bus/ss.tsv $(E)/bus/ff.tsv $(E)/bus/geometry.tsv scripts/bus_plan_check.py
+	@$(ECO_BUS_CHECK) --netlist $(E)/repair/scc.v $(BUS_LIBERTY) > $(E)/bus/check.log; status=$$?; \
+	grep -v "^ok " $(E)/bus/check.log; exit $$status
+
+# four-state check after reset on the patched RTL, with the patched copies of its bad inputs
+eco-xcheck: $(E)/src/design.json
+	@$(MAKE) --no-print-directory xcheck RTL="$(sort $(wildcard $(E)/src/rtl/*.v))" XCHECK_RTL_DIR=$(E)/src/rtl \
+	  XCHECK_BAD="$(wildcard $(E)/src/tests/cases/xcheck_*.v)" XCHECK_BUILD=$(E)/xcheck
+
+# release 1.2's hand-off views in views_eco/, from the ECO's final database
+ECO_VIEWS = VIEWS=$(E)/views VIEWS_FINAL=$(E)/final VIEWS_COMMITTED=views_eco VIEWS_CHECK=$(E)/views_check \
+  VIEWS_CLOCK=$(E)/clock VIEWS_CLOCK_CHECK=eco-clock-check VIEWS_BAD=$(E)/views_bad
+
+eco-views: $(E)/final/scc.gds
+	@$(MAKE) --no-print-directory views $(ECO_VIEWS)
+eco-views-update: $(E)/final/scc.gds
+	@$(MAKE) --no-print-directory views-update $(ECO_VIEWS)
+eco-views-check: $(E)/final/scc.gds
+	@$(MAKE) --no-print-directory views-check $(ECO_VIEWS)
+eco-views-check-bad: $(E)/final/scc.gds
+	@$(MAKE) --no-print-directory views-check-bad $(ECO_VIEWS)
+
+# the flow's own proof of the ECO's netlist against the patched RTL, guided by the patched synthesis
+eco-equiv: $(E)/equiv/passed
+
+$(E)/equiv/passed: RTL = $(sort $(wildcard $(E)/src/rtl/*.v))
+$(E)/equiv/passed: EQUIV_STAGES = $(E)/synth/stages
+$(E)/equiv/passed: $(E)/final/scc.gds $(E)/synth/scc.v tools/equiv.yaml tools/equiv_paired.yaml scripts/fold_gate_copies.py
+	@rm -rf $(E)/equiv && mkdir -p $(E)/equiv/inputs
+	python3 scripts/remove_ports.py $(E)/final/scc.v $(E)/equiv/inputs/scc.v scan_out
+	python3 scripts/fold_gate_copies.py $(E)/equiv/inputs/scc.v $(E)/equiv/inputs/scc_rejoined.v \
+	  $(E)/equiv/inputs/scc_folded.v
+	$(call EQUIV,$(E)/equiv)
 
 # layout stages, each from the checkpoint before it
 floorplan: $(B)/floorplan/scc.odb
@@ -121,15 +303,17 @@ $(B)/final/scc.gds: $(B)/final/inputs.sha
 	PICTURE_DEF=$(B)/final/scc.def PICTURE_PNG=doc/images/scc_routed.png $(PICTURE) flow/picture.tcl > $(B)/final/picture.log 2>&1
 
 # hand-off views for chip integration, each from the final database
-VIEWS := $(B)/views
+VIEWS ?= $(B)/views
+VIEWS_FINAL ?= $(B)/final
+VIEWS_COMMITTED ?= views
 VIEW_CORNERS := SS TT FF
 VIEW_MODELS := $(VIEW_CORNERS:%=scc_%) $(VIEW_CORNERS:%=scc_shift_%)
 VIEW_FILES := scc.lef scc.v scc_power.v scc.spef $(VIEW_MODELS:%=%.lib) $(VIEW_MODELS:%=%.sdc) scc.gds pins.csv
-VIEW_LAYOUT = VIEWS_DATABASE=$(B)/final/scc.odb VIEWS_OUTPUT=$(VIEWS) $(LAYOUT) flow/views.tcl
+VIEW_LAYOUT = VIEWS_DATABASE=$(VIEWS_FINAL)/scc.odb VIEWS_OUTPUT=$(VIEWS) $(LAYOUT) flow/views.tcl
 
 views: $(addprefix $(VIEWS)/,$(VIEW_FILES))
 
-$(VIEWS)/inputs.sha: $(B)/final/scc.gds flow/views.tcl scripts/pin_order.py $(SETTINGS) FORCE
+$(VIEWS)/inputs.sha: $(VIEWS_FINAL)/scc.gds flow/views.tcl scripts/pin_order.py $(SETTINGS) FORCE
 	$(stamp)
 	@mkdir -p $(VIEWS)/logs
 
@@ -148,23 +332,25 @@ $(VIEWS)/scc_%.lib $(VIEWS)/scc_%.sdc &: $(VIEWS)/scc.spef $(VIEWS)/inputs.sha
 	@grep "^reference:" $(VIEWS)/logs/timing_$*.log
 
 $(VIEWS)/scc.gds: $(VIEWS)/inputs.sha
-	cp $(B)/final/scc.gds $@
+	cp $(VIEWS_FINAL)/scc.gds $@
 
 $(VIEWS)/pins.csv: $(VIEWS)/inputs.sha
-	python3 scripts/pin_order.py $(B)/final/scc.def $@
+	python3 scripts/pin_order.py $(VIEWS_FINAL)/scc.def $@
 
 # the views that integration receives are committed under views/; sign-off compares them with the built ones
 COMMITTED_VIEWS := scc.lef pins.csv $(VIEW_MODELS:%=%.lib) $(VIEW_MODELS:%=%.sdc)
 
 views-update: views
-	@mkdir -p views
-	cp $(addprefix $(VIEWS)/,$(COMMITTED_VIEWS)) views/
+	@mkdir -p $(VIEWS_COMMITTED)
+	cp $(addprefix $(VIEWS)/,$(COMMITTED_VIEWS)) $(VIEWS_COMMITTED)/
 
 # chip-level trial of the views: the LEF against the pins, the outline and the GDS, and the models with their SDC
 # against the block's flat timing and the clock check. The model alone and the flat block are timed by the layout
 # tool that writes the models, so that their difference is what the abstraction loses. The trial top and a second
 # flat timing, for the correlation table, run in OpenSTA as a chip would time them.
-VIEWS_CHECK := $(B)/views_check
+VIEWS_CHECK ?= $(B)/views_check
+VIEWS_CLOCK ?= $(B)/clock
+VIEWS_CLOCK_CHECK ?= clock-check
 VIEWS_TOLERANCE ?= 5
 VIEWS_OUTLINE = $(wildcard flow/outline.json)
 VIEWS_TIMING = $(LAYOUT) scripts/views_timing.tcl
@@ -176,7 +362,7 @@ VIEWS_TABLES := $(foreach mode,func shift,\
   $(foreach corner,$(VIEW_CORNERS),$(VIEWS_CHECK)/model_$(mode)_$(corner).tsv $(VIEWS_CHECK)/trial_$(mode)_$(corner).tsv))
 
 $(VIEWS_CHECK)/floorplan.tcl: $(addprefix $(VIEWS)/,pins.csv $(VIEW_MODELS:%=%.lib) $(VIEW_MODELS:%=%.sdc)) scripts/views_trial.py
-	python3 scripts/views_trial.py $(VIEWS) $(B)/final/scc.def $(VIEWS_CHECK)
+	python3 scripts/views_trial.py $(VIEWS) $(VIEWS_FINAL)/scc.def $(VIEWS_CHECK)
 
 # one session a side, mode and corner: the flat block, the model alone with its SDC, and the trial top
 define views_session
@@ -199,18 +385,18 @@ $(VIEWS_CHECK)/trial_%.tsv: $(VIEWS_CHECK)/floorplan.tcl scripts/views_timing.tc
 
 # the clock check's reports are compared below; a missed clock target is taken only where signoff/pending lists it
 views-check: views
-	@$(MAKE) --no-print-directory clock-check || python3 scripts/listed_miss.py clock_check signoff/pending
+	@$(MAKE) --no-print-directory $(VIEWS_CLOCK_CHECK) || python3 scripts/listed_miss.py clock_check signoff/pending
 	@mkdir -p $(VIEWS_CHECK)
 	@$(MAKE) --no-print-directory -k $(VIEWS_TABLES); tables=$$?; \
-	$(VIEWS_GEOMETRY) $(VIEWS)/scc.lef $(VIEWS)/pins.csv $(B)/final/scc.def --gds $(VIEWS)/scc.gds \
+	$(VIEWS_GEOMETRY) $(VIEWS)/scc.lef $(VIEWS)/pins.csv $(VIEWS_FINAL)/scc.def --gds $(VIEWS)/scc.gds \
 	  $(if $(VIEWS_OUTLINE),--outline $(VIEWS_OUTLINE)); geometry=$$?; \
-	$(VIEWS_COMPARE) $(VIEWS) $(VIEWS_CHECK) $(B)/clock; timing=$$?; \
+	$(VIEWS_COMPARE) $(VIEWS) $(VIEWS_CHECK) $(VIEWS_CLOCK); timing=$$?; \
 	test $$tables -eq 0 -a $$geometry -eq 0 -a $$timing -eq 0
 
 # each comparison must refuse a bad input: a fault planted in a copy of the small views, timed in func at SS or,
 # for tests/cases/views_shift_*.fault, in shift at FF, a reduced outline or DEF, a floorplan that the block does
 # not fit, or a missing OpenSTA timing for the correlation
-VIEWS_BAD := $(B)/views_bad
+VIEWS_BAD ?= $(B)/views_bad
 VIEWS_SHIFT_FAULTS := $(wildcard tests/cases/views_shift_*.fault)
 VIEWS_FAULTS := $(filter-out $(VIEWS_SHIFT_FAULTS),$(wildcard tests/cases/views_*.fault))
 
@@ -244,18 +430,18 @@ views-check-bad: views $(VIEWS_CHECK)/floorplan.tcl $(VIEWS_CHECK)/flat_func_SS.
 	@result=0; for fault in $(VIEWS_FAULTS); do \
 	  name=$$(basename $$fault .fault); folder=$(VIEWS_BAD)/$$name; \
 	  python3 scripts/views_fault.py $$fault $(VIEWS) $$folder > $(VIEWS_BAD)/$$name.log 2>&1 || result=1; \
-	  $(VIEWS_GEOMETRY) $$folder/scc.lef $$folder/pins.csv $(B)/final/scc.def >> $(VIEWS_BAD)/$$name.log 2>&1; \
+	  $(VIEWS_GEOMETRY) $$folder/scc.lef $$folder/pins.csv $(VIEWS_FINAL)/scc.def >> $(VIEWS_BAD)/$$name.log 2>&1; \
 	  cp $(VIEWS_CHECK)/flat_func_*.tsv $(VIEWS_CHECK)/opensta_func_*.tsv $(VIEWS_CHECK)/model_func_FF.tsv \
 	    $(VIEWS_CHECK)/floorplan.tcl $(VIEWS_CHECK)/scc_alone.v $(VIEWS_CHECK)/trial_func* $$folder/; \
 	  VIEWS_CHECK_SIDE=model VIEWS_CHECK_MODE=func VIEWS_CHECK_CORNER=SS VIEWS_CHECK_VIEWS=$$folder \
 	    VIEWS_CHECK_TRIAL=$$folder VIEWS_CHECK_OUTPUT=$$folder/model_func_SS.tsv $(VIEWS_TIMING) > $$folder/model.log 2>&1; \
 	  VIEWS_CHECK_SIDE=trial VIEWS_CHECK_MODE=func VIEWS_CHECK_CORNER=SS VIEWS_CHECK_VIEWS=$$folder \
 	    VIEWS_CHECK_TRIAL=$$folder VIEWS_CHECK_OUTPUT=$$folder/trial_func_SS.tsv $(VIEWS_STA) > $$folder/trial.log 2>&1; \
-	  $(VIEWS_COMPARE) $$folder $$folder $(B)/clock --modes func --flat-corners SS FF --trial-corners SS \
+	  $(VIEWS_COMPARE) $$folder $$folder $(VIEWS_CLOCK) --modes func --flat-corners SS FF --trial-corners SS \
 	    >> $(VIEWS_BAD)/$$name.log 2>&1; \
 	  $(views_expected); \
 	done; \
-	$(VIEWS_GEOMETRY) $(VIEWS)/scc.lef $(VIEWS)/pins.csv $(B)/final/scc.def \
+	$(VIEWS_GEOMETRY) $(VIEWS)/scc.lef $(VIEWS)/pins.csv $(VIEWS_FINAL)/scc.def \
 	  --outline tests/cases/views_outline_moved.json > $(VIEWS_BAD)/outline_moved.log 2>&1; \
 	$(call views_refused,outline_moved,outline pin in_valid); \
 	$(VIEWS_GEOMETRY) $(VIEWS)/scc.lef $(VIEWS)/pins.csv tests/cases/views_other_design.def \
@@ -266,7 +452,7 @@ views-check-bad: views $(VIEWS_CHECK)/floorplan.tcl $(VIEWS_CHECK)/flat_func_SS.
 	VIEWS_CHECK_SIDE=trial VIEWS_CHECK_MODE=func VIEWS_CHECK_CORNER=SS VIEWS_CHECK_VIEWS=$(VIEWS) \
 	  VIEWS_CHECK_TRIAL=$(VIEWS_BAD)/small_die VIEWS_CHECK_OUTPUT=$(VIEWS_BAD)/small_die/trial_func_SS.tsv \
 	  $(VIEWS_STA) > $(VIEWS_BAD)/small_die/trial.log 2>&1; \
-	$(VIEWS_COMPARE) $(VIEWS) $(VIEWS_BAD)/small_die $(B)/clock --modes func --flat-corners --trial-corners SS \
+	$(VIEWS_COMPARE) $(VIEWS) $(VIEWS_BAD)/small_die $(VIEWS_CLOCK) --modes func --flat-corners --trial-corners SS \
 	  > $(VIEWS_BAD)/small_die.log 2>&1; \
 	$(call views_refused,small_die,trial func SS: the block was not placed); \
 	for fault in $(VIEWS_SHIFT_FAULTS); do \
@@ -275,13 +461,13 @@ views-check-bad: views $(VIEWS_CHECK)/floorplan.tcl $(VIEWS_CHECK)/flat_func_SS.
 	  cp $(VIEWS_CHECK)/flat_shift_FF.tsv $(VIEWS_CHECK)/floorplan.tcl $(VIEWS_CHECK)/scc_alone.v $$folder/; \
 	  VIEWS_CHECK_SIDE=model VIEWS_CHECK_MODE=shift VIEWS_CHECK_CORNER=FF VIEWS_CHECK_VIEWS=$$folder \
 	    VIEWS_CHECK_TRIAL=$$folder VIEWS_CHECK_OUTPUT=$$folder/model_shift_FF.tsv $(VIEWS_TIMING) > $$folder/model.log 2>&1; \
-	  $(VIEWS_COMPARE) $$folder $$folder $(B)/clock --modes shift --flat-corners FF --trial-corners \
+	  $(VIEWS_COMPARE) $$folder $$folder $(VIEWS_CLOCK) --modes shift --flat-corners FF --trial-corners \
 	    --correlation-corners >> $(VIEWS_BAD)/$$name.log 2>&1; \
 	  $(views_expected); \
 	done; \
 	mkdir -p $(VIEWS_BAD)/no_opensta && cp $(VIEWS_CHECK)/floorplan.tcl $(VIEWS_CHECK)/flat_func_SS.tsv \
 	  $(VIEWS_CHECK)/model_func_SS.tsv $(VIEWS_BAD)/no_opensta/; \
-	$(VIEWS_COMPARE) $(VIEWS) $(VIEWS_BAD)/no_opensta $(B)/clock --modes func --flat-corners SS --trial-corners \
+	$(VIEWS_COMPARE) $(VIEWS) $(VIEWS_BAD)/no_opensta $(VIEWS_CLOCK) --modes func --flat-corners SS --trial-corners \
 	  > $(VIEWS_BAD)/no_opensta.log 2>&1; \
 	$(call views_refused,no_opensta,opensta func SS: no figures); \
 	exit $$result
@@ -509,6 +695,32 @@ bus-plan-check-bad: $(B)/bus/ss.tsv $(B)/bus/ff.tsv $(B)/bus/geometry.tsv $(B)/e
 	  echo "bus_plan_check refused the added register:"; echo "$$refused"; \
 	fi
 
+# wire length by net class on the ECO database: the nets of the bus plan's segments, clock nets, scan nets (links
+# that reach only scan inputs, and the scan_en tree) and other signal nets, which must add up to the router's totals
+WIRES := $(B)/wires
+WIRE_CLASSES = WIRE_DATABASE=$(B)/eco/scc.odb WIRE_WORK=$(WIRES) WIRE_ROUTER_LOGS="$(B)/route/route.log $(B)/eco/eco.log" \
+  $(LAYOUT) scripts/wire_classes.tcl
+
+wire-classes: $(B)/eco/scc.odb scripts/wire_classes.tcl $(BUS_PLAN)
+	@mkdir -p $(WIRES)
+	@WIRE_OUTPUT=$(WIRES)/nets.tsv $(WIRE_CLASSES) > $(WIRES)/classes.log 2>&1 || (tail -20 $(WIRES)/classes.log; false)
+	@sed -n '/^wire classes:/,$$p' $(WIRES)/classes.log
+
+# the classes must refuse a register clocked from a signal net
+WIRE_BAD_CASE := tests/cases/wire_classes_data_clock.tcl
+
+wire-classes-bad: $(B)/eco/scc.odb scripts/wire_classes.tcl $(WIRE_BAD_CASE)
+	@mkdir -p $(WIRES)/bad
+	@expected=$$(sed -n 's/^# refused with: //p' $(WIRE_BAD_CASE)); \
+	if [ -z "$$expected" ]; then echo "$(WIRE_BAD_CASE) names no refusal"; false; \
+	elif WIRE_FAULT=$(WIRE_BAD_CASE) WIRE_OUTPUT=$(WIRES)/bad/nets.tsv $(WIRE_CLASSES) > $(WIRES)/bad/classes.log 2>&1; then \
+	  echo "wire_classes passed a register clocked from a signal net"; false; \
+	elif grep -qF "FAIL $$expected" $(WIRES)/bad/classes.log; then \
+	  echo "wire_classes refused the register clocked from a signal net: $$(grep -m1 -F "FAIL $$expected" $(WIRES)/bad/classes.log)"; \
+	else \
+	  echo "wire_classes did not refuse the register with FAIL $$expected, see $(WIRES)/bad/classes.log"; false; \
+	fi
+
 # the router's result: every net routed, no DRC marker, and no negative slack that signoff/pending does not list
 check-route: $(B)/eco/scc.odb
 	python3 scripts/check_route.py $(B)/eco signoff/pending
@@ -625,20 +837,22 @@ scan-sim-bad: $(B)/eco/scc.odb
 # four-state simulation after reset, on the RTL and then with each copy in tests/cases/xcheck_*.v in place of the
 # RTL module of its name, which must fail
 XCHECK_BENCH := $(MACROS:%=tb/macros/%.v) tb/cells/ICGx1_ASAP7_75t_R.v tb/scc_xcheck.sv
-XCHECK_BAD := $(wildcard tests/cases/xcheck_*.v)
+XCHECK_BAD ?= $(wildcard tests/cases/xcheck_*.v)
+XCHECK_BUILD ?= build/xcheck
+XCHECK_RTL_DIR ?= rtl
 
 xcheck:
-	@mkdir -p build/xcheck
-	@$(call XSIM,scc_xcheck,$(RTL) $(XCHECK_BENCH)) > build/xcheck/design.log 2>&1; \
-	status=$$?; tail -3 build/xcheck/design.log; \
-	if [ $$status -ne 0 ] || ! grep -q "^XCHECK PASS" build/xcheck/design.log; then \
-	  echo "four-state check failed on the RTL, see build/xcheck/design.log"; false; \
+	@mkdir -p $(XCHECK_BUILD)
+	@$(call XSIM,scc_xcheck,$(RTL) $(XCHECK_BENCH)) > $(XCHECK_BUILD)/design.log 2>&1; \
+	status=$$?; tail -3 $(XCHECK_BUILD)/design.log; \
+	if [ $$status -ne 0 ] || ! grep -q "^XCHECK PASS" $(XCHECK_BUILD)/design.log; then \
+	  echo "four-state check failed on the RTL, see $(XCHECK_BUILD)/design.log"; false; \
 	fi
 	@if [ -z "$(XCHECK_BAD)" ]; then echo "no bad input tests/cases/xcheck_*.v for the four-state check"; false; fi
 	@result=0; for bad in $(XCHECK_BAD); do \
 	  module=$$(sed -n 's/^module \([a-z0-9_]*\).*/\1/p' $$bad); \
-	  log=build/xcheck/$$(basename $$bad .v).log; \
-	  rtl=$$(echo $(RTL) | tr ' ' '\n' | grep -v "^rtl/$$module\.v$$"); \
+	  log=$(XCHECK_BUILD)/$$(basename $$bad .v).log; \
+	  rtl=$$(echo $(RTL) | tr ' ' '\n' | grep -v "^$(XCHECK_RTL_DIR)/$$module\.v$$"); \
 	  $(call XSIM,scc_xcheck,$$rtl $$bad $(XCHECK_BENCH)) > $$log 2>&1; \
 	  status=$$?; \
 	  if [ $$status -ne 0 ] && grep -q "XCHECK FAIL" $$log; then \

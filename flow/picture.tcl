@@ -11,5 +11,14 @@ foreach macro {fakeram7_64x256 fakeregfile_64x64 fakeram7_2048x39 fakeram_256x64
 }
 read_def $def
 
+# the cells that a list names, marked
+if {[info exists ::env(PICTURE_CELLS)]} {
+  set input [open $::env(PICTURE_CELLS)]
+  foreach line [split [string trim [read $input]] "\n"] {
+    gui::highlight_inst [lindex $line 0] 0
+  }
+  close $input
+}
+
 # cells and macros over the outline, without the supply straps
 save_image -resolution 0.25 -display_option {Nets/Power false} -display_option {Nets/Ground false} $image
