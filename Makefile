@@ -19,7 +19,7 @@ SIGNOFF = signoff run signoff/scc.toml
   bus-regions-check-bad station-regions station-regions-bad route-hold-trace signoff xcheck latency latency-bad scan-sim scan-sim-bad ci clean FORCE \
   eco-source eco-synth eco-compare eco-start eco-change eco-route eco-repair eco-final eco-equiv \
   eco-frozen eco-frozen-check eco-frozen-check-bad eco-check-route eco-check-outline eco-scan-sim eco-clock-check \
-  eco-bus-plan-check eco-xcheck eco-views eco-views-update eco-views-check eco-views-check-bad wire-classes wire-classes-bad
+  eco-bus-plan-check eco-xcheck eco-views eco-views-update eco-views-check eco-views-check-bad wire-classes wire-classes-bad ci-function ci-flow eco-compare-bad eco-bench-long
 
 all: place
 
@@ -95,6 +95,32 @@ $(E)/compare/patch.txt: $(B)/synth/scc.v $(E)/synth/scc.v scripts/eco_compare.py
 	@mv $@.new $@
 	@grep -E "^(registers|cells)" $(E)/compare/report.txt || true
 
+# the comparison must refuse a gate of another function in engine 3, outside the allowed units, and a netlist
+# line that it cannot read
+ECO_BAD = $(E)/compare_bad
+
+define eco_refused
+if [ $$status -eq $(2) ] && [ -n "$$expected" ] && grep -qF "FAIL $$expected" $(ECO_BAD)/$(1).log; then \
+  echo "eco_compare refused $(1): $$(grep -m1 -F "FAIL $$expected" $(ECO_BAD)/$(1).log)"; \
+else \
+  echo "eco_compare did not refuse $(1) with exit $(2) (exit $$status), see $(ECO_BAD)/$(1).log"; exit 1; \
+fi
+endef
+
+eco-compare-bad: $(B)/synth/scc.v scripts/eco_compare.py tests/cases/eco_compare_engine_gate.py \
+  tests/cases/eco_compare_unreadable.sed
+	@mkdir -p $(ECO_BAD)
+	@python3 tests/cases/eco_compare_engine_gate.py $(B)/synth/scc.v $(ECO_BAD)/engine_gate.v
+	@python3 scripts/eco_compare.py $(B)/synth/scc.v $(ECO_BAD)/engine_gate.v $(addprefix --allow ,$(ECO_ALLOWED)) \
+	  --report $(ECO_BAD)/engine_gate.txt --patch $(ECO_BAD)/engine_gate.patch > $(ECO_BAD)/engine_gate.log 2>&1; \
+	status=$$?; expected=$$(sed -n 's/^# refused with: //p' tests/cases/eco_compare_engine_gate.py); \
+	$(call eco_refused,engine_gate,1)
+	@sed -f tests/cases/eco_compare_unreadable.sed $(B)/synth/scc.v > $(ECO_BAD)/unreadable.v
+	@python3 scripts/eco_compare.py $(B)/synth/scc.v $(ECO_BAD)/unreadable.v $(addprefix --allow ,$(ECO_ALLOWED)) \
+	  --report $(ECO_BAD)/unreadable.txt --patch $(ECO_BAD)/unreadable.patch > $(ECO_BAD)/unreadable.log 2>&1; \
+	status=$$?; expected=$$(sed -n 's/^# refused with: //p' tests/cases/eco_compare_unreadable.sed); \
+	$(call eco_refused,unreadable,2)
+
 $(E)/start/inputs.sha: $(B)/eco/scc.odb flow/eco_start.tcl $(ECO_SETTINGS) FORCE
 	$(stamp)
 $(E)/change/inputs.sha: $(E)/start/scc.odb $(E)/compare/patch.txt flow/eco_change.tcl $(ECO_SETTINGS) FORCE
@@ -147,6 +173,19 @@ eco-frozen-check-bad: $(E)/change/scc.odb scripts/eco_frozen.py tests/cases/eco_
 	  echo "eco_frozen passed a table that differs from the removed cells"; false; \
 	else \
 	  echo "eco_frozen refused the stale table: $$(grep -m1 '^FAIL' $(E)/frozen_bad.log)"; \
+	fi
+
+# the patched bench's long run, a class count past 2^16 between two snapshots (about 80 s, outside the 40 s runs of
+# the bench check)
+eco-bench-long: $(E)/src/design.json
+	@rm -rf $(E)/bench_long && mkdir -p $(E)/bench_long
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal --top-module scc_tb -I$(E)/src/tb $(E)/src/rtl/*.v \
+	  $(E)/src/tb/macros/*.v $(E)/src/tb/cells/ICGx1_ASAP7_75t_R.v $(E)/src/tb/scc_tb.sv --Mdir $(E)/bench_long -j 4 \
+	  > $(E)/bench_long/build.log 2>&1 || (tail -20 $(E)/bench_long/build.log; false)
+	$(E)/bench_long/Vscc_tb +test=class_carry +cases=$(E)/src/tests/cases +period_ns=0.709 > $(E)/bench_long/run.log 2>&1; \
+	status=$$?; tail -3 $(E)/bench_long/run.log; \
+	if [ $$status -ne 0 ] || ! grep -q "BENCH PASS" $(E)/bench_long/run.log; then \
+	  echo "the long bench run failed, see $(E)/bench_long/run.log"; false; \
 	fi
 
 # the project's own checks on the ECO's database, with the scripts of release 1.1's
@@ -916,11 +955,12 @@ signoff: $(B)/final/scc.gds views
 	$(MAKE) bus-plan-check || python3 scripts/listed_miss.py bus_plan_check signoff/pending
 	$(MAKE) views-check
 
-# what CI runs: the function checks, the flow through detailed routing with its route checks, equivalence,
-# the early sign-off of the placed design and the placement checks
+# what CI runs: the function checks of both configurations beside the flow through release 1.1's ECO stage and
+# release 1.2's ECO through its post-route repair, then the route checks, equivalence, the early sign-off of the
+# placed design, the placement checks and the project's own checks with their bad inputs
 ci:
-	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
-	$(MAKE) eco
+	$(MAKE) --no-print-directory eco-source
+	$(MAKE) --no-print-directory -j2 -Otarget ci-function ci-flow
 	$(MAKE) check-route
 	$(MAKE) check-outline
 	$(MAKE) equiv
@@ -943,6 +983,22 @@ ci:
 	$(MAKE) bus-plan-check-bad
 	$(MAKE) station-regions
 	$(MAKE) station-regions-bad
+	$(MAKE) wire-classes-bad
+	$(MAKE) eco-compare-bad
+	$(MAKE) eco-check-route
+	$(MAKE) eco-frozen-check
+	$(MAKE) eco-frozen-check-bad
+	$(MAKE) eco-equiv
+	$(MAKE) eco-scan-sim
+	$(MAKE) eco-xcheck
+
+ci-function:
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
+	signoff run signoff/scc_eco.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_eco_function
+
+ci-flow:
+	$(MAKE) --no-print-directory eco
+	$(MAKE) --no-print-directory eco-repair
 
 clean:
 	rm -rf $(B)
