@@ -945,15 +945,25 @@ ir-bumps: $(B)/final/scc.gds scripts/sparse_bumps.py
 	-signoff run build/signoff/scc_bumps.toml --only power,ir -v --out build/signoff/ir_bumps > build/signoff/ir_bumps.log 2>&1
 	@grep -E "drop/(VDD|VSS)" build/signoff/ir_bumps.log || (tail -20 build/signoff/ir_bumps.log; false)
 
-# the whole sign-off of the final database and the project's own checks, outside CI
-# A check that misses is taken only where signoff/pending lists it under its key, as in CI.
-signoff: $(B)/final/scc.gds views
-	$(SIGNOFF) --out build/signoff/full
+# the whole sign-off of both configurations, release 1.1's final database and release 1.2's ECO, side by side, and
+# the project's own checks on each database, outside CI. A check that misses is taken only where signoff/pending
+# lists it under its key, as in CI.
+signoff: $(B)/final/scc.gds views $(E)/final/scc.gds
+	@$(MAKE) --no-print-directory eco-views
+	$(SIGNOFF) --out build/signoff/full > build/signoff/full.log 2>&1 & base=$$!; \
+	signoff run signoff/scc_eco.toml --out build/signoff/full_eco > build/signoff/full_eco.log 2>&1 & eco=$$!; \
+	wait $$base; base_status=$$?; wait $$eco; eco_status=$$?; \
+	tail -3 build/signoff/full.log; tail -3 build/signoff/full_eco.log; test $$base_status -eq 0 -a $$eco_status -eq 0
 	$(MAKE) check check-outline check-route scan-sim xcheck
 	$(MAKE) equiv
 	$(MAKE) clock-check || python3 scripts/listed_miss.py clock_check signoff/pending
 	$(MAKE) bus-plan-check || python3 scripts/listed_miss.py bus_plan_check signoff/pending
 	$(MAKE) views-check
+	$(MAKE) eco-check-outline eco-check-route eco-frozen-check eco-scan-sim eco-xcheck eco-bench-long
+	$(MAKE) eco-equiv
+	$(MAKE) eco-clock-check || python3 scripts/listed_miss.py clock_check signoff/pending
+	$(MAKE) eco-bus-plan-check || python3 scripts/listed_miss.py bus_plan_check signoff/pending
+	$(MAKE) eco-views-check
 
 # what CI runs: the function checks of both configurations beside the flow through release 1.1's ECO stage and
 # release 1.2's ECO through its post-route repair, then the route checks, equivalence, the early sign-off of the

@@ -11,14 +11,22 @@ foreach macro {fakeram7_64x256 fakeregfile_64x64 fakeram7_2048x39 fakeram_256x64
 }
 read_def $def
 
-# the cells that a list names, marked
+# the cells that a list names alone, with the macros, and no wires
+set options {}
 if {[info exists ::env(PICTURE_CELLS)]} {
   set input [open $::env(PICTURE_CELLS)]
+  set kept {}
   foreach line [split [string trim [read $input]] "\n"] {
-    gui::highlight_inst [lindex $line 0] 0
+    dict set kept [lindex $line 0] 1
   }
   close $input
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock] && ![dict exists $kept [$inst getName]]} {
+      odb::dbInst_destroy $inst
+    }
+  }
+  set options {-display_option {Nets/Signal false} -display_option {Nets/Clock false}}
 }
 
 # cells and macros over the outline, without the supply straps
-save_image -resolution 0.25 -display_option {Nets/Power false} -display_option {Nets/Ground false} $image
+save_image -resolution 0.25 -display_option {Nets/Power false} -display_option {Nets/Ground false} {*}$options $image

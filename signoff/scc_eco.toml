@@ -308,6 +308,20 @@ modes = ["capture"]
 input_pct = [0.0, 40.0]
 output_pct = [0.0, 40.0]
 
+# the ECO's own targets (doc/specification.rst, Release 1.2 ECO): added cells under 2% of release 1.1's 104,613
+# placed cells, no cell of release 1.1 moved, rerouted nets under 2% of its 110,219 nets
+[[goal]]
+figure = "cells_added"
+max = 2092
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 2204
+
 # release 1.2's hand-off views in views_eco/, against those that make eco-views builds from the ECO database
 [[rebuilt]]
 committed = "views_eco/scc.lef"
