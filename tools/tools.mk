@@ -48,6 +48,29 @@ define EQUIV
 	touch $(1)/passed
 endef
 
+# the ECO's proof: the two paired jobs as above, a third that pairs the folded netlist register by register with the
+# patched synthesis (inputs/synth.v), and the main job on that synthesis, which its own stages guide. The ECO's gates
+# keep release 1.1's names beside the patched synthesis's, so the stages cannot guide a job on the routed netlist.
+EQUIV_SYNTH = s|@GOLDEN@|synth.v|; s|@CANDIDATE@|scc_folded.v|; s|@CLONED@|refuse|; s|@NAME@|synth|
+
+define EQUIV_ECO
+	gatesyn ref --top scc $(addprefix --lib ,$(EQUIV_LIBS)) $(addprefix --blackbox ,$(MACROS)) --remove-port scan_out \
+	  -o $(1)/inputs/reference.v --findings $(1)/findings.txt $(RTL) $(MACROS:%=tb/macros/%.v) > $(1)/reference.log 2>&1 \
+	  || (tail -20 $(1)/reference.log; false)
+	@test -f $(EQUIV_STAGES)/ladder.txt || (echo "equiv: synthesis wrote no stages into $(EQUIV_STAGES)"; false)
+	cp -r $(EQUIV_STAGES) $(1)/inputs/stages
+	sed -e '$(EQUIV_SED); s|scc_folded.v|synth.v|' tools/equiv.yaml > $(1)/job.yaml
+	sed -e '$(EQUIV_SED); $(EQUIV_REJOINED)' tools/equiv_paired.yaml > $(1)/job_rejoined.yaml
+	sed -e '$(EQUIV_SED); $(EQUIV_FOLDED)' tools/equiv_paired.yaml > $(1)/job_folded.yaml
+	sed -e '$(EQUIV_SED); $(EQUIV_SYNTH)' tools/equiv_paired.yaml > $(1)/job_synth.yaml
+	cd "$$(realpath $(1))" && for job in rejoined folded synth; do \
+	  eqcheck --config job_$$job.yaml > eqcheck_$$job.log 2>&1 || { status=$$?; tail -5 eqcheck_$$job.log; exit $$status; }; \
+	  grep -h "Verdict:" eqcheck_$$job.log; \
+	done
+	cd "$$(realpath $(1))" && eqcheck --config job.yaml > eqcheck.log 2>&1; status=$$?; tail -5 eqcheck.log; exit $$status
+	touch $(1)/passed
+endef
+
 # bad input: the first paired job on FOLDER/inputs, which hold a planted fault, must end with exit 1 and name GATE
 # among the points that differ; NAME is the case
 define EQUIV_BAD
