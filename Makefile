@@ -249,17 +249,18 @@ eco-views-check: $(E)/final/scc.gds
 eco-views-check-bad: $(E)/final/scc.gds
 	@$(MAKE) --no-print-directory views-check-bad $(ECO_VIEWS)
 
-# the flow's own proof of the ECO's netlist against the patched RTL, guided by the patched synthesis
+# the flow's own proof of the ECO's netlist against the patched synthesis and through it against the patched RTL
 eco-equiv: $(E)/equiv/passed
 
-$(E)/equiv/passed: RTL = $(sort $(wildcard $(E)/src/rtl/*.v))
-$(E)/equiv/passed: EQUIV_STAGES = $(E)/synth/stages
+$(E)/equiv/passed: private RTL = $(sort $(wildcard $(E)/src/rtl/*.v))
+$(E)/equiv/passed: private EQUIV_STAGES = $(E)/synth/stages
 $(E)/equiv/passed: $(E)/final/scc.gds $(E)/synth/scc.v tools/equiv.yaml tools/equiv_paired.yaml scripts/fold_gate_copies.py
 	@rm -rf $(E)/equiv && mkdir -p $(E)/equiv/inputs
 	python3 scripts/remove_ports.py $(E)/final/scc.v $(E)/equiv/inputs/scc.v scan_out
 	python3 scripts/fold_gate_copies.py $(E)/equiv/inputs/scc.v $(E)/equiv/inputs/scc_rejoined.v \
 	  $(E)/equiv/inputs/scc_folded.v
-	$(call EQUIV,$(E)/equiv)
+	python3 scripts/remove_ports.py $(E)/synth/scc.v $(E)/equiv/inputs/synth.v scan_out
+	$(call EQUIV_ECO,$(E)/equiv)
 
 # layout stages, each from the checkpoint before it
 floorplan: $(B)/floorplan/scc.odb

@@ -374,6 +374,7 @@ set next_entry {}
 set lengths {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set entry [$block findBTerm "scan_out\[$chain\]"]
+  set shared 0
   set net [$entry getNet]
   set count 0
   while {1} {
@@ -386,11 +387,26 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
       dict set chain_of $inst $chain
       dict set next_entry $inst $entry
       set entry [$inst findITerm SI]
+      set shared 0
       incr count
-    } else {
+      set net [$entry getNet]
+      continue
+    }
+    # a buffer on the link moves with it only while it drives the link alone; one that also drives logic stays
+    # with the register before it
+    set loads [llength [$net getBTerms]]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads > 1} {
+      set shared 1
+    }
+    if {!$shared} {
       set entry [$inst findITerm A]
     }
-    set net [[$inst findITerm [expr {[regexp {^SDFH} [[$inst getMaster] getName]] ? "SI" : "A"}]] getNet]
+    set net [[$inst findITerm A] getNet]
   }
   dict set lengths $chain $count
 }
