@@ -778,3 +778,107 @@ share of cycles, and an engine's resting histogram bank and its block buffer bet
 memory holds its read data while it is not enabled, so the gate changes nothing at the ports. The gate's enable is timed
 against the gate's clock pin, which the layout places beside the memory's clock pin and drives from the level of its
 unit's tree that clocks the memory ahead by its group's amount (Clock distribution).
+
+Release 1.2 ECO
+---------------
+
+Release 1.2 adds the class counters of the interface (Class counters of release 1.2) to release 1.1's routed database
+as a functional ECO, so that the signed-off placement, clock tree and routing stay where the change does not reach
+them. Release 1.1's RTL, bench, model, constraints and flow are unchanged and still build its database. The change
+stands as patches in ``eco/`` (RTL, model, bench and cases), which ``make eco-source`` applies to a copy under
+``build/scc_eco/src``.
+
+Patch
+~~~~~
+
+The patched copy is synthesized with release 1.1's script and settings (94,148 cells and 27,409 registers, against
+92,534 and 27,191). ``scripts/eco_compare.py`` pairs the registers of the two netlists by name and compares each
+register's next-state function over named inputs. Synthesis remaps most of the design when any part changes (77% of
+the registers have another gate structure), so every register whose structure differs is judged by function: after
+merging nets proved equal, exhaustively up to 16 inputs, or by a SAT proof. The result:
+
+======================================= =======
+Registers                               Count
+======================================= =======
+added (counters, class flags, held bits, 218
+snapshot registers)
+changed (``u_ring.ring_out_data[7:0]``) 8
+unchanged, each proved                  27,183
+removed                                 0
+======================================= =======
+
+The eight ring output registers change because the register bank's read multiplexer answers the new addresses. The
+comparison fails on a register added, removed or changed outside ``u_output``, ``u_regs`` and ``u_ring``, or on a
+changed clock. It writes the patch: the 218 registers and the 805 gates of the added and changed cones, 1,188 nets, the
+165 existing register outputs that the cones read, and the eight register inputs that move to new cones.
+
+Change
+~~~~~~
+
+``flow/eco_change.tcl`` applies the patch to release 1.1's routed database after its fill is removed. Every cell of
+release 1.1 is LOCKED through every legalization and out of the repairs' reach, so only new cells are placed, sized or
+buffered, and only new nets and the nets that gain or lose a pin are routed again.
+
+* Dead logic: the old read multiplexer's gates, which nothing reads once the ring registers take their new cones, are
+  removed (105 cells). They are the only cells of release 1.1 that the ECO removes, and the [frozen] table lists them.
+* Cones: an existing signal is taken from the net of its buffer tree nearest to the load, so a reset or an enable
+  gains loads at the leaves of its tree, not at its root.
+* Placement: the new registers stand beside the registers that they extend (the counters beside ``cnt_blocks``, the
+  class flags beside ``sent_unlabeled``, the held bits beside ``snap_hold``, the snapshot registers beside
+  ``snap_blocks``), and each new gate at the mean of the new cells and changed registers that it connects to. In
+  release 1.1, ``scc_output``'s counters stand at x 269 to 280, y 188 to 193, beside the held copy of ``scc_regs``
+  (x 266 to 280, y 175 to 190) above the first label-map macro, and not in the output strip, so the counters' 72 nets
+  to the held copy are short and none crosses the band. Legalization moved no new cell more than 15.2 um.
+* Repeaters and repair: slew, capacitance, fanout and setup are repaired on the new cells and nets alone (85 buffers).
+  After routing, sizing of the new cells on the extracted parasitics closes the last setup misses, and a buffer at
+  the end mends each hold end of an ECO net under 4 ps.
+
+Clocks of the new registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``scc_output`` and ``scc_regs`` have no clock gate of their own. A copy of a unit's gate would stop the new registers
+while that unit idles, and a gate with its enable tied high would not be timed, so each group of new registers hangs
+on new leaf buffers (the same cell) beside an existing leaf of its siblings, on the same parent net:
+
+=================================== =============================== ================================== =========
+Registers                           Beside leaf                     Parent net                         Leaves
+=================================== =============================== ================================== =========
+counter bits 7:0                    ``clkbuf_leaf_161__033015_``    ``clknet_10_3__f__033015_``        2
+counter bits 23:8                   ``clkbuf_leaf_161__033015_``    the same, behind two BUFx4         3
+class flags                         ``clkbuf_leaf_197__033015_``    ``clknet_10_7__f__033015_``        1
+held bits 127:56                    ``clkbuf_leaf_160__033015_``    ``clknet_10_3__f__033015_``        4
+snapshot registers (ring_clk)       ``clkbuf_leaf_10__033130_``     ``clknet_6_3__f__033130_``         4
+=================================== =============================== ================================== =========
+
+Each counter is a 24-bit incrementer of about 15 gate levels, as synthesis builds ``cnt_blocks``. With x1 gates on the
+new nets its carry into the upper bits missed by 53 ps after routing, so bits 23:8 of each class counter take their
+leaves behind two more buffers and capture about 30 ps later (useful skew). Their own launch paths, into the held
+copy and into their own upper bits, are short and keep their slack, and the carry paths into them gain the delay.
+
+Scan
+~~~~
+
+Release 1.1 orders each chain by falling clock arrival. Each new register is stitched in right after a chained
+register below the same clock parent net, so that it takes its neighbour's place in that order, on the chain that
+is shortest so far; where those chains are already the longest, a register one or two levels further up the tree is
+taken. Only four chains pass through the region of the new registers, so they take them all: the chains grow from
+1,699 to 1,700 registers to at most 1,754 (55 more on the longest). The scan shift simulation runs through all 16
+chains of the ECO's netlist (``make eco-scan-sim``).
+
+Targets
+~~~~~~~
+
+The ECO's own targets stand as goals of ``signoff/scc_eco.toml``, beside every limit of release 1.1:
+
+======================================= ================================================================
+Target                                  Limit
+======================================= ================================================================
+cells added                             at most 2,092, 2% of release 1.1's 104,613 placed cells
+cells of release 1.1 moved              0
+nets rerouted                           at most 2,204, 2% of release 1.1's 110,219 nets
+======================================= ================================================================
+
+The [frozen] table keeps ports, pins, pin order, outline and placement against release 1.1's routed database before
+fill (``build/scc_eco/start/scc.def``), so that fill removed around new cells does not count as a moved cell, and lists
+the 105 removed cells under except. ``make eco-frozen`` writes that list from the change stage, and
+``make eco-frozen-check`` refuses a table that differs from the build.

@@ -31,6 +31,12 @@ hold  none    eco          +0.6     0          8,971   0         0     n/a      
 15    b79dd3b eco          +3.2     0          3,243   0         0     14,080     106,755 0%    `release 1.1 layout`_
 16    3cf0911 eco          +3.8     0          1,082   0         0     14,080     104,594 0%    `route hold padding`_
 17    5afae3e eco          +3.8     0          1,082   0         0     14,080     104,613 0%    `signoff of run 17`_
+e1    none    eco change   n/a      n/a        0       n/a       n/a   n/a        n/a     0%    `release 1.2 ECO`_
+e2    none    eco route    -96.4    n/a        0       0         0     n/a        n/a     0%    `release 1.2 ECO`_
+e3    none    eco repair   -26.6    n/a        0       0         0     n/a        n/a     0%    `release 1.2 ECO`_
+e4    none    eco repair   -0.2     -0.2       0       0         0     n/a        n/a     0%    `release 1.2 ECO`_
+e5    none    eco repair   +3.9     0          2       0         0     n/a        n/a     0%    `release 1.2 ECO`_
+e6    f888502 eco repair   +3.9     0          0       0         0     n/a        105,627 0%    `release 1.2 ECO`_
 ===== ======= ============ ======== ========== ======= ========= ===== ========== ======= ===== ===========================
 
 Run 1 used a working copy of the labeler before its first commit, run 3 a working copy of the flow between c2cd77d
@@ -62,6 +68,7 @@ constraints), so their area is the same.
 .. _route hold padding: 13_route_hold_padding.rst
 .. _signoff of run 17: 14_signoff_of_run_17.rst
 .. _wire length by class: 15_wire_length_by_class.rst
+.. _release 1.2 ECO: 16_release_1_2_eco.rst
 
 Run record15, the whole sign-off of run 15 with ``--record``, and the release run release11 are in `sign-off of run 15`_.
 Run record16, the whole sign-off of run 16, is in `route hold padding`_, and run record17, the whole sign-off of run 17
@@ -73,3 +80,7 @@ wherever both were taken (runs 12, 15 and 17). The wire of run 17 against run 12
 
 Run full5 (09_clean_checkout_signoff.rst) is ``make signoff`` from a clean checkout of 1eb48bd: it rebuilt run 12
 with every figure of sign-off but the wall time of its RTL simulation equal, so it has no row of its own.
+
+Runs e1 to e6 are release 1.2's ECO on run 17's database (16_release_1_2_eco.rst). Their hold column counts the
+ECO's own hold buffers, their cells are run 17's less the 105 removed and with the 1,119 added, and their area is
+not given, since the ECO is not synthesized into a floorplan.
