@@ -6,7 +6,8 @@ block with 35 SRAM macros, closed at 1.41 GHz (709 ps) at the slow corner. Block
 edge, records leave for mode decision at its right edge, and thresholds and counters are reached over the chip's
 register ring. The ports and their protocols are defined in doc/interface.rst.
 
-These notes describe release 1.1. Its figures are those of run 17 (flow of commit 5afae3e,
+These notes describe release 1.1 and, in the section below, what release 1.2 changes. Release 1.1's figures are those
+of run 17 (flow of commit 5afae3e,
 runs/14_signoff_of_run_17.rst) and of the views built from it at commit ad6bcb6, which views/ holds. The outline and
 pins are those fixed at RTL freeze and are the same as in release 1.0. The power, IR drop and sign-off figures come from
 the whole sign-off run record17 of run 17 (runs/14_signoff_of_run_17.rst).
@@ -518,6 +519,31 @@ FF     4987.4 ps   24.9 ps
 ====== =========== ==========
 
 Run 12 was closed while every mode held scan_en constant, and it misses this hold budget by up to 16.4 ps at FF.
+
+Changes in release 1.2
+----------------------
+
+Release 1.2 adds the class counters of the register ring as a functional ECO on release 1.1's routed database
+(specification, Release 1.2 ECO). For the chip:
+
+================== ================================================================================================
+Item               Release 1.2
+================== ================================================================================================
+registers          TEXT_0 to TEXT_2 (0x20 to 0x22), GRAPHICS_0 to GRAPHICS_2 (0x23 to 0x25), VIDEO_0 to VIDEO_2
+                   (0x26 to 0x28), read-only, in the counter snapshot; VERSION reads 0x02 (doc/interface.rst)
+pins and outline   unchanged: scc.lef and pins.csv of views_eco/ equal those of views/ but for the LEF's first
+                   line, which names its database
+ports              no change in the record, the latencies, the credits, the throughput or the port budgets
+views              views_eco/, built from the ECO's database; the models carry its cells and wires, and release
+                   1.1's stay in views/
+clock              the new registers hang on new leaf buffers beside existing leaves of the ungated branches of
+                   scc_output and scc_regs; the upper bits of the class counters capture about 30 ps later, so the
+                   latest clk register arrives at 574.8 ps at SS (release 1.1: 526.3 ps); the port registers and the
+                   mean arrival (503.7 ps at SS) are unchanged within 0.3 ps
+scan               the 218 new registers join four of the 16 chains, which grow to 1,753 and 1,754 registers
+================== ================================================================================================
+
+A chip that reads release 1.1 at 0x20 to 0x28 gets 0x00 with status 0x02, and VERSION tells the releases apart.
 
 Changes from release 1.0
 ------------------------
