@@ -62,3 +62,40 @@ router DRC, unrouted nets                  0, 0
 
 Not checked in these runs: the views check of release 1.2's views, and sign-off's own reading of the ECO, which the
 record below gives.
+
+Sign-off of run e6
+------------------
+
+record_eco is ``signoff run signoff/scc_eco.toml --record`` at commit 89dc290, on run e6's database and the views in
+views_eco/. It ended SIGNOFF PASS with 30 checks passed (antenna, levels, faults and record not applicable; record
+wrote 21 figures under ``scc-eco`` into runs/signoff.csv) in 85 min, beside a CI rehearsal and the views check.
+
+::
+
+    PASS  frozen       6 of 6 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  slack        57 of 57 items passed
+    PASS  clocks       18 of 18 items passed
+    PASS  goals        7 of 7 items passed
+    figures: cells_added=1120 cells_removed=105 cells_resized=0 cells_moved=0 nets_rerouted=1809
+    SIGNOFF PASS scc-eco: 30 passed; not applicable: antenna, levels, faults, record
+
+================================ ====================== ======================
+Figure (sign-off)                 Release 1.1, record17  Release 1.2, record_eco
+================================ ====================== ======================
+setup at SS, func                 +11.9 ps               +11.6 ps
+hold at FF, every mode            +6.8 ps                +6.8 ps
+IR drop, worst rail               1.71%                  1.71%
+power (estimates)                 180.89 mW              181.25 mW
+wire length                       1,083,011 um           1,103,511 um
+placed cells                      104,613                105,628
+clk port registers from the mean  30.5 ps                30.9 ps (limit 35.45)
+clock slew                        29.3 ps                33.1 ps (a delayed counter bit)
+mutants caught                    86.7%, control 95%     86.7%, control 95%
+================================ ====================== ======================
+
+The wire grew by 20,500 um (1.9%), of which the router's own figure for the ECO's rerouted nets is not separated. In
+shift mode every register counts as a port register, and the delayed counter bits lie 70.0 ps from the mean there,
+within the 500 ps of the shift budget. The views check (``make eco-views-check``) passed on views_eco/, the clock
+check as its listed miss (latest register 574.8 ps, skew 104.1 ps at SS). Not run on release 1.2: ``make signoff``
+from a clean checkout, the release run, and ``make eco-views-check-bad``.
