@@ -1,7 +1,9 @@
 Modra-SCC releases
 ==================
 
-Release 1.1 is the current release of ``scc``. Release 1.0 stays buildable from its own commits.
+Release 1.1 is the current release of ``scc``. Release 1.2, the class counters made as a functional ECO on release
+1.1's database, is signed off by its whole sign-off run and awaits its release runs. Releases 1.0 and 1.1 stay
+buildable.
 
 Release 1.0
 -----------
@@ -168,3 +170,41 @@ checkout 5902cc1``, then ``make final views``).
 Run 16 (commit 3cf0911) turned off the global route stage's padding of ends that met its margin and met both; its
 whole sign-off record16 ended SIGNOFF PASS, but ``make views-check`` refused its views, whose model read the hold of
 in_pos[0] 5.1 ps later than the flat timing (runs/13_route_hold_padding.rst). Run 17 mends that in the ECO stage.
+
+Release 1.2
+-----------
+
+Release 1.2 adds the TEXT, GRAPHICS and VIDEO counters and registers 0x20 to 0x28 of doc/interface.rst, and reads 0x02
+from VERSION. It is made as a functional ECO on release 1.1's routed database (specification, Release 1.2 ECO):
+``make eco-final`` rebuilds release 1.1 if needed, applies the patches of ``eco/`` to a copy of the design, synthesizes
+it with release 1.1's script, compares it with release 1.1's netlist register by register and applies the change to
+run 17's database with every cell of release 1.1 locked. Its layout is ECO run e6 (flow of commit f888502,
+runs/16_release_1_2_eco.rst), and its views stand in views_eco/ (commit 89dc290).
+
+================================ ==================================== ============================================
+Target                           Limit                                ECO run e6 (sign-off run record_eco)
+================================ ==================================== ============================================
+core clock at SS                 709 ps                               setup +11.6 ps
+hold, every mode, FF             met                                  +6.8 ps (func, shift, capture)
+static IR drop per rail          2%                                   1.71% on the worst rail (estimates)
+port registers, clk at SS        35.5 ps from the mean                30.9 ps
+cells added                      under 2% (2,092)                     1,120
+cells of release 1.1 moved       0                                    0 (105 removed as dead logic, listed)
+nets rerouted                    under 2% (2,204)                     1,809
+equivalence                      proved                               sign-off equiv and rtl passed; the flow's
+                                                                      own proof passed
+hand-off views                   within 5 ps of the flat timing       views check passed on views_eco/
+================================ ==================================== ============================================
+
+The whole sign-off run record_eco, ``signoff run signoff/scc_eco.toml --record`` at commit 89dc290, ended SIGNOFF PASS
+with 30 checks passed, and runs/signoff.csv holds its figures under ``scc-eco`` beside release 1.1's. ``.ci/run``
+passed in a clean clone of f888502 with an empty HOME (44 min beside other runs) and was repeated on e1620ac, whose
+later commits change documents, the record and the pending row's text.
+
+Open before release 1.2 is released: ``make signoff`` from a clean checkout with both configurations side by side,
+and ``signoff run ... --release`` for both configurations on the release commit. The clock check's insertion and skew
+targets, missed in release 1.1, are missed further by the delayed counter bits (574.8 ps, 104.1 ps) and stay listed.
+
+Release 1.1 stays buildable at any later commit, since the ECO changes no file that builds it: ``make final views``
+gives run 17 and its views, and ``signoff run signoff/scc.toml`` judges them. Release 1.0 builds from commit 4d62402.
+

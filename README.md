@@ -5,44 +5,50 @@ of up to 16 remote desktops on a credit link, measures each block in one of eigh
 distinct colours, dominant colour and its coverage, Sobel edge statistics), votes it text, graphics or video, joins
 agreeing blocks of a frame into regions with a union-find labeler, and sends mode decision one 64-bit record per changed
 block on AXI4-Stream. Thresholds and counters sit on the chip's 8-bit register ring. It is one flat ASAP7 block, `scc`,
-with 35 SRAM macros, closed at 1.41 GHz (709 ps) at the slow corner.
+with 35 SRAM macros, closed at 1.41 GHz (709 ps) at the slow corner. Release 1.2 adds counters of the records sent by
+region class (text, graphics, video), made as a functional ECO on release 1.1's signed-off layout.
 
-<img src="doc/images/scc_routed.png" width="480" alt="routed scc: engines and block buffers in the tall leg, region table and label map along the bottom band">
+<img src="doc/images/scc_eco_routed.png" width="480" alt="routed scc of release 1.2: engines and block buffers in the tall leg, region table and label map along the bottom band">
+<img src="doc/images/scc_eco_cells.png" width="480" alt="the cells that release 1.2's ECO added, with the macros">
 
-The picture is the routed design of run 17 (release 1.1, flow of commit 5afae3e), as `make final` draws it: the
-L-shaped core with the notch at top right, the input link on the tall leg's top edge, the output stream on the lower
-leg's right edge, and the ring, clocks, resets and scan at bottom left.
+The first picture is the routed design of release 1.2 (ECO run e6, commit f888502, on release 1.1's run 17), as
+`make eco-final` draws it: the L-shaped core with the notch at top right, the input link on the tall leg's top edge,
+the output stream on the lower leg's right edge, and the ring, clocks, resets and scan at bottom left. The second
+shows only the 1,120 cells that the ECO added, most of them above the first label-map macro beside the counters and
+the held copy of release 1.1, and a few along the region table's channel to the ring's port registers.
 
 ## Targets and results
 
-| Target | Limit | Measured | Run, commit |
+| Target | Limit | Release 1.1 (run 17) | Release 1.2 (ECO run e6) |
 |---|---|---|---|
-| Flat sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed (frozen, antenna, levels, faults and record not applicable); release run SIGNOFF PASS, 30 checks passed (record against runs/signoff.csv) | record17 on run 17, ad6bcb6; release17 on run 17, 628eeba |
-| Core clock at SS, 0.63 V, 100 C, 5% OCV, routed | 709 ps | setup +11.9 ps in sign-off (output stream, out_tready to the skid buffer's read register); met in the flow's extraction (+3.8 ps) | record17 on run 17 |
-| Setup and hold, every mode and corner | met | slack check passed in all 57 items, scan_en timed in shift; hold +6.8 ps at FF in every mode (a scan input in engine 5's block reader) | record17 on run 17 |
-| Static IR drop per rail, at SS with the memories' estimated powers | 2% | VDD 1.69% (10.6 mV), VSS 1.71% (10.7 mV) at the feed points of doc/integration.rst; 180.9 mW (estimates) | record17 on run 17 |
-| Slew, capacitance, clock slew | Liberty's, the SDC's, 60 ps at clock pins | electrical check passed, 19 of 19; worst slew 213 ps of 320 (a memory clock pin), clock 29.3 ps of 60 | record17 on run 17 |
-| Sustained throughput (cycles per block) | at most 32 at eight engines | 32 (goal bench_cycles_per_block) | record17 |
-| Credit stall in the sustained run | 0 cycles | 0 | record17 |
-| Credit latency, capture to in_credit | at most 9 cycles | 5 on every beat of the sustained runs | bench |
-| Record and output latencies (bus plan) | 2 cycles; 3 cycles | 2 edges on every record without back-pressure; 2 edges from the output pass register to the port (the first of the 3 stages not simulated) | latency bench, seed 1 |
-| Output pass cost | 344 + 2b cycles a touched row of b blocks, 344R + 2B + (144 - R) a frame | worst row 850 of 856, worst frame 16 cycles under its bound | bench, run sparse |
-| Die area (bounding box of the L) | at most 124,136 um2 | 124,135.5 um2 (430.488 x 288.360 um), outline and pins frozen in flow/outline.json | record17 on run 17 |
-| Utilization of the L-shaped core | 62% at the outline | 61.6% of the frozen L at the floorplan (synthesized cells with the flops at their scan twins' size, taps and memories); 62.1% at placement (placement check, every placed cell) | run 17 (placement of run 15) |
-| Engines | 4 to 8, planned 8 | 8 | |
-| Cells | estimate 78,000, ceiling 156,000 | 92,499 synthesized cells and 92,316 logic cells in sign-off's design check (synthesis's own count, 92,534, takes in the 35 memories); 104,613 placed cells in sign-off's count | record17 on run 17 |
-| SLVT share of cells | at most 25% | 0% | run 17 |
-| Scan chains | 16 | 16 of 1,699 to 1,700 flops, each shifted in simulation | run 17 |
-| Port registers from the mean clock arrival | 5% of the period or 30 ps | at most 30.5 ps (clk, SS; limit 35.5 ps); sign-off clocks check passed | record17 on run 17 |
-| Clock distribution (release 1.1) | latest clk register 430 ps, skew 40 ps at SS; hold buffers at most 2,272 | 526.3 ps and 55.6 ps missed (clock check, listed in signoff/pending); 1,079 hold buffers met (run 15: 524.6 ps, 55.5 ps, 3,243) | run 17 |
-| Routing layers | signals M1 to M7, power M8 and M9 | signals M2 to M7; supply straps M5 to M9; no overflow, no router DRC | run 17 |
-| Coverage of lines and branches | 90% | 98.4% and 98.1% | record17 |
-| Mutants caught | 85% of 30, 70% of 20 in control | 26 of 30, 19 of 20 | record17 |
-| DRC and LVS | clean | passed | record17 on run 17 |
-| Equivalence, final netlist to RTL | proved | sign-off equiv and rtl passed; the flow's own proof passed | record17; run 17 |
-| No control output unknown after reset (four-state simulation) | none | none from the fourth edge after each reset | xcheck |
-| Bus plan against the routed database | matches | passed: 34 stations in their regions, 26 segments in their budgets | run 17 |
-| Hand-off views | usable at chip level | views check passed: models within 0.2 ps of the flat timing on every input and 1.3 ps on outputs and clock paths, trial top met, scan_en's hold at zero or more | run 17, ad6bcb6 |
+| Flat sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (record17, ad6bcb6); release run SIGNOFF PASS, 30 checks (release17, 628eeba) | SIGNOFF PASS, 30 checks (record_eco, 89dc290, `signoff/scc_eco.toml --record`); no release run yet |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV, routed | 709 ps | setup +11.9 ps in sign-off; +3.8 ps in the flow's extraction | setup +11.6 ps in sign-off; +3.9 ps in the flow's extraction |
+| Setup and hold, every mode and corner | met | 57 of 57; hold +6.8 ps at FF | 57 of 57; hold +6.8 ps at FF |
+| Static IR drop per rail, at SS with the memories' estimated powers | 2% | VDD 1.69%, VSS 1.71%; 180.9 mW (estimates) | 1.71% worst rail; 181.2 mW (estimates) |
+| Slew, capacitance, clock slew | Liberty's, the SDC's, 60 ps at clock pins | 19 of 19; clock 29.3 ps | 19 of 19; clock 33.1 ps |
+| ECO: cells added | under 2% of 104,613 | | 1,120 (frozen check) |
+| ECO: cells of release 1.1 moved | 0 | | 0; 105 removed as dead logic, each listed under [frozen] except |
+| ECO: nets rerouted | under 2% of 110,219 | | 1,809 |
+| Sustained throughput (cycles per block) | at most 32 at eight engines | 32 | 32 |
+| Credit stall in the sustained run | 0 cycles | 0 | 0 |
+| Class counts, sum rule, resets, long run past 2^16 | as doc/interface.rst | | patched bench passes 12 runs; `make eco-bench-long` passes (80 s) |
+| Credit latency, capture to in_credit | at most 9 cycles | 5 on every beat (bench) | unchanged RTL path |
+| Record and output latencies (bus plan) | 2 cycles; 3 cycles | 2 edges on every record without back-pressure; 2 edges from the output pass register to the port (latency bench, seed 1) | unchanged RTL path |
+| Die area (bounding box of the L) | at most 124,136 um2 | 124,135.5 um2, outline and pins frozen in flow/outline.json | the same outline and pins |
+| Utilization of the L-shaped core | 62% at the outline | 61.6% at the floorplan, 62.1% at placement | the ECO adds 150 um2 of cells |
+| Cells | estimate 78,000, ceiling 156,000 | 92,499 synthesized, 104,613 placed | 94,113 synthesized, 105,628 placed |
+| SLVT share of cells | at most 25% | 0% | 0% |
+| Scan chains | 16 | 16 of 1,699 to 1,700 flops, each shifted in simulation | 16 of 1,699 to 1,754 flops, each shifted in simulation |
+| Port registers from the mean clock arrival | 5% of the period or 30 ps | at most 30.5 ps (limit 35.5 ps) | at most 30.9 ps |
+| Clock distribution (release 1.1) | latest clk register 430 ps, skew 40 ps at SS; hold buffers at most 2,272 | 526.3 ps and 55.6 ps missed (listed in signoff/pending); 1,079 hold buffers met | 574.8 ps and 104.1 ps missed (upper counter bits clocked later, listed) |
+| Routing layers | signals M1 to M7, power M8 and M9 | signals M2 to M7; supply straps M5 to M9; no overflow, no router DRC | the same; no router DRC |
+| Coverage of lines and branches | 90% | 98.4% and 98.1% | 98.4% and 98.1% |
+| Mutants caught | 85% of 30, 70% of 20 in control | 26 of 30, 19 of 20 | 86.7%, 95% in control |
+| DRC and LVS | clean | passed | passed |
+| Equivalence, final netlist to RTL | proved | sign-off equiv and rtl passed; the flow's own proof passed | sign-off equiv (against the patched synthesis) and rtl passed; the flow's own proof passed (51 s) |
+| No control output unknown after reset (four-state simulation) | none | none from the fourth edge after each reset | the same on the patched RTL |
+| Bus plan against the routed database | matches | passed: 34 stations, 26 segments | not run on the ECO |
+| Hand-off views | usable at chip level | views check passed (ad6bcb6) | views check passed on views_eco/ (89dc290) |
 
 Timing figures rest on the memories' typical-only views, derated by 10%, and are estimates for the SRAM paths, and so
 are the power and IR drop figures, which take the memories' power from those views plus the limits' estimates. The
@@ -51,16 +57,46 @@ with excerpts of the sign-off reports, and runs/signoff.csv the figures of the r
 
 ## Status
 
+Release 1.2 adds the TEXT, GRAPHICS and VIDEO counters and registers 0x20 to 0x28 (doc/interface.rst) as a functional
+ECO on release 1.1's routed database. Its patches stand in `eco/` and leave rtl/, tb/, model/ and the flow building
+release 1.1. The ECO (specification, Release 1.2 ECO; runs/16_release_1_2_eco.rst) synthesizes the patched copy with
+release 1.1's script, compares it register by register with release 1.1's netlist (218 registers added, 8 changed,
+27,183 proved unchanged), applies the cones to the routed database with every cell of release 1.1 locked, routes
+incrementally and repairs only its own cells and nets. Its whole sign-off record_eco, `signoff run
+signoff/scc_eco.toml --record` at commit 89dc290, ended SIGNOFF PASS with 30 checks passed, no cell of release 1.1
+moved, and runs/signoff.csv holds its figures under `scc-eco` beside release 1.1's. Not yet run for release 1.2:
+`make signoff` from a clean checkout with both configurations, and the release runs of both configurations.
+
 Release 1.1 re-spins the layout so that the plan directs it, without a change to the RTL, the outline, the pins, the
-memories' places or the grid. Run 17 (flow of commit 5afae3e) is its layout and the design of record. The whole
+memories' places or the grid. Run 17 (flow of commit 5afae3e) is its layout. The whole
 sign-off run record17, `signoff run signoff/scc.toml --record` at commit ad6bcb6, ended SIGNOFF PASS with 29 checks
 passed, and runs/signoff.csv holds its figures (runs/14_signoff_of_run_17.rst). The release run
 release17, `signoff run signoff/scc.toml --release` in a clean clone after CI's steps had rebuilt run 17 from
 synthesis, ended SIGNOFF PASS with 30 checks passed and record17's figures, and `make signoff` in another clean clone
 passed: its whole run SIGNOFF PASS with 30 checks, then every own check, the clock check as its listed miss
-(doc/release.rst).
+(doc/release.rst). Release 1.1 stays the released design until release 1.2's release runs pass.
 Release 1.0 (run 12) builds from commit 4d62402, and run 15, an earlier build of release 1.1 signed off by record15
 and release11, from commit 5902cc1, as doc/release.rst says.
+
+What release 1.2 added:
+
+* The class counters in `scc_output`, the 128-bit held copy and nine snapshot registers in `scc_regs`, VERSION 0x02,
+  as patches to the RTL, the model, the bench and the cases in `eco/`, applied by `make eco-source` to a copy.
+* The patched bench tests per-class counts, the sum rule in every snapshot, snapshots in bursts and with the link idle,
+  each reset alone and both together with a read of a new register right after, writes to the new addresses, and in
+  a long run (`make eco-bench-long`) a count past 2^16 between two snapshots.
+* `scripts/eco_compare.py`, the register comparison that writes the patch and refuses a change outside the allowed
+  units; the ECO stages `flow/eco_*.tcl`; the ECO's own proof through the patched synthesis; `signoff/scc_eco.toml`
+  with its [frozen] table (written and checked by `make eco-frozen`, `make eco-frozen-check`) and goals; release 1.2's
+  views in views_eco/ with their own rebuilt pairs, and `make eco-views-check`, which passed.
+* The new registers hang on new leaf buffers beside existing leaves of the ungated branches; the upper bits of the class
+  counters capture two buffers later for their carry paths. The new registers join four scan chains, which grow to
+  1,754 registers at most. In release 1.1's layout the counters stand beside the held copy, so no new net crosses the
+  band, where the plan expected 72.
+* The runs table gives the flow's worst setup slack, cells and area of runs 13 to 17, and run 17's 9.7% more wire than
+  run 12 is traced by net class (runs/15_wire_length_by_class.rst): bus segments +34,646 um with the stations held,
+  scan links +59,059 um from the chains ordered by clock leaf.
+* Design review rows 1.2-1 to 1.2-12 with their covering runs (doc/design_review.rst).
 
 What release 1.1 changed:
 
@@ -97,7 +133,10 @@ scan stitching, clock trees, detailed routing, the ECO stage and GDS, with its o
 frozen outline and pins, the scan shift simulation of every chain, the clock check with its breakdown of the insertion
 by stage and its hold buffers by class, the equivalence proof of the final netlist, the bus plan with its regions
 stated in the specification and its stations held in them, the whole sign-off of run 17 with its record, its
-release run and `make signoff` from a clean clone, and the hand-off views of release 1.1 with their chip-level trial and the integration notes (doc/integration.rst).
+release run and `make signoff` from a clean clone, the hand-off views of release 1.1 with their chip-level trial and
+the integration notes (doc/integration.rst); for release 1.2 the specification and interface, the patches, the patched
+bench with coverage and mutants, the register comparison, the ECO built by make from release 1.1's database, its proof,
+the ECO's whole sign-off with its record, its views and their check, and the trace of run 17's wire by net class.
 
 Open, with their figures (signoff/pending lists the project's own misses):
 
@@ -106,8 +145,13 @@ Open, with their figures (signoff/pending lists the project's own misses):
   495 ps by placement estimates, since the furthest registers are about 615 um from the pin along them; three
   attempts are recorded in runs/10_clock_distribution.rst. The hold-buffer target of the same check (2,272) is met
   with 1,079.
-* The wire length of run 17 is 9.7% above run 12's (1,083,011 um against 987,678 um), with the stations held and the
-  gate copies; no run has traced it further.
+* Release 1.2: `make signoff` from a clean checkout, running both configurations side by side, has not run; nor have
+  the release runs (`--release`) of either configuration on the release 1.2 commit, nor `make eco-views-check-bad`
+  on views_eco/. The clock check on the ECO misses the release 1.1 targets further (574.8 ps, skew 104.1 ps), since
+  the delayed counter bits are the latest registers; it stands in the same pending row.
+* The ECO's patched bench reaches no class count beyond 2,985 in its 40 s runs, and no run sets bits 17 to 23 of a
+  class counter or its 2^24 wrap; the mutants that survive there are caught only by the long run, which sign-off's
+  mutant runs do not use.
 * The layout tool and OpenSTA differ by up to 79 ps on output slack (doc/integration.rst); the models agree with the
   layout tool's flat timing.
 * The bench of the top cannot see the record and output latencies from the ports. The latency bench measures them on
@@ -117,8 +161,9 @@ Open, with their figures (signoff/pending lists the project's own misses):
 * The memories' views are typical-only and their power is estimated, so the SRAM path slack, the power and the drop
   are estimates.
 
-The targets table and the picture come from run 17 (flow of 5afae3e, views of ad6bcb6), its sign-off run record17,
-and from the bench at the same commit, as each row names.
+The targets table's release 1.1 column comes from run 17 (flow of 5afae3e, views of ad6bcb6) and its sign-off run
+record17, and its release 1.2 column and the pictures from ECO run e6 (flow of f888502) and its sign-off run record_eco
+at 89dc290, with the bench at the same commits.
 
 ## Use
 
@@ -126,16 +171,23 @@ The test command, which CI runs:
 
     make ci
 
-It runs the sign-off command's lock, design, bench, coverage and mutation checks, the flow at full size through
-detailed routing and the ECO stage with the route checks (`make check-route`), the frozen outline and pins
-(`make check-outline`), the equivalence proof of the ECO's netlist against the RTL (`make equiv`) with its bad input (`make equiv-bad`), the early sign-off
-of the placed design, the placement check, and the project's own checks, each with its bad input: the scan shift
-simulation (`make scan-sim`), the four-state check after reset (`make xcheck`), the latency bench of the record and
-output paths (`make latency`), the clock check (`make clock-check`, whose miss passes only while signoff/pending
-lists it), the hold buffers by class (`make hold-classes`), the station regions (`make station-regions`) and the bus
-plan check (`make bus-plan-check`). `.ci/run` in a clean clone with an empty HOME ended with exit 0 in 22 minutes
-at dd9a66e (run 15), in 25 minutes at 98935d6 (run 16), in 32 minutes at ad6bcb6 (run 17) beside other runs, and
-in 24 minutes at b3cc87b (run 17, the same ECO database); later commits change documents and generated figures.
+It runs, for release 1.1 (`signoff/scc.toml`) and release 1.2 (`signoff/scc_eco.toml`) side by side with the flow,
+the sign-off command's lock, design, bench, coverage and mutation checks; the flow at full size through detailed
+routing and release 1.1's ECO stage, and release 1.2's ECO through its incremental route and post-route repair; the
+route checks of both (`make check-route`, `make eco-check-route`), the frozen outline and pins (`make check-outline`),
+the equivalence proofs of both netlists (`make equiv`, `make eco-equiv`) with the bad input of the first (`make
+equiv-bad`), the early sign-off of the placed design, the placement check, and the project's own checks, each with
+its bad input: the scan shift simulation of both netlists (`make scan-sim`, `make eco-scan-sim`), the four-state
+check after reset on both RTLs (`make xcheck`, `make eco-xcheck`), the latency bench of the record and output paths
+(`make latency`), the clock check (`make clock-check`, whose miss passes only while signoff/pending lists it), the
+hold buffers by class (`make hold-classes`), the station regions (`make station-regions`), the bus plan check (`make
+bus-plan-check`), the wire classes (`make wire-classes-bad`), the register comparison (`make eco-compare-bad`) and
+the ECO's [frozen] table (`make eco-frozen-check`). Only in `make signoff`, because each takes from 5 minutes to over
+an hour: the whole sign-off runs of both configurations, the ECO's clock check, bus plan check, views check, outline
+check and long bench run (`make eco-bench-long`), and release 1.1's views check. `.ci/run` in a clean clone with an
+empty HOME ended with exit 0 in 24 minutes at b3cc87b (release 1.1 alone), and with release 1.2 in 44 minutes at
+f888502, beside ECO sign-off and views-check runs that took most of the machine; the CI rehearsal of e1620ac is given
+in doc/release.rst.
 
 `make place` builds the layout through detailed placement into `build/`, `make route` through detailed routing,
 `make eco` through the ECO stage and `make final` writes the GDS and the routed picture. `make views` writes the
@@ -143,9 +195,12 @@ hand-off views for chip integration (doc/integration.rst) into `build/scc/views/
 small ones into `views/`, and `make views-check` reads them in a trial top and compares them with the block's flat
 timing. `make route-hold-trace` counts the ends under the hold margin before the global route stage's hold repair.
 `make bus-plan` writes the routed figures of the bus plan (doc/bus_plan.rst), `make ir-bumps` the IR drop with
-bumps at twice the feed points' pitch, and `make signoff` the whole sign-off run of the final database with the
-project's own checks, which took 1 h 54 min from a clean clone of run 17 with its database built, beside another
-sign-off run, and runs outside CI.
+bumps at twice the feed points' pitch, and `make signoff` the whole sign-off runs of both configurations side by
+side with the project's own checks on each database, outside CI (1 h 54 min for release 1.1 alone from a clean clone
+of run 17 with its database built; not yet run with release 1.2). `make eco-source` applies the patches of `eco/` to
+a copy in `build/scc_eco/src`, `make eco-final` builds release 1.2's ECO on release 1.1's database through its GDS and
+pictures, and `make eco-views`, `make eco-views-update` and `make eco-views-check` do for views_eco/ what the views
+targets do for views/.
 
 The project needs the sign-off command `signoff` (read `signoff help`), the ASAP7 platform of OpenROAD-flow-scripts in
 `$FLOW_HOME`, OpenROAD, Yosys, Verilator and Python 3. The tools that synthesize, place and route, simulate and prove
@@ -164,6 +219,8 @@ equivalence, with their versions and the steps each runs, are described in [tool
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configuration and the locked limits |
 | `doc/` | specification, interface, design review, bus plan, integration notes, release note |
-| `views/` | hand-off views, generated by `make views-update` |
+| `views/` | release 1.1's hand-off views, generated by `make views-update` |
+| `views_eco/` | release 1.2's hand-off views, generated by `make eco-views-update` |
+| `eco/` | release 1.2's patches to the RTL, model, bench and cases |
 | `runs/` | table of runs and run records |
 | `tools/` | synthesis script, make include and tool notes |
