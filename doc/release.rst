@@ -198,8 +198,9 @@ hand-off views                   within 5 ps of the flat timing       views chec
 
 The whole sign-off run record_eco, ``signoff run signoff/scc_eco.toml --record`` at commit 89dc290, ended SIGNOFF PASS
 with 30 checks passed, and runs/signoff.csv holds its figures under ``scc-eco`` beside release 1.1's. ``.ci/run``
-passed in a clean clone of f888502 with an empty HOME (44 min beside other runs) and was repeated on e1620ac, whose
-later commits change documents, the record and the pending row's text.
+passed in a clean clone of f888502 with an empty HOME (44 min beside other runs), and again at e1620ac (32 min);
+later commits change documents and the record. The ECO's bus plan, outline, route, scan shift, four-state, views and
+long bench checks passed on run e6, the clock check as its listed miss.
 
 Open before release 1.2 is released: ``make signoff`` from a clean checkout with both configurations side by side,
 and ``signoff run ... --release`` for both configurations on the release commit. The clock check's insertion and skew

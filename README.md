@@ -47,7 +47,7 @@ the held copy of release 1.1, and a few along the region table's channel to the 
 | DRC and LVS | clean | passed | passed |
 | Equivalence, final netlist to RTL | proved | sign-off equiv and rtl passed; the flow's own proof passed | sign-off equiv (against the patched synthesis) and rtl passed; the flow's own proof passed (51 s) |
 | No control output unknown after reset (four-state simulation) | none | none from the fourth edge after each reset | the same on the patched RTL |
-| Bus plan against the routed database | matches | passed: 34 stations, 26 segments | not run on the ECO |
+| Bus plan against the routed database | matches | passed: 34 stations, 26 segments | passed: 34 stations, 26 segments (`make eco-bus-plan-check`) |
 | Hand-off views | usable at chip level | views check passed (ad6bcb6) | views check passed on views_eco/ (89dc290) |
 
 Timing figures rest on the memories' typical-only views, derated by 10%, and are estimates for the SRAM paths, and so
@@ -186,8 +186,8 @@ the ECO's [frozen] table (`make eco-frozen-check`). Only in `make signoff`, beca
 an hour: the whole sign-off runs of both configurations, the ECO's clock check, bus plan check, views check, outline
 check and long bench run (`make eco-bench-long`), and release 1.1's views check. `.ci/run` in a clean clone with an
 empty HOME ended with exit 0 in 24 minutes at b3cc87b (release 1.1 alone), and with release 1.2 in 44 minutes at
-f888502, beside ECO sign-off and views-check runs that took most of the machine; the CI rehearsal of e1620ac is given
-in doc/release.rst.
+f888502, beside ECO sign-off and views-check runs that took most of the machine, and in 32 minutes at e1620ac beside
+one bus-figure session; later commits change documents.
 
 `make place` builds the layout through detailed placement into `build/`, `make route` through detailed routing,
 `make eco` through the ECO stage and `make final` writes the GDS and the routed picture. `make views` writes the
