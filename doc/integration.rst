@@ -387,7 +387,8 @@ Each of them must be refused.
 ``make views-check`` passed on run 17's views. Every comparison was within 5 ps, no model slack was negative, and
 both scan models carry scan_en's checks with slack of zero or more (scan_en, below). The clock check that it runs first
 missed its targets and passed as a listed miss of signoff/pending (Sign-off and open items). ``make views-check-bad``
-was not run on these views. The models differ from the layout tool's flat timing as below, the model less the flat
+refused all 14 of its bad inputs on these views at commit 64d28de, and ``make eco-views-check-bad`` the same 14 on
+release 1.2's views. The models differ from the layout tool's flat timing as below, the model less the flat
 timing. For an input the figures are the latest and the earliest arrival that it accepts from the clock edge at its
 source, and its slack; for an output its latest and earliest clock-to-output. A negative latest input arrival and a
 positive latest clock-to-output are on the safe side for the chip, and so are a positive earliest input arrival and a

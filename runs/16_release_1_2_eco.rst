@@ -97,5 +97,5 @@ mutants caught                    86.7%, control 95%     86.7%, control 95%
 The wire grew by 20,500 um (1.9%), of which the router's own figure for the ECO's rerouted nets is not separated. In
 shift mode every register counts as a port register, and the delayed counter bits lie 70.0 ps from the mean there,
 within the 500 ps of the shift budget. The views check (``make eco-views-check``) passed on views_eco/, the clock
-check as its listed miss (latest register 574.8 ps, skew 104.1 ps at SS). Not run on release 1.2: ``make signoff``
-from a clean checkout, the release run, and ``make eco-views-check-bad``.
+check as its listed miss (latest register 574.8 ps, skew 104.1 ps at SS). ``make eco-views-check-bad`` refused all 14 bad inputs on
+views_eco/. Not run on release 1.2 at this record: ``make signoff`` from a clean checkout.

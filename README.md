@@ -146,8 +146,8 @@ Open, with their figures (signoff/pending lists the project's own misses):
   attempts are recorded in runs/10_clock_distribution.rst. The hold-buffer target of the same check (2,272) is met
   with 1,079.
 * Release 1.2: `make signoff` from a clean checkout, running both configurations side by side, has not run; nor have
-  the release runs (`--release`) of either configuration on the release 1.2 commit, nor `make eco-views-check-bad`
-  on views_eco/. The clock check on the ECO misses the release 1.1 targets further (574.8 ps, skew 104.1 ps), since
+  the release runs (`--release`) of either configuration on the release 1.2 commit. `make views-check-bad` and
+  `make eco-views-check-bad` refused all 14 bad inputs on views/ and on views_eco/ at 64d28de. The clock check on the ECO misses the release 1.1 targets further (574.8 ps, skew 104.1 ps), since
   the delayed counter bits are the latest registers; it stands in the same pending row.
 * The ECO's patched bench reaches no class count beyond 2,985 in its 40 s runs, and no run sets bits 17 to 23 of a
   class counter or its 2^24 wrap; the mutants that survive there are caught only by the long run, which sign-off's
