@@ -202,8 +202,11 @@ passed in a clean clone of f888502 with an empty HOME (44 min beside other runs)
 later commits change documents and the record. The ECO's bus plan, outline, route, scan shift, four-state, views and
 long bench checks passed on run e6, the clock check as its listed miss.
 
-Open before release 1.2 is released: ``make signoff`` from a clean checkout with both configurations side by side,
-and ``signoff run ... --release`` for both configurations on the release commit. The clock check's insertion and skew
+The release run release_eco, ``signoff run signoff/scc_eco.toml --release`` in the working checkout at commit 14aada8
+on run e6's database and views_eco/, ended SIGNOFF PASS with 31 checks passed, its record check among them (23 of 23
+items against runs/signoff.csv), in about 85 min beside release 1.1's release run. Open before release 1.2 is
+released: ``make signoff`` from a clean checkout with both configurations side by side, which rebuilds both databases
+from the checkout. The clock check's insertion and skew
 targets, missed in release 1.1, are missed further by the delayed counter bits (574.8 ps, 104.1 ps) and stay listed.
 
 Release 1.1 stays buildable at any later commit, since the ECO changes no file that builds it: ``make final views``

@@ -21,7 +21,7 @@ the held copy of release 1.1, and a few along the region table's channel to the 
 
 | Target | Limit | Release 1.1 (run 17) | Release 1.2 (ECO run e6) |
 |---|---|---|---|
-| Flat sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (record17, ad6bcb6); release run SIGNOFF PASS, 30 checks (release17, 628eeba) | SIGNOFF PASS, 30 checks (record_eco, 89dc290, `signoff/scc_eco.toml --record`); no release run yet |
+| Flat sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (record17, ad6bcb6); release run SIGNOFF PASS, 30 checks (release17, 628eeba) | SIGNOFF PASS, 30 checks (record_eco, 89dc290, `signoff/scc_eco.toml --record`); release run SIGNOFF PASS, 31 checks (release_eco, 14aada8) |
 | Core clock at SS, 0.63 V, 100 C, 5% OCV, routed | 709 ps | setup +11.9 ps in sign-off; +3.8 ps in the flow's extraction | setup +11.6 ps in sign-off; +3.9 ps in the flow's extraction |
 | Setup and hold, every mode and corner | met | 57 of 57; hold +6.8 ps at FF | 57 of 57; hold +6.8 ps at FF |
 | Static IR drop per rail, at SS with the memories' estimated powers | 2% | VDD 1.69%, VSS 1.71%; 180.9 mW (estimates) | 1.71% worst rail; 181.2 mW (estimates) |
@@ -64,8 +64,9 @@ release 1.1's script, compares it register by register with release 1.1's netlis
 27,183 proved unchanged), applies the cones to the routed database with every cell of release 1.1 locked, routes
 incrementally and repairs only its own cells and nets. Its whole sign-off record_eco, `signoff run
 signoff/scc_eco.toml --record` at commit 89dc290, ended SIGNOFF PASS with 30 checks passed, no cell of release 1.1
-moved, and runs/signoff.csv holds its figures under `scc-eco` beside release 1.1's. Not yet run for release 1.2:
-`make signoff` from a clean checkout with both configurations, and the release runs of both configurations.
+moved, and runs/signoff.csv holds its figures under `scc-eco` beside release 1.1's. Its release run release_eco,
+`signoff run signoff/scc_eco.toml --release` at 14aada8, ended SIGNOFF PASS with 31 checks, the record among them. Not
+yet run for release 1.2: `make signoff` from a clean checkout with both configurations.
 
 Release 1.1 re-spins the layout so that the plan directs it, without a change to the RTL, the outline, the pins, the
 memories' places or the grid. Run 17 (flow of commit 5afae3e) is its layout. The whole
@@ -145,8 +146,9 @@ Open, with their figures (signoff/pending lists the project's own misses):
   495 ps by placement estimates, since the furthest registers are about 615 um from the pin along them; three
   attempts are recorded in runs/10_clock_distribution.rst. The hold-buffer target of the same check (2,272) is met
   with 1,079.
-* Release 1.2: `make signoff` from a clean checkout, running both configurations side by side, has not run; nor have
-  the release runs (`--release`) of either configuration on the release 1.2 commit. `make views-check-bad` and
+* Release 1.2: `make signoff` from a clean checkout, running both configurations side by side, has not run (about
+  three hours, more than this session had left after the ECO was built), so release 1.2 is signed off by its whole
+  run and release run on the working database, not yet from a clean checkout. `make views-check-bad` and
   `make eco-views-check-bad` refused all 14 bad inputs on views/ and on views_eco/ at 64d28de. The clock check on the ECO misses the release 1.1 targets further (574.8 ps, skew 104.1 ps), since
   the delayed counter bits are the latest registers; it stands in the same pending row.
 * The ECO's patched bench reaches no class count beyond 2,985 in its 40 s runs, and no run sets bits 17 to 23 of a
