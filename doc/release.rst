@@ -204,7 +204,9 @@ long bench checks passed on run e6, the clock check as its listed miss.
 
 The release run release_eco, ``signoff run signoff/scc_eco.toml --release`` in the working checkout at commit 14aada8
 on run e6's database and views_eco/, ended SIGNOFF PASS with 31 checks passed, its record check among them (23 of 23
-items against runs/signoff.csv), in about 85 min beside release 1.1's release run. Open before release 1.2 is
+items against runs/signoff.csv), in about 85 min. Release 1.1's configuration was judged again beside it on run 17's
+database in the same checkout: ``signoff run signoff/scc.toml --release`` (release_base12, started at fe5d1fc) ended
+SIGNOFF PASS with 30 checks passed, its record among them, so release 1.1 still passes on its own database. Open before release 1.2 is
 released: ``make signoff`` from a clean checkout with both configurations side by side, which rebuilds both databases
 from the checkout. The clock check's insertion and skew
 targets, missed in release 1.1, are missed further by the delayed counter bits (574.8 ps, 104.1 ps) and stay listed.

@@ -65,7 +65,8 @@ release 1.1's script, compares it register by register with release 1.1's netlis
 incrementally and repairs only its own cells and nets. Its whole sign-off record_eco, `signoff run
 signoff/scc_eco.toml --record` at commit 89dc290, ended SIGNOFF PASS with 30 checks passed, no cell of release 1.1
 moved, and runs/signoff.csv holds its figures under `scc-eco` beside release 1.1's. Its release run release_eco,
-`signoff run signoff/scc_eco.toml --release` at 14aada8, ended SIGNOFF PASS with 31 checks, the record among them. Not
+`signoff run signoff/scc_eco.toml --release` at 14aada8, ended SIGNOFF PASS with 31 checks, the record among them, and
+release 1.1's configuration, run again with `--release` beside it (release_base12), ended SIGNOFF PASS with 30. Not
 yet run for release 1.2: `make signoff` from a clean checkout with both configurations.
 
 Release 1.1 re-spins the layout so that the plan directs it, without a change to the RTL, the outline, the pins, the
