@@ -65,7 +65,8 @@ Credits
 ~~~~~~~
 
 The sender holds a credit count that is 0 after reset. It may drive in_valid high only while its count is above zero, and
-every beat costs one credit. Each cycle with in_credit high returns one credit.
+every beat costs one credit. Each cycle with in_credit high returns one credit. in_credit is low from the fourth rising
+edge of clk after rst_n falls until the first initial credit.
 
 After the core reset is released the block owes the sender 12 initial credits, and then one credit for each beat it
 captures. Counting the first rising edge of clk after rst_n rises as edge 1, where rst_n rises clear of the setup and hold
@@ -79,10 +80,12 @@ Each cycle carries at most one credit. A due beat credit always takes the cycle,
 the next cycle that no beat credit needs. A sender that sends nothing before edge 2,076 therefore sees in_credit high at
 edges 2,064 to 2,075, and a sender at full rate gets the initial credits that it has not yet received whenever it pauses.
 
-The slot is late only when the engines are held up, by back-pressure on out_tready or by the frame-end interlocks below.
-Due credits then wait in beat order until their slots free, and leave one a cycle. At the sustained rate of one beat a
-cycle with out_tready high no credit waits, every beat's credit leaves 5 edges after its capture, within the 9 that the
-link allows, and a sender that sends whenever it holds a credit never waits.
+At eight engines the slot is late only when the engines are held up, by back-pressure on out_tready or by the frame-end
+interlocks below. Below eight engines a sender at one beat a cycle outruns the engines, and the credits pace it to one
+block per 256/ENGINES cycles. Due credits whose slots are late wait in beat order until their slots free, and leave one a
+cycle. At eight engines and the sustained rate of one beat a cycle with out_tready high no credit waits, every beat's
+credit leaves 5 edges after its capture, within the 9 that the link allows, and a sender that sends whenever it holds a
+credit never waits.
 
 Output stream
 -------------
@@ -90,7 +93,8 @@ Output stream
 out_tvalid, out_tdata and out_tlast follow AXI4-Stream: a record is transferred at a rising edge where out_tvalid and
 out_tready are both high, and once out_tvalid is high it stays high with the same record until transferred. out_tready
 may change in any cycle. out_tvalid is low from the fourth rising edge of clk after rst_n falls until records of a new frame
-follow the release.
+follow the release. In AXI4-Stream terms the stream's reset is rst_n synchronized to clk, in effect at the third rising
+edge after rst_n falls.
 
 Records leave in the order of the blocks: frame by frame, and within a frame in raster order. Every changed block gives
 exactly one record. out_tlast is high on the record of the end-of-frame block, and only there.
@@ -153,9 +157,9 @@ blocks of the region at the end of the frame:
 
 An unlabeled block gets its own class as region class, region label 0 and bit 43 set.
 
-The thresholds in force are those the core holds when the block is voted (own class) or when its frame is resolved (region
-class). A change of thresholds while blocks are in flight applies from some block on, in an order that is free. A change
-made while the block is idle, and seen complete in STATUS, applies to every later block.
+The own class takes the thresholds that the core holds when the block's engine starts it, and the region class those that
+it holds when the resolve decides the region's root. A change made while the block is idle, and seen complete in STATUS,
+applies to every later block.
 
 Frame end
 ~~~~~~~~~
@@ -201,7 +205,9 @@ Address Name           Access Reset   Meaning
 0x00    ENGINES        R      8       number of feature engines
 0x01    VERSION        R      0x02    design version, 0x01 in release 1.1
 0x02    STATUS         R      0x00    bit 0 threshold transfer pending, bit 1 snapshot pending, bit 2
-                                      snapshot valid, bit 3 snapshot abandoned by a core reset
+                                      snapshot valid, bit 3 snapshot abandoned by a core reset. Bit 2
+                                      stays set while a later snapshot is pending. Bit 3 is cleared by
+                                      the next accepted request.
 0x03    SNAPSHOT       W      0x00    writing with bit 0 set requests a counter snapshot; ignored while one
                                       is pending. Reads 0.
 0x08    VIDEO_COLORS   RW     64      video needs colours >= this
@@ -265,8 +271,11 @@ Every counter is 0 after a core reset and wraps to 0 after its largest value. An
 region class, which is its own class. No record carries region class 3, so every record counts under exactly one class.
 
 A snapshot copies every counter at one clk edge, which lies after the write to SNAPSHOT that requests it and before the
-first read of STATUS that shows bit 1 clear and bit 2 set. The snapshot therefore contains every record transferred
-before that write and none transferred after that read, and it is exact when no record is transferred in between. In
+first read of STATUS that shows bit 1 clear and bit 2 set. The edge lies after the ring edge that samples byte 3 of the
+SNAPSHOT write and before the ring edge that drives byte 2 of that STATUS read. The snapshot therefore contains every
+record transferred before that write and none transferred after that read, and it is exact when no record is transferred
+in between. A request written while the core is in reset, or within a few ring_clk cycles of its release, is abandoned or
+completed with the counts since the release. STATUS shows which. In
 every completed snapshot TEXT + GRAPHICS + VIDEO equals BLOCKS modulo 2^24. The snapshot registers hold the copy until
 the next snapshot completes. Each register is read on its own, so a snapshot that completes between the reads of two
 bytes mixes two copies.
@@ -281,10 +290,12 @@ cycles). Both may be asserted at any time, alone or together, in any order.
 A core reset alone:
 
 * discards every block in flight, in the engines, the labeler and the output stage. The link partner must be reset with
-  it, because the credits it holds are void.
+  it, because the credits it holds are void. A frame whose records were leaving ends without out_tlast, so mode decision
+  must be reset with the core.
 * returns every counter to 0 and the core's threshold copy to the reset values. After release the ring's current bank is
   transferred again, so STATUS bit 0 is 1 until the core holds it.
-* abandons a snapshot that is pending: STATUS shows bit 1 clear, bit 2 clear and bit 3 set.
+* abandons a snapshot that is pending: STATUS shows bit 1 clear, bit 2 clear and bit 3 set. With no snapshot pending, a
+  core reset leaves STATUS bits 2 and 3 unchanged.
 * leaves the snapshot registers (0x18 to 0x1E and 0x20 to 0x28) unchanged. After an abandoned snapshot they still hold
   the last completed snapshot, or 0x00 if none has completed since the last ring reset.
 * after release clears the label map, the histogram banks and the frame state, then gives the 12 initial credits at the
@@ -294,7 +305,7 @@ A ring reset alone:
 
 * returns every ring register to its reset value and aborts a packet in progress (its remaining bytes are dropped). The
   snapshot registers read 0x00.
-* transfers the reset bank to the core after release, so the core then holds the reset thresholds.
+* transfers the reset bank to the core after release, so STATUS bit 0 is 1 until the core holds it.
 * leaves the core's traffic and the counters running, so the next snapshot holds the counts since the last core reset. A
   snapshot that was pending is dropped without being reported.
 

@@ -2,8 +2,8 @@ Modra-SCC releases
 ==================
 
 Release 1.1 is the current release of ``scc``. Release 1.2, the class counters made as a functional ECO on release
-1.1's database, is signed off by its whole sign-off run and awaits its release runs. Releases 1.0 and 1.1 stay
-buildable.
+1.1's database, passed its whole sign-off run and its release run on the working database, and awaits ``make signoff``
+from a clean checkout with both configurations. Releases 1.0 and 1.1 stay buildable.
 
 Release 1.0
 -----------

@@ -38,8 +38,8 @@ ENGINES Cycles per block Gpixel/s   4K60 desktops with every block changed
 
 A 4K60 desktop with every block changed carries 3840 x 2160 x 60 = 0.498 Gpixel/s, so 16 desktops need 7.96 Gpixel/s.
 Eight engines give 8 x 1.41 GHz = 11.28 Gpixel/s, which is 42% above that need. ENGINES is planned at 8 and accepted from
-4 to 8. Below six engines the block no longer covers 16 fully changed desktops, and the credits pace the sender to the
-engines.
+4 to 8. Below six engines the block no longer covers 16 fully changed desktops. At every count below eight a sender at
+one beat a cycle outruns the engines, and the credits pace it to one block per 256/ENGINES cycles.
 
 Units
 -----
@@ -709,9 +709,11 @@ Block-buffer slots
 ~~~~~~~~~~~~~~~~~~
 
 At eight engines and one beat a cycle, block m is captured in cycles 32m to 32m+31 and engine m mod 8 processes it from
-about 32m+6 to 32m+262. Its slot is reused by block m+16, and the credit that first needs that slot is the credit of beat
-32(m+16) - 12, due at about 32m+505. Credit control sees the slot free two cycles after processing ends, at about 32m+264,
-which leaves about 240 cycles of slack. The slack is the time that the engines may be held up before a credit is late.
+about 32m+38 to 32m+293, once the block's write burst has left the buffer port. Its slot is reused by block m+16, and the
+credit that first needs that slot is the credit of beat 32(m+16) - 12, due at about 32m+505. The engine's reader frees the
+slot when it reads the slot's last word, about 45 cycles before processing ends, and credit control sees it free two
+cycles later, at about 32m+248. That leaves about 255 cycles of slack, the time that the engines may be held up before a
+credit is late.
 
 Labeler load
 ------------
@@ -741,7 +743,7 @@ In general, every intermediate label of a find from a run label is a former root
 label was last relinked, that is by a block of the current or the previous row, and compression short-cuts each such
 label at its first visit. The record queue of 16 records hides 16 x 32 = 512 cycles of labeler lag, a single block of
 about 250 find steps with its rewrites. Behind the queue, each engine can hold one finished record (256 cycles) and the
-block buffers add their 240 cycles of slot slack, so the labeler can fall about 1,000 cycles behind before a credit is
+block buffers add their 255 cycles of slot slack, so the labeler can fall about 1,000 cycles behind before a credit is
 late. The queue also absorbs the few cycles by which a frame's first block can wait for the previous frame's resolve.
 
 Power and IR drop
