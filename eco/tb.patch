@@ -1,8 +1,10 @@
 --- a/tb/scc_tb.sv
 +++ b/tb/scc_tb.sv
-@@ -29,6 +29,10 @@
+@@ -28,7 +28,12 @@
+   localparam logic [6:0] REG_STATUS = 7'h02;
    localparam logic [6:0] REG_SNAPSHOT = 7'h03;
    localparam logic [6:0] REG_VIDEO_COLORS = 7'h08;
++  localparam logic [6:0] REG_TEXT_COLORS = 7'h0A;
    localparam logic [6:0] REG_BLOCKS_0 = 7'h18;
 +  localparam logic [6:0] REG_TEXT_0 = 7'h20;
 +  localparam logic [7:0] VERSION = 8'h02;
@@ -11,7 +13,7 @@
    localparam int STATUS_TRANSFER = 0;
    localparam int STATUS_PENDING = 1;
    localparam int STATUS_VALID = 2;
-@@ -38,6 +42,10 @@
+@@ -38,6 +43,10 @@
    localparam logic [7:0] BANK_A [0:8] = '{8'd64, 8'd40, 8'd8, 8'd16, 8'd128, 8'd12, 8'd48, 8'd2, 8'd2};
    localparam logic [7:0] BANK_B [0:8] = '{8'd24, 8'd100, 8'd4, 8'd8, 8'd200, 8'd6, 8'd30, 8'd1, 8'd3};
  
@@ -22,7 +24,23 @@
    typedef logic [7:0] byte_queue_t[$];
  
    typedef struct {
-@@ -59,6 +67,14 @@
+@@ -48,10 +57,15 @@
+     int index;
+   } ring_byte_t;
+ 
++  // what the node may do to a byte it takes
++  typedef enum {RING_UNCHANGED, RING_VALUE, RING_STATUS} ring_rule_t;
++
+   typedef struct {
+     longint due;
+     logic [7:0] data;
+     int id;
++    int sampled_edge;
++    ring_rule_t rule;
+   } ring_expect_t;
+ 
+   typedef struct {
+@@ -59,6 +73,14 @@
      logic [7:0] data;
    } ring_reply_t;
  
@@ -37,7 +55,7 @@
    // ports
    logic clk = 1'b0;
    logic ring_clk = 1'b0;
-@@ -221,6 +237,7 @@
+@@ -221,6 +243,7 @@
    int release_edges = 0;
    int fall_edges = 0;
    longint release_ps = 0;
@@ -45,7 +63,7 @@
    int credits = 0;
    longint outstanding[$];
    int initial_owed = 0;
-@@ -245,6 +262,8 @@
+@@ -245,6 +268,8 @@
    int count_blocks = 0;
    int count_frames = 0;
    int count_unlabeled = 0;
@@ -54,7 +72,14 @@
    bit held_valid = 1'b0;
    logic [63:0] held_data = '0;
    logic held_last = 1'b0;
-@@ -286,6 +305,10 @@
+@@ -283,9 +308,17 @@
+   ring_expect_t ring_expect[$];
+   ring_reply_t ring_rx[$];
+   int ring_next_id = 1;
++  int ring_run_length = 0;
++  bit ring_run_taken = 1'b0;
++  bit ring_run_ours = 1'b0;
++  bit ring_run_read = 1'b0;
    int ring_first_edge [int];
    longint ring_first_ps [int];
    logic [7:0] status_in_cycle = 8'h00;
@@ -65,7 +90,7 @@
  
    // core side: reset checks, credits, sender, scoreboard, ready
    always @(posedge clk) begin : core_side
-@@ -324,6 +347,8 @@
+@@ -324,6 +357,8 @@
        count_blocks = 0;
        count_frames = 0;
        count_unlabeled = 0;
@@ -74,7 +99,7 @@
        in_valid <= junk_beats ? noise[0] : 1'b0;
        in_data <= noise;
        in_pos <= noise[191:160];
-@@ -425,6 +450,13 @@
+@@ -425,6 +460,13 @@
          count_blocks++;
          if (out_tlast === 1'b1) count_frames++;
          if (out_tdata[43] === 1'b1) count_unlabeled++;
@@ -88,7 +113,7 @@
          last_transfer_edge = clk_edges;
          last_progress_edge = clk_edges;
          if (pass_measure) measure_pass();
-@@ -466,6 +498,109 @@
+@@ -466,6 +508,109 @@
                       word[7:0], word[15:8], word[23:16], word[27:24], word[29:28], word[31:30], word[42:32], word[43], word[64]);
    endfunction
  
@@ -198,7 +223,88 @@
    // with out_tready held high every record spends the same cycles between the pass and the port,
    // so the spacing of transfers is the spacing at which the pass sends them
    function automatic void measure_pass();
-@@ -672,6 +807,7 @@
+@@ -551,7 +696,9 @@
+   always @(posedge ring_clk) begin : ring_side
+     ring_byte_t entry;
+     ring_expect_t due;
++    ring_rule_t rule;
+     longint edge_ps;
++    bit taken;
+ 
+     ring_edges = ring_edges + 1;
+     edge_ps = now_ps();
+@@ -570,6 +717,8 @@
+         due = ring_expect.pop_front();
+         if (ring_out_valid !== 1'b1) begin
+           fail($sformatf("ring byte %h not forwarded three edges after it was sampled (ring_out_valid %b)", due.data, ring_out_valid));
++        end else begin
++          check_ring_byte(due);
+         end
+         ring_rx.push_back('{id: due.id, data: ring_out_data});
+       end else if (ring_out_valid !== 1'b0) begin
+@@ -577,23 +726,54 @@
+       end
+     end
+ 
++    // byte for the next edge
+     if (ring_tx.size() > 0 && ring_tx[0].after_ps < edge_ps + RING_PERIOD_PS) begin
+       entry = ring_tx.pop_front();
+-      ring_in_valid <= entry.valid;
+-      ring_in_data <= entry.valid ? entry.data : 8'(next_random(ring_seed));
+       if (entry.valid && entry.index == 0) begin
+         ring_first_edge[entry.id] = ring_rst_n === 1'b1 ? ring_release_edges + 1 : 0;
+         ring_first_ps[entry.id] = edge_ps + RING_PERIOD_PS;
+       end
+-      if (entry.valid && ring_rst_n === 1'b1 && ring_release_edges + 1 >= 5) begin
+-        ring_expect.push_back('{due: ring_edges + 4, data: entry.data, id: entry.id});
+-      end
+     end else begin
+-      ring_in_valid <= 1'b0;
+-      ring_in_data <= 8'(next_random(ring_seed));
++      entry.valid = 1'b0;
++      entry.data = 8'h00;
++      entry.id = 0;
++    end
++    ring_in_valid <= entry.valid;
++    ring_in_data <= entry.valid ? entry.data : 8'(next_random(ring_seed));
++
++    // count every sample of the run, dropped or taken, because a run already under way at the fifth edge
++    // after a ring reset is forwarded and not interpreted
++    taken = ring_rst_n === 1'b1 && ring_release_edges + 1 >= 5;
++    if (!entry.valid) begin
++      ring_run_length = 0;
++    end else begin
++      if (ring_run_length == 0) begin
++        ring_run_taken = taken;
++        ring_run_ours = entry.data == NODE;
++      end else if (!taken) begin
++        ring_run_taken = 1'b0;
++      end
++      if (ring_run_length == 1) ring_run_read = entry.data[7];
++      rule = RING_UNCHANGED;
++      if (ring_run_taken && ring_run_ours && ring_run_length == 3) rule = RING_STATUS;
++      if (ring_run_taken && ring_run_ours && ring_run_length == 2 && ring_run_read) rule = RING_VALUE;
++      if (taken) begin
++        ring_expect.push_back('{due: ring_edges + 4, data: entry.data, id: entry.id, sampled_edge: ring_release_edges + 1, rule: rule});
++      end
++      ring_run_length++;
+     end
+   end
+ 
++  function automatic void check_ring_byte(input ring_expect_t due);
++    if ($isunknown(ring_out_data)) begin
++      fail($sformatf("ring byte %h sampled at ring edge %0d after the ring reset left unknown (%h)", due.data, due.sampled_edge, ring_out_data));
++    end else if (due.rule == RING_UNCHANGED && ring_out_data !== due.data) begin
++      fail($sformatf("ring byte %h sampled at ring edge %0d after the ring reset left as %h, expected unchanged", due.data, due.sampled_edge, ring_out_data));
++    end else if (due.rule == RING_STATUS && ring_out_data !== (due.data | 8'h01) && ring_out_data !== (due.data | 8'h02)) begin
++      fail($sformatf("status byte %h sampled at ring edge %0d left as %h, expected %h or %h", due.data, due.sampled_edge, ring_out_data, due.data | 8'h01, due.data | 8'h02));
++    end
++  endfunction
++
+   // watchdog
+   initial begin : watchdog
+     forever begin
+@@ -672,6 +852,7 @@
        longint release_at;
        settle_off_edges();
        rst_n = 1'b0;
@@ -206,7 +312,7 @@
        release_at = off_edges(now_ps() + longint'(low_ns * 1000.0));
        #((release_at - now_ps()) / 1000.0);
        rst_n = 1'b1;
-@@ -682,6 +818,7 @@
+@@ -682,6 +863,7 @@
        longint release_at;
        settle_off_edges();
        ring_rst_n = 1'b0;
@@ -214,7 +320,7 @@
        release_at = off_edges(now_ps() + longint'(low_ns * 1000.0));
        #((release_at - now_ps()) / 1000.0);
        ring_rst_n = 1'b1;
-@@ -693,6 +830,8 @@
+@@ -693,6 +875,8 @@
        settle_off_edges();
        rst_n = 1'b0;
        ring_rst_n = 1'b0;
@@ -223,7 +329,7 @@
        release_at = off_edges(now_ps() + longint'(low_ns * 1000.0));
        #((release_at - now_ps()) / 1000.0);
        rst_n = 1'b1;
-@@ -913,25 +1052,77 @@
+@@ -913,25 +1097,77 @@
        wait_status_clear(8'h01, "the threshold transfer", status);
      endtask
  
@@ -312,7 +418,7 @@
      endtask
  
      // runs
-@@ -1103,11 +1294,11 @@
+@@ -1103,11 +1339,11 @@
  
        // reset values
        ring_expect_read(REG_ENGINES, 8'd8);
@@ -326,7 +432,7 @@
        missing_reads();
  
        // other nodes and long runs
-@@ -1138,7 +1329,7 @@
+@@ -1138,7 +1374,7 @@
        ring_write(7'h11, 8'h44, 2);
        ring_write(7'h7F, 8'h55, 2);
        ring_expect_read(REG_ENGINES, 8'd8);
@@ -335,7 +441,7 @@
        ring_expect_read(REG_BLOCKS_0, count_blocks[7:0]);
        ring_expect_read(REG_BLOCKS_0 + 7'd6, count_unlabeled[15:8]);
  
-@@ -1195,7 +1386,7 @@
+@@ -1195,7 +1431,7 @@
        if (reply.size() != 8) begin
          fail($sformatf("eight-byte run: %0d bytes came back", reply.size()));
        end else begin
@@ -344,7 +450,55 @@
          for (int i = 4; i < 8; i++) begin
            if (reply[i] !== sent[i]) fail($sformatf("eight-byte run: byte %0d came back as %h, sent %h", i, reply[i], sent[i]));
          end
-@@ -1265,7 +1456,7 @@
+@@ -1212,11 +1448,46 @@
+       end
+     endtask
+ 
++    // the first byte of the run is sampled at the given ring_clk edge after the release, 0 being the last edge
++    // of the reset
++    static task automatic run_across_ring_reset(input real low_ns, input int edge_number, input byte_queue_t sent, output byte_queue_t reply);
++      longint release_at;
++      int id;
++      settle_off_edges();
++      release_at = off_edges(now_ps() + longint'(low_ns * 1000.0));
++      fork
++        hold_ring_reset(low_ns);
++        ring_packet(sent, release_at + (longint'(edge_number) - 1) * RING_PERIOD_PS, reply, id);
++      join
++      if (!(ring_first_ps[id] > ring_release_ps + (longint'(edge_number) - 1) * RING_PERIOD_PS
++            && ring_first_ps[id] <= ring_release_ps + longint'(edge_number) * RING_PERIOD_PS)) begin
++        fail($sformatf("bench: run not placed at ring edge %0d after the ring reset", edge_number));
++      end
++    endtask
++
++    // another node's run, with 0x53 sampled at ring edge 5 and a write of 0x77 to TEXT_COLORS behind it
++    static task automatic run_with_node_at_edge_5(input int position);
++      byte_queue_t sent;
++      byte_queue_t reply;
++      logic [7:0] value;
++      string what;
++      what = $sformatf("run with 0x53 at position %0d across a ring reset", position);
++      for (int i = 0; i < position; i++) sent.push_back(8'h10 + 8'(i));
++      sent.push_back(NODE);
++      sent.push_back({1'b0, REG_TEXT_COLORS});
++      sent.push_back(8'h77);
++      sent.push_back({1'b0, REG_TEXT_COLORS});
++      run_across_ring_reset(25.0, 5 - position, sent, reply);
++      if (reply.size() != 4) fail($sformatf("%s: %0d bytes forwarded, expected the 4 from ring edge 5 on", what, reply.size()));
++      ring_read(REG_TEXT_COLORS, value);
++      if (value !== BANK_A[2]) fail($sformatf("%s: TEXT_COLORS reads %h, expected %h", what, value, BANK_A[2]));
++    endtask
++
+     static task automatic test_ring_reset();
+       byte_queue_t sent;
+       byte_queue_t reply;
+       logic [7:0] status;
+-      watchdog_ns = 40000.0;
++      watchdog_ns = 60000.0;
+       power_up(1'b1);
+ 
+       // one write, then a ring reset inside its transfer; a packet at edge 4 is dropped
+@@ -1265,7 +1536,7 @@
        wait_ring_ready();
        settle_bank();
        ring_expect_read(REG_STATUS, 8'h00);
@@ -353,7 +507,38 @@
        snapshot();
  
        // a core reset meets a pending snapshot, then a read in the first ring cycle after it
-@@ -1311,11 +1502,12 @@
+@@ -1297,6 +1568,30 @@
+       snapshot();
+       run_case("thresholds", "thresholds_a", 0);
+       snapshot();
++
++      // another node's packet across the release
++      sent = four_bytes(8'h10, NODE, {1'b1, REG_TEXT_COLORS}, 8'h00);
++      run_across_ring_reset(25.0, 4, sent, reply);
++      if (reply.size() != 3) fail($sformatf("packet for node 0x10 across a ring reset: %0d bytes forwarded, expected its last 3", reply.size()));
++
++      // runs under way at edge 5
++      for (int position = 1; position <= 3; position++) run_with_node_at_edge_5(position);
++
++      // bank in the ring and in the core
++      settle_bank();
++      check_bank(BANK_A);
++      run_case("thresholds", "thresholds_a", 0);
++
++      // a run that starts in the ring reset, with records leaving
++      load_case("thresholds", "thresholds_a");
++      scoreboard_on = 1'b1;
++      start_sender(0);
++      while (count_blocks < 8) @(negedge clk);
++      run_with_node_at_edge_5(5);
++      if (record_index >= expect_total) fail("bench: thresholds ended before the ring reset");
++      finish_case(300);
++      settle_bank();
++      check_bank(BANK_A);
+     endtask
+ 
+     // checks after a reset: credits, ring, STATUS, bank in force
+@@ -1311,11 +1606,12 @@
  
      static task automatic test_resets();
        logic [7:0] status;
@@ -370,7 +555,7 @@
        watchdog_ns = 1400000.0;
        power_up(1'b0);
  
-@@ -1357,14 +1549,13 @@
+@@ -1357,14 +1653,13 @@
        ring_write(REG_VIDEO_COLORS, BANK_A[0], 1);
        settle_bank();
        for (offset = SWEEP_FIRST_PS; offset <= SWEEP_LAST_PS; offset += clk_period_ps) begin
@@ -387,7 +572,7 @@
              ring_write(REG_SNAPSHOT, 8'h01, 1);
            end
            begin
-@@ -1375,11 +1566,20 @@
+@@ -1375,11 +1670,20 @@
          join
          wait_status_clear(8'h02, "the snapshot", status);
          if (status[STATUS_VALID] === 1'b1 && status[STATUS_ABANDONED] === 1'b0) begin
@@ -413,7 +598,7 @@
            fail($sformatf("STATUS %h after a core reset across a snapshot, expected valid or abandoned", status));
          end
          recover(1'b1, "thresholds_b");
-@@ -1408,13 +1608,184 @@
+@@ -1408,13 +1712,184 @@
          wait_ring_ready();
          settle_bank();
          ring_expect_read(REG_STATUS, 8'h00);
@@ -599,7 +784,7 @@
    endclass
  
    initial begin : main
-@@ -1438,6 +1809,8 @@
+@@ -1438,6 +1913,8 @@
        "ring": steps::test_ring();
        "ring_reset": steps::test_ring_reset();
        "resets": steps::test_resets();
@@ -610,7 +795,7 @@
      finish_run();
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -13,9 +13,11 @@
+@@ -13,13 +13,17 @@
  
  The sender starts every core reset with no credits, counts each cycle of in_credit and offers a beat only while it holds
  a credit. It can pause at random. While in_valid is low, in_data and in_pos carry random values. The scoreboard compares
@@ -624,17 +809,50 @@
 +short phases with stalls of 800 to 2,300 cycles.
  
  The ring master sends packets of four bytes or more, with at least one idle cycle between them. It can place the first
- byte at a given ring_clk edge, counted from the release of either reset. Every byte that the node must take is expected
-@@ -49,6 +51,8 @@
- * Each ring byte comes back with the latency above. Bytes 0 and 1 return unchanged, and so does byte 2 of a write. Byte
-   3 returns with 0x01 ORed in for an access that was executed and 0x02 for a missing register or a write to a read-only
-   one. The status byte is sent with other bits already set (0x80, 0x44) to check that the node ORs them in.
+-byte at a given ring_clk edge, counted from the release of either reset. Every byte that the node must take is expected
+-back exactly three edges after the edge that sampled it, and any other byte on ring_out_valid is an error.
++byte at a given ring_clk edge, counted from the release of either reset. Edge 0 is the last edge before ring_rst_n
++rises, so a run can start while the ring is still in reset and go on past the release. The master counts the position
++of every byte in its run over all samples of ring_in_valid, dropped or taken. Every byte that the node must take is
++expected back exactly three edges after the edge that sampled it, and any other byte on ring_out_valid is an error.
+ 
+ A procedure that waits on the clocks is a static task of the class ``steps`` declared inside the module. Verilator builds
+ a class task once, where it would copy a module task into every caller.
+@@ -46,9 +50,15 @@
+   reset on. The first three edges are allowed because the reset reaches the port registers through the synchronizer and
+   two plain flops.
+ * out_tvalid stays low until the initial credits have been given.
+-* Each ring byte comes back with the latency above. Bytes 0 and 1 return unchanged, and so does byte 2 of a write. Byte
+-  3 returns with 0x01 ORed in for an access that was executed and 0x02 for a missing register or a write to a read-only
+-  one. The status byte is sent with other bits already set (0x80, 0x44) to check that the node ORs them in.
++* Each ring byte comes back with the latency above, and known. A byte is byte 0 of a packet only when the sample before
++  it had ring_in_valid low, and the node interprets a packet only when it took byte 0. In a packet to 0x53 that the
++  node interprets, bytes 0 and 1 return unchanged, and so does byte 2 of a write. Byte 3 returns with 0x01 ORed in for
++  an access that was executed and 0x02 for a missing register or a write to a read-only one. Every other byte returns
++  unchanged. This covers packets to other nodes, bytes past the fourth of a run and a run already under way when the
++  node takes its first byte after a ring reset. The status byte is sent with other bits already set (0x80, 0x44) to
++  check that the node ORs them in.
 +* A snapshot is read in all sixteen counter registers (0x18 to 0x1E and 0x20 to 0x28), and TEXT + GRAPHICS + VIDEO
 +  must equal BLOCKS modulo 2^24. Taken with the output idle, it must equal the scoreboard's counts.
  * A run stops with an error when no beat is sent and no record arrives for 40,000 cycles, and its watchdog stops it at
    about twice its normal length.
  
-@@ -102,6 +106,17 @@
+@@ -94,7 +104,13 @@
+                                                 its last three bytes pass unchanged, and a read sampled at edge 5 is
+                                                 executed. A ring reset drops a pending snapshot without a report. A
+                                                 core reset that meets a pending snapshot gives STATUS abandoned, and a
+-                                                read in the first ring cycle after that core reset is answered
++                                                read in the first ring cycle after that core reset is answered. Ring
++                                                resets of 25 ns with another node's run under way at edge 5, first a
++                                                packet for node 0x10 from edge 4, then runs of five to seven bytes with
++                                                0x53 sampled at edge 5 and a write of 0x77 to TEXT_COLORS behind it.
++                                                Every byte from edge 5 on passes unchanged, TEXT_COLORS still reads 8
++                                                and thresholds is voted with the reset bank. A run of nine bytes from
++                                                edge 0, in the reset, is repeated while records leave
+ resets         workload, thresholds             a core reset after random traffic, a ring reset while traffic runs
+                                                 (every record still checked), and both resets together, all of 20 ns.
+                                                 Then a threshold write followed at once by a snapshot request, with a
+@@ -102,6 +118,17 @@
                                                  ring_clk period from 15 to 90 ns after the write starts. After each,
                                                  the initial credits, a ring read, STATUS settling, the snapshot outcome
                                                  and case thresholds against the bank that the ring holds
@@ -652,7 +870,7 @@
  ============== ================================ ========================================================================
  
  The workload run prints these figures:
-@@ -130,6 +145,26 @@
+@@ -130,6 +157,26 @@
  credit return busy with one credit a cycle from then on. Every later credit would then be seen 11 edges after its beat,
  whatever the design's own latency, so the 9-edge bound could not be measured.
  
@@ -679,7 +897,7 @@
  Running
  -------
  
-@@ -140,8 +175,11 @@
+@@ -140,8 +187,11 @@
          rtl/*.v tb/macros/*.v tb/cells/ICGx1_ASAP7_75t_R.v tb/scc_tb.sv --Mdir build/bench -j 4
      build/bench/Vscc_tb +test=workload +period_ns=0.709
  
