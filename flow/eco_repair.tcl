@@ -109,11 +109,16 @@ if {[dict size $ends] > 0} {
     set net [get_full_name [get_nets -of_objects $pin]]
     set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
     lassign [$inst getLocation] x y
-    insert_buffer -buffer_cell $eco_hold_cell -load_pins $pin -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
-      -buffer_name eco_fix_hold_$index -net_name eco_fix_hold_net_$index
-    lappend touched $net eco_fix_hold_net_$index
-    puts $hold_file "$name eco_fix_hold_$index"
-    incr index
+    set slack [dict get $ends $name]
+    set count [expr {max(1, int(ceil(($eco_hold_margin - $slack) / $eco_hold_step)))}]
+    lappend touched $net
+    for {set buffer 0} {$buffer < $count} {incr buffer} {
+      insert_buffer -buffer_cell $eco_hold_cell -load_pins $pin -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+        -buffer_name eco_fix_hold_$index -net_name eco_fix_hold_net_$index
+      lappend touched eco_fix_hold_net_$index
+      puts $hold_file [format "%s %.2f eco_fix_hold_%d" $name $slack $index]
+      incr index
+    }
   }
 }
 close $hold_file
