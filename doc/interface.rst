@@ -194,7 +194,8 @@ replaced by the register value and byte 3 carries the status. A write takes effe
 its byte 3 leaves the node.
 
 From the fourth rising edge of ring_clk after ring_rst_n falls, the node drives ring_out_valid low and ignores the ring. After ring_rst_n rises, bytes sampled at
-the first four rising edges of ring_clk are dropped, and the byte sampled at the fifth is the first one taken.
+the first four rising edges of ring_clk are dropped, and the byte sampled at the fifth is the first one taken. A run
+already under way at the fifth edge is forwarded unchanged and not interpreted.
 
 Registers
 ~~~~~~~~~
@@ -242,7 +243,8 @@ to such an address or to a read-only register changes nothing and reports 0x02.
 
 Release 1.2 adds the class registers 0x20 to 0x28 and reads 0x02 from VERSION. Release 1.1 reads 0x01 from VERSION and
 has no register at 0x20 to 0x28, so a read there returns 0x00 with status 0x02. A write to 0x20 to 0x28 reports 0x02 in
-both releases. The two releases answer every other access alike.
+both releases. Release 1.1 takes the first byte after a ring reset as byte 0 of a packet even when it continues a run
+already under way. The two releases answer every other access alike.
 
 Thresholds are held in the ring's register bank and copied to the core as a whole. A write to any threshold marks the bank
 for transfer. A transfer copies the bank to a holding register, which stays unchanged until the core has loaded it, so the
@@ -290,8 +292,8 @@ cycles). Both may be asserted at any time, alone or together, in any order.
 A core reset alone:
 
 * discards every block in flight, in the engines, the labeler and the output stage. The link partner must be reset with
-  it, because the credits it holds are void. A frame whose records were leaving ends without out_tlast, so mode decision
-  must be reset with the core.
+  it, because the credits it holds are void, and it starts again with beat 0 of a block. A frame whose records were
+  leaving ends without out_tlast, so mode decision must be reset with the core.
 * returns every counter to 0 and the core's threshold copy to the reset values. After release the ring's current bank is
   transferred again, so STATUS bit 0 is 1 until the core holds it.
 * abandons a snapshot that is pending: STATUS shows bit 1 clear, bit 2 clear and bit 3 set. With no snapshot pending, a

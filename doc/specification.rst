@@ -157,8 +157,16 @@ Bits           Counter
 The ring loads all six snapshot registers from ``snap_hold`` at ``snap_done``, so the crossing is unchanged: the held
 bits are stable from the capture until the ring has read them, and the four-phase snapshot handshake qualifies them.
 The read multiplexer of ``scc_regs`` answers 0x20 to 0x28 with the bytes of the new snapshot registers and marks them
-as existing and read-only, so ``scc_ring`` needs no change. The change adds 218 flops: 74 in ``scc_output`` and 144 in
-``scc_regs``.
+as existing and read-only. The counters add 218 flops: 74 in ``scc_output`` and 144 in ``scc_regs``.
+
+Ring node of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ring reset clears ``in_valid`` and ``mid_valid``, and a byte is indexed 0 when ``mid_valid`` is 0, so without more
+state the first byte taken after the release would always start a packet. Release 1.2 adds ``in_sampled`` and
+``mid_sampled``, which follow ring_in_valid at every ring_clk edge and have no reset. When ``mid_valid`` is 0 and
+``mid_sampled`` is 1, the sample before the byte was valid, so the byte continues a run and is indexed 4: it is forwarded
+unchanged and not interpreted. Outside a ring reset ``mid_sampled`` equals ``mid_valid`` and the index is as before.
 
 Memories
 --------
@@ -784,8 +792,8 @@ unit's tree that clocks the memory ahead by its group's amount (Clock distributi
 Release 1.2 ECO
 ---------------
 
-Release 1.2 adds the class counters of the interface (Class counters of release 1.2) to release 1.1's routed database
-as a functional ECO, so that the signed-off placement, clock tree and routing stay where the change does not reach
+Release 1.2 adds the class counters of the interface (Class counters of release 1.2) and the ring node's two sample
+registers (Ring node of release 1.2) to release 1.1's routed database as a functional ECO, so that the signed-off placement, clock tree and routing stay where the change does not reach
 them. Release 1.1's RTL, bench, model, constraints and flow are unchanged and still build its database. The change
 stands as patches in ``eco/`` (RTL, model, bench and cases), which ``make eco-source`` applies to a copy under
 ``build/scc_eco/src``.
@@ -793,26 +801,28 @@ stands as patches in ``eco/`` (RTL, model, bench and cases), which ``make eco-so
 Patch
 ~~~~~
 
-The patched copy is synthesized with release 1.1's script and settings (94,148 cells and 27,409 registers, against
+The patched copy is synthesized with release 1.1's script and settings (94,163 cells and 27,411 registers, against
 92,534 and 27,191). ``scripts/eco_compare.py`` pairs the registers of the two netlists by name and compares each
-register's next-state function over named inputs. Synthesis remaps most of the design when any part changes (77% of
+register's next-state function over named inputs. Synthesis remaps most of the design when any part changes (73% of
 the registers have another gate structure), so every register whose structure differs is judged by function: after
 merging nets proved equal, exhaustively up to 16 inputs, or by a SAT proof. The result:
 
-======================================= =======
-Registers                               Count
-======================================= =======
-added (counters, class flags, held bits, 218
-snapshot registers)
-changed (``u_ring.ring_out_data[7:0]``) 8
-unchanged, each proved                  27,183
-removed                                 0
-======================================= =======
+================================================================= =======
+Registers                                                         Count
+================================================================= =======
+added (counters, class flags, held bits, snapshot registers)      218
+added (``u_ring.in_sampled``, ``u_ring.mid_sampled``)             2
+changed (``u_ring.ring_out_data[7:0]``)                           8
+changed (``u_ring.mid_index[2]``, ``u_ring.packet_ours``)         2
+unchanged, each proved                                            27,181
+removed                                                           0
+================================================================= =======
 
-The eight ring output registers change because the register bank's read multiplexer answers the new addresses. The
-comparison fails on a register added, removed or changed outside ``u_output``, ``u_regs`` and ``u_ring``, or on a
-changed clock. It writes the patch: the 218 registers and the 805 gates of the added and changed cones, 1,188 nets, the
-165 existing register outputs that the cones read, and the eight register inputs that move to new cones.
+The eight ring output registers change because the register bank's read multiplexer answers the new addresses, and the
+two ring index registers because a byte that continues a run is indexed 4. The comparison fails on a register added,
+removed or changed outside ``u_output``, ``u_regs`` and ``u_ring``, or on a changed clock. It writes the patch: the 220
+registers and the 834 gates of the added and changed cones, 1,229 nets, the 174 existing register outputs that the
+cones read, and the ten register inputs that move to new cones.
 
 Change
 ~~~~~~
@@ -821,19 +831,20 @@ Change
 release 1.1 is LOCKED through every legalization and out of the repairs' reach, so only new cells are placed, sized or
 buffered, and only new nets and the nets that gain or lose a pin are routed again.
 
-* Dead logic: the old read multiplexer's gates, which nothing reads once the ring registers take their new cones, are
-  removed (105 cells). They are the only cells of release 1.1 that the ECO removes, and the [frozen] table lists them.
+* Dead logic: the gates of the old read multiplexer and of the old index decode, which nothing reads once the ring
+  registers take their new cones, are removed (108 cells). They are the only cells of release 1.1 that the ECO removes, and the [frozen] table lists them.
 * Cones: an existing signal is taken from the net of its buffer tree nearest to the load, so a reset or an enable
   gains loads at the leaves of its tree, not at its root.
 * Placement: the new registers stand beside the registers that they extend (the counters beside ``cnt_blocks``, the
   class flags beside ``sent_unlabeled``, the held bits beside ``snap_hold``, the snapshot registers beside
-  ``snap_blocks``), and each new gate at the mean of the new cells and changed registers that it connects to. In
+  ``snap_blocks``, the ring samples beside ``in_valid``), and each new gate at the mean of the new cells and changed registers that it connects to. In
   release 1.1, ``scc_output``'s counters stand at x 269 to 280, y 188 to 193, beside the held copy of ``scc_regs``
   (x 266 to 280, y 175 to 190) above the first label-map macro, and not in the output strip, so the counters' 72 nets
-  to the held copy are short and none crosses the band. Legalization moved no new cell more than 15.2 um.
-* Repeaters and repair: slew, capacitance, fanout and setup are repaired on the new cells and nets alone (85 buffers).
-  After routing, sizing of the new cells on the extracted parasitics closes the last setup misses, and a buffer at
-  the end mends each hold end of an ECO net under 4 ps.
+  to the held copy are short and none crosses the band. Legalization moved no new cell more than 18.3 um.
+* Repeaters and repair: slew, capacitance, fanout and setup are repaired on the new cells and nets alone (70 buffers).
+  After routing, sizing of the new cells on the extracted parasitics closes the last setup misses. Each hold end of an
+  ECO net under 4 ps gets buffers at the end, one for each 12 ps of its miss and margin, since a routed BUFx2 gains
+  about 14 ps there.
 
 Clocks of the new registers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -850,6 +861,7 @@ counter bits 23:8                   ``clkbuf_leaf_161__033015_``    the same, be
 class flags                         ``clkbuf_leaf_197__033015_``    ``clknet_10_7__f__033015_``        1
 held bits 127:56                    ``clkbuf_leaf_160__033015_``    ``clknet_10_3__f__033015_``        4
 snapshot registers (ring_clk)       ``clkbuf_leaf_10__033130_``     ``clknet_6_3__f__033130_``         4
+ring samples (ring_clk)             ``clkbuf_leaf_21__033130_``     ``clknet_6_6__f__033130_``         1
 =================================== =============================== ================================== =========
 
 Each counter is a 24-bit incrementer of about 15 gate levels, as synthesis builds ``cnt_blocks``. With x1 gates on the
@@ -882,5 +894,5 @@ nets rerouted                           at most 2,204, 2% of release 1.1's 110,2
 
 The [frozen] table keeps ports, pins, pin order, outline and placement against release 1.1's routed database before
 fill (``build/scc_eco/start/scc.def``), so that fill removed around new cells does not count as a moved cell, and lists
-the 105 removed cells under except. ``make eco-frozen`` writes that list from the change stage, and
+the 108 removed cells under except. ``make eco-frozen`` writes that list from the change stage, and
 ``make eco-frozen-check`` refuses a table that differs from the build.

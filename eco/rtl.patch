@@ -183,3 +183,33 @@ diff -ruN a/rtl/scc_regs.v b/rtl/scc_regs.v
        default:
          reg_exists = 1'b0;
      endcase
+diff -ruN a/rtl/scc_ring.v b/rtl/scc_ring.v
+--- a/rtl/scc_ring.v
++++ b/rtl/scc_ring.v
+@@ -28,6 +28,17 @@
+     in_data <= ring_in_data;
+   end
+ 
++  // ring_in_valid as sampled at every edge, ring reset or not: a byte is byte 0 of a packet only when the
++  // sample before it was idle, so the first byte taken after a ring reset continues a run already under way
++  // when the sample before it was valid
++  reg in_sampled;
++  reg mid_sampled;
++
++  always @(posedge clk) begin
++    in_sampled  <= ring_in_valid;
++    mid_sampled <= in_sampled;
++  end
++
+   // byte position in the run, 4 for every byte past the packet
+   reg       mid_valid;
+   reg [7:0] mid_data;
+@@ -35,7 +46,7 @@
+   reg       packet_ours;
+   reg       packet_read;
+ 
+-  wire [2:0] in_index = !mid_valid ? 3'd0 :
++  wire [2:0] in_index = !mid_valid ? (mid_sampled ? BEYOND : 3'd0) :
+                         (mid_index == BEYOND) ? BEYOND : mid_index + 3'd1;
+ 
+   always @(posedge clk) begin

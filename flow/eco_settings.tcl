@@ -33,6 +33,7 @@ set eco_clock_families {
   {u_output.sent_*} {u_output.sent_unlabeled*}
   {u_regs.snap_hold*} {u_regs.snap_hold*}
   {u_regs.snap_*} {u_regs.snap_blocks*}
+  {u_ring.*_sampled*} {u_ring.in_valid*}
 }
 set eco_leaf_sinks 20
 
@@ -42,10 +43,10 @@ set eco_repeater_cell BUFx4f_ASAP7_75t_R
 
 set eco_hold_margin 4.0
 set eco_hold_cell BUFx2_ASAP7_75t_R
-set eco_setup_margin 30
 # what one hold buffer gains at FF once routed, below its own delay of about 20 ps because its wire replaces part of
 # the old one
 set eco_hold_step 12.0
+set eco_setup_margin 30
 set eco_route_setup_margin 10
 
 # counter bits that capture a buffer later than the rest, and the buffer

@@ -99,6 +99,9 @@ except = [
   "_099141_",
   "_099142_",
   "_099143_",
+  "_146093_",
+  "_146094_",
+  "_146095_",
   "load_slew23050",
   "rebuffer18659",
   "rebuffer18660",
