@@ -15,7 +15,7 @@ SIGNOFF = signoff run signoff/scc.toml
 
 .PHONY: all synth floorplan pdn scan_swap global_place scan_stitch place cts global_route route eco final equiv equiv-bad early check check-outline check-bad picture \
   check-route views views-update views-check views-check-bad ir-bumps hold-classes hold-classes-record hold-classes-bad \
-  clock-check clock-check-bad bus-plan bus-plan-bad bus-plan-check bus-plan-check-bad bus-regions bus-regions-check \
+  clock-check clock-check-bad listed-miss-bad bus-plan bus-plan-bad bus-plan-check bus-plan-check-bad bus-regions bus-regions-check \
   bus-regions-check-bad station-regions station-regions-bad route-hold-trace signoff xcheck latency latency-bad scan-sim scan-sim-bad ci clean FORCE \
   eco-source eco-synth eco-compare eco-start eco-change eco-route eco-repair eco-final eco-equiv \
   eco-frozen eco-frozen-check eco-frozen-check-bad eco-check-route eco-check-outline eco-scan-sim eco-clock-check \
@@ -212,10 +212,13 @@ eco-scan-sim: $(E)/final/scc.gds scripts/scan_shift.py $(MACROS:%=tb/macros/%.v)
 # release 1.1's stages are judged by clock-check alone
 eco-clock-check: $(E)/repair/scc.odb scripts/clock_check.tcl
 	@mkdir -p $(E)/clock
+	@echo "parts: func ss, func tt, func ff, shift ss, shift tt, shift ff" > $(E)/clock/check.log
 	@result=0; for mode in func shift; do for corner in ss tt ff; do \
-	  CLOCK_MODE=$$mode CLOCK_CORNER=$$corner CLOCK_REPORT=$(E)/clock/$${mode}_$$corner.rpt $(ECO_CLOCK_CHECK) \
-	    > $(E)/clock/$${mode}_$$corner.log 2>&1 || result=1; \
-	  cat $(E)/clock/$${mode}_$$corner.rpt 2>/dev/null || echo "FAIL $$mode $$corner: no report, see $(E)/clock/$${mode}_$$corner.log"; \
+	  run=$(E)/clock/$${mode}_$$corner; rm -f $$run.rpt; \
+	  CLOCK_MODE=$$mode CLOCK_CORNER=$$corner CLOCK_REPORT=$$run.rpt $(ECO_CLOCK_CHECK) > $$run.log 2>&1; \
+	  status=$$?; [ $$status -eq 0 ] || result=1; \
+	  { cat $$run.rpt 2>/dev/null || echo "FAIL $$mode $$corner: no report, see $$run.log"; \
+	    echo "end $$mode $$corner: exit $$status"; } | tee -a $(E)/clock/check.log; \
 	done; done; exit $$result
 
 $(E)/bus/ss.tsv $(E)/bus/geometry.tsv &: $(E)/repair/scc.odb $(BUS_SCRIPTS) $(BUS_PLAN)
@@ -228,7 +231,7 @@ $(E)/bus/ff.tsv: $(E)/repair/scc.odb $(BUS_SCRIPTS) $(BUS_PLAN)
 	BUS_CORNER=ff BUS_OUTPUT=$@ $(ECO_BUS_FIGURES) > $(E)/bus/ff.log 2>&1 || (tail -5 $(E)/bus/ff.log; false)
 
 eco-bus-plan-check: $(E)/bus/ss.tsv $(E)/bus/ff.tsv $(E)/bus/geometry.tsv scripts/bus_plan_check.py
-	@$(ECO_BUS_CHECK) --netlist $(E)/repair/scc.v $(BUS_LIBERTY) > $(E)/bus/check.log; status=$$?; \
+	@$(ECO_BUS_CHECK) --netlist $(E)/repair/scc.v $(BUS_LIBERTY) > $(E)/bus/check.log 2>&1; status=$$?; \
 	grep -v "^ok " $(E)/bus/check.log; exit $$status
 
 # four-state check after reset on the patched RTL, with the patched copies of its bad inputs
@@ -425,7 +428,7 @@ $(VIEWS_CHECK)/trial_%.tsv: $(VIEWS_CHECK)/floorplan.tcl scripts/views_timing.tc
 
 # the clock check's reports are compared below; a missed clock target is taken only where signoff/pending lists it
 views-check: views
-	@$(MAKE) --no-print-directory $(VIEWS_CLOCK_CHECK) || python3 scripts/listed_miss.py clock_check signoff/pending
+	$(call listed_miss,$(VIEWS_CLOCK_CHECK),clock_check,$(VIEWS_CLOCK)/check.log)
 	@mkdir -p $(VIEWS_CHECK)
 	@$(MAKE) --no-print-directory -k $(VIEWS_TABLES); tables=$$?; \
 	$(VIEWS_GEOMETRY) $(VIEWS)/scc.lef $(VIEWS)/pins.csv $(VIEWS_FINAL)/scc.def --gds $(VIEWS)/scc.gds \
@@ -566,22 +569,40 @@ hold-classes-bad: $(B)/eco/scc.odb scripts/hold_classes.tcl tests/cases/hold_buf
 # insertion delay, skew and port-register offsets from the mean arrival, a session for each mode and corner, then
 # the hold buffers by class against the recorded run. The clk targets hold at SS: the latest register at most
 # CLOCK_INSERTION_LIMIT after the pin and a skew of at most CLOCK_SKEW_LIMIT (ps), and the hold buffers of the
-# clock tree and global route stages at most HOLD_BUFFER_SHARE of the recorded run's.
+# clock tree and global route stages at most HOLD_BUFFER_SHARE of the recorded run's. Every report and the comparison
+# go to check.log, each part closed by its exit status, for the listed miss to read.
 CLOCK_INSERTION_LIMIT = 430
 CLOCK_SKEW_LIMIT = 40
 HOLD_BUFFER_SHARE = 0.5
 CLOCK_CHECK = CLOCK_INSERTION_LIMIT=$(CLOCK_INSERTION_LIMIT) CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) \
   CLOCK_DATABASE=$(B)/eco/scc.odb CLOCK_SPEF=$(B)/eco/scc.spef $(LAYOUT) scripts/clock_check.tcl
+CLOCK_OUTPUT = $(B)/clock
+CLOCK_FAULT =
+HOLD_BUFFERS = $(HOLDS)/buffers.tsv
 
 clock-check: $(B)/eco/scc.odb scripts/clock_check.tcl $(HOLDS)/buffers.tsv scripts/hold_classes.py $(HOLD_RECORD)
-	@mkdir -p $(B)/clock
+	@mkdir -p $(CLOCK_OUTPUT)
+	@echo "parts: func ss, func tt, func ff, shift ss, shift tt, shift ff, hold buffers" > $(CLOCK_OUTPUT)/check.log
 	@result=0; for mode in func shift; do for corner in ss tt ff; do \
-	  CLOCK_MODE=$$mode CLOCK_CORNER=$$corner CLOCK_REPORT=$(B)/clock/$${mode}_$$corner.rpt $(CLOCK_CHECK) \
-	    > $(B)/clock/$${mode}_$$corner.log 2>&1 || result=1; \
-	  cat $(B)/clock/$${mode}_$$corner.rpt 2>/dev/null || echo "FAIL $$mode $$corner: no report, see $(B)/clock/$${mode}_$$corner.log"; \
+	  run=$(CLOCK_OUTPUT)/$${mode}_$$corner; rm -f $$run.rpt; \
+	  CLOCK_FAULT=$(CLOCK_FAULT) CLOCK_MODE=$$mode CLOCK_CORNER=$$corner CLOCK_REPORT=$$run.rpt $(CLOCK_CHECK) \
+	    > $$run.log 2>&1; \
+	  status=$$?; [ $$status -eq 0 ] || result=1; \
+	  { cat $$run.rpt 2>/dev/null || echo "FAIL $$mode $$corner: no report, see $$run.log"; \
+	    echo "end $$mode $$corner: exit $$status"; } | tee -a $(CLOCK_OUTPUT)/check.log; \
 	done; done; \
-	python3 scripts/hold_classes.py compare $(HOLD_RECORD) $(HOLDS)/buffers.tsv --share $(HOLD_BUFFER_SHARE) || result=1; \
+	python3 scripts/hold_classes.py compare $(HOLD_RECORD) $(HOLD_BUFFERS) --share $(HOLD_BUFFER_SHARE) \
+	  > $(CLOCK_OUTPUT)/hold.log 2>&1; \
+	status=$$?; [ $$status -eq 0 ] || result=1; \
+	{ cat $(CLOCK_OUTPUT)/hold.log; echo "end hold buffers: exit $$status"; } | tee -a $(CLOCK_OUTPUT)/check.log; \
 	exit $$result
+
+# a failed check is taken only where signoff/pending covers every FAIL line of its log. The log is removed first,
+# so that a check stopped before its recipe leaves no earlier log behind.
+define listed_miss
+	@rm -f $(3)
+	$(MAKE) --no-print-directory $(1) || python3 scripts/listed_miss.py $(2) signoff/pending $(3)
+endef
 
 # the clock check must refuse a port register clocked 150 ps late, and a register clocked 300 ps late, which the
 # insertion target's FAIL line must name
@@ -605,6 +626,63 @@ clock-check-bad: $(B)/eco/scc.odb scripts/clock_check.tcl tests/cases/clock_late
 	else \
 	  echo "clock_check did not name the late register in an insertion FAIL line, see $(B)/clock/bad_late.rpt"; false; \
 	fi
+
+# the listed miss must take the clock check's own misses and refuse, each with the lines its case names: a port
+# register clocked late, hold buffers over the limit, sessions that stop before their report, a report without one
+# of its lines, a log that stops, and a bus plan miss beside a listed one. The run without a fault gives the logs
+# that the sed cases change.
+LISTED_BAD := $(B)/listed_miss_bad
+
+# the listed miss on $(1) must fail with every 'refused with' line of the case's file, tests/cases/listed_miss_$(2).*
+define listed_refused
+	@case=$(wildcard tests/cases/listed_miss_$(2).*); \
+	if python3 scripts/listed_miss.py $(1) > $(LISTED_BAD)/$(2).gate 2>&1; then \
+	  echo "listed_miss passed the $(2) case, see $(LISTED_BAD)/$(2).gate"; exit 1; \
+	fi; \
+	sed -n 's/^# refused with: //p' $$case > $(LISTED_BAD)/$(2).expected; \
+	if [ ! -s $(LISTED_BAD)/$(2).expected ]; then echo "$$case names no refusal"; exit 1; fi; \
+	while IFS= read -r expected; do \
+	  grep -qF -- "$$expected" $(LISTED_BAD)/$(2).gate \
+	    || { echo "listed_miss refused the $(2) case without '$$expected', see $(LISTED_BAD)/$(2).gate"; exit 1; }; \
+	done < $(LISTED_BAD)/$(2).expected; \
+	echo "listed_miss refused the $(2) case:"; grep -F -f $(LISTED_BAD)/$(2).expected $(LISTED_BAD)/$(2).gate
+endef
+
+# the clock check with the make variables $(2), then its listed miss
+define listed_clock_case
+	@$(MAKE) --no-print-directory clock-check CLOCK_OUTPUT=$(LISTED_BAD)/$(1) $(2) > $(LISTED_BAD)/$(1).out 2>&1; true
+	$(call listed_refused,clock_check signoff/pending $(LISTED_BAD)/$(1)/check.log,$(1))
+endef
+
+listed-miss-bad: $(B)/eco/scc.odb scripts/clock_check.tcl $(HOLDS)/buffers.tsv scripts/hold_classes.py \
+  scripts/listed_miss.py $(B)/bus/ss.tsv $(B)/bus/ff.tsv $(B)/bus/geometry.tsv scripts/bus_plan_check.py \
+  $(wildcard tests/cases/listed_miss_*) tests/cases/pending_bus_setup
+	@rm -rf $(LISTED_BAD) && mkdir -p $(LISTED_BAD)
+	@$(MAKE) --no-print-directory clock-check CLOCK_OUTPUT=$(LISTED_BAD)/listed > $(LISTED_BAD)/listed.out 2>&1; \
+	if python3 scripts/listed_miss.py clock_check signoff/pending $(LISTED_BAD)/listed/check.log \
+	  > $(LISTED_BAD)/listed.gate 2>&1; then \
+	  echo "listed_miss took the clock check's listed misses:"; grep "^listed miss:" $(LISTED_BAD)/listed.gate; \
+	else \
+	  echo "listed_miss refused the clock check without a fault, see $(LISTED_BAD)/listed.gate"; exit 1; \
+	fi
+	$(call listed_clock_case,port_register,CLOCK_FAULT=tests/cases/listed_miss_port_register.tcl)
+	@python3 tests/cases/listed_miss_hold_buffers.py $(HOLDS)/buffers.tsv $(LISTED_BAD)/hold_buffers.tsv
+	$(call listed_clock_case,hold_buffers,HOLD_BUFFERS=$(LISTED_BAD)/hold_buffers.tsv)
+	$(call listed_clock_case,stopped_run,CLOCK_FAULT=tests/cases/listed_miss_stopped_run.tcl)
+	@sed -f tests/cases/listed_miss_cut_report.sed $(LISTED_BAD)/listed/check.log > $(LISTED_BAD)/cut_report.log
+	$(call listed_refused,clock_check signoff/pending $(LISTED_BAD)/cut_report.log,cut_report)
+	@sed -f tests/cases/listed_miss_stopped_log.sed $(LISTED_BAD)/listed/check.log > $(LISTED_BAD)/stopped_log.log
+	$(call listed_refused,clock_check signoff/pending $(LISTED_BAD)/stopped_log.log,stopped_log)
+	@if python3 scripts/listed_miss.py clock_check signoff/pending $(LISTED_BAD)/no_log/check.log \
+	  > $(LISTED_BAD)/no_log.gate 2>&1 || ! grep -q "failed without a log" $(LISTED_BAD)/no_log.gate; then \
+	  echo "listed_miss did not refuse a missing log, see $(LISTED_BAD)/no_log.gate"; exit 1; \
+	fi; \
+	echo "listed_miss refused the missing log: $$(cat $(LISTED_BAD)/no_log.gate)"
+	@$(BUS_CHECK) --netlist $(B)/eco/scc.v $(BUS_LIBERTY) > $(LISTED_BAD)/bus_plan.log 2>&1; \
+	grep -q "^bus plan check passed: " $(LISTED_BAD)/bus_plan.log \
+	  || { echo "the bus plan check did not pass, so its case cannot be made, see $(LISTED_BAD)/bus_plan.log"; exit 1; }
+	@sed -f tests/cases/listed_miss_bus_hold.sed $(LISTED_BAD)/bus_plan.log > $(LISTED_BAD)/bus_hold.log
+	$(call listed_refused,bus_plan_check tests/cases/pending_bus_setup $(LISTED_BAD)/bus_hold.log,bus_hold)
 
 # bus plan: the tables in doc/bus_plan, the routed figures of each segment between two stations, and the
 # check of the routed design against the tables
@@ -694,7 +772,7 @@ bus-plan-bad: $(B)/eco/scc.odb $(BUS_SCRIPTS) $(BUS_PLAN) tests/cases/bus_missin
 # the routed design against the plan: stations in their regions, register stages, wire in its corridors and
 # layers, repeaters, and setup at SS, hold at FF and transition at SS of each segment
 bus-plan-check: $(B)/bus/ss.tsv $(B)/bus/ff.tsv $(B)/bus/geometry.tsv $(B)/eco/scc.odb scripts/bus_plan_check.py
-	@$(BUS_CHECK) --netlist $(B)/eco/scc.v $(BUS_LIBERTY) > $(B)/bus/check.log; status=$$?; \
+	@$(BUS_CHECK) --netlist $(B)/eco/scc.v $(BUS_LIBERTY) > $(B)/bus/check.log 2>&1; status=$$?; \
 	grep -v "^ok " $(B)/bus/check.log; exit $$status
 
 # the check must refuse a plan with one station moved and a netlist with one register more on a path, each with
@@ -836,10 +914,10 @@ check-bad:
 	else \
 	  echo "check_route refused the unrouted net, the short and the setup miss"; \
 	fi
-	@if python3 scripts/listed_miss.py equivalence tests/cases/pending_unlisted; then \
-	  echo "listed_miss passed a failed step that the pending list does not name"; false; \
+	@if python3 scripts/listed_miss.py clock_check tests/cases/pending_unlisted $(B)/clock/check.log; then \
+	  echo "listed_miss passed a failed check that the pending list does not name"; false; \
 	else \
-	  echo "listed_miss refused the failed step that the pending list does not name"; \
+	  echo "listed_miss refused the failed check that the pending list does not name"; \
 	fi
 
 # every chain of the routed netlist shifted from its scan_in to its scan_out
@@ -957,13 +1035,13 @@ signoff: $(B)/final/scc.gds views $(E)/final/scc.gds
 	tail -3 build/signoff/full.log; tail -3 build/signoff/full_eco.log; test $$base_status -eq 0 -a $$eco_status -eq 0
 	$(MAKE) check check-outline check-route scan-sim xcheck
 	$(MAKE) equiv
-	$(MAKE) clock-check || python3 scripts/listed_miss.py clock_check signoff/pending
-	$(MAKE) bus-plan-check || python3 scripts/listed_miss.py bus_plan_check signoff/pending
+	$(call listed_miss,clock-check,clock_check,$(B)/clock/check.log)
+	$(call listed_miss,bus-plan-check,bus_plan_check,$(B)/bus/check.log)
 	$(MAKE) views-check
 	$(MAKE) eco-check-outline eco-check-route eco-frozen-check eco-scan-sim eco-xcheck eco-bench-long
 	$(MAKE) eco-equiv
-	$(MAKE) eco-clock-check || python3 scripts/listed_miss.py clock_check signoff/pending
-	$(MAKE) eco-bus-plan-check || python3 scripts/listed_miss.py bus_plan_check signoff/pending
+	$(call listed_miss,eco-clock-check,clock_check,$(E)/clock/check.log)
+	$(call listed_miss,eco-bus-plan-check,bus_plan_check,$(E)/bus/check.log)
 	$(MAKE) eco-views-check
 
 # what CI runs: the function checks of both configurations beside the flow through release 1.1's ECO stage and
@@ -984,14 +1062,15 @@ ci:
 	$(MAKE) xcheck
 	$(MAKE) latency
 	$(MAKE) latency-bad
-	$(MAKE) clock-check || python3 scripts/listed_miss.py clock_check signoff/pending
+	$(call listed_miss,clock-check,clock_check,$(B)/clock/check.log)
 	$(MAKE) clock-check-bad
 	$(MAKE) hold-classes-bad
 	$(MAKE) bus-regions-check
 	$(MAKE) bus-regions-check-bad
 	$(MAKE) bus-plan-bad
-	$(MAKE) bus-plan-check || python3 scripts/listed_miss.py bus_plan_check signoff/pending
+	$(call listed_miss,bus-plan-check,bus_plan_check,$(B)/bus/check.log)
 	$(MAKE) bus-plan-check-bad
+	$(MAKE) listed-miss-bad
 	$(MAKE) station-regions
 	$(MAKE) station-regions-bad
 	$(MAKE) wire-classes-bad

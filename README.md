@@ -182,7 +182,8 @@ the equivalence proofs of both netlists (`make equiv`, `make eco-equiv`) with th
 equiv-bad`), the early sign-off of the placed design, the placement check, and the project's own checks, each with
 its bad input: the scan shift simulation of both netlists (`make scan-sim`, `make eco-scan-sim`), the four-state
 check after reset on both RTLs (`make xcheck`, `make eco-xcheck`), the latency bench of the record and output paths
-(`make latency`), the clock check (`make clock-check`, whose miss passes only while signoff/pending lists it), the
+(`make latency`), the clock check (`make clock-check`, whose misses pass only while signoff/pending lists each of
+their FAIL lines, with the bad inputs of that rule in `make listed-miss-bad`), the
 hold buffers by class (`make hold-classes`), the station regions (`make station-regions`), the bus plan check (`make
 bus-plan-check`), the wire classes (`make wire-classes-bad`), the register comparison (`make eco-compare-bad`) and
 the ECO's [frozen] table (`make eco-frozen-check`). Only in `make signoff`, because each takes from 5 minutes to over
