@@ -524,24 +524,27 @@ Run 12 was closed while every mode held scan_en constant, and it misses this hol
 Changes in release 1.2
 ----------------------
 
-Release 1.2 adds the class counters of the register ring as a functional ECO on release 1.1's routed database
-(specification, Release 1.2 ECO). For the chip:
+Release 1.2 adds the class counters of the register ring, and the ring node's handling of a run under way at a ring
+reset, as a functional ECO on release 1.1's routed database (specification, Release 1.2 ECO). For the chip:
 
 ================== ================================================================================================
 Item               Release 1.2
 ================== ================================================================================================
 registers          TEXT_0 to TEXT_2 (0x20 to 0x22), GRAPHICS_0 to GRAPHICS_2 (0x23 to 0x25), VIDEO_0 to VIDEO_2
                    (0x26 to 0x28), read-only, in the counter snapshot; VERSION reads 0x02 (doc/interface.rst)
+ring               a run already under way at the fifth ring_clk edge after a ring reset is forwarded unchanged
+                   and not interpreted; release 1.1 takes its first byte taken as byte 0 of a packet
 pins and outline   unchanged: scc.lef and pins.csv of views_eco/ equal those of views/ but for the LEF's first
                    line, which names its database
 ports              no change in the record, the latencies, the credits, the throughput or the port budgets
 views              views_eco/, built from the ECO's database; the models carry its cells and wires, and release
                    1.1's stay in views/
 clock              the new registers hang on new leaf buffers beside existing leaves of the ungated branches of
-                   scc_output and scc_regs; the upper bits of the class counters capture about 30 ps later, so the
-                   latest clk register arrives at 574.8 ps at SS (release 1.1: 526.3 ps); the port registers and the
-                   mean arrival (503.7 ps at SS) are unchanged within 0.3 ps
-scan               the 218 new registers join four of the 16 chains, which grow to 1,753 and 1,754 registers
+                   scc_output and scc_regs, and the ring node's two new registers beside a ring_clk leaf; the upper
+                   bits of the class counters capture about 30 ps later, so the latest clk register arrives at
+                   576.4 ps at SS (release 1.1: 526.3 ps); the mean arrival is 503.8 ps at SS (release 1.1: 503.4
+                   ps) and the port registers stay within 31.3 ps of it
+scan               the 220 new registers join four of the 16 chains, which grow to 1,753 and 1,754 registers
 ================== ================================================================================================
 
 A chip that reads release 1.1 at 0x20 to 0x28 gets 0x00 with status 0x02, and VERSION tells the releases apart.

@@ -32,34 +32,34 @@ set_timing_derate -late 1.05
 # port budgets count from the mean clock arrival at the registers
 
 # input link
-# clk reaches u_labeler.u_region_find.rows[52]$_DFFE_PP_/CLK, the register nearest its mean arrival, at 283.8 ps early and 335.0 ps late at FF
+# clk reaches u_labeler.u_region_find.path[14][3]$_DFFE_PP_/CLK, the register nearest its mean arrival, at 283.7 ps early and 335.2 ps late at FF
 # input delays below add that arrival to their budget, and output delays take it off
-set_input_delay -clock clk -max 655.0 [get_ports {in_valid in_data[*] in_pos[*]}]
-set_input_delay -clock clk -min 283.8 [get_ports {in_valid in_data[*] in_pos[*]}] -add_delay
-set_output_delay -clock clk -max -15.0 [get_ports {in_credit}]
-set_output_delay -clock clk -min -283.8 [get_ports {in_credit}] -add_delay
+set_input_delay -clock clk -max 655.2 [get_ports {in_valid in_data[*] in_pos[*]}]
+set_input_delay -clock clk -min 283.7 [get_ports {in_valid in_data[*] in_pos[*]}] -add_delay
+set_output_delay -clock clk -max -15.2 [get_ports {in_credit}]
+set_output_delay -clock clk -min -283.7 [get_ports {in_credit}] -add_delay
 
 # output stream
-set_input_delay -clock clk -max 620.0 [get_ports {out_tready}]
-set_input_delay -clock clk -min 283.8 [get_ports {out_tready}] -add_delay
-set_output_delay -clock clk -max -50.0 [get_ports {out_tvalid out_tdata[*] out_tlast}]
-set_output_delay -clock clk -min -283.8 [get_ports {out_tvalid out_tdata[*] out_tlast}] -add_delay
+set_input_delay -clock clk -max 620.2 [get_ports {out_tready}]
+set_input_delay -clock clk -min 283.7 [get_ports {out_tready}] -add_delay
+set_output_delay -clock clk -max -50.2 [get_ports {out_tvalid out_tdata[*] out_tlast}]
+set_output_delay -clock clk -min -283.7 [get_ports {out_tvalid out_tdata[*] out_tlast}] -add_delay
 
 # scan ports
 # scan_clk, scan_in and scan_out have no function in this mode and the chains hold core flops at both ends,
 # so these ports get 40% of the clk period outside.
-set_input_delay -clock clk -max 618.6 [get_ports {scan_clk scan_in[*] scan_en scan_mode}]
-set_input_delay -clock clk -min 283.8 [get_ports {scan_clk scan_in[*] scan_en scan_mode}] -add_delay
-set_output_delay -clock clk -max -51.4 [get_ports {scan_out[*]}]
-set_output_delay -clock clk -min -283.8 [get_ports {scan_out[*]}] -add_delay
+set_input_delay -clock clk -max 618.8 [get_ports {scan_clk scan_in[*] scan_en scan_mode}]
+set_input_delay -clock clk -min 283.7 [get_ports {scan_clk scan_in[*] scan_en scan_mode}] -add_delay
+set_output_delay -clock clk -max -51.6 [get_ports {scan_out[*]}]
+set_output_delay -clock clk -min -283.7 [get_ports {scan_out[*]}] -add_delay
 
 # register ring
-# ring_clk reaches u_regs.bank_hold[7]$_DFFE_PP_/CLK, the register nearest its mean arrival, at 174.9 ps early and 209.2 ps late at FF
+# ring_clk reaches u_ring.ring_out_data[7]$_DFF_P_/CLK, the register nearest its mean arrival, at 176.6 ps early and 210.0 ps late at FF
 # input delays below add that arrival to their budget, and output delays take it off
-set_input_delay -clock ring_clk -max 2709.2 [get_ports {ring_in_valid ring_in_data[*]}]
-set_input_delay -clock ring_clk -min 174.9 [get_ports {ring_in_valid ring_in_data[*]}] -add_delay
-set_output_delay -clock ring_clk -max 2290.8 [get_ports {ring_out_valid ring_out_data[*]}]
-set_output_delay -clock ring_clk -min -174.9 [get_ports {ring_out_valid ring_out_data[*]}] -add_delay
+set_input_delay -clock ring_clk -max 2710.0 [get_ports {ring_in_valid ring_in_data[*]}]
+set_input_delay -clock ring_clk -min 176.6 [get_ports {ring_in_valid ring_in_data[*]}] -add_delay
+set_output_delay -clock ring_clk -max 2290.0 [get_ports {ring_out_valid ring_out_data[*]}]
+set_output_delay -clock ring_clk -min -176.6 [get_ports {ring_out_valid ring_out_data[*]}] -add_delay
 
 # resets
 # rst_n is asserted asynchronously and released through the two-stage synchronizer in the clk domain,

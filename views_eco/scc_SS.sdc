@@ -32,34 +32,34 @@ set_timing_derate -late 1.05
 # port budgets count from the mean clock arrival at the registers
 
 # input link
-# clk reaches engine[2].u_engine.u_reader.entries[1137]$_DFFE_PP_/CLK, the register nearest its mean arrival, at 457.2 ps early and 550.1 ps late at SS
+# clk reaches u_labeler.u_region_find.next_label[8]$_DFFE_PP_/CLK, the register nearest its mean arrival, at 459.0 ps early and 548.3 ps late at SS
 # input delays below add that arrival to their budget, and output delays take it off
-set_input_delay -clock clk -max 870.1 [get_ports {in_valid in_data[*] in_pos[*]}]
-set_input_delay -clock clk -min 457.2 [get_ports {in_valid in_data[*] in_pos[*]}] -add_delay
-set_output_delay -clock clk -max -230.1 [get_ports {in_credit}]
-set_output_delay -clock clk -min -457.2 [get_ports {in_credit}] -add_delay
+set_input_delay -clock clk -max 868.3 [get_ports {in_valid in_data[*] in_pos[*]}]
+set_input_delay -clock clk -min 459.0 [get_ports {in_valid in_data[*] in_pos[*]}] -add_delay
+set_output_delay -clock clk -max -228.3 [get_ports {in_credit}]
+set_output_delay -clock clk -min -459.0 [get_ports {in_credit}] -add_delay
 
 # output stream
-set_input_delay -clock clk -max 835.1 [get_ports {out_tready}]
-set_input_delay -clock clk -min 457.2 [get_ports {out_tready}] -add_delay
-set_output_delay -clock clk -max -265.1 [get_ports {out_tvalid out_tdata[*] out_tlast}]
-set_output_delay -clock clk -min -457.2 [get_ports {out_tvalid out_tdata[*] out_tlast}] -add_delay
+set_input_delay -clock clk -max 833.3 [get_ports {out_tready}]
+set_input_delay -clock clk -min 459.0 [get_ports {out_tready}] -add_delay
+set_output_delay -clock clk -max -263.3 [get_ports {out_tvalid out_tdata[*] out_tlast}]
+set_output_delay -clock clk -min -459.0 [get_ports {out_tvalid out_tdata[*] out_tlast}] -add_delay
 
 # scan ports
 # scan_clk, scan_in and scan_out have no function in this mode and the chains hold core flops at both ends,
 # so these ports get 40% of the clk period outside.
-set_input_delay -clock clk -max 833.7 [get_ports {scan_clk scan_in[*] scan_en scan_mode}]
-set_input_delay -clock clk -min 457.2 [get_ports {scan_clk scan_in[*] scan_en scan_mode}] -add_delay
-set_output_delay -clock clk -max -266.5 [get_ports {scan_out[*]}]
-set_output_delay -clock clk -min -457.2 [get_ports {scan_out[*]}] -add_delay
+set_input_delay -clock clk -max 831.9 [get_ports {scan_clk scan_in[*] scan_en scan_mode}]
+set_input_delay -clock clk -min 459.0 [get_ports {scan_clk scan_in[*] scan_en scan_mode}] -add_delay
+set_output_delay -clock clk -max -264.7 [get_ports {scan_out[*]}]
+set_output_delay -clock clk -min -459.0 [get_ports {scan_out[*]}] -add_delay
 
 # register ring
-# ring_clk reaches u_ring.ring_out_data[7]$_DFF_P_/CLK, the register nearest its mean arrival, at 282.3 ps early and 338.6 ps late at SS
+# ring_clk reaches u_ring.in_data[3]$_DFF_P_/CLK, the register nearest its mean arrival, at 281.7 ps early and 337.8 ps late at SS
 # input delays below add that arrival to their budget, and output delays take it off
-set_input_delay -clock ring_clk -max 2838.6 [get_ports {ring_in_valid ring_in_data[*]}]
-set_input_delay -clock ring_clk -min 282.3 [get_ports {ring_in_valid ring_in_data[*]}] -add_delay
-set_output_delay -clock ring_clk -max 2161.4 [get_ports {ring_out_valid ring_out_data[*]}]
-set_output_delay -clock ring_clk -min -282.3 [get_ports {ring_out_valid ring_out_data[*]}] -add_delay
+set_input_delay -clock ring_clk -max 2837.8 [get_ports {ring_in_valid ring_in_data[*]}]
+set_input_delay -clock ring_clk -min 281.7 [get_ports {ring_in_valid ring_in_data[*]}] -add_delay
+set_output_delay -clock ring_clk -max 2162.2 [get_ports {ring_out_valid ring_out_data[*]}]
+set_output_delay -clock ring_clk -min -281.7 [get_ports {ring_out_valid ring_out_data[*]}] -add_delay
 
 # resets
 # rst_n is asserted asynchronously and released through the two-stage synchronizer in the clk domain,

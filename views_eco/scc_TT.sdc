@@ -32,34 +32,34 @@ set_timing_derate -late 1.05
 # port budgets count from the mean clock arrival at the registers
 
 # input link
-# clk reaches engine[4].u_engine.u_sobel.row_second[53]$_DFFE_PP_/CLK, the register nearest its mean arrival, at 346.9 ps early and 411.1 ps late at TT
+# clk reaches u_labeler.u_output_pass.fifo[2][15]$_DFFE_PP_/CLK, the register nearest its mean arrival, at 347.0 ps early and 411.0 ps late at TT
 # input delays below add that arrival to their budget, and output delays take it off
-set_input_delay -clock clk -max 731.1 [get_ports {in_valid in_data[*] in_pos[*]}]
-set_input_delay -clock clk -min 346.9 [get_ports {in_valid in_data[*] in_pos[*]}] -add_delay
-set_output_delay -clock clk -max -91.1 [get_ports {in_credit}]
-set_output_delay -clock clk -min -346.9 [get_ports {in_credit}] -add_delay
+set_input_delay -clock clk -max 731.0 [get_ports {in_valid in_data[*] in_pos[*]}]
+set_input_delay -clock clk -min 347.0 [get_ports {in_valid in_data[*] in_pos[*]}] -add_delay
+set_output_delay -clock clk -max -91.0 [get_ports {in_credit}]
+set_output_delay -clock clk -min -347.0 [get_ports {in_credit}] -add_delay
 
 # output stream
-set_input_delay -clock clk -max 696.1 [get_ports {out_tready}]
-set_input_delay -clock clk -min 346.9 [get_ports {out_tready}] -add_delay
-set_output_delay -clock clk -max -126.1 [get_ports {out_tvalid out_tdata[*] out_tlast}]
-set_output_delay -clock clk -min -346.9 [get_ports {out_tvalid out_tdata[*] out_tlast}] -add_delay
+set_input_delay -clock clk -max 696.0 [get_ports {out_tready}]
+set_input_delay -clock clk -min 347.0 [get_ports {out_tready}] -add_delay
+set_output_delay -clock clk -max -126.0 [get_ports {out_tvalid out_tdata[*] out_tlast}]
+set_output_delay -clock clk -min -347.0 [get_ports {out_tvalid out_tdata[*] out_tlast}] -add_delay
 
 # scan ports
 # scan_clk, scan_in and scan_out have no function in this mode and the chains hold core flops at both ends,
 # so these ports get 40% of the clk period outside.
-set_input_delay -clock clk -max 694.7 [get_ports {scan_clk scan_in[*] scan_en scan_mode}]
-set_input_delay -clock clk -min 346.9 [get_ports {scan_clk scan_in[*] scan_en scan_mode}] -add_delay
-set_output_delay -clock clk -max -127.5 [get_ports {scan_out[*]}]
-set_output_delay -clock clk -min -346.9 [get_ports {scan_out[*]}] -add_delay
+set_input_delay -clock clk -max 694.6 [get_ports {scan_clk scan_in[*] scan_en scan_mode}]
+set_input_delay -clock clk -min 347.0 [get_ports {scan_clk scan_in[*] scan_en scan_mode}] -add_delay
+set_output_delay -clock clk -max -127.4 [get_ports {scan_out[*]}]
+set_output_delay -clock clk -min -347.0 [get_ports {scan_out[*]}] -add_delay
 
 # register ring
-# ring_clk reaches u_ring.ring_out_data[7]$_DFF_P_/CLK, the register nearest its mean arrival, at 213.1 ps early and 254.3 ps late at TT
+# ring_clk reaches u_ring.in_sampled$_DFF_P_/CLK, the register nearest its mean arrival, at 216.4 ps early and 258.6 ps late at TT
 # input delays below add that arrival to their budget, and output delays take it off
-set_input_delay -clock ring_clk -max 2754.3 [get_ports {ring_in_valid ring_in_data[*]}]
-set_input_delay -clock ring_clk -min 213.1 [get_ports {ring_in_valid ring_in_data[*]}] -add_delay
-set_output_delay -clock ring_clk -max 2245.7 [get_ports {ring_out_valid ring_out_data[*]}]
-set_output_delay -clock ring_clk -min -213.1 [get_ports {ring_out_valid ring_out_data[*]}] -add_delay
+set_input_delay -clock ring_clk -max 2758.6 [get_ports {ring_in_valid ring_in_data[*]}]
+set_input_delay -clock ring_clk -min 216.4 [get_ports {ring_in_valid ring_in_data[*]}] -add_delay
+set_output_delay -clock ring_clk -max 2241.4 [get_ports {ring_out_valid ring_out_data[*]}]
+set_output_delay -clock ring_clk -min -216.4 [get_ports {ring_out_valid ring_out_data[*]}] -add_delay
 
 # resets
 # rst_n is asserted asynchronously and released through the two-stage synchronizer in the clk domain,

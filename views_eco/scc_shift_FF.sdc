@@ -29,11 +29,11 @@ set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
 # port budgets count from the mean clock arrival at the registers
-# scan_clk reaches u_labeler.u_label_map.return_data[19]$_DFF_P_/CLK, the register nearest its mean arrival, at 282.9 ps early and 331.2 ps late at FF
+# scan_clk reaches u_labeler.u_label_map.return_data[19]$_DFF_P_/CLK, the register nearest its mean arrival, at 282.9 ps early and 331.3 ps late at FF
 # input delays below add that arrival to their budget, and output delays take it off
 
 # every port but the shift clock; clk and ring_clk end at the clock multiplexers here
-set_input_delay -clock scan_clk -max 4331.2 [get_ports {clk ring_clk rst_n ring_rst_n scan_mode scan_en scan_in[*] in_valid in_data[*] in_pos[*] out_tready ring_in_valid ring_in_data[*]}]
+set_input_delay -clock scan_clk -max 4331.3 [get_ports {clk ring_clk rst_n ring_rst_n scan_mode scan_en scan_in[*] in_valid in_data[*] in_pos[*] out_tready ring_in_valid ring_in_data[*]}]
 set_input_delay -clock scan_clk -min 282.9 [get_ports {clk ring_clk rst_n ring_rst_n scan_mode scan_en scan_in[*] in_valid in_data[*] in_pos[*] out_tready ring_in_valid ring_in_data[*]}] -add_delay
-set_output_delay -clock scan_clk -max 3668.8 [get_ports {in_credit out_tdata[*] out_tlast out_tvalid ring_out_data[*] ring_out_valid scan_out[*]}]
+set_output_delay -clock scan_clk -max 3668.7 [get_ports {in_credit out_tdata[*] out_tlast out_tvalid ring_out_data[*] ring_out_valid scan_out[*]}]
 set_output_delay -clock scan_clk -min -282.9 [get_ports {in_credit out_tdata[*] out_tlast out_tvalid ring_out_data[*] ring_out_valid scan_out[*]}] -add_delay

@@ -29,11 +29,11 @@ set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
 # port budgets count from the mean clock arrival at the registers
-# scan_clk reaches engine[1].u_engine.u_reader.entries[988]$_DFFE_PP_/CLK, the register nearest its mean arrival, at 460.1 ps early and 542.5 ps late at SS
+# scan_clk reaches engine[1].u_engine.u_reader.entries[641]$_DFFE_PP_/CLK, the register nearest its mean arrival, at 460.2 ps early and 542.5 ps late at SS
 # input delays below add that arrival to their budget, and output delays take it off
 
 # every port but the shift clock; clk and ring_clk end at the clock multiplexers here
 set_input_delay -clock scan_clk -max 4542.5 [get_ports {clk ring_clk rst_n ring_rst_n scan_mode scan_en scan_in[*] in_valid in_data[*] in_pos[*] out_tready ring_in_valid ring_in_data[*]}]
-set_input_delay -clock scan_clk -min 460.1 [get_ports {clk ring_clk rst_n ring_rst_n scan_mode scan_en scan_in[*] in_valid in_data[*] in_pos[*] out_tready ring_in_valid ring_in_data[*]}] -add_delay
+set_input_delay -clock scan_clk -min 460.2 [get_ports {clk ring_clk rst_n ring_rst_n scan_mode scan_en scan_in[*] in_valid in_data[*] in_pos[*] out_tready ring_in_valid ring_in_data[*]}] -add_delay
 set_output_delay -clock scan_clk -max 3457.5 [get_ports {in_credit out_tdata[*] out_tlast out_tvalid ring_out_data[*] ring_out_valid scan_out[*]}]
-set_output_delay -clock scan_clk -min -460.1 [get_ports {in_credit out_tdata[*] out_tlast out_tvalid ring_out_data[*] ring_out_valid scan_out[*]}] -add_delay
+set_output_delay -clock scan_clk -min -460.2 [get_ports {in_credit out_tdata[*] out_tlast out_tvalid ring_out_data[*] ring_out_valid scan_out[*]}] -add_delay

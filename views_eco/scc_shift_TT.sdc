@@ -29,11 +29,11 @@ set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
 # port budgets count from the mean clock arrival at the registers
-# scan_clk reaches engine[4].u_engine.u_sobel.row_second[118]$_DFFE_PP_/CLK, the register nearest its mean arrival, at 346.8 ps early and 406.6 ps late at TT
+# scan_clk reaches u_labeler.u_region_find.path[9][1]$_DFFE_PP_/CLK, the register nearest its mean arrival, at 346.5 ps early and 407.0 ps late at TT
 # input delays below add that arrival to their budget, and output delays take it off
 
 # every port but the shift clock; clk and ring_clk end at the clock multiplexers here
-set_input_delay -clock scan_clk -max 4406.6 [get_ports {clk ring_clk rst_n ring_rst_n scan_mode scan_en scan_in[*] in_valid in_data[*] in_pos[*] out_tready ring_in_valid ring_in_data[*]}]
-set_input_delay -clock scan_clk -min 346.8 [get_ports {clk ring_clk rst_n ring_rst_n scan_mode scan_en scan_in[*] in_valid in_data[*] in_pos[*] out_tready ring_in_valid ring_in_data[*]}] -add_delay
-set_output_delay -clock scan_clk -max 3593.4 [get_ports {in_credit out_tdata[*] out_tlast out_tvalid ring_out_data[*] ring_out_valid scan_out[*]}]
-set_output_delay -clock scan_clk -min -346.8 [get_ports {in_credit out_tdata[*] out_tlast out_tvalid ring_out_data[*] ring_out_valid scan_out[*]}] -add_delay
+set_input_delay -clock scan_clk -max 4407.0 [get_ports {clk ring_clk rst_n ring_rst_n scan_mode scan_en scan_in[*] in_valid in_data[*] in_pos[*] out_tready ring_in_valid ring_in_data[*]}]
+set_input_delay -clock scan_clk -min 346.5 [get_ports {clk ring_clk rst_n ring_rst_n scan_mode scan_en scan_in[*] in_valid in_data[*] in_pos[*] out_tready ring_in_valid ring_in_data[*]}] -add_delay
+set_output_delay -clock scan_clk -max 3593.0 [get_ports {in_credit out_tdata[*] out_tlast out_tvalid ring_out_data[*] ring_out_valid scan_out[*]}]
+set_output_delay -clock scan_clk -min -346.5 [get_ports {in_credit out_tdata[*] out_tlast out_tvalid ring_out_data[*] ring_out_valid scan_out[*]}] -add_delay
