@@ -37,6 +37,8 @@ e3    none    eco repair   -26.6    n/a        0       0         0     n/a      
 e4    none    eco repair   -0.2     -0.2       0       0         0     n/a        n/a     0%    `release 1.2 ECO`_
 e5    none    eco repair   +3.9     0          2       0         0     n/a        n/a     0%    `release 1.2 ECO`_
 e6    f888502 eco repair   +3.9     0          0       0         0     n/a        105,627 0%    `release 1.2 ECO`_
+e7    none    eco repair   +3.8     0          4       0         0     n/a        n/a     0%    `ring node mend`_
+e8    38df037 eco repair   +3.8     0          7       0         0     n/a        105,632 0%    `ring node mend`_
 ===== ======= ============ ======== ========== ======= ========= ===== ========== ======= ===== ===========================
 
 Run 1 used a working copy of the labeler before its first commit, run 3 a working copy of the flow between c2cd77d
@@ -69,6 +71,7 @@ constraints), so their area is the same.
 .. _signoff of run 17: 14_signoff_of_run_17.rst
 .. _wire length by class: 15_wire_length_by_class.rst
 .. _release 1.2 ECO: 16_release_1_2_eco.rst
+.. _ring node mend: 17_ring_node_mend.rst
 
 Run record15, the whole sign-off of run 15 with ``--record``, and the release run release11 are in `sign-off of run 15`_.
 Run record16, the whole sign-off of run 16, is in `route hold padding`_, and run record17, the whole sign-off of run 17
@@ -81,6 +84,7 @@ wherever both were taken (runs 12, 15 and 17). The wire of run 17 against run 12
 Run full5 (09_clean_checkout_signoff.rst) is ``make signoff`` from a clean checkout of 1eb48bd: it rebuilt run 12
 with every figure of sign-off but the wall time of its RTL simulation equal, so it has no row of its own.
 
-Runs e1 to e6 are release 1.2's ECO on run 17's database (16_release_1_2_eco.rst). Their hold column counts the
-ECO's own hold buffers, their cells are run 17's less the 105 removed and with the 1,119 added, and their area is
-not given, since the ECO is not synthesized into a floorplan.
+Runs e1 to e6 are release 1.2's ECO on run 17's database (16_release_1_2_eco.rst), and e7 and e8 the same ECO with
+the ring node's mend in its patch (17_ring_node_mend.rst). Their hold column counts the ECO's own hold buffers, their
+cells are run 17's less the cells removed and with those added (e6: 105 and 1,119, e8: 108 and 1,127), and their
+area is not given, since the ECO is not synthesized into a floorplan.

@@ -28,7 +28,7 @@ scc-eco,bench_pass_frame_margin,-16
 scc-eco,bench_pass_row_cycles,850
 scc-eco,bench_pass_row_margin,-6
 scc-eco,block_interval_norm,256
-scc-eco,cell_area_um2,17274.6
+scc-eco,cell_area_um2,17276.3
 scc-eco,core_area_um2,121049
 scc-eco,die_area_um2,124136
 scc-eco,excepted_endpoints,450
@@ -36,8 +36,8 @@ scc-eco,exceptions,16
 scc-eco,hold_slack_ns,0.006783
 scc-eco,max_delays_ns,5.709
 scc-eco,period_ns,0.709
-scc-eco,power_mw,181.247
-scc-eco,setup_slack_ns,0.011623
-scc-eco,synth_cells,94113
-scc-eco,timed_endpoints,206468
-scc-eco,wire_length_um,1.10351e+06
+scc-eco,power_mw,181.248
+scc-eco,setup_slack_ns,0.012619
+scc-eco,synth_cells,94128
+scc-eco,timed_endpoints,206482
+scc-eco,wire_length_um,1.10339e+06
