@@ -1029,6 +1029,7 @@ ir-bumps: $(B)/final/scc.gds scripts/sparse_bumps.py
 # lists it under its key, as in CI.
 signoff: $(B)/final/scc.gds views $(E)/final/scc.gds
 	@$(MAKE) --no-print-directory eco-views
+	@mkdir -p build/signoff
 	$(SIGNOFF) --out build/signoff/full > build/signoff/full.log 2>&1 & base=$$!; \
 	signoff run signoff/scc_eco.toml --out build/signoff/full_eco > build/signoff/full_eco.log 2>&1 & eco=$$!; \
 	wait $$base; base_status=$$?; wait $$eco; eco_status=$$?; \
