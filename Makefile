@@ -78,7 +78,7 @@ eco-start: $(E)/start/scc.odb
 eco-change: $(E)/change/scc.odb
 eco-route: $(E)/route/scc.odb
 
-$(E)/synth/inputs.sha: $(E)/src/inputs.sha tools/synth.tcl tools/tools.mk constraints/scc_func.sdc FORCE
+$(E)/synth/inputs.sha: $(E)/src/design.json tools/synth.tcl tools/tools.mk constraints/scc_func.sdc FORCE
 	$(stamp)
 
 $(E)/synth/scc.v: $(E)/synth/inputs.sha
