@@ -295,7 +295,8 @@ A core reset alone:
   it, because the credits it holds are void, and it starts again with beat 0 of a block. A frame whose records were
   leaving ends without out_tlast, so mode decision must be reset with the core.
 * returns every counter to 0 and the core's threshold copy to the reset values. After release the ring's current bank is
-  transferred again, so STATUS bit 0 is 1 until the core holds it.
+  transferred again, so STATUS bit 0 is 1 until the core holds it. For up to three ring_clk cycles after rst_n falls,
+  until the ring sees the core reset, STATUS bit 0 can read 0 while the core already holds the reset values.
 * abandons a snapshot that is pending: STATUS shows bit 1 clear, bit 2 clear and bit 3 set. With no snapshot pending, a
   core reset leaves STATUS bits 2 and 3 unchanged.
 * leaves the snapshot registers (0x18 to 0x1E and 0x20 to 0x28) unchanged. After an abandoned snapshot they still hold

@@ -1,9 +1,10 @@
 Modra-SCC releases
 ==================
 
-Release 1.1 is the current release of ``scc``. Release 1.2, the class counters made as a functional ECO on release
-1.1's database, passed its whole sign-off run and its release run on the working database, and awaits ``make signoff``
-from a clean checkout with both configurations. Releases 1.0 and 1.1 stay buildable.
+Release 1.1 is the current release of ``scc``. Release 1.2, the class counters and the ring node's handling of a run
+under way at a ring reset, made as a functional ECO on release 1.1's database, passed its whole sign-off run on the
+working database, and awaits ``make signoff`` from a clean checkout and its release run. Releases 1.0 and 1.1 stay
+buildable.
 
 Release 1.0
 -----------
@@ -70,8 +71,8 @@ Known limits
 Release run
 ~~~~~~~~~~~
 
-The release run release1, ``signoff run signoff/scc.toml --release`` on the same database, started at commit 6fb0d48, ended
-SIGNOFF PASS with 30 checks passed, its record check among them (every main figure within 2% of runs/signoff.csv),
+The release run release1, ``signoff run signoff/scc.toml --release`` on the same database, started at commit 6fb0d48,
+ended SIGNOFF PASS with 30 checks passed, its record check among them (every main figure within 2% of runs/signoff.csv),
 and frozen, antenna, levels and faults not applicable. Nothing was open.
 
 ``make signoff`` from a clean checkout of commit 1eb48bd (run full5), which rebuilds the database and the views and runs
@@ -131,9 +132,9 @@ hand-off views                   within 5 ps of the flat timing       passed; in
 DRC, LVS, equivalence            clean, proved                        passed
 ================================ ==================================== ============================================
 
-The clock insertion and skew targets were missed after three attempts at the planned arms (runs/10_clock_distribution.rst)
-and stay in signoff/pending with their figures. The memories' typical-only views make the SRAM paths' slack, the power
-and the drop estimates, as in release 1.0.
+The clock insertion and skew targets were missed after three attempts at the planned arms
+(runs/10_clock_distribution.rst) and stay in signoff/pending with their figures. The memories' typical-only views make
+the SRAM paths' slack, the power and the drop estimates, as in release 1.0.
 
 Release runs of 1.1
 ~~~~~~~~~~~~~~~~~~~
@@ -159,13 +160,13 @@ Release 1.1 builds from commit 5afae3e or any later commit that leaves the flow 
 Earlier builds of release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Run 15 (flow of b79dd3b) was the first layout of release 1.1. It was signed off by record15 (runs/12_signoff_of_run_15.rst)
-and by the release run release11, ``signoff run signoff/scc.toml --release`` in a clean clone of dd9a66e after CI's
-steps, ``make final`` and ``make views`` (SIGNOFF PASS, 30 checks, the record among them, in 61 min, figures equal to
-record15's), and ``make signoff`` in the same clone passed (whole run SIGNOFF PASS with 30 checks in 70 min, then every
-own check, the clock and bus plan checks as listed misses). It missed the clock check's hold-buffer target with 3,243
-and the bus plan's credit segment took one repeater more than the plan allows. It builds from commit 5902cc1 (``git
-checkout 5902cc1``, then ``make final views``).
+Run 15 (flow of b79dd3b) was the first layout of release 1.1. It was signed off by record15
+(runs/12_signoff_of_run_15.rst) and by the release run release11, ``signoff run signoff/scc.toml --release`` in a clean
+clone of dd9a66e after CI's steps, ``make final`` and ``make views`` (SIGNOFF PASS, 30 checks, the record among them, in
+61 min, figures equal to record15's), and ``make signoff`` in the same clone passed (whole run SIGNOFF PASS with 30
+checks in 70 min, then every own check, the clock and bus plan checks as listed misses). It missed the clock check's
+hold-buffer target with 3,243 and the bus plan's credit segment took one repeater more than the plan allows. It builds
+from commit 5902cc1 (``git checkout 5902cc1``, then ``make final views``).
 
 Run 16 (commit 3cf0911) turned off the global route stage's padding of ends that met its margin and met both; its
 whole sign-off record16 ended SIGNOFF PASS, but ``make views-check`` refused its views, whose model read the hold of
@@ -174,43 +175,44 @@ in_pos[0] 5.1 ps later than the flat timing (runs/13_route_hold_padding.rst). Ru
 Release 1.2
 -----------
 
-Release 1.2 adds the TEXT, GRAPHICS and VIDEO counters and registers 0x20 to 0x28 of doc/interface.rst, and reads 0x02
-from VERSION. It is made as a functional ECO on release 1.1's routed database (specification, Release 1.2 ECO):
+Release 1.2 adds the TEXT, GRAPHICS and VIDEO counters and registers 0x20 to 0x28 of doc/interface.rst, reads 0x02
+from VERSION, and forwards a run already under way at a ring reset unchanged instead of taking its first byte after
+the release as byte 0 of a packet. It is made as a functional ECO on release 1.1's routed database (specification, Release 1.2 ECO):
 ``make eco-final`` rebuilds release 1.1 if needed, applies the patches of ``eco/`` to a copy of the design, synthesizes
 it with release 1.1's script, compares it with release 1.1's netlist register by register and applies the change to
-run 17's database with every cell of release 1.1 locked. Its layout is ECO run e6 (flow of commit f888502,
-runs/16_release_1_2_eco.rst), and its views stand in views_eco/ (commit 89dc290).
+run 17's database with every cell of release 1.1 locked. Its layout is ECO run e8 (commit 38df037,
+runs/17_ring_node_mend.rst), and its views stand in views_eco/ (commit 5ec7bc2). ECO run e6 (commit f888502,
+runs/16_release_1_2_eco.rst), the same ECO without the ring node's mend, builds from that commit, where its sign-off
+runs record_eco and release_eco passed.
 
 ================================ ==================================== ============================================
-Target                           Limit                                ECO run e6 (sign-off run record_eco)
+Target                           Limit                                ECO run e8 (sign-off run record_ring)
 ================================ ==================================== ============================================
-core clock at SS                 709 ps                               setup +11.6 ps
+core clock at SS                 709 ps                               setup +12.6 ps
 hold, every mode, FF             met                                  +6.8 ps (func, shift, capture)
 static IR drop per rail          2%                                   1.71% on the worst rail (estimates)
-port registers, clk at SS        35.5 ps from the mean                30.9 ps
-cells added                      under 2% (2,092)                     1,120
-cells of release 1.1 moved       0                                    0 (105 removed as dead logic, listed)
-nets rerouted                    under 2% (2,204)                     1,809
+port registers, clk at SS        35.5 ps from the mean                31.3 ps
+cells added                      under 2% (2,092)                     1,127
+cells of release 1.1 moved       0                                    0 (108 removed as dead logic, listed)
+nets rerouted                    under 2% (2,204)                     1,896
 equivalence                      proved                               sign-off equiv and rtl passed; the flow's
                                                                       own proof passed
 hand-off views                   within 5 ps of the flat timing       views check passed on views_eco/
 ================================ ==================================== ============================================
 
-The whole sign-off run record_eco, ``signoff run signoff/scc_eco.toml --record`` at commit 89dc290, ended SIGNOFF PASS
-with 30 checks passed, and runs/signoff.csv holds its figures under ``scc-eco`` beside release 1.1's. ``.ci/run``
-passed in a clean clone of f888502 with an empty HOME (44 min beside other runs), and again at e1620ac (32 min);
-later commits change documents and the record. The ECO's bus plan, outline, route, scan shift, four-state, views and
-long bench checks passed on run e6, the clock check as its listed miss.
+The whole sign-off run record_ring, ``signoff run signoff/scc_eco.toml --record`` at commit 5ec7bc2 on run e8's
+database, ended SIGNOFF PASS with 30 checks passed, and runs/signoff.csv holds its figures under ``scc-eco``
+beside release 1.1's. ``.ci/run`` passed in a clean clone of bc37e94 with an empty HOME (43 min, beside that sign-off
+run). The ECO's outline, route, scan shift, four-state and views checks, the [frozen] table check and the flow's proof
+passed on run e8, the clock check as its listed miss.
 
-The release run release_eco, ``signoff run signoff/scc_eco.toml --release`` in the working checkout at commit 14aada8
-on run e6's database and views_eco/, ended SIGNOFF PASS with 31 checks passed, its record check among them (23 of 23
-items against runs/signoff.csv), in about 85 min. Release 1.1's configuration was judged again beside it on run 17's
-database in the same checkout: ``signoff run signoff/scc.toml --release`` (release_base12, started at fe5d1fc) ended
-SIGNOFF PASS with 30 checks passed, its record among them, so release 1.1 still passes on its own database. Open before release 1.2 is
-released: ``make signoff`` from a clean checkout with both configurations side by side, which rebuilds both databases
-from the checkout. The clock check's insertion and skew
-targets, missed in release 1.1, are missed further by the delayed counter bits (574.8 ps, 104.1 ps) and stay listed.
+Open before release 1.2 is released: ``make signoff`` from a clean checkout with both configurations side by side, which
+rebuilds both databases from the checkout, and the release run ``signoff run signoff/scc_eco.toml --release`` on this
+layout.
+
+The clock check's insertion and skew targets, missed in release 1.1, are missed further by the delayed counter bits
+(576.4 ps, 105.7 ps) and stay listed; the listed miss takes only those two FAIL lines of func at SS.
 
 Release 1.1 stays buildable at any later commit, since the ECO changes no file that builds it: ``make final views``
-gives run 17 and its views, and ``signoff run signoff/scc.toml`` judges them. Release 1.0 builds from commit 4d62402.
-
+gives run 17 and its views, and ``signoff run signoff/scc.toml`` judges them. Release 1.1 takes the first byte after a
+ring reset as byte 0 of a packet even inside a run already under way. Release 1.0 builds from commit 4d62402.
