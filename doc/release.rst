@@ -3,8 +3,8 @@ Modra-SCC releases
 
 Release 1.1 is the current release of ``scc``. Release 1.2, the class counters and the ring node's handling of a run
 under way at a ring reset, made as a functional ECO on release 1.1's database, passed its whole sign-off run on the
-working database, and awaits ``make signoff`` from a clean checkout and its release run. Releases 1.0 and 1.1 stay
-buildable.
+working database and in a clean checkout, and awaits a ``make signoff`` that exits 0 and its release run. Releases 1.0
+and 1.1 stay buildable.
 
 Release 1.0
 -----------
@@ -175,12 +175,12 @@ in_pos[0] 5.1 ps later than the flat timing (runs/13_route_hold_padding.rst). Ru
 Release 1.2
 -----------
 
-Release 1.2 adds the TEXT, GRAPHICS and VIDEO counters and registers 0x20 to 0x28 of doc/interface.rst, reads 0x02
-from VERSION, and forwards a run already under way at a ring reset unchanged instead of taking its first byte after
-the release as byte 0 of a packet. It is made as a functional ECO on release 1.1's routed database (specification, Release 1.2 ECO):
-``make eco-final`` rebuilds release 1.1 if needed, applies the patches of ``eco/`` to a copy of the design, synthesizes
-it with release 1.1's script, compares it with release 1.1's netlist register by register and applies the change to
-run 17's database with every cell of release 1.1 locked. Its layout is ECO run e8 (commit 38df037,
+Release 1.2 adds the TEXT, GRAPHICS and VIDEO counters and registers 0x20 to 0x28 of doc/interface.rst, reads 0x02 from
+VERSION, and forwards a run already under way at a ring reset unchanged instead of taking its first byte after the
+release as byte 0 of a packet. It is made as a functional ECO on release 1.1's routed database (specification, Release
+1.2 ECO): ``make eco-final`` rebuilds release 1.1 if needed, applies the patches of ``eco/`` to a copy of the design,
+synthesizes it with release 1.1's script, compares it with release 1.1's netlist register by register and applies the
+change to run 17's database with every cell of release 1.1 locked. Its layout is ECO run e8 (commit 38df037,
 runs/17_ring_node_mend.rst), and its views stand in views_eco/ (commit 5ec7bc2). ECO run e6 (commit f888502,
 runs/16_release_1_2_eco.rst), the same ECO without the ring node's mend, builds from that commit, where its sign-off
 runs record_eco and release_eco passed.
@@ -206,9 +206,12 @@ beside release 1.1's. ``.ci/run`` passed in a clean clone of bc37e94 with an emp
 run). The ECO's outline, route, scan shift, four-state and views checks, the [frozen] table check and the flow's proof
 passed on run e8, the clock check as its listed miss.
 
-Open before release 1.2 is released: ``make signoff`` from a clean checkout with both configurations side by side, which
-rebuilds both databases from the checkout, and the release run ``signoff run signoff/scc_eco.toml --release`` on this
-layout.
+``make signoff`` in a clean clone of 33f1913 (run full7), with an empty build folder and an empty HOME, rebuilt release
+1.1 from synthesis and the ECO on it and ran both configurations' whole sign-off side by side. Release 1.2's ended
+SIGNOFF PASS with 31 checks, its record among them, and every own check of both databases passed in the same clone.
+Release 1.1's run was killed by the kernel for memory while a CI rehearsal ran beside the two, so make signoff exited 2.
+Open before release 1.2 is released: ``make signoff`` from a clean checkout that exits 0, with nothing large beside it,
+and the release run ``signoff run signoff/scc_eco.toml --release`` on this layout.
 
 The clock check's insertion and skew targets, missed in release 1.1, are missed further by the delayed counter bits
 (576.4 ps, 105.7 ps) and stay listed; the listed miss takes only those two FAIL lines of func at SS.

@@ -95,3 +95,30 @@ mutants, in control              86.7%, 95%                   86.7%, 95%
 ================================ ============================ ============================
 
 Power, IR drop and the SRAM paths' slack rest on the memories' typical-only views and are estimates.
+
+Clean checkout
+--------------
+
+``make signoff`` in a clean clone of 33f1913 (run full7), with an empty build folder and an empty HOME, rebuilt run 17
+from synthesis and the ECO on it with the same figures as run e8 (hold repair at the same four ends, setup and hold
+in the flow as above), built both views and started both configurations' whole sign-off side by side. A CI rehearsal
+of the same commit ran beside them for its first hour. Each sign-off process held about 13 GB, and the kernel killed
+release 1.1's at about 17:06 for memory, so make signoff exited 2 after 2 h 38 min. The first clean run, full6 at
+117cd2d, had stopped at the ECO's synthesis, which did not yet depend on the patched copy (fixed in 33f1913).
+
+Release 1.2's run in full7 ended::
+
+    PASS  bench        17 of 17 items passed, 174 s
+    PASS  frozen       6 of 6 items passed, 1088 s
+    PASS  slack        57 of 57 items passed, 4932 s
+    PASS  ir           2 of 2 items passed, 6910 s
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS scc-eco: 31 passed; not applicable: antenna, levels, faults
+
+The own checks that make signoff runs after the sign-off were run in the same clone by make, each target on its own:
+the placement, outline and route checks of both databases, the scan shift of both netlists (16 chains each), the
+four-state check of both RTLs with their bad inputs, both flow proofs, the clock check of both through the listed
+miss (the two covered lines of func at SS and nothing else), the bus plan check of both, the long bench run, the
+[frozen] table check, and the views check of views/ and views_eco/ (within 5 ps). Every one passed. Release 1.1's
+whole sign-off was not run again, for lack of time.
