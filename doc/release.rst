@@ -1,10 +1,9 @@
 Modra-SCC releases
 ==================
 
-Release 1.1 is the current release of ``scc``. Release 1.2, the class counters and the ring node's handling of a run
-under way at a ring reset, made as a functional ECO on release 1.1's database, passed its whole sign-off run on the
-working database and in a clean checkout, and awaits a ``make signoff`` that exits 0 and its release run. Releases 1.0
-and 1.1 stay buildable.
+Release 1.2 is the current release of ``scc``: release 1.1 with the class counters and the ring node's handling of a
+run under way at a ring reset, made as a functional ECO on release 1.1's database. Releases 1.0 and 1.1 stay
+buildable.
 
 Release 1.0
 -----------
@@ -206,12 +205,12 @@ beside release 1.1's. ``.ci/run`` passed in a clean clone of bc37e94 with an emp
 run). The ECO's outline, route, scan shift, four-state and views checks, the [frozen] table check and the flow's proof
 passed on run e8, the clock check as its listed miss.
 
-``make signoff`` in a clean clone of 33f1913 (run full7), with an empty build folder and an empty HOME, rebuilt release
-1.1 from synthesis and the ECO on it and ran both configurations' whole sign-off side by side. Release 1.2's ended
-SIGNOFF PASS with 31 checks, its record among them, and every own check of both databases passed in the same clone.
-Release 1.1's run was killed by the kernel for memory while a CI rehearsal ran beside the two, so make signoff exited 2.
-Open before release 1.2 is released: ``make signoff`` from a clean checkout that exits 0, with nothing large beside it,
-and the release run ``signoff run signoff/scc_eco.toml --release`` on this layout.
+``make signoff`` in a clean clone of f18389b (run full8), with an empty build folder and an empty HOME, rebuilt release
+1.1 from synthesis and the ECO on it, ran both configurations' whole sign-off side by side (release 1.2's SIGNOFF PASS
+with 31 checks, its record among them, and release 1.1's SIGNOFF PASS with 30), then every own check of both
+databases, and exited 0 after 2 h 33 min. The release run release_ring, ``signoff run signoff/scc_eco.toml
+--release`` on the database that run had built, ended SIGNOFF PASS with 31 checks in 77 min, with record_ring's
+figures (runs/17_ring_node_mend.rst).
 
 The clock check's insertion and skew targets, missed in release 1.1, are missed further by the delayed counter bits
 (576.4 ps, 105.7 ps) and stay listed; the listed miss takes only those two FAIL lines of func at SS.

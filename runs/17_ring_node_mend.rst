@@ -99,26 +99,67 @@ Power, IR drop and the SRAM paths' slack rest on the memories' typical-only view
 Clean checkout
 --------------
 
-``make signoff`` in a clean clone of 33f1913 (run full7), with an empty build folder and an empty HOME, rebuilt run 17
-from synthesis and the ECO on it with the same figures as run e8 (hold repair at the same four ends, setup and hold
-in the flow as above), built both views and started both configurations' whole sign-off side by side. A CI rehearsal
-of the same commit ran beside them for its first hour. Each sign-off process held about 13 GB, and the kernel killed
-release 1.1's at about 17:06 for memory, so make signoff exited 2 after 2 h 38 min. The first clean run, full6 at
-117cd2d, had stopped at the ECO's synthesis, which did not yet depend on the patched copy (fixed in 33f1913).
+``make signoff`` in a clean clone of f18389b (run full8), with an empty build folder and an empty HOME, rebuilt run 17
+from synthesis and the ECO on it, built both views, ran both configurations' whole sign-off side by side and then every
+own check of both databases, and exited 0 after 2 h 33 min (9,208 s). f18389b differs from 33f1913 only in documents and
+records. Nothing else ran on the machine until the two sign-off runs had ended; the release run below started beside the
+last own checks. Lines from its log:
 
-Release 1.2's run in full7 ended::
+.. code-block:: text
 
-    PASS  bench        17 of 17 items passed, 174 s
-    PASS  frozen       6 of 6 items passed, 1088 s
-    PASS  slack        57 of 57 items passed, 4932 s
-    PASS  ir           2 of 2 items passed, 6910 s
-    PASS  goals        7 of 7 items passed, 0 s
-    PASS  record       23 of 23 items passed, 0 s
-    SIGNOFF PASS scc-eco: 31 passed; not applicable: antenna, levels, faults
+   release 1.1 (signoff/scc.toml):
+   PASS  routing      6 of 6 items passed, 5569 s
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS scc: 30 passed; not applicable: frozen, antenna, levels, faults
 
-The own checks that make signoff runs after the sign-off were run in the same clone by make, each target on its own:
-the placement, outline and route checks of both databases, the scan shift of both netlists (16 chains each), the
-four-state check of both RTLs with their bad inputs, both flow proofs, the clock check of both through the listed
-miss (the two covered lines of func at SS and nothing else), the bus plan check of both, the long bench run, the
-[frozen] table check, and the views check of views/ and views_eco/ (within 5 ps). Every one passed. Release 1.1's
-whole sign-off was not run again, for lack of time.
+   release 1.2 (signoff/scc_eco.toml):
+   PASS  frozen       6 of 6 items passed, 588 s
+   PASS  slack        57 of 57 items passed, 3307 s
+   PASS  routing      6 of 6 items passed, 5616 s
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS scc-eco: 31 passed; not applicable: antenna, levels, faults
+
+   own checks, release 1.2's database:
+   pass outline pins: 350 frozen pins, 0 differ in build/scc_eco/final/scc.def
+   PASS route checks
+   eco frozen: signoff/scc_eco_frozen.toml lists the 108 removed cells
+   scan shift passed: 16 chains, 8770 cycles
+   XCHECK PASS
+   listed miss: FAIL func ss clk: latest register u_output.cnt_graphics[9]$_DFFE_PP_ at 576.4 ps after the pin (limit 430.0 ps)
+   listed miss: FAIL func ss clk: skew 105.7 ps (limit 40.0 ps)
+   bus plan check passed: 34 stations and 26 segments
+   views geometry: the LEF agrees with pins.csv, the outline, the DEF and the GDS
+   views timing: models, SDC and trial agree with the flat timing within 5 ps
+
+Release 1.2's figures equal record_ring's as the report prints them (setup +0.012619 ns, hold +0.006783 ns, 181.25 mW,
+1.1034e6 um of wire), and release 1.1's equal record17's (setup +0.011925 ns, hold +0.006783 ns, 180.89 mW, 1.083e6
+um). The own checks of release 1.1's database passed the same way (placement, outline and route checks, scan shift of
+16 chains in 8,500 cycles, four-state check, clock check as its listed miss at 526.3 ps and 55.6 ps, bus plan check,
+views check within 5 ps), both flow proofs ended equivalent, and the long bench run passed (81 s).
+
+Two earlier clean runs did not exit 0. full6, at 117cd2d, stopped at the ECO's synthesis, which did not yet depend on
+the patched copy (fixed in 33f1913). full7, at 33f1913, ran a CI rehearsal beside the two sign-off runs for its first
+hour; each sign-off process held about 13 GB, and the kernel killed release 1.1's for memory, so make signoff exited 2
+after 2 h 38 min, while release 1.2's ended SIGNOFF PASS with 31 checks and every own check passed when run target by
+target in the same clone. In full8, with nothing beside it, the two sign-off processes held 12 and 13 GB, and the
+machine's used memory read 34 to 38 of 47 GB when sampled during their runs.
+
+Release run
+-----------
+
+The release run release_ring, ``signoff run signoff/scc_eco.toml --release``, ran in full8's clone on the database
+that make signoff had built there, beside make signoff's last own checks for its first 25 minutes and alone after
+them, and ended with exit 0 after 77 min (4,623 s):
+
+.. code-block:: text
+
+   PASS  frozen       6 of 6 items passed, 518 s
+   PASS  slack        57 of 57 items passed, 2318 s
+   PASS  routing      6 of 6 items passed, 4614 s
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS scc-eco: 31 passed; not applicable: antenna, levels, faults
+
+Its figures equal record_ring's as the report prints them (setup +0.012619 ns, hold +0.006783 ns, 181.25 mW,
+1.1034e6 um of wire).

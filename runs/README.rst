@@ -85,6 +85,8 @@ Run full5 (09_clean_checkout_signoff.rst) is ``make signoff`` from a clean check
 with every figure of sign-off but the wall time of its RTL simulation equal, so it has no row of its own.
 
 Runs e1 to e6 are release 1.2's ECO on run 17's database (16_release_1_2_eco.rst), and e7 and e8 the same ECO with
-the ring node's mend in its patch (17_ring_node_mend.rst). Their hold column counts the ECO's own hold buffers, their
+the ring node's mend in its patch (17_ring_node_mend.rst), where the sign-off run record_ring of e8, ``make signoff``
+from a clean clone of f18389b (full8, both configurations rebuilt from synthesis with record_ring's and record17's
+figures) and the release run release_ring are recorded. Their hold column counts the ECO's own hold buffers, their
 cells are run 17's less the cells removed and with those added (e6: 105 and 1,119, e8: 108 and 1,127), and their
 area is not given, since the ECO is not synthesized into a floorplan.

@@ -23,7 +23,7 @@ channel to the ring's port registers.
 
 | Target | Limit | Release 1.1 (run 17) | Release 1.2 (ECO run e8) |
 |---|---|---|---|
-| Flat sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (record17, ad6bcb6); release run SIGNOFF PASS, 30 checks (release17, 628eeba) | SIGNOFF PASS, 30 checks (record_ring, 5ec7bc2, `signoff/scc_eco.toml --record`); `make signoff` in a clean clone of 33f1913: SIGNOFF PASS, 31 checks with the record, and every own check passed; make signoff itself failed, since release 1.1's run beside it was killed for memory |
+| Flat sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (record17, ad6bcb6); release run SIGNOFF PASS, 30 checks (release17, 628eeba) | SIGNOFF PASS, 30 checks (record_ring, 5ec7bc2, `signoff/scc_eco.toml --record`); `make signoff` in a clean clone of f18389b (full8) exited 0: SIGNOFF PASS, 31 checks with the record, then every own check passed; release run SIGNOFF PASS, 31 checks (release_ring, f18389b) |
 | Core clock at SS, 0.63 V, 100 C, 5% OCV, routed | 709 ps | setup +11.9 ps in sign-off; +3.8 ps in the flow's extraction | setup +12.6 ps in sign-off; +3.8 ps in the flow's extraction |
 | Setup and hold, every mode and corner | met | 57 of 57; hold +6.8 ps at FF | 57 of 57; hold +6.8 ps at FF |
 | Static IR drop per rail, at SS with the memories' estimated powers | 2% | VDD 1.69%, VSS 1.71%; 180.9 mW (estimates) | 1.71% worst rail; 181.2 mW (estimates) |
@@ -69,13 +69,13 @@ applies the cones to the routed database with every cell of release 1.1 locked, 
 its own cells and nets. Its layout is ECO run e8 (commit 38df037). Its whole sign-off record_ring, `signoff run
 signoff/scc_eco.toml --record` at commit 5ec7bc2, ended SIGNOFF PASS with 30 checks passed and no cell of release 1.1
 moved, and runs/signoff.csv holds its figures under `scc-eco` beside release 1.1's. `make signoff` in a clean clone of
-33f1913 (run full7, empty build folder, empty HOME) rebuilt release 1.1 and the ECO from synthesis and ran both
-configurations' whole sign-off side by side. Release 1.2's ended SIGNOFF PASS with 31 checks, its record among them (23
-of 23 items), and every own check of both databases then passed when run in the same clone, but release 1.1's run was
-killed by the kernel for memory while a CI rehearsal ran beside the two, so make signoff exited 2 after 2 h 38 min
-(runs/17_ring_node_mend.rst). Release 1.2 awaits a make signoff that exits 0 and its release run. Release 1.2 as first
-laid out (ECO run e6, without the ring node's mend) builds from commit f888502; its sign-off runs record_eco and
-release_eco passed there (runs/16_release_1_2_eco.rst).
+f18389b (run full8, empty build folder, empty HOME) rebuilt release 1.1 and the ECO from synthesis and ran both
+configurations' whole sign-off side by side: release 1.2's ended SIGNOFF PASS with 31 checks, its record among them (23
+of 23 items), and release 1.1's SIGNOFF PASS with 30. Every own check of both databases then passed, and make signoff
+exited 0 after 2 h 33 min. The release run release_ring, `signoff run signoff/scc_eco.toml --release` on the database
+that run had built, ended SIGNOFF PASS with 31 checks and record_ring's figures (runs/17_ring_node_mend.rst). Release
+1.2 is the released design. Release 1.2 as first laid out (ECO run e6, without the ring node's mend) builds from commit
+f888502; its sign-off runs record_eco and release_eco passed there (runs/16_release_1_2_eco.rst).
 
 Release 1.1 re-spins the layout so that the plan directs it, without a change to the RTL, the outline, the pins, the
 memories' places or the grid. Run 17 (flow of commit 5afae3e) is its layout. The whole
@@ -84,7 +84,7 @@ passed, and runs/signoff.csv holds its figures (runs/14_signoff_of_run_17.rst). 
 release17, `signoff run signoff/scc.toml --release` in a clean clone after CI's steps had rebuilt run 17 from
 synthesis, ended SIGNOFF PASS with 30 checks passed and record17's figures, and `make signoff` in another clean clone
 passed: its whole run SIGNOFF PASS with 30 checks, then every own check, the clock check as its listed miss
-(doc/release.rst). Release 1.1 stays the released design until release 1.2's release runs pass. Release 1.1 takes
+(doc/release.rst). Release 1.1 takes
 the first byte after a ring reset as byte 0 of a packet even inside a run already under way.
 Release 1.0 (run 12) builds from commit 4d62402, and run 15, an earlier build of release 1.1 signed off by record15
 and release11, from commit 5902cc1, as doc/release.rst says.
@@ -145,50 +145,51 @@ What release 1.1 changed:
 * The specification's changed sections were reviewed by a reader with no part in them; the findings and their fixes
   are rows 1.1-1 to 1.1-17 of doc/design_review.rst.
 
-Closed: the interface specification, the specification with its derived budgets, the design review table, the
-reference model with its generated cases, the full-size RTL at eight engines, the self-checking testbench with
-coverage and mutants and the output pass cost, the four-state check after reset, the latency bench of the record and
-output paths, the constraints of the modes func, shift (scan_en free) and capture, the flow from synthesis through
-scan stitching, clock trees, detailed routing, the ECO stage and GDS, with its own timing of all three modes, the
-frozen outline and pins, the scan shift simulation of every chain, the clock check with its breakdown of the insertion
-by stage and its hold buffers by class, the equivalence proof of the final netlist, the bus plan with its regions
-stated in the specification and its stations held in them, the whole sign-off of run 17 with its record, its
-release run and `make signoff` from a clean clone, the hand-off views of release 1.1 with their chip-level trial and
-the integration notes (doc/integration.rst); for release 1.2 the specification and interface, the patches, the patched
-bench with coverage and mutants, the register comparison, the ECO built by make from release 1.1's database, its proof,
-the ECO's whole sign-off with its record, its views and their check, the trace of run 17's wire by net class, the ring
-node's handling of a run under way at a ring reset with its bench runs, and the listed misses judged line by line
-from the checks' logs.
+Closed: the interface specification, the specification with its derived budgets, the design review table, the reference
+model with its generated cases, the full-size RTL at eight engines, the self-checking testbench with coverage and
+mutants and the output pass cost, the four-state check after reset, the latency bench of the record and output paths,
+the constraints of the modes func, shift (scan_en free) and capture, the flow from synthesis through scan stitching,
+clock trees, detailed routing, the ECO stage and GDS, with its own timing of all three modes, the frozen outline and
+pins, the scan shift simulation of every chain, the clock check with its breakdown of the insertion by stage and its
+hold buffers by class, the equivalence proof of the final netlist, the bus plan with its regions stated in the
+specification and its stations held in them, the whole sign-off of run 17 with its record, its release run and `make
+signoff` from a clean clone, the hand-off views of release 1.1 with their chip-level trial and the integration notes
+(doc/integration.rst); for release 1.2 the specification and interface, the patches, the patched bench with coverage and
+mutants, the register comparison, the ECO built by make from release 1.1's database, its proof, the ECO's whole sign-off
+with its record, `make signoff` of both configurations from a clean checkout, the release run, its views and their
+check, the trace of run 17's wire by net class, the ring node's handling of a run under way at a ring reset with its
+bench runs, and the listed misses judged line by line from the checks' logs.
 
 Open, with their figures (signoff/pending lists the project's own misses):
 
-* Clock targets of release 1.1: the latest clk register arrives 526.3 ps after the pin at SS in run 17 (target 430; run
-  12 510.1), and the skew is 55.6 ps (target 40; run 12 40.7). The insertion floor of the planned arms is 430 to 495 ps
-  by placement estimates, since the furthest registers are about 615 um from the pin along them; three attempts are
-  recorded in runs/10_clock_distribution.rst. The hold-buffer target of the same check (2,272) is met with 1,079. *
-  Release 1.2: `make signoff` from a clean checkout has not exited 0 on this layout. In run full7 (33f1913) release
-  1.2's whole run passed and every own check passed, but release 1.1's run was killed for memory, because a CI rehearsal
-  ran beside the two sign-off runs; there was no time to run it again. The release run (`signoff run
-  signoff/scc_eco.toml --release`) has not run either. The clock check on the ECO misses the release 1.1 targets further
-  (576.4 ps, skew 105.7 ps), since the delayed counter bits are the latest registers; it stands in the same pending row.
-  The covers rows of signoff/pending match the insertion and skew lines with any figure, so a worse insertion or skew at
-  func SS still passes the gate, and one pair of rows serves both configurations. * The ECO's patched bench reaches no
-  class count beyond 2,985 in its 40 s runs, and no run sets bits 17 to 23 of a class counter or its 2^24 wrap; the
-  mutants that survive there are caught only by the long run, which sign-off's mutant runs do not use. * The bench
-  instantiates `scc` with its default of eight engines and cannot change ENGINES. The ring runs across a ring reset were
-  run at four and five engines only in copies of the RTL with another default, outside the repository. The ring master
-  does not check the value that a read returns in byte 2, and no run starts a run before ring_rst_n falls or cuts a
-  taken packet with a second ring reset. * The layout tool and OpenSTA differ by up to 79 ps on output slack
-  (doc/integration.rst); the models agree with the layout tool's flat timing. * The bench of the top cannot see the
-  record and output latencies from the ports. The latency bench measures them on the modules of the two paths (`make
-  latency`): 2 edges from an engine's record register to the record queue, and 2 edges from the output pass register to
-  the port register. The output path's first stage, inside the output pass, is counted only on the netlist by the bus
-  plan check. * The memories' views are typical-only and their power is estimated, so the SRAM path slack, the power and
-  the drop are estimates.
+* Clock targets of release 1.1: the latest clk register arrives 526.3 ps after the pin at SS in run 17 (target 430;
+  run 12 510.1), and the skew is 55.6 ps (target 40; run 12 40.7). The insertion floor of the planned arms is 430 to
+  495 ps by placement estimates, since the furthest registers are about 615 um from the pin along them; three attempts
+  are recorded in runs/10_clock_distribution.rst. The hold-buffer target of the same check (2,272) is met with 1,079.
+  The clock check on the ECO misses the same targets further (576.4 ps, skew 105.7 ps), since the delayed counter bits
+  are the latest registers; it stands in the same pending row.
+* The covers rows of signoff/pending match the insertion and skew lines with any figure, so a worse insertion or skew
+  at func SS still passes the gate, and one pair of rows serves both configurations.
+* The ECO's patched bench reaches no class count beyond 2,985 in its 40 s runs, and no run sets bits 17 to 23 of a
+  class counter or its 2^24 wrap; the mutants that survive there are caught only by the long run, which sign-off's
+  mutant runs do not use.
+* The bench instantiates `scc` with its default of eight engines and cannot change ENGINES. The ring runs across a
+  ring reset were run at four and five engines only in copies of the RTL with another default, outside the
+  repository. The ring master does not check the value that a read returns in byte 2, and no run starts a run before
+  ring_rst_n falls or cuts a taken packet with a second ring reset.
+* The layout tool and OpenSTA differ by up to 79 ps on output slack (doc/integration.rst); the models agree with the
+  layout tool's flat timing.
+* The bench of the top cannot see the record and output latencies from the ports. The latency bench measures them on
+  the modules of the two paths (`make latency`): 2 edges from an engine's record register to the record queue, and 2
+  edges from the output pass register to the port register. The output path's first stage, inside the output pass, is
+  counted only on the netlist by the bus plan check.
+* The memories' views are typical-only and their power is estimated, so the SRAM path slack, the power and the drop
+  are estimates.
 
 The targets table's release 1.1 column comes from run 17 (flow of 5afae3e, views of ad6bcb6) and its sign-off run
 record17, and its release 1.2 column and the pictures from ECO run e8 (flow and patches of 38df037) and its sign-off
-run record_ring at 5ec7bc2, with the bench at the same commits.
+run record_ring at 5ec7bc2, with the bench at the same commits; run full8 (`make signoff` at f18389b) rebuilt both
+and gave the same sign-off figures, and so did release 1.2's release run release_ring there.
 
 ## Use
 
@@ -223,11 +224,11 @@ views for chip integration (doc/integration.rst) into `build/scc/views/`, `make 
 route-hold-trace` counts the ends under the hold margin before the global route stage's hold repair. `make bus-plan`
 writes the routed figures of the bus plan (doc/bus_plan.rst), `make ir-bumps` the IR drop with bumps at twice the feed
 points' pitch, and `make signoff` the whole sign-off runs of both configurations side by side with the project's own
-checks on each database, outside CI (2 h 38 min in a clean clone of 33f1913 up to its sign-off runs' end, where release
-1.1's run was killed for memory with a CI run beside it; each whole run takes about 13 GB, so nothing large may run
-beside make signoff). `make eco-source` applies the patches of `eco/` to a copy in `build/scc_eco/src`, `make eco-final`
-builds release 1.2's ECO on release 1.1's database through its GDS and pictures, and `make eco-views`, `make
-eco-views-update` and `make eco-views-check` do for views_eco/ what the views targets do for views/.
+checks on each database, outside CI (2 h 33 min in a clean clone of f18389b with nothing large beside it; each whole run
+holds about 13 GB, and in an earlier clean run with a CI run beside the two, release 1.1's was killed for memory). `make
+eco-source` applies the patches of `eco/` to a copy in `build/scc_eco/src`, `make eco-final` builds release 1.2's ECO on
+release 1.1's database through its GDS and pictures, and `make eco-views`, `make eco-views-update` and `make
+eco-views-check` do for views_eco/ what the views targets do for views/.
 
 The project needs the sign-off command `signoff` (read `signoff help`), the ASAP7 platform of OpenROAD-flow-scripts in
 `$FLOW_HOME`, OpenROAD, Yosys, Verilator and Python 3. The tools that synthesize, place and route, simulate and prove
