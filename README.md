@@ -214,8 +214,8 @@ check, bus plan check, views check, outline check and long bench run (`make eco-
 check. `.ci/run` in a clean clone with an empty HOME ended with exit 0 in 24 minutes at b3cc87b (release 1.1 alone), and
 with release 1.2 in 44 minutes at f888502, beside ECO sign-off and views-check runs that took most of the machine, in 32
 minutes at e1620ac beside one bus-figure session, and in 43 minutes at bc37e94, with the ring node's mend and the new
-listed-miss gate, beside the sign-off run record_ring, and in 90 minutes at 33f1913 beside two whole sign-off runs;
-later commits change documents and records.
+listed-miss gate, beside the sign-off run record_ring, and in 90 minutes at 33f1913 beside two whole sign-off runs, and
+in 32 minutes at 66488a5, with nothing beside it; commits after 33f1913 change documents and records.
 
 `make place` builds the layout through detailed placement into `build/`, `make route` through detailed routing, `make
 eco` through the ECO stage and `make final` writes the GDS and the routed picture. `make views` writes the hand-off
